@@ -1,0 +1,890 @@
+###########################
+Mainsheet-IDB specification
+###########################
+
+=============
+1 Function
+=============
+
+Mainsheet-IDB receives packets from an Interlaken MAC on 64 channels and
+writes each packet into a host buffer through an AXI4 master port. The buffer
+is named by a 16-byte descriptor that the block reads from the channel's
+descriptor ring. Once every payload write of a packet has been acknowledged,
+the block writes a 16-byte completion into the channel's completion ring. The
+XON or XOFF status of every channel goes back to the Interlaken transmit MAC
+on a programmable 64-slot calendar. A 576-bit transmit stream on core_clk
+crosses the block through two register stages. Configuration is by APB3 on
+its own clock.
+
+The block is built in ASAP7 for a 1.0 GHz core clock (SS, 0.63 V, 100 C) as
+one flat level with 12 SRAM macros and about 49,000 placed standard cells
+(estimate). It carries one 512-bit word per ilkn_clk cycle (256 Gb/s) with
+all channels interleaved, for packets of 65 bytes and more. Section 8.9
+states the rate for shorter packets.
+
+These invariants hold in every mode of operation:
+
+* No byte is written outside its descriptor's buffer.
+* The packets of one channel complete in the order they arrived.
+* Every descriptor that a packet claims gets exactly one completion.
+* A channel shows XOFF whenever its free buffer lines or its prefetched
+  descriptors are below their thresholds.
+
+Host-visible formats, the full register map and the rules at every port are
+given in the interface specification (doc/interface.rst).
+
+==========
+2 Units
+==========
+
+Words flow through the units in this order: Interlaken input registers,
+reassembly control with its state RAM, burst aligner, reassembly buffer, write
+engine with its outstanding-write tracker, AXI write port. Descriptors enter
+on the AXI read port and wait in the descriptor prefetcher. The ring manager
+turns finished packets into completions, which leave through the same AXI
+write port. The credit and calendar unit counts free lines and descriptors
+per channel.
+
+The units are listed below. Every RAM, clock gate, clock mux and synchroniser
+sits behind a wrapper (idb_sram_256x128, idb_sram_64x256, idb_sram_64x28,
+idb_clock_gate, idb_clock_mux, idb_sync, idb_reset_sync).
+
+=====================  ==========  ===================================================
+Module                 Clock       Function
+=====================  ==========  ===================================================
+idb_ingress            ilkn, core  Input registers, phase enable, reassembly state, drops
+idb_burst_aligner      core        Rotates each word by the host buffer offset
+idb_reasm_buffer       core        512 lines of 64 bytes, 8 per channel, two banks, tags
+idb_desc_prefetch      core        AXI reads, 8 descriptors per channel, offset table
+idb_write_engine       core        Channel scheduler, AXI writes of up to 256 bytes
+idb_write_tracker      core        Outstanding writes, in-order retire per AXI ID
+idb_credit_calendar    core, ilkn  Free lines and descriptors, XON/XOFF, calendar
+idb_ring_manager       core        Ring context, completion coalescing, fetch indices
+idb_apb_regs           apb, core   APB3 slave and handshake to core registers
+idb_feedthrough        core        Two 576-bit register stages, no reset, no logic
+=====================  ==========  ===================================================
+
+The 12 macros are ASAP7 fakeram views. Their Liberty models are typical only,
+so sign-off derates them by 10% and every figure that rests on them is an
+estimate.
+
+=================  =====  =============  ===============================
+Macro              Count  Size (um)      Use
+=================  =====  =============  ===============================
+fakeram_256x128    8      16.72 x 84.0   Reassembly buffer, 2 banks x 4 slices of 16 bytes
+fakeram_256x128    2      16.72 x 84.0   Descriptor prefetcher, 512 descriptors
+fakeram7_64x256    1      33.25 x 46.8   Ring context, one row per channel
+fakeram7_64x28     1      14.63 x 6.0    Reassembly state, one row per channel
+=================  =====  =============  ===============================
+
+==========
+3 Ports
+==========
+
+The ports of mainsheet_idb are listed below. Every input is registered with
+at most a multiplexer between the pin and the flop, and every output comes
+straight from a register. AXI signals that are absent (size, burst, cache,
+prot, lock, qos, user) take their AXI4 defaults, which give 64-byte INCR
+bursts.
+
+==================  ===  =====  ========  ====================================
+Port                Dir  Width  Clock     Description
+==================  ===  =====  ========  ====================================
+core_clk            in   1                1.0 GHz core clock
+ilkn_clk            in   1                500 MHz Interlaken clock
+apb_clk             in   1                100 MHz APB clock
+scan_clk            in   1                100 MHz shift clock
+core_rst_n          in   1      async     Core reset and AXI ARESETn, active low
+ilkn_rst_n          in   1      async     Interlaken reset, active low
+apb_rst_n           in   1      async     APB reset, active low
+ilkn_rx_valid       in   1      ilkn      Word valid, no backpressure
+ilkn_rx_data        in   512    ilkn      Word, byte i on bits 8i+7 to 8i
+ilkn_rx_chan        in   6      ilkn      Channel
+ilkn_rx_sop         in   1      ilkn      First word of a packet
+ilkn_rx_eop         in   1      ilkn      Last word of a packet
+ilkn_rx_mty         in   6      ilkn      Empty bytes at the top of an EOP word
+ilkn_rx_burst_end   in   1      ilkn      Not used
+ilkn_rx_err         in   1      ilkn      Packet errored, on the EOP word
+ilkn_fc_xon         out  64     ilkn      XON status of the channel in calendar slot s
+axi_awvalid         out  1      core      Write address valid
+axi_awready         in   1      core      Write address ready
+axi_awid            out  7      core      {0, channel} payload, {1, channel} completion
+axi_awaddr          out  64     core      64-byte aligned
+axi_awlen           out  8      core      Beats minus one, 0 to 3
+axi_wvalid          out  1      core      Write data valid
+axi_wready          in   1      core      Write data ready
+axi_wdata           out  512    core      Write data
+axi_wstrb           out  64     core      Byte strobes
+axi_wlast           out  1      core      Last beat
+axi_bvalid          in   1      core      Write response valid
+axi_bready          out  1      core      Write response ready
+axi_bid             in   7      core      Write response ID
+axi_bresp           in   2      core      Write response
+axi_arvalid         out  1      core      Read address valid
+axi_arready         in   1      core      Read address ready
+axi_arid            out  6      core      Channel
+axi_araddr          out  64     core      64-byte aligned
+axi_arlen           out  8      core      0 or 1
+axi_rvalid          in   1      core      Read data valid
+axi_rready          out  1      core      Read data ready
+axi_rid             in   6      core      Read data ID
+axi_rdata           in   512    core      Read data, four descriptors per beat
+axi_rresp           in   2      core      Read response
+axi_rlast           in   1      core      Last read beat
+ft_in               in   576    core      Transmit stream in, north edge
+ft_out              out  576    core      ft_in two core_clk cycles later, south edge
+apb_paddr           in   16     apb       Byte address, bits 1 to 0 ignored
+apb_psel            in   1      apb       Select
+apb_penable         in   1      apb       Enable
+apb_pwrite          in   1      apb       Write
+apb_pwdata          in   32     apb       Write data
+apb_prdata          out  32     apb       Read data
+apb_pready          out  1      apb       Ready
+apb_pslverr         out  1      apb       Error
+scan_mode           in   1      static    Selects scan_clk at every clock root
+scan_en             in   1      static    Shift enable
+scan_in             in   24     scan      Chain inputs, unconnected until stitching
+scan_out            out  24     scan      Chain outputs, low until stitching
+==================  ===  =====  ========  ====================================
+
+==============
+4 Registers
+==============
+
+The registers are 32 bits wide on the APB byte address. The global registers
+are summarised below. Fields, side effects and the rules for access during
+traffic are given in the interface specification (doc/interface.rst),
+section 7.
+
+=============  ===================  ======  ============  =======================================
+Address        Name                 Access  Reset         Purpose
+=============  ===================  ======  ============  =======================================
+0x0000         ID                   RO      0x1DB0_0001   Block identity
+0x0004         STATUS               RO      Live          Ready and Interlaken active
+0x0010         LINE_THRESHOLD       RW      4             Free lines needed for XON
+0x0014         DESC_THRESHOLD       RW      4             Prefetched descriptors needed for XON
+0x0018         COALESCE_TIMER       RW      256           Core cycles per completion timer tick
+0x0020         DROP_NODESC          RC      0             Packets dropped at SOP for lack of a descriptor
+0x0024         DROP_NOLINE          RC      0             Packets truncated for lack of a free line
+0x0028         DROP_RESET           RC      0             Words dropped while accept is 0
+0x002C         DROP_PROTOCOL        RC      0             Words outside a packet
+0x0030         AXI_ERRORS           RC      0             AXI responses other than OKAY
+0x0040         CHAN_ENABLE_LO       RW      0             Enable of channels 31 to 0
+0x0044         CHAN_ENABLE_HI       RW      0             Enable of channels 63 to 32
+0x0100 + 4s    CALENDAR[s]          RW      s             Channel shown in calendar slot s
+=============  ===================  ======  ============  =======================================
+
+RC registers are cleared when read. STATUS shows live values, and its ready
+bit is 0 until the tables have been cleared after reset.
+
+Each channel c has eight registers at 0x1000 + 0x20 x c, held in the ring
+context RAM. They are summarised below and are all 0 after core reset.
+
+======  ===================  ======  ==============================================
+Offset  Name                 Access  Purpose
+======  ===================  ======  ==============================================
+0x00    DESC_BASE_LO         RW      Descriptor ring base, bits 31 to 6
+0x04    DESC_BASE_HI         RW      Descriptor ring base, bits 63 to 32
+0x08    COMP_BASE_LO         RW      Completion ring base, bits 31 to 6
+0x0C    COMP_BASE_HI         RW      Completion ring base, bits 63 to 32
+0x10    RING_CONFIG          RW      Ring size and coalescing count
+0x14    DESC_PRODUCER        RW      Host producer index (doorbell)
+0x18    DESC_FETCH           RO      Fetch index
+0x1C    COMP_DONE            RO      Done index, the next completion slot
+======  ===================  ======  ==============================================
+
+=============
+5 Clocking
+=============
+
+5.1 Clocks
+==========
+
+The block has four clocks. Their names are fixed, because the sign-off limits
+use them.
+
+==========  ======  ================================  ==============================================
+Clock       Period  Source                            Registers
+==========  ======  ================================  ==============================================
+core_clk    1 ns    Chip PLL                          Everything not listed below
+ilkn_clk    2 ns    Same PLL, edge aligned at pins    Interlaken input, ilkn_toggle, ilkn_fc_xon, reset synchroniser
+apb_clk     10 ns   Asynchronous to all               APB3 side of idb_apb_regs
+scan_clk    10 ns   Tester                            Every flop, in shift mode only
+==========  ======  ================================  ==============================================
+
+5.2 Core and ilkn crossing
+==========================
+
+core_clk and ilkn_clk are timed as one synchronous 2:1 pair. Name the core
+edges E0, E1, E2 and so on, with the ilkn edges at E0, E2, E4. The
+ilkn-domain register ilkn_toggle inverts at every ilkn edge and resets to 0
+with the ilkn domain. The core samples it twice (t1 from ilkn_toggle, t2 from
+t1) and forms phase_en = (t1 == t2). phase_en is high in exactly the core
+cycles that begin on an ilkn edge (E0 to E1, E2 to E3). It is generated in
+idb_ingress and used by every unit that crosses. Every path between the two
+domains follows one of two rules:
+
+* From ilkn to core, the core register loads only while phase_en is high, so it
+  captures at the mid-ilkn edge (E1), 1 ns after the ilkn register launched
+  at E0.
+* From core to ilkn, the core source register changes only at the end of a
+  phase_en cycle (E1), so the path to the ilkn register that captures at E2
+  also has 1 ns.
+
+Both directions are single-cycle 1 ns paths, which is how the timer treats a
+synchronous 2:1 pair by default, so they need no exception for setup. While
+the ilkn domain is in reset the toggle stops and phase_en is high in every
+cycle. This is harmless, because the ilkn input valid is 0 in reset and the
+core qualifies all ilkn data with ilkn_active.
+
+The timer also checks hold between launch and capture on the same ilkn edge,
+where the phase rule keeps the capturing register from loading. The core and
+ilkn trees are balanced to within 15 ps so that these checks cost few
+buffers. If crossing hold buffers still exceed 3% of cell area after the
+first clock tree, the phase-enabled paths get a multicycle hold of one core
+cycle. The SDC then carries its written reason, and a testbench assertion
+checks that no phase-enabled register loads at an ilkn-aligned edge. The
+pair hold uncertainty still applies to such a path, because a multicycle
+path carries one uncertainty value (Clock Uncertainty in STA, section
+"Uncertainty with generated clocks and other special cases").
+
+apb_clk is asynchronous. Every APB access reaches the core through a
+request and acknowledge handshake with two-flop synchronisers and held data.
+These paths are bounded with set_max_delay -ignore_clock_latency and are
+false paths for hold.
+
+5.3 Uncertainty
+===============
+
+The uncertainty values below are the specification's. They are set per
+clock, and per direction for the core and ilkn pair.
+
+===================  =============  ============
+Clock or pair        Setup (ps)     Hold (ps)
+===================  =============  ============
+core_clk             30             8
+ilkn_clk             50             8
+core_clk, ilkn_clk   40 both ways   10 both ways
+apb_clk              300            10
+scan_clk             300            10
+===================  =============  ============
+
+Setup values are larger than hold values everywhere. A setup check compares
+two different edges of the source clock, so period jitter is fully seen,
+while a hold check compares launch and capture on the same edge, where PLL
+jitter cancels and only tree noise and margin remain (Clock Uncertainty in
+STA, section "How uncertainty enters the setup and hold checks").
+
+The values are those of propagated clocks. They cover jitter and margin but
+no skew, because once the trees exist real skew is in the clock network
+delay and an estimate left in the uncertainty would count it twice (Clock
+Uncertainty in STA, section "Where the uncertainty value changes through
+the flow", and What is clock uncertainty?, section "Common Mistake"). The same
+values are used before the clock tree, so ideal-clock results at synthesis
+and placement are optimistic by up to the 80 ps skew limit and are read with
+that in mind.
+
+ilkn_clk gets 20 ps more setup uncertainty than core_clk, although both come
+from one PLL, because each clock's value follows its own source and
+distribution (What is clock uncertainty?, section "Follow-up Question &
+Model Response"). With a 2 ns period the extra margin costs little.
+
+The core and ilkn pair gets its own value in both directions. An inter-clock
+value takes precedence over the per-clock values and must be set for each
+direction (Clock Uncertainty in STA, section "Real example: watching
+uncertainty in OpenSTA", worked example 3). Its hold value is 2 ps above the
+per-clock value, because a crossing launches and captures on two different
+trees, so less of the clock path is common.
+
+apb_clk and scan_clk come from other sources and have 10 ns periods. A setup
+margin of 300 ps, 3% of the period, costs nothing there and covers a source
+of unknown quality. Their hold value stays small, because a single-cycle
+hold check does not depend on the period (Clock Uncertainty in STA, section
+"Real example: watching uncertainty in OpenSTA", worked example 1).
+
+5.4 Modes
+=========
+
+The block has two modes, which are selected by static inputs.
+
+=====  =========  =======  ============================================
+Mode   scan_mode  scan_en  Clocks
+=====  =========  =======  ============================================
+func   0          0        core_clk, ilkn_clk and apb_clk at their roots
+shift  1          1        scan_clk at every root, through idb_clock_mux
+=====  =========  =======  ============================================
+
+No generated clock is defined on the clock muxes. Clock gates (idb_clock_gate,
+an ICG cell) may be used for register banks of 64 bits or more that share
+one enable, and their test enable is scan_en.
+
+===========
+6 Resets
+===========
+
+Each domain has its own asynchronous active-low reset port. Each port passes
+through idb_reset_sync in its own domain, which asserts at once and releases
+after two flops, and all logic uses synchronous reset on the result. SRAM
+contents are not reset. Each RAM-held table is cleared by a sweep after
+reset, and its users see "not ready" until the sweep ends. A clock must run
+while its reset is asserted. No minimum reset width is needed, because the
+synchroniser holds the internal reset for at least two edges of its clock.
+
+The outputs take the values below while a domain is in reset.
+
+==========================================  ============  ============================================
+Outputs                                     Domain reset  Value
+==========================================  ============  ============================================
+ilkn_fc_xon                                 ilkn or core  All 0 (XOFF), until accept returns
+axi_awvalid, axi_wvalid, axi_arvalid        core          0
+axi_bready, axi_rready                      core          0
+Other AXI outputs                           core          Not specified
+apb_pready, apb_pslverr, apb_prdata         apb           0
+ft_out                                      any           Not reset, follows ft_in two cycles later
+scan_out                                    any           0 until the chains are stitched
+==========================================  ============  ============================================
+
+6.1 Interlaken reset alone
+==========================
+
+The ilkn domain's input registers, ilkn_toggle, ilkn_active and the
+ilkn_fc_xon register are reset. From the first ilkn_clk edge after
+ilkn_rst_n falls, every calendar slot shows XOFF. When the core sees
+ilkn_active fall, accept goes to 0, so the credit unit grants nothing, and
+a sweep reads all 64 rows of the reassembly state RAM at 2 core cycles per
+row. The sweep closes each open packet as truncated, so its descriptor gets a
+completion with the bytes that reached the buffer. The core domain, the AXI
+ports and APB keep running, and lines already in the buffer are written to
+the host.
+
+accept returns to 1 when the sweep has ended and ilkn_active is 1 again. The
+sweep starts while the reset is still asserted, so after a long reset most of
+it is over by the release. The bound below counts the whole sweep after the
+release and therefore holds for any reset length.
+
+=====================================================  ====================
+Step after ilkn_rst_n rises                            ilkn_clk cycles, max
+=====================================================  ====================
+Reset synchroniser releases the ilkn domain            3
+ilkn_active set                                        1
+ilkn_active captured by the core (phase rule)          1
+Close sweep, 64 rows at 2 core cycles                  64
+Sweep start and accept register                        1
+Total                                                  70
+=====================================================  ====================
+
+Accepted words are therefore back at most 70 ilkn_clk cycles (140 ns) after
+ilkn_rst_n rises. The first words after the release see the following:
+
+* Words presented while the domain is still in reset are not captured and
+  not counted. The reset lasts until the second or third ilkn_clk edge after
+  ilkn_rst_n rises (the second in simulation).
+* Words captured after that while accept is 0 are dropped and counted in
+  DROP_RESET.
+* From the first word after accept returns, words are handled normally. A
+  non-SOP word of a packet that was open before the reset is dropped and
+  counted in DROP_PROTOCOL, because the sweep has closed that packet.
+* Channel status reaches ilkn_fc_xon within the flow-control response
+  (section 8.6) after accept returns.
+
+6.2 Core reset alone
+====================
+
+core_rst_n is the ARESETn of both AXI interfaces, and the interconnect ports
+that face the block reset with it. No AXI transaction that is outstanding
+before the reset survives it, so none can be matched to a later one. All
+buffered lines, prefetched descriptors, tracker entries, pending completions
+and core registers are discarded. The registers return to their reset
+values, and the ring context and reassembly state are cleared by sweeps that
+start when the reset is released. The calendar shows XOFF from at most 2
+ilkn_clk cycles after core_rst_n falls, and words at the Interlaken input
+are ignored without a count while the core is in reset. The host must set up
+its rings again, and must clear its completion rings, because the indices
+restart at 0 and the first pass writes phase 1.
+
+The ring context sweep (64 rows) ends before the reassembly state sweep (128
+core cycles), since both start at the release. The bound below assumes that
+the ilkn domain is out of reset.
+
+=====================================================  ====================
+Step after core_rst_n rises                            core_clk cycles, max
+=====================================================  ====================
+Reset synchroniser releases the core domain            3
+Sweep start                                            2
+Reassembly state sweep, 64 rows at 2 cycles            128
+accept and STATUS registers                            2
+Total                                                  135
+=====================================================  ====================
+
+STATUS.ready is therefore 1 at most 135 core_clk cycles after core_rst_n
+rises. The first accesses after the release see the following:
+
+* APB learns through a two-flop synchroniser that the core is out of reset.
+  An access that begins within 4 apb_clk cycles after core_rst_n rises
+  either completes normally or ends with PSLVERR and has no effect. Later
+  accesses complete normally, and accesses to per-channel registers keep
+  PREADY low until the ring context sweep has ended.
+* Words captured before accept rises are dropped and counted in DROP_RESET.
+  After that, every channel is disabled and holds no descriptor, so an SOP
+  is dropped and counted in DROP_NODESC until the host has set up the
+  channel.
+* The block starts no AXI transaction until a channel has a ring and a
+  producer index ahead of its fetch index.
+
+An APB access in progress when core_rst_n falls, or one that starts while the
+core is in reset, ends with PSLVERR and is never applied later.
+
+6.3 APB reset alone
+===================
+
+Only the APB side of idb_apb_regs is reset. The configuration lives in the
+core domain and is kept, and traffic is not disturbed. The APB side is
+released at most 3 apb_clk cycles after apb_rst_n rises. A handshake cut by
+the reset completes whole or not at all. If the core had already seen the
+request, the access is applied, including the clear of a counter that was
+read, and only its response is lost. Otherwise it has no effect.
+
+The first access after the release completes normally. If the core is still
+closing a cut handshake, that access waits with PREADY low for up to 3 more
+apb_clk cycles.
+
+==============
+7 Operation
+==============
+
+7.1 Packet path
+===============
+
+Each Interlaken word is registered on ilkn_clk and captured by the core at
+the next mid-ilkn edge. At that edge the credit unit grants the channel a
+buffer line if it has a free one and, on an SOP, a descriptor if it has an
+unclaimed one. The ingress reads the channel's row of the reassembly state,
+computes the next state and writes it back, two core cycles per word. At SOP
+it claims the channel's head descriptor and takes its buffer offset r (the
+buffer address modulo 64). The aligner rotates the word so that packet byte
+i lands in lane (i + r) mod 64, and the word is written as one line into the
+channel's eight-line ring in the reassembly buffer.
+
+A line holds one input word. Its lanes at or above r belong to host line k
+and its lanes below r to host line k + 1. The write engine builds host beat k
+from lanes at or above r of line k and lanes below r of line k - 1, so it
+keeps the last line of each burst (the boundary line) and reads it again at
+the start of the channel's next burst. It starts a write when it holds four
+complete beats, when the packet has ended, or when the channel shows line
+XOFF, because a channel in XOFF sends no more lines and waiting for them
+would deadlock. Every write is also limited at the next 4 KB boundary and at
+the end of the buffer. Bytes beyond the buffer length are discarded.
+
+The ingress sends the write engine one packet-end record per claimed
+descriptor, in order with the channel's lines, including truncated and
+zero-line packets. The record carries the channel's line pointer after the
+packet's last line and the packet status. The engine ends a packet when the
+record at the head of the channel's queue points at the line it is about to
+read, so the order between line and end events does not matter.
+
+7.2 Completions
+===============
+
+Every payload write takes a tracker entry at its AW handshake and frees it
+at its B handshake. When the last write of a packet retires, the packet's
+length and status go to the ring manager, which appends them to the
+channel's pending records. It writes the records as one completion write
+when the channel's coalescing count (1 to 4) is reached or its timer
+expires. A group is split into two writes where it would cross the end of
+the ring or a 4 KB boundary.
+
+A completion carries one of four status values. When more than one applies,
+the first in this order is reported:
+
+===========  ====  ===============================================================
+Status       Code  Cause
+===========  ====  ===============================================================
+truncated    1     Bytes lost in the block (no free line, ilkn reset, new SOP on an open packet)
+errored      2     ilkn_rx_err set on the EOP word
+clipped      3     Packet longer than the buffer
+good         0     None of the above
+===========  ====  ===============================================================
+
+A packet that claimed a descriptor but wrote no byte has length 0 and status
+truncated.
+
+The phase bit of a completion written at done index i into a ring of size
+2^n is 1 when floor(i / 2^n) is even and 0 when it is odd. It is therefore 1
+on the first pass through the ring, 0 on the second, and so on. The 16-bit
+index wraps at a multiple of every ring size, so the rule holds across the
+wrap.
+
+7.3 Ordering
+============
+
+The block guarantees the following order, and no other:
+
+* The packets of one channel complete in arrival order, and their
+  completions are written at consecutive done indices.
+* A completion write is sent only after the B response of every payload
+  write of the packets it reports. Writes are non-bufferable (AWCACHE 0),
+  so that B comes from the final destination.
+* The payload writes of one channel use one AXI ID, and its completion
+  writes use another, so each stream completes in the order it was sent.
+* Between channels, and between one channel's payload and another channel's
+  completions, the order is free.
+* Descriptors are used in ring order, one per packet that reaches the block
+  with a descriptor available.
+
+=======================
+8 Sizes and margins
+=======================
+
+8.1 Timing budgets
+==================
+
+An SRAM read path has 1000 - 30 - 240 - 55 = 675 ps from the clock edge to
+the next register or RAM input, after the setup uncertainty, the derated
+240 ps clock-to-output and 55 ps of setup. The core and ilkn crossings are
+single-cycle 1 ns paths with 40 ps setup and 10 ps hold uncertainty. The port
+budgets below are the specification's and count from the mean clock arrival
+at the port registers.
+
+==============  ==========  ============  ===========  =====================
+Interface       Clock       Max (ps)      Min (ps)     Left inside (ps)
+==============  ==========  ============  ===========  =====================
+Interlaken      ilkn_clk    800           40           1200 - 50 = 1150
+AXI             core_clk    450           30           550 - 30 = 520
+Feedthrough     core_clk    550           30           450 - 30 = 420
+APB             apb_clk     4000          0            6000 - 300 = 5700
+==============  ==========  ============  ===========  =====================
+
+8.2 Reassembly state loop
+=========================
+
+A channel may send words back to back, so the update of its reassembly state
+must close in two core cycles. The state row is read at the core edge that
+starts the word and written at the next edge. The next state is computed
+from the RAM output in one cycle, about 600 ps against the 675 ps budget. A
+word of the same channel two core cycles later reads the written value
+through a bypass register that holds the last written channel and state, so
+the loop closes whatever the RAM returns on a read after a write.
+
+8.3 Buffer bank bandwidth
+=========================
+
+Line L = {channel, index[2:0]} lives in bank L[0] at row L[8:1], and a bank
+is four 256x128 RAMs, one per 16-byte slice. Each bank performs one line
+access per core cycle, which gives 4 accesses per ilkn cycle. At line rate
+the buffer takes 1 write per ilkn cycle and at most 1.25 reads, because the
+boundary line is read again once per burst of 4 beats. The load is therefore
+2.25 of 4 accesses (56%). A read yields to a write in the same bank and
+waits one cycle. Short runs of writes to one bank are absorbed by the eight
+lines of each channel.
+
+8.4 W channel bandwidth
+=======================
+
+The W channel carries one beat per core cycle, which is 2 beats per ilkn
+cycle. A packet of n words (L bytes) at offset r needs ceil((r + L) / 64)
+payload beats, at most n + 1. Its completion needs at most one beat, since a
+group of c records spans at most two beats and c = 1 takes exactly one. A
+packet of n words therefore needs at most n + 2 beats against 2n available,
+which fits for n of 2 or more, that is, for packets of 65 bytes and more.
+At n = 2 with count 1 the channel is exactly full. The workload (256-byte
+packets in 64-byte-aligned buffers) needs at most 5 beats in 8.
+
+8.5 Tracker depth
+=================
+
+The tracker holds TRACKER_DEPTH + TRACKER_TURNAROUND payload entries and a
+completion pool of the same capacity. TRACKER_DEPTH is a parameter of
+mainsheet_idb (default 32, accepted range 16 to 48) and the block's area
+lever. TRACKER_TURNAROUND is fixed in the design at the B-to-AW register
+turnaround, at least 2 cycles.
+
+An entry is taken at the AW handshake and freed at the B handshake.
+Write-response latency L is counted from the AW handshake to BVALID, and a
+freed entry can be taken again K = TRACKER_TURNAROUND cycles later. At line
+rate a 256-byte write leaves every 8 ns, so (L + K) / 8 entries are in use.
+With L = 8 ns x TRACKER_DEPTH this is TRACKER_DEPTH + K / 8, which the pool
+covers. A pool of TRACKER_DEPTH alone, with entries reusable one cycle after
+their response, would carry 256 x 8D / (8D + 1) Gb/s, which is 255 Gb/s at
+D = 32.
+
+At coalescing count 1 every packet also makes one completion write, which
+holds a completion entry for the same time. For 256-byte packets that is
+one completion per 8 ns, the same demand as the payload, so the completion
+pool has the payload pool's capacity. A pool of 8 entries would carry
+8 x 256 bytes per 256 ns, which is 64 Gb/s.
+
+The latency covered at line rate with 256-byte writes is given below for the
+accepted depths.
+
+=============  =================================
+TRACKER_DEPTH  Write-response latency covered
+=============  =================================
+16             128 ns
+32             256 ns
+48             384 ns
+=============  =================================
+
+8.6 Flow-control response and line threshold
+============================================
+
+A channel is XON when accept is 1, the channel is enabled, its free lines
+are at least LINE_THRESHOLD and its unclaimed descriptors are at least
+DESC_THRESHOLD. Free lines are counted at the input, before the line is
+written, and returned when the engine has read a line for the last time.
+
+The block's response R is counted from the ilkn_clk cycle in which a word is
+at the Interlaken input pins to the cycle at whose end ilkn_fc_xon shows the
+new status of its channel, both included. R is at most 4. The requirements
+allow 5, and the tighter bound is what lets the reset threshold of 4 keep
+256-byte writes. The planned pipeline takes 3 cycles:
+
+==========  ===============================================================
+ilkn cycle  Step
+==========  ===============================================================
+1           Input register captures the word
+2           Line granted, free count decremented, thresholds compared, status register
+3           64 calendar multiplexers, ilkn_fc_xon register
+==========  ===============================================================
+
+The fourth cycle is spare for a calendar pipeline stage.
+
+Take a channel whose free count equals the threshold T, and let every
+following word be for that channel. The word that makes it XOFF leaves T - 1
+free lines. The R - 1 words presented before ilkn_fc_xon shows the change
+still arrive, and so do F more words, where F is the far end's own response
+in ilkn cycles. No word is lost when T - 1 >= R - 1 + F, that is when
+F <= T - R. At the reset value of 4 this holds for a far end that honours
+XOFF in the cycle it appears (F = 0) with the 4-cycle bound, and for F = 1
+with the planned 3 cycles. Each step of the threshold buys one ilkn cycle
+(2 ns) of far-end response.
+
+The threshold also decides how large a write the engine can form. At an
+unaligned offset four complete beats need the boundary line plus four lines,
+five in all. The channel shows line XOFF when its free count falls below T,
+which is at 9 - T lines in use. With T = 4 line XOFF arrives with the fifth
+line, when four beats are complete, so a 256-byte write forms. With T = 5 it
+arrives with the fourth line, so writes to unaligned buffers are at most 192
+bytes and line rate holds only up to 6 ns x TRACKER_DEPTH of latency. In
+64-byte-aligned buffers beat k is line k alone, so writes lose their fourth
+beat one step later.
+
+The threshold is at most 7. A channel in the middle of a packet at an
+unaligned offset holds its boundary line, which alone makes no complete beat.
+With T = 8 that channel would show XOFF with 7 free lines, the far end would
+send nothing more and the packet would never end. With T = 7 it stays XON.
+The field is 3 bits wide and a write of 0 is taken as 1, so the hardware
+holds the range 1 to 7.
+
+The table gives the effect of each threshold. The last column is the
+write-response latency at which line rate holds for unaligned buffers, at
+TRACKER_DEPTH = 32.
+
+=========  =================  =================  ====================  ===============
+Threshold  F covered, R = 4   F covered, R = 3   Unaligned write, max  Latency
+=========  =================  =================  ====================  ===============
+1 to 3     Words can be lost  Words can be lost  256 bytes             256 ns
+4          0                  1                  256 bytes             256 ns
+5          1                  2                  192 bytes             192 ns
+6          2                  3                  128 bytes             128 ns
+7          3                  4                  64 bytes              64 ns
+=========  =================  =================  ====================  ===============
+
+At threshold 3 the planned 3-cycle response still covers F = 0.
+
+8.7 Descriptor threshold and prefetch depth
+===========================================
+
+Each channel holds up to 8 descriptors. The prefetcher asks for a fetch when
+the channel has at least 4 free slots and no read in flight, and a fetch
+brings up to 8 descriptors in at most two beats. A channel is XON only with
+at least DESC_THRESHOLD unclaimed descriptors (reset 4). An SOP that finds
+no descriptor is dropped whole and counted, and it claims nothing, so the
+rings stay paired.
+
+With the same worst case as for lines, the SOP that makes a channel XOFF is
+followed by R - 1 + F words. If all of them are one-word packets, no SOP is
+dropped when DESC_THRESHOLD >= R + F, which the reset value meets for F = 0.
+With packets of two words or more at most every second word is an SOP, and
+the condition becomes DESC_THRESHOLD >= 1 + floor((R - 1 + F) / 2). The reset
+value then covers F up to 4, which is more than the highest line threshold
+covers.
+
+DESC_THRESHOLD must not be set above 4. A channel whose packet is open holds
+that packet's descriptor until its last write. With 4 unclaimed descriptors
+and one open packet only 3 slots are free, so no fetch starts. With a
+threshold of 5 or more the channel shows XOFF, the far end stops in the
+middle of the packet, the descriptor is never released and the channel
+stops for good. With 4 or less, a channel in XOFF has at most 3 unclaimed
+descriptors and 4 free slots once its finished packets are written, so a
+fetch always follows.
+
+A fetch starts with at least 4 slots free, so it brings at least 4
+descriptors except at the ring end. With all 64 channels equally loaded by
+2-word packets at line rate, one packet arrives every 4 ns, so 64 x 4
+descriptors last 1,024 ns. Descriptor read latency up to that figure keeps
+line rate, and 256-byte packets allow twice as much.
+
+8.8 Ring context port
+=====================
+
+The ring context is a single-port 64x256 RAM. Each operation is a
+read-modify-write that reads at one edge and writes at the next, so the port
+serves one operation per 2 core cycles. Operations are served in this order
+of priority: the sweep after core reset, completions from the tracker, fetch
+requests, APB accesses, timer flushes. Packets of two words or more arrive at
+most once per 2 ilkn cycles, so completions use at most half of the port and
+fetches, at least 4 descriptors each, at most an eighth. The remaining three
+eighths serve APB and timer flushes.
+
+8.9 One-word packets
+====================
+
+The requirements ask for one word per ilkn_clk cycle without a packet size.
+This specification keeps line rate for packets of 65 bytes and more and
+records the difference as a conflict with the requirements. For one-word
+packets two resources set the rate:
+
+* The W channel. A one-word packet that crosses a host 64-byte line needs 2
+  payload beats plus its share of a completion beat. At count 4, with groups
+  starting at multiples of 4, that is 2.25 beats against 2, giving
+  256 x 2 / 2.25 = 228 Gb/s. At count 1 it is 3 beats, giving
+  256 x 2 / 3 = 171 Gb/s.
+* The ring context port. Every packet takes one operation, and every fetch
+  of f descriptors (4 to 8) one more, against one operation per ilkn cycle.
+  This caps one-word packets at f / (f + 1) of line rate, between 205 and
+  228 Gb/s, whether or not they cross a host line.
+
+The lower of the two limits applies. The excess is held off by XOFF and no
+packet is lost.
+
+8.10 Hold buffers
+=================
+
+Hold buffers must stay under 10% of standard-cell area, reported by path
+class. The planned shares are given below. Without the measures listed, the
+estimate reaches 9.6 to 12.1%, because with core and ilkn means 50 ps apart
+and 80 ps of skew each crossing bit needs about 113 ps of padding.
+
+========  =================================================  =====
+Class     Paths                                              Share
+========  =================================================  =====
+Port      About 1,640 inputs at 30 or 40 ps minimum delay    2.0%
+Macro     1,680 RAM inputs with about 50 ps of hold          3.5%
+Crossing  ilkn and core paths, trees balanced within 15 ps   1.5%
+Scan      Shift paths between neighbouring flops             1.5%
+Total                                                        8.5%
+========  =================================================  =====
+
+The total leaves 1.5% of margin. The report by class is made after the first
+clock tree and after routing. Neither has been produced yet.
+
+=================
+9 Physical plan
+=================
+
+9.1 Outline
+===========
+
+The outline is a rectangle 1.4 times as wide as it is tall, sized for 52%
+utilization (cells and macros over the core area). The core area and its
+sides follow from the macro area A_m and the cell area A_c::
+
+   A      = (A_m + A_c) / 0.52
+   width  = sqrt(1.4 x A)
+   height = width / 1.4
+
+The macro area is fixed at 10 x 16.72 x 84.0 + 33.25 x 46.8 + 14.63 x 6.0 =
+15,689 um2. The planning row uses an estimate of the cell area. The row from
+the first synthesis is filled in from that run.
+
+==========================  ==================  ==================  ==================  ==================
+Basis                       A_c (um2)           A (um2)             Width (um)          Height (um)
+==========================  ==================  ==================  ==================  ==================
+Planning estimate           7,000               43,632              247                 177
+From the first synthesis    (first synthesis)   (first synthesis)   (first synthesis)   (first synthesis)
+==========================  ==================  ==================  ==================  ==================
+
+9.2 Floorplan
+=============
+
+The ten 256x128 RAMs set the floorplan. Each is 84 um tall in a core about
+177 um tall, so only one row of them fits. The floorplan is fixed as
+follows:
+
+* South row. All ten 256x128 RAMs stand as five facing pairs flush with the
+  core's south edge. Each pair is a bank 0 RAM mirrored with pins east and a
+  bank 1 RAM with pins west, around a channel of at least 14 um that holds
+  the pair's RAM-side registers and hold buffers. The four buffer pairs, one
+  per 16-byte slice, run from the west, and the descriptor pair stands at
+  the east end under the AXI read registers. Pairs stand back to back, so
+  the row is 5 x (2 x 16.72 + 14) = 237.2 um wide. The sliver left at the
+  west end is blocked. If the first synthesis gives a core of 251.2 um or
+  more, a west band of at least 14 um may stand beside the row instead.
+* Band above the row, about 93 um. The Interlaken input registers, the
+  ingress and the 64x28 RAM are in the west next to the Interlaken input pins, then
+  the burst aligner and the credit and calendar unit. The ring manager with
+  the 64x256 RAM flush with the north edge is in the middle, and the write
+  engine, tracker and AXI registers are in the east.
+* Feedthrough. Each ft_in pin on the north edge is at the same x as its
+  ft_out pin on the south edge, in the west half, so each bit runs straight.
+  Stage 1 sits along the north edge and stage 2 just above the RAM row. The
+  bits route on M5 and M7 over the RAMs, whose obstructions stop at M4. The
+  other south-edge pins reach the band the same way.
+
+Macros stand flush with the core edges, and rows narrower than 14 um beside a
+macro are blocked, because they would get no taps.
+
+9.3 Pins
+========
+
+Pins are placed by script. The sides, layers and counts are these:
+
+================  ==========================  ==========  =====
+Interface         Side                        Layers      Pins
+================  ==========================  ==========  =====
+Interlaken        West, above the RAM row     M4, M6      595
+AXI               East, whole edge            M4, M6      1,276
+ft_in             North, west half            M5, M7      576
+ft_out            South, west half            M5, M7      576
+APB               South, east half            M5, M7      87
+Scan              South, east half            M5, M7      51
+================  ==========================  ==========  =====
+
+Each count includes the interface's clock and reset pins, which sit beside
+it (core_clk and core_rst_n with AXI). The west edge above the row offers
+about 1,950 M4 and 1,460 M6 tracks for the Interlaken pins. The wires of the
+lower part of the east edge route over the descriptor pair on M6.
+
+9.4 Power
+=========
+
+M1 and M2 follow the standard-cell rails. M5 and M6 carry straps over the
+logic and over the RAMs, which tie to their M4 pins. M8 and M9 form the mesh
+that carries the block's supply pins. Signals use M1 to M7. The static drop
+limit is 2% per rail, computed with 3 mW for each 256x128, 1.5 mW for the
+64x256 and 0.4 mW for the 64x28.
+
+9.5 Clock trees
+===============
+
+Each functional domain has one tree, rooted at its idb_clock_mux. The RAM
+clock pins are taken off the macro tree and hung on the register tree.
+Insertion delay is at most 350 ps and skew at most 80 ps in each domain, and
+the core and ilkn mean insertion delays are within 50 ps of each other (15 ps
+planned, section 5.2). These figures and the hold-buffer shares are measured
+by the project's own scripts.
+
+9.6 Scan
+========
+
+Flops are swapped for SDFH cells and stitched by location after global
+placement into 24 chains whose lengths are within 5% of each other. A DLLx1
+lockup latch is placed wherever a chain changes domain, and no chain ends on
+the first stage of a synchroniser.
+
+9.7 Cells
+=========
+
+LVT is the base library. SLVT is allowed on at most 32% of cells. Hold
+buffers use the HB delay cells, which the platform's stock dont-use list bars
+and the flow allows.
