@@ -1,0 +1,512 @@
+// ============================================================================
+// idb_apb_regs.sv: APB3 slave and core-domain control registers
+// ============================================================================
+
+module idb_apb_regs (
+  input  logic        apb_clk,
+  input  logic        apb_reset,
+  input  logic        core_clk,
+  input  logic        core_reset,
+
+  input  logic [15:0] apb_paddr,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  input  logic        ready,
+  input  logic        ilkn_active,
+
+  output logic [2:0]  line_threshold,
+  output logic [3:0]  desc_threshold,
+  output logic [15:0] coalesce_timer,
+  output logic [63:0] chan_enable,
+  output logic        cal_wr_valid,
+  output logic [5:0]  cal_wr_slot,
+  output logic [5:0]  cal_wr_chan,
+  output logic [5:0]  cal_rd_slot,
+  input  logic [5:0]  cal_rd_chan,
+
+  output logic        ctx_req,
+  output logic        ctx_write,
+  output logic [5:0]  ctx_chan,
+  output logic [2:0]  ctx_reg,
+  output logic [31:0] ctx_wdata,
+  input  logic        ctx_ack,
+  input  logic [31:0] ctx_rdata,
+
+  input  logic        drop_nodesc,
+  input  logic        drop_noline,
+  input  logic        drop_reset,
+  input  logic        drop_protocol,
+  input  logic        axi_berror,
+  input  logic        axi_rerror
+);
+
+  localparam logic [31:0] IDENTITY = 32'h1DB0_0001;
+  localparam int COUNTERS = 5;
+
+  // word addresses
+  localparam logic [13:0] ADDR_ID             = 14'h000;
+  localparam logic [13:0] ADDR_STATUS         = 14'h001;
+  localparam logic [13:0] ADDR_LINE_THRESHOLD = 14'h004;
+  localparam logic [13:0] ADDR_DESC_THRESHOLD = 14'h005;
+  localparam logic [13:0] ADDR_TIMER          = 14'h006;
+  localparam logic [13:0] ADDR_COUNTER_FIRST  = 14'h008;
+  localparam logic [13:0] ADDR_ENABLE_LOW     = 14'h010;
+  localparam logic [13:0] ADDR_ENABLE_HIGH    = 14'h011;
+
+  // --------------------------------------------------------------------------
+  // Domain crossings
+  // --------------------------------------------------------------------------
+
+  logic apb_req;
+  logic req_sync;
+  logic core_active;
+  logic core_busy;
+  logic core_ack;
+  logic active_sync;
+  logic busy_sync;
+  logic ack_sync;
+
+  idb_sync #(
+    .WIDTH (1)
+  ) u_req_sync (
+    .clk   (core_clk),
+    .reset (core_reset),
+    .in    (apb_req),
+    .out   (req_sync)
+  );
+
+  idb_sync #(
+    .WIDTH (3)
+  ) u_ack_sync (
+    .clk   (apb_clk),
+    .reset (apb_reset),
+    .in    ({core_active, core_busy, core_ack}),
+    .out   ({active_sync, busy_sync, ack_sync})
+  );
+
+  // --------------------------------------------------------------------------
+  // APB side
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_ISSUE,
+    APB_WAIT,
+    APB_RESPOND
+  } apb_state_t;
+
+  apb_state_t  apb_state;
+  logic [1:0]  settle;
+  logic        settled;
+  logic [13:0] held_addr;
+  logic [31:0] held_wdata;
+  logic        held_write;
+  logic [31:0] resp_data;
+  logic        resp_error;
+
+  // The synchronisers restart from zero with the APB reset, so their outputs
+  // are trusted only after two clocks.
+  always_ff @(posedge apb_clk) begin
+    if (apb_reset) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign settled = settle[1];
+
+  // byte offset, ignored
+  logic paddr_low_unused;
+
+  assign paddr_low_unused = |apb_paddr[1:0];
+
+  // Held request fields are not reset. After an APB reset the core may still
+  // be taking the request that was cut, and it must see stable fields.
+  // A transfer is taken in its access phase, which also picks up a master
+  // already in the access phase when the APB reset ends.
+  always_ff @(posedge apb_clk) begin
+    if (apb_state == APB_IDLE && apb_psel && apb_penable) begin
+      held_addr  <= apb_paddr[15:2];
+      held_wdata <= apb_pwdata;
+      held_write <= apb_pwrite;
+    end
+  end
+
+  // A new request waits until the core has dropped both busy and ack, which
+  // covers a request still running from before an APB reset. A request cut by
+  // a core reset ends at once with an error. The core never applies it after
+  // the reset, because it answers a request that it finds high on leaving
+  // reset with an error, and anything applied before is cleared by the reset.
+  always_ff @(posedge apb_clk) begin
+    if (apb_reset) begin
+      apb_state   <= APB_IDLE;
+      apb_req     <= 1'b0;
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata  <= 32'd0;
+    end else begin
+      case (apb_state)
+        APB_IDLE: begin
+          if (apb_psel && apb_penable) begin
+            apb_state <= APB_ISSUE;
+          end
+        end
+
+        APB_ISSUE: begin
+          if (settled && !active_sync) begin
+            apb_state   <= APB_RESPOND;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= 1'b1;
+            apb_prdata  <= 32'd0;
+          end else if (settled && !busy_sync && !ack_sync) begin
+            apb_state <= APB_WAIT;
+            apb_req   <= 1'b1;
+          end
+        end
+
+        APB_WAIT: begin
+          if (ack_sync) begin
+            apb_state   <= APB_RESPOND;
+            apb_req     <= 1'b0;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= resp_error;
+            apb_prdata  <= resp_data;
+          end else if (!active_sync) begin
+            apb_state   <= APB_RESPOND;
+            apb_req     <= 1'b0;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= 1'b1;
+            apb_prdata  <= 32'd0;
+          end
+        end
+
+        default: begin
+          apb_state   <= APB_IDLE;
+          apb_pready  <= 1'b0;
+          apb_pslverr <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Core side handshake
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    CORE_IDLE,
+    CORE_EXECUTE,
+    CORE_CONTEXT,
+    CORE_DONE
+  } core_state_t;
+
+  core_state_t core_state;
+  logic        armed;
+  logic [13:0] core_addr;
+  logic [31:0] core_wdata;
+  logic        core_write;
+  logic        hit_global;
+  logic        hit_calendar;
+  logic        hit_context;
+  logic [31:0] global_rdata;
+  logic        global_write;
+  logic        carry_wait;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      core_active <= 1'b0;
+    end else begin
+      core_active <= 1'b1;
+    end
+  end
+
+  // A request already high when the core leaves reset was cut by that reset.
+  // It is answered with an error. Only a low request seen after the
+  // synchroniser has refilled from its reset value arms the core.
+  logic [1:0] core_settle;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      core_settle <= 2'b00;
+    end else begin
+      core_settle <= {core_settle[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      armed <= 1'b0;
+    end else if (core_settle[1] && !req_sync) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_IDLE && req_sync) begin
+      core_addr  <= held_addr;
+      core_wdata <= held_wdata;
+      core_write <= held_write;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      core_state <= CORE_IDLE;
+      core_busy  <= 1'b0;
+      core_ack   <= 1'b0;
+      ctx_req    <= 1'b0;
+    end else begin
+      case (core_state)
+        CORE_IDLE: begin
+          if (req_sync && !armed) begin
+            core_state <= CORE_DONE;
+            core_busy  <= 1'b1;
+            core_ack   <= 1'b1;
+          end else if (req_sync) begin
+            core_state <= CORE_EXECUTE;
+            core_busy  <= 1'b1;
+          end
+        end
+
+        CORE_EXECUTE: begin
+          if (hit_context) begin
+            core_state <= CORE_CONTEXT;
+            ctx_req    <= 1'b1;
+          end else if (!carry_wait) begin
+            core_state <= CORE_DONE;
+            core_ack   <= 1'b1;
+          end
+        end
+
+        CORE_CONTEXT: begin
+          if (ctx_ack) begin
+            core_state <= CORE_DONE;
+            core_ack   <= 1'b1;
+            ctx_req    <= 1'b0;
+          end
+        end
+
+        default: begin
+          if (!req_sync) begin
+            core_state <= CORE_IDLE;
+            core_busy  <= 1'b0;
+            core_ack   <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Response fields have no reset. They stay stable while ack is high and are
+  // rewritten before every rising ack.
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_IDLE && req_sync && !armed) begin
+      resp_error <= 1'b1;
+      resp_data  <= 32'd0;
+    end else if (core_state == CORE_EXECUTE && !hit_context && !carry_wait) begin
+      resp_error <= !(hit_global || hit_calendar);
+      resp_data  <= global_rdata;
+    end else if (core_state == CORE_CONTEXT && ctx_ack) begin
+      resp_error <= 1'b0;
+      resp_data  <= ctx_rdata;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Address decode
+  // --------------------------------------------------------------------------
+
+  logic [COUNTERS-1:0] counter_read;
+  logic [31:0]         event_count [COUNTERS];
+  logic [15:0]         count_low   [COUNTERS];
+  logic [15:0]         count_high  [COUNTERS];
+  logic [COUNTERS-1:0] carry;
+
+  assign hit_calendar = core_addr[13:6] == 8'h01;
+  assign hit_context  = core_addr[13:9] == 5'b00010;
+  assign global_write = core_state == CORE_EXECUTE && core_write;
+
+  always_comb begin
+    hit_global   = 1'b1;
+    global_rdata = 32'd0;
+    counter_read = '0;
+    carry_wait   = 1'b0;
+
+    if (hit_calendar) begin
+      global_rdata = {26'd0, cal_rd_chan};
+    end else begin
+      case (core_addr)
+        ADDR_ID: begin
+          global_rdata = IDENTITY;
+        end
+        ADDR_STATUS: begin
+          global_rdata = {30'd0, ilkn_active, ready};
+        end
+        ADDR_LINE_THRESHOLD: begin
+          global_rdata = {29'd0, line_threshold};
+        end
+        ADDR_DESC_THRESHOLD: begin
+          global_rdata = {28'd0, desc_threshold};
+        end
+        ADDR_TIMER: begin
+          global_rdata = {16'd0, coalesce_timer};
+        end
+        ADDR_ENABLE_LOW: begin
+          global_rdata = chan_enable[31:0];
+        end
+        ADDR_ENABLE_HIGH: begin
+          global_rdata = chan_enable[63:32];
+        end
+        default: begin
+          hit_global = 1'b0;
+          for (int i = 0; i < COUNTERS; i++) begin
+            if (core_addr == ADDR_COUNTER_FIRST + 14'(i)) begin
+              hit_global      = 1'b1;
+              global_rdata    = event_count[i];
+              carry_wait      = carry[i];
+              counter_read[i] = core_state == CORE_EXECUTE && !core_write && !carry[i];
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Global registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      line_threshold <= 3'd4;
+      desc_threshold <= 4'd4;
+      coalesce_timer <= 16'd256;
+      chan_enable    <= 64'd0;
+    end else if (global_write) begin
+      case (core_addr)
+        ADDR_LINE_THRESHOLD: begin
+          line_threshold <= core_wdata[2:0] == 3'd0 ? 3'd1 : core_wdata[2:0];
+        end
+        // Larger values are taken as 4. A fetch needs four free slots, so a
+        // channel that holds an open packet could never reach 5 and would stay
+        // XOFF in mid-packet.
+        ADDR_DESC_THRESHOLD: begin
+          desc_threshold <= core_wdata[3:0] > 4'd4 ? 4'd4 : core_wdata[3:0];
+        end
+        ADDR_TIMER: begin
+          coalesce_timer <= core_wdata[15:0];
+        end
+        ADDR_ENABLE_LOW: begin
+          chan_enable[31:0] <= core_wdata;
+        end
+        ADDR_ENABLE_HIGH: begin
+          chan_enable[63:32] <= core_wdata;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // calendar access
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      cal_wr_valid <= 1'b0;
+    end else begin
+      cal_wr_valid <= global_write && hit_calendar;
+    end
+  end
+
+  assign cal_wr_slot = core_addr[5:0];
+  assign cal_wr_chan = core_wdata[5:0];
+  assign cal_rd_slot = core_addr[5:0];
+
+  // ring context access
+  assign ctx_write = core_write;
+  assign ctx_chan  = core_addr[8:3];
+  assign ctx_reg   = core_addr[2:0];
+  assign ctx_wdata = core_wdata;
+
+  // --------------------------------------------------------------------------
+  // Event counters
+  // --------------------------------------------------------------------------
+
+  logic [1:0] event_add [COUNTERS];
+
+  // Events are registered on entry, away from their sources' logic.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        event_add[i] <= 2'd0;
+      end
+    end else begin
+      event_add[0] <= {1'b0, drop_nodesc};
+      event_add[1] <= {1'b0, drop_noline};
+      event_add[2] <= {1'b0, drop_reset};
+      event_add[3] <= {1'b0, drop_protocol};
+      event_add[4] <= {axi_berror & axi_rerror, axi_berror ^ axi_rerror};
+    end
+  end
+
+  // Each counter is two 16-bit halves. A carry out of the low half reaches
+  // the high half one cycle later, which keeps the carry chain short. A read
+  // waits in CORE_EXECUTE while its counter has a carry in flight.
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      event_count[i] = {count_high[i], count_low[i]};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      logic [15:0] below_zero;
+      logic [15:1] below_one;
+      logic [15:0] low_sum;
+      logic        low_wrap;
+      logic        full;
+
+      for (int b = 0; b < 16; b++) begin
+        below_zero[b] = &(count_low[i] | (16'hFFFF << b));
+      end
+      for (int b = 1; b < 16; b++) begin
+        below_one[b] = &(count_low[i] | (16'hFFFF << b) | 16'd1);
+      end
+
+      low_sum  = count_low[i];
+      low_wrap = 1'b0;
+      if (event_add[i] == 2'd1) begin
+        low_sum  = count_low[i] ^ below_zero;
+        low_wrap = &count_low[i];
+      end else if (event_add[i] == 2'd2) begin
+        low_sum  = count_low[i] ^ {below_one, 1'b0};
+        low_wrap = &count_low[i][15:1];
+      end
+
+      full = &count_high[i] & !carry[i];
+
+      if (core_reset) begin
+        count_low[i]  <= 16'd0;
+        count_high[i] <= 16'd0;
+        carry[i]      <= 1'b0;
+      end else if (counter_read[i]) begin
+        count_low[i]  <= {14'd0, event_add[i]};
+        count_high[i] <= 16'd0;
+        carry[i]      <= 1'b0;
+      end else if (full && low_wrap) begin
+        count_low[i]  <= 16'hFFFF;
+      end else begin
+        count_low[i]  <= low_sum;
+        count_high[i] <= count_high[i] + {15'd0, carry[i]};
+        carry[i]      <= low_wrap;
+      end
+    end
+  end
+
+endmodule
