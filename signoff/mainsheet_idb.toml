@@ -52,6 +52,21 @@ modes    = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Scan inputs are free in func, so that the flow repairs shift paths. Their
+# budget is the project's own and leaves room for the scan_en tree.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en"]
+modes     = ["func"]
+input_ns  = [0.030, 0.100]
+output_ns = [0.030, 0.100]
+
+# Functional ports are timed against scan_clk in shift, at the APB budget.
+[[timing.port]]
+name      = ["ilkn_*", "axi_*", "ft_*", "apb_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"

@@ -1,0 +1,700 @@
+// ============================================================================
+// idb_tb_runs.svh: run sequences selected by +test
+// ============================================================================
+
+  // --------------------------------------------------------------------------
+  // Common steps
+  // --------------------------------------------------------------------------
+
+  task automatic set_defaults();
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    watchdog_ns = 120000.0;
+    response_latency = int'(8.0 * TRACKER_DEPTH / period_ns);
+    response_jitter = 0;
+    read_latency = 40;
+    read_interleave = 0;
+    awready_percent = 100;
+    wready_percent = 100;
+    arready_percent = 100;
+    error_responses = 0;
+    error_responses_sent = 0;
+    core_reset_armed = 0;
+    core_reset_fire = 0;
+    host_on = 1;
+    host_batch = 1;
+    enabled_model = '0;
+    desc_threshold_model = 4;
+    coalesce_timer = 256;
+    source_on = 0;
+    source_stop = 0;
+    ignore_xoff = 0;
+    idle_percent = 0;
+    stick_percent = 0;
+    length_min = 256;
+    length_max = 1024;
+    length_step = 1;
+    error_percent = 0;
+    orphan_words = 0;
+    orphans_sent = 0;
+    abandon_percent = 0;
+    abandoned_packets = 0;
+    source_channels = '0;
+    for (int c = 0; c < 64; c++)
+      packets_left[c] = -1;
+    last_chan = 0;
+    words_sent = 0;
+    window_open = 0;
+    window_words = 0;
+    window_cycles = 0;
+    xoff_check_on = 1;
+    desc_check_on = 1;
+    ilkn_quiet_until = 0;
+  endtask
+
+  function automatic void spread_jitter();
+    for (int id = 0; id < 128; id++)
+      jitter_of_id[id] = scoreboard.random.range(0, response_jitter);
+  endfunction
+
+  // Two timer ticks, plus one write-response latency for a completion write
+  // that waits for a free completion entry.
+  function automatic int flush_limit();
+    return 2 * coalesce_timer + response_latency + response_jitter + 200;
+  endfunction
+
+  function automatic bit source_idle();
+    for (int c = 0; c < 64; c++)
+      if (scoreboard.channels[c].current != null)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_ns(input real time_ns);
+    #(time_ns);
+  endtask
+
+  task automatic configure(input logic [63:0] mask, input int size_log2, input int count, input bit progressive);
+    logic [63:0] done_mask;
+    done_mask = '0;
+    for (int c = 0; c < 64; c++) begin
+      if (!mask[c])
+        continue;
+      setup_channel(c, size_log2, (count > 0) ? count : scoreboard.random.range(1, 4), 1 << size_log2, 0);
+      done_mask[c] = 1;
+      if (progressive && c % 16 == 15)
+        enable_channels(done_mask);
+    end
+    enable_channels(mask);
+  endtask
+
+  function automatic bit packets_pending();
+    for (int c = 0; c < 64; c++)
+      if (source_channels[c] && packets_left[c] > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic drain();
+    longint limit;
+    limit = core_cycle + longint'(60000.0 / period_ns);
+    while (packets_pending() && core_cycle < limit)
+      @(posedge core_clk);
+    source_stop = 1;
+    while (!source_idle() && core_cycle < limit)
+      @(posedge core_clk);
+    while (!scoreboard.drained() && core_cycle < limit)
+      @(posedge core_clk);
+    while (core_cycle - last_write_cycle < longint'(2 * coalesce_timer + 400) && core_cycle < limit)
+      @(posedge core_clk);
+    if (core_cycle >= limit)
+      report_error("drain did not finish");
+    source_on = 0;
+    void'(scoreboard.close_run());
+  endtask
+
+  // The window bounds are printed as figures so that the power analysis can
+  // take the same steady window.
+  task automatic measure(input int cycles, input string figure);
+    real rate;
+    real start_ns;
+    @(negedge ilkn_clk);
+    window_words = 0;
+    window_cycles = 0;
+    window_open = 1;
+    start_ns = $realtime;
+    repeat (cycles)
+      @(negedge ilkn_clk);
+    window_open = 0;
+    rate = real'(window_words) * 512.0 / (real'(window_cycles) * 2.0 * period_ns);
+    $display("FIGURE %s %0.2f", figure, rate);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    $display("window: %0d words in %0d ilkn cycles", window_words, window_cycles);
+  endtask
+
+  task automatic read_counters(output int values[5]);
+    logic [31:0] data;
+    apb_read(REG_DROP_NODESC, data);
+    values[0] = int'(data);
+    apb_read(REG_DROP_NOLINE, data);
+    values[1] = int'(data);
+    apb_read(REG_DROP_RESET, data);
+    values[2] = int'(data);
+    apb_read(REG_DROP_PROTOCOL, data);
+    values[3] = int'(data);
+    apb_read(REG_AXI_ERRORS, data);
+    values[4] = int'(data);
+    $display("counters: nodesc %0d noline %0d reset %0d protocol %0d axi_errors %0d, packets skipped %0d",
+             values[0], values[1], values[2], values[3], values[4], scoreboard.skipped);
+  endtask
+
+  task automatic expect_clean_counters();
+    int values[5];
+    read_counters(values);
+    if (values[0] != 0 || values[1] != 0 || values[2] != 0 || values[3] != orphans_sent ||
+        values[4] != error_responses_sent)
+      report_error($sformatf("drop counters %0d %0d %0d %0d, AXI errors %0d (expected %0d protocol drops, %0d errors)",
+                             values[0], values[1], values[2], values[3], values[4], orphans_sent,
+                             error_responses_sent));
+  endtask
+
+  // Checks COMP_DONE and DESC_FETCH of up to four channels against the host.
+  task automatic check_ring_registers(input logic [63:0] mask);
+    logic [31:0]   data;
+    channel_record channel;
+    int            checked;
+    int            ahead;
+    checked = 0;
+    for (int c = 0; c < 64 && checked < 4; c++) begin
+      if (!mask[c])
+        continue;
+      channel = scoreboard.channels[c];
+      apb_expect(channel_register(c, RING_DONE), 32'(channel.done & 16'hFFFF), $sformatf("COMP_DONE[%0d]", c));
+      apb_read(channel_register(c, RING_FETCH), data);
+      ahead = (int'(data[15:0]) - channel.done) & 16'hFFFF;
+      if (ahead > channel.producer - channel.done)
+        report_error($sformatf("DESC_FETCH[%0d] %0d beyond producer %0d (done %0d)", c, data[15:0],
+                               channel.producer, channel.done));
+      checked++;
+    end
+  endtask
+
+  task automatic summary();
+    $display("summary: %0d words sent, %0d completions, %0d payload writes, %0d completion writes",
+             words_sent, scoreboard.completions, scoreboard.payload_writes, scoreboard.completion_writes);
+    $display("summary: status good %0d truncated %0d errored %0d clipped %0d, %0d short groups, %0d split bursts",
+             scoreboard.status_count[0], scoreboard.status_count[1], scoreboard.status_count[2],
+             scoreboard.status_count[3], scoreboard.short_groups, scoreboard.boundary_bursts);
+    $display("summary: %0d packets cut by a new SOP, %0d words outside packets", abandoned_packets, orphans_sent);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Line rate
+  // --------------------------------------------------------------------------
+
+  // Every channel with aligned buffers and whole 256-byte packets. The small
+  // variant sends 256-byte packets with one completion per write.
+  task automatic run_workload(input bit small_packets);
+    logic [63:0] mask = '1;
+    length_min = 256;
+    length_max = small_packets ? 256 : 1024;
+    length_step = 256;
+    scoreboard.buffer_offset = 0;
+    scoreboard.buffer_length_min = 1024;
+    scoreboard.buffer_length_max = 1024;
+    host_batch = 16;
+    wait_ready();
+    source_on = 1;
+    configure(mask, 6, small_packets ? 1 : 4, 1);
+    wait_ns(1500.0);
+    measure(4000, small_packets ? "small_gbps" : "rx_gbps");
+    drain();
+    summary();
+    expect_clean_counters();
+    check_ring_registers(mask);
+  endtask
+
+  task automatic run_unaligned();
+    logic [63:0] mask = '1;
+    length_min = 1024;
+    length_max = 2048;
+    scoreboard.buffer_offset = 16;
+    scoreboard.buffer_length_min = 2048;
+    scoreboard.buffer_length_max = 2048;
+    host_batch = 16;
+    wait_ready();
+    source_on = 1;
+    configure(mask, 5, 4, 1);
+    wait_ns(1500.0);
+    measure(3000, "unaligned_gbps");
+    drain();
+    summary();
+    expect_clean_counters();
+    check_ring_registers(mask);
+  endtask
+
+  // One channel back to back, then every channel interleaved. The other
+  // channels are set up while the first one runs.
+  task automatic run_offset2();
+    length_min = 3000;
+    length_max = 9000;
+    stick_percent = 100;
+    scoreboard.buffer_offset = 2;
+    scoreboard.buffer_length_min = 9216;
+    scoreboard.buffer_length_max = 9216;
+    host_batch = 8;
+    wait_ready();
+    for (int c = 1; c < 64; c++)
+      packets_left[c] = 0;
+    packets_left[0] = 6;
+    configure(64'h1, 5, 4, 0);
+    source_on = 1;
+    for (int c = 1; c < 64; c++)
+      setup_channel(c, 5, 4, 32, 0);
+    while (packets_left[0] != 0 || !source_idle() || !scoreboard.drained())
+      @(posedge core_clk);
+    $display("offset2: one channel done at %0.0f ns", $realtime);
+    length_min = 1400;
+    length_max = 2000;
+    stick_percent = 0;
+    for (int c = 0; c < 64; c++)
+      packets_left[c] = 2;
+    enable_channels('1);
+    drain();
+    summary();
+    expect_clean_counters();
+    check_ring_registers(64'h8000_0000_0000_0001);
+  endtask
+
+  task automatic run_short();
+    logic [63:0] mask = 64'h0000_0000_0000_FFFF;
+    length_min = 64;
+    length_max = 64;
+    scoreboard.buffer_offset = 2;
+    scoreboard.buffer_length_min = 128;
+    scoreboard.buffer_length_max = 128;
+    host_batch = 32;
+    wait_ready();
+    source_on = 1;
+    configure(mask, 7, 4, 0);
+    wait_ns(1000.0);
+    measure(2000, "short_gbps");
+    drain();
+    summary();
+    expect_clean_counters();
+    check_ring_registers(mask);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Drops
+  // --------------------------------------------------------------------------
+
+  task automatic run_ignore_xoff();
+    logic [63:0] mask = 64'hF;
+    int          values[5];
+    int          truncated;
+    ignore_xoff = 1;
+    desc_check_on = 0;
+    scoreboard.allow_skip = 1;
+    scoreboard.allow_truncate = 1;
+    length_min = 100;
+    length_max = 900;
+    stick_percent = 30;
+    wready_percent = 40;
+    awready_percent = 60;
+    scoreboard.buffer_offset = -1;
+    scoreboard.buffer_length_min = 1024;
+    scoreboard.buffer_length_max = 1024;
+    host_batch = 4;
+    wait_ready();
+    configure(mask, 3, 2, 0);
+    source_on = 1;
+    wait_ns(3000.0);
+    drain();
+    summary();
+    truncated = scoreboard.status_count[STATUS_TRUNCATED];
+    read_counters(values);
+    if (values[0] != scoreboard.skipped)
+      report_error($sformatf("DROP_NODESC %0d, but %0d packets got no descriptor", values[0], scoreboard.skipped));
+    $display("ignore_xoff: %0d truncated packets lost %0d words", truncated, scoreboard.lost_words);
+    if (values[1] < truncated || values[1] > words_sent)
+      report_error($sformatf("DROP_NOLINE %0d, but %0d packets were truncated", values[1], truncated));
+    if (values[2] != 0 || values[4] != 0)
+      report_error($sformatf("DROP_RESET %0d AXI_ERRORS %0d, expected zero", values[2], values[4]));
+    if (values[0] == 0 && values[1] == 0)
+      report_error("no packet was dropped, so the run tested nothing");
+    check_ring_registers(mask);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Rings, boundaries and thresholds
+  // --------------------------------------------------------------------------
+
+  task automatic run_ring_wrap();
+    logic [63:0] mask = 64'hF;
+    length_min = 100;
+    length_max = 1500;
+    stick_percent = 90;
+    scoreboard.buffer_offset = -1;
+    scoreboard.buffer_length_min = 200;
+    scoreboard.buffer_length_max = 1600;
+    scoreboard.straddle_percent = 60;
+    response_jitter = 12;
+    abandon_percent = 1;
+    spread_jitter();
+    scoreboard.flush_limit = flush_limit();
+    for (int c = 0; c < 64; c++)
+      packets_left[c] = 28;
+    wait_ready();
+    for (int c = 0; c < 4; c++)
+      setup_channel(c, 3, (c % 2 == 0) ? 3 : 4, 8, c % 2 == 1);
+    enable_channels(mask);
+    source_on = 1;
+    drain();
+    summary();
+    expect_clean_counters();
+    check_ring_registers(mask);
+  endtask
+
+  task automatic run_threshold_max();
+    logic [63:0] mask = 64'hF;
+    length_min = 65;
+    length_max = 128;
+    scoreboard.buffer_offset = -1;
+    scoreboard.buffer_length_min = 256;
+    scoreboard.buffer_length_max = 256;
+    for (int c = 0; c < 64; c++)
+      packets_left[c] = 16;
+    coalesce_timer = 0;
+    scoreboard.timer_off = 1;
+    wait_ready();
+    apb_write(REG_LINE_THRESHOLD, 7);
+    apb_expect(REG_LINE_THRESHOLD, 7, "LINE_THRESHOLD");
+    apb_write(REG_COALESCE_TIMER, 0);
+    configure(mask, 4, 2, 0);
+    source_on = 1;
+    drain();
+    summary();
+    expect_clean_counters();
+    check_ring_registers(mask);
+  endtask
+
+  task automatic run_mixed();
+    logic [63:0] mask = 64'h0000_0100_0000_0F0F;
+    logic [31:0] data;
+    length_min = 1;
+    length_max = 2000;
+    error_percent = 10;
+    idle_percent = 10;
+    stick_percent = 40;
+    awready_percent = 80;
+    wready_percent = 85;
+    arready_percent = 70;
+    response_jitter = 24;
+    read_interleave = 1;
+    read_latency = 60;
+    error_responses = 3;
+    orphan_words = 3;
+    abandon_percent = 1;
+    coalesce_timer = 64;
+    scoreboard.buffer_offset = -1;
+    scoreboard.buffer_length_min = 64;
+    scoreboard.buffer_length_max = 2100;
+    scoreboard.straddle_percent = 30;
+    scoreboard.largest_percent = 3;
+    scoreboard.address_high = 64'h0000_00A5_0000_0000;
+    spread_jitter();
+    scoreboard.flush_limit = flush_limit();
+    for (int c = 0; c < 64; c++)
+      packets_left[c] = 20;
+    wait_ready();
+    apb_write(REG_COALESCE_TIMER, 32'(coalesce_timer));
+    apb_write(REG_DESC_THRESHOLD, 2);
+    desc_threshold_model = 2;
+    for (int s = 0; s < 4; s++)
+      write_calendar(s, 3 - s);
+    write_calendar(8, 11);
+    write_calendar(11, 8);
+    write_calendar(40, 3);
+    write_calendar(41, 40);
+    setup_channel(40, 12, 3, 16, 0);
+    configure(mask & ~(64'h1 << 40), 4, 0, 0);
+    enable_channels(mask);
+    source_on = 1;
+
+    // register read-back while traffic runs
+    apb_expect(REG_COALESCE_TIMER, 32'(coalesce_timer), "COALESCE_TIMER");
+    apb_expect(REG_DESC_THRESHOLD, 2, "DESC_THRESHOLD");
+    apb_expect(REG_LINE_THRESHOLD, 4, "LINE_THRESHOLD");
+    apb_expect(REG_CHAN_ENABLE_LO, mask[31:0], "CHAN_ENABLE_LO");
+    apb_expect(REG_CHAN_ENABLE_HI, mask[63:32], "CHAN_ENABLE_HI");
+    apb_expect(REG_CALENDAR + 16'd8, 1, "CALENDAR[2]");
+    apb_expect(REG_CALENDAR + 16'd160, 3, "CALENDAR[40]");
+    apb_expect(channel_register(9, RING_DESC_BASE_LO), scoreboard.channels[9].desc_base[31:0], "DESC_BASE_LO[9]");
+    apb_expect(channel_register(9, RING_DESC_BASE_HI), scoreboard.channels[9].desc_base[63:32], "DESC_BASE_HI[9]");
+    apb_expect(channel_register(9, RING_COMP_BASE_LO), scoreboard.channels[9].comp_base[31:0], "COMP_BASE_LO[9]");
+    apb_expect(channel_register(9, RING_COMP_BASE_HI), scoreboard.channels[9].comp_base[63:32], "COMP_BASE_HI[9]");
+    apb_expect(channel_register(9, RING_CONFIG), 32'(scoreboard.channels[9].count * 256 + 4), "RING_CONFIG[9]");
+
+    drain();
+    summary();
+    expect_clean_counters();
+    apb_read(REG_AXI_ERRORS, data);
+    if (data != 0)
+      report_error($sformatf("AXI_ERRORS reads %0d after a read, not cleared", data));
+    check_ring_registers(mask);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // Core reset between two W beats of a burst, with the memory port reset too.
+  task automatic run_reset_core();
+    logic [63:0] mask = 64'hF;
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    logic [31:0] reset_data;
+    bit          reset_error;
+    bit          reset_aborted;
+    int          threshold;
+    real         release_ns;
+    longint      limit;
+    length_min = 1024;
+    length_max = 1536;
+    scoreboard.buffer_offset = 0;
+    scoreboard.buffer_length_min = 2048;
+    scoreboard.buffer_length_max = 2048;
+    wait_ready();
+    configure(mask, 4, 2, 0);
+    source_on = 1;
+    wait_ns(1500.0);
+
+    core_reset_armed = 1;
+    limit = core_cycle + 5000;
+    while (!core_reset_fire && core_cycle < limit)
+      @(posedge core_clk);
+    if (!core_reset_fire)
+      report_error("no multi-beat burst to cut with the core reset");
+    #(0.3 * period_ns);
+    core_rst_n = 0;
+    core_resets++;
+    source_on = 0;
+    host_on = 0;
+    enabled_model = '0;
+    $display("reset_core: core_rst_n asserted at %0.3f ns", $realtime);
+    scoreboard.forget_host();
+
+    // accesses during a reset of fixed length, then in the first cycle after it
+    fork
+      begin
+        wait_ns(300.0);
+        core_rst_n = 1;
+        fork
+          begin
+            @(posedge ilkn_clk);
+            forced_words.push_back(0);
+          end
+          begin
+            apb_access(0, REG_ID, 32'h0, data, error, aborted);
+            if (!error && data != ID_VALUE)
+              report_error($sformatf("ID read right after core reset gives %h", data));
+            apb_access(0, channel_register(5, RING_CONFIG), 32'h0, data, error, aborted);
+            if (!error && data != 0)
+              report_error($sformatf("RING_CONFIG[5] read during the sweep after core reset gives %h", data));
+          end
+        join
+      end
+      begin
+        wait_ns(60.0);
+        apb_access(0, REG_ID, 32'h0, reset_data, reset_error, reset_aborted);
+        if (!core_rst_n && !reset_error)
+          report_error($sformatf("APB read during core reset answered %h without PSLVERR", reset_data));
+        apb_access(1, REG_LINE_THRESHOLD, 32'h6, reset_data, reset_error, reset_aborted);
+        if (!core_rst_n && !reset_error)
+          report_error("APB write during core reset answered without PSLVERR");
+        threshold = reset_error ? 4 : 6;
+      end
+    join
+
+    wait_ready();
+    apb_expect(channel_register(0, RING_CONFIG), 0, "RING_CONFIG[0] after core reset");
+    apb_expect(channel_register(2, RING_PRODUCER), 0, "DESC_PRODUCER[2] after core reset");
+    apb_expect(REG_CHAN_ENABLE_LO, 0, "CHAN_ENABLE_LO after core reset");
+    apb_expect(REG_LINE_THRESHOLD, 32'(threshold), "LINE_THRESHOLD after a write in core reset");
+    source_channels = '0;
+    for (int c = 0; c < 64; c++)
+      packets_left[c] = 4;
+    host_on = 1;
+    configure(mask, 4, 2, 0);
+    source_on = 1;
+    drain();
+    summary();
+    check_ring_registers(mask);
+
+    // second core reset, cutting a ring register write in its access phase
+    host_on = 0;
+    fork
+      begin
+        apb_access(1, channel_register(2, RING_PRODUCER), 32'h1234, data, error, aborted);
+        if (!aborted && !error)
+          report_error("APB write cut by a core reset answered without PSLVERR");
+        if ($realtime > release_ns)
+          report_error($sformatf("APB write cut by a core reset held PREADY low until %0.3f ns, after the reset ended",
+                                 $realtime));
+      end
+      begin
+        release_ns = $realtime + 1000.0;
+        repeat (2)
+          @(posedge apb_clk);
+        #3.1;
+        core_rst_n = 0;
+        core_resets++;
+        scoreboard.forget_host();
+        enabled_model = '0;
+        release_ns = $realtime + 200.0;
+        $display("reset_core: core_rst_n asserted at %0.3f ns during an APB write", $realtime);
+        wait_ns(200.0);
+        core_rst_n = 1;
+      end
+    join
+    wait_ready();
+    apb_expect(REG_ID, ID_VALUE, "ID after the second core reset");
+    apb_expect(channel_register(2, RING_PRODUCER), 0, "DESC_PRODUCER[2] after a write cut by core reset");
+  endtask
+
+  // ilkn reset alone in mid-traffic, with words in the first cycles after it.
+  task automatic run_reset_ilkn();
+    logic [63:0]   mask = 64'hF;
+    int            values[5];
+    channel_record channel;
+    packet_record  packet;
+    length_min = 600;
+    length_max = 1500;
+    scoreboard.buffer_offset = -1;
+    scoreboard.buffer_length_min = 1536;
+    scoreboard.buffer_length_max = 1536;
+    wait_ready();
+    configure(mask, 4, 2, 0);
+    source_on = 1;
+    wait_ns(1200.0);
+
+    @(posedge ilkn_clk);
+    #(0.6 * period_ns);
+    ilkn_rst_n = 0;
+    source_on = 0;
+    desc_check_on = 0;
+    $display("reset_ilkn: ilkn_rst_n asserted at %0.3f ns", $realtime);
+    for (int c = 0; c < 64; c++) begin
+      channel = scoreboard.channels[c];
+      foreach (channel.packets[i]) begin
+        packet = channel.packets[i];
+        if (packet.matched)
+          continue;
+        if (!packet.end_sent || ilkn_cycle - packet.last_cycle < 5)
+          packet.may_truncate = 1;
+        if (ilkn_cycle - packet.start_cycle < 5)
+          packet.may_skip = 1;
+      end
+      if (channel.current != null) begin
+        $display("reset_ilkn: channel %0d packet %0d open with %0d of %0d words", c, channel.current.serial,
+                 channel.current.words_sent, channel.current.words);
+        channel.current = null;
+      end
+    end
+    repeat (10)
+      @(posedge ilkn_clk);
+    @(negedge ilkn_clk);
+    forced_words.push_back(0);
+    forced_words.push_back(1);
+    forced_words.push_back(0);
+    forced_words.push_back(1);
+    @(posedge ilkn_clk);
+    #(0.25 * period_ns);
+    ilkn_rst_n = 1;
+    ilkn_quiet_until = ilkn_cycle + 40;
+    source_on = 1;
+    wait_ns(1500.0);
+    drain();
+    summary();
+    read_counters(values);
+    // Four forced words after the reset, plus at most one caught in flight when it was asserted.
+    if (values[2] < 4 || values[2] > 5)
+      report_error($sformatf("DROP_RESET %0d, expected 4 for the words in the first 4 ilkn cycles after ilkn_rst_n rose",
+                             values[2]));
+    if (values[0] != 0 || values[1] != 0 || values[3] != 0 || values[4] != 0)
+      report_error("drop counters other than DROP_RESET are not zero");
+    check_ring_registers(mask);
+  endtask
+
+  // APB reset in the middle of a write, then an access in the first cycle.
+  task automatic run_reset_apb();
+    logic [63:0] mask = 64'h3;
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    length_min = 500;
+    length_max = 1500;
+    scoreboard.buffer_offset = -1;
+    scoreboard.buffer_length_min = 1536;
+    scoreboard.buffer_length_max = 1536;
+    for (int c = 0; c < 64; c++)
+      packets_left[c] = 12;
+    host_on = 0;
+    wait_ready();
+
+    // register behaviour
+    apb_expect(REG_ID, ID_VALUE, "ID");
+    apb_expect(REG_STATUS, 3, "STATUS");
+    apb_access(0, 16'h0008, 32'h0, data, error, aborted);
+    if (!error)
+      report_error("read of unmapped 0x0008 answered without PSLVERR");
+    apb_access(1, 16'h0F00, 32'h5, data, error, aborted);
+    if (!error)
+      report_error("write to unmapped 0x0F00 answered without PSLVERR");
+    apb_write(REG_LINE_THRESHOLD, 0);
+    apb_expect(REG_LINE_THRESHOLD, 1, "LINE_THRESHOLD after writing 0");
+    apb_write(REG_DESC_THRESHOLD, 12);
+    apb_expect(REG_DESC_THRESHOLD, 4, "DESC_THRESHOLD after writing 12");
+    apb_write(REG_LINE_THRESHOLD, 4);
+    apb_write(REG_DESC_THRESHOLD, 4);
+    apb_write(channel_register(41, RING_DESC_BASE_LO), 32'h1234_567F);
+    apb_expect(channel_register(41, RING_DESC_BASE_LO), 32'h1234_5640, "DESC_BASE_LO[41]");
+    apb_expect(REG_CALENDAR + 16'd20, 5, "CALENDAR[5]");
+
+    configure(mask, 6, 2, 0);
+    source_on = 1;
+    wait_ns(600.0);
+
+    // write cut by the reset
+    fork
+      apb_access(1, channel_register(40, RING_DESC_BASE_HI), 32'hA5A5_5A5A, data, error, aborted);
+      begin
+        repeat (2)
+          @(posedge apb_clk);
+        #3.3;
+        apb_rst_n = 0;
+        $display("reset_apb: apb_rst_n asserted at %0.3f ns", $realtime);
+      end
+    join
+    repeat (3)
+      @(posedge apb_clk);
+    #3.1;
+    apb_rst_n = 1;
+
+    // first cycle after the reset
+    apb_access(0, REG_ID, 32'h0, data, error, aborted);
+    if (aborted || error || data != ID_VALUE)
+      report_error($sformatf("ID read in the first cycle after apb reset: data %h error %0d", data, error));
+    apb_read(channel_register(40, RING_DESC_BASE_HI), data);
+    if (data != 0 && data != 32'hA5A5_5A5A)
+      report_error($sformatf("write cut by apb reset left DESC_BASE_HI[40] = %h", data));
+    apb_expect(channel_register(1, RING_CONFIG), 32'h0000_0206, "RING_CONFIG[1] after apb reset");
+    apb_expect(REG_CHAN_ENABLE_LO, 32'h3, "CHAN_ENABLE_LO after apb reset");
+    drain();
+    summary();
+    expect_clean_counters();
+    check_ring_registers(mask);
+  endtask
