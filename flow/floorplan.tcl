@@ -1,0 +1,158 @@
+# ============================================================================
+# floorplan.tcl: outline, macros, pins and taps for mainsheet_idb
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+read_verilog $::env(SYNTH_NETLIST)
+link_design mainsheet_idb
+read_sdc $::env(FLOW_SDC)
+
+# Every endpoint is constrained before the scan pins exist, which stay open
+# until stitching.
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed from the first synthesis of the full RTL (172,464 cells), so that
+# later netlists keep the outline. Cells and macros fill 52% of the core,
+# which is 1.4 times as wide as it is tall, in whole rows and sites:
+#   cells 21,585.4 um2, macros 15,688.7 um2, core 71,681 um2
+#   height 226.530 um (839 rows), width 317.142 um (5,873 sites)
+set first_cell_area 21585.4
+set macro_area [expr {10 * 16.72 * 84.0 + 33.25 * 46.8 + 14.63 * 6.0}]
+set core_area [expr {($first_cell_area + $macro_area) / 0.52}]
+set core_height [expr {0.270 * ceil(sqrt($core_area / 1.4) / 0.270 - 1e-6)}]
+set core_width [expr {0.054 * ceil(1.4 * $core_height / 0.054 - 1e-6)}]
+set margin 2.160
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core [[ord::get_db_block] getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set core_middle [expr {($core_left + $core_right) / 2}]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# South row: five facing pairs flush with the south and east core edges, four
+# buffer slices from the west and the descriptor banks at the east end. Bank 0
+# is mirrored with its pins east, bank 1 has its pins west, and the channel
+# between them holds the pair's registers. The channel is 15.0 um, so that
+# its rows keep 14.0 um inside the 0.5 um halo.
+set ram_width 16.720
+set ram_height 84.000
+set channel 15.000
+set halo 0.500
+set pair_width [expr {2 * $ram_width + $channel}]
+set row_left [expr {$core_right - 5 * $pair_width}]
+
+set pairs {}
+foreach slice {0 1 2 3} {
+  lappend pairs [list buffer $slice]
+}
+lappend pairs [list descriptor 0]
+
+set pair_left $row_left
+foreach pair $pairs {
+  lassign $pair group slice
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set name [$inst getName]
+    set indices [regexp -all -inline {\[(\d+)\\?\]} $name]
+    set bank [lindex $indices 1]
+    if {$group eq "buffer" && (![string match u_reasm_buffer* $name] || [lindex $indices 3] != $slice)} continue
+    if {$group eq "descriptor" && ![string match u_desc_prefetch* $name]} continue
+    if {$bank == 0} {
+      place_macro -macro_name $name -location [list $pair_left $core_bottom] -orientation MY
+    } else {
+      place_macro -macro_name $name -location [list [expr {$pair_left + $ram_width + $channel}] $core_bottom] -orientation R0
+    }
+  }
+  set pair_left [expr {$pair_left + $pair_width}]
+}
+
+# Ring context flush with the north edge in the middle, pins east. One M4
+# pitch comes off its height, so that the snap to the pin tracks keeps it
+# inside the core.
+set context [[ord::get_db_block] findInst [lindex [get_property [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] full_name] 0]]
+place_macro -macro_name [$context getName] \
+  -location [list [expr {$core_middle - 33.250 / 2}] [expr {$core_top - 46.800 - 0.048}]] -orientation MY
+
+# Reassembly state flush with the west edge on top of the row, pins east
+set state [[ord::get_db_block] findInst [lindex [get_property [get_cells -hierarchical -filter "ref_name == fakeram7_64x28"] full_name] 0]]
+place_macro -macro_name [$state getName] \
+  -location [list $core_left [expr {$core_bottom + $ram_height}]] -orientation MY
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# The west end of the row is too narrow for a tapped row, so it is blocked.
+if {$row_left - $core_left < 14.0} {
+  create_blockage -region [list $core_left $core_bottom $row_left [expr {$core_bottom + $ram_height}]]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set die_top [expr {$core_top + $margin}]
+set die_right [expr {$core_right + $margin}]
+set ilkn_bottom [expr {$core_bottom + $ram_height + 8.0}]
+
+set ilkn_pins [lmap port [get_ports ilkn_*] {get_name $port}]
+set_io_pin_constraint -pin_names $ilkn_pins -region left:$ilkn_bottom-$die_top
+
+set axi_pins [lmap port [get_ports {axi_* core_clk core_rst_n}] {get_name $port}]
+set_io_pin_constraint -pin_names $axi_pins -region right:*
+
+# Each ft_out bit leaves the south edge below its ft_in bit, west of the ring
+# context, so the bit runs straight down over the RAM row on M5 or M7.
+set feedthrough_right [expr {$core_middle - 33.250 / 2 - 4.0}]
+set mirrored {}
+for {set bit 0} {$bit < 576} {incr bit} {
+  lappend mirrored "ft_in\[$bit\]" "ft_out\[$bit\]"
+}
+set_io_pin_constraint -mirrored_pins $mirrored
+set_io_pin_constraint -pin_names [lmap port [get_ports ft_in*] {get_name $port}] -region top:$core_left-$feedthrough_right
+
+set south_pins [lmap port [get_ports {apb_* scan_*}] {get_name $port}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$core_middle + 4.0}]-$core_right
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+# Rows under 14 um beside a macro would get no tap, so they are removed.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo \
+  -row_min_width 14.0
+
+report_design_area
+write_db $build/2_floorplan.odb
