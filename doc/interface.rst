@@ -167,8 +167,9 @@ these rules:
   allows.
 * Up to TRACKER_DEPTH + TRACKER_TURNAROUND payload writes and as many
   completion writes may be outstanding, with any number on one ID.
-* axi_bready is registered. It is high out of core reset except while the
-  queue of finished packets towards the ring manager is full.
+* axi_bready is registered and high whenever the core is out of reset. A
+  response only marks its write as answered, so it never waits for room
+  further on.
 
 Payload byte j of a packet (j below the buffer length) is written to buffer
 address + j, exactly once. Bytes at or beyond the buffer length are
@@ -247,7 +248,7 @@ Address  Name            Access  Bits    Reset        Function
 0x0004   STATUS          RO      0       0            ready, set when accept is 1 and the ring context is clear
 0x0004   STATUS          RO      1       live         ilkn_active, set while the ilkn domain is out of reset
 0x0010   LINE_THRESHOLD  RW      2:0     4            Free lines for XON, 1 to 7, a write of 0 is taken as 1
-0x0014   DESC_THRESHOLD  RW      3:0     4            Descriptors for XON, 0 to 8, larger writes taken as 8
+0x0014   DESC_THRESHOLD  RW      3:0     4            Descriptors for XON, 0 to 4, larger writes taken as 4
 0x0018   COALESCE_TIMER  RW      15:0    256          Core cycles per completion timer tick, 0 disables
 0x0020   DROP_NODESC     RC      31:0    0            Packets dropped at SOP for lack of a descriptor
 0x0024   DROP_NOLINE     RC      31:0    0            Packets truncated for lack of a free line
@@ -260,7 +261,8 @@ Address  Name            Access  Bits    Reset        Function
 =======  ==============  ======  ======  ===========  ===========================================================
 
 Registers read back the value in effect, so LINE_THRESHOLD reads 1 after a
-write of 0. DESC_THRESHOLD must not exceed 4 (plan, section 8.7). The
+write of 0, and DESC_THRESHOLD reads 4 after a larger write (plan, section
+8.7). The
 counters saturate at 2^32 - 1. A read returns the count and clears it, and
 an event in the cycle of the clearing read is kept in the new count.
 

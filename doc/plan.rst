@@ -376,11 +376,10 @@ Total                                                  70
 Accepted words are therefore back at most 70 ilkn_clk cycles (140 ns) after
 ilkn_rst_n rises. The first words after the release see the following:
 
-* Words presented while the domain is still in reset are not captured and
-  not counted. The reset lasts until the second or third ilkn_clk edge after
-  ilkn_rst_n rises (the second in simulation).
-* Words captured after that while accept is 0 are dropped and counted in
-  DROP_RESET.
+* Every word captured while accept is 0 is dropped and counted in
+  DROP_RESET, during the reset and on the first edges after it alike. The
+  Interlaken input valid register and the phase toggle run through an ilkn
+  reset alone for this reason, and only a core reset stops them.
 * From the first word after accept returns, words are handled normally. A
   non-SOP word of a packet that was open before the reset is dropped and
   counted in DROP_PROTOCOL, because the sweep has closed that packet.
@@ -595,15 +594,19 @@ packets in 64-byte-aligned buffers) needs at most 5 beats in 8.
 The tracker holds TRACKER_DEPTH + TRACKER_TURNAROUND payload entries and a
 completion pool of the same capacity. TRACKER_DEPTH is a parameter of
 mainsheet_idb (default 32, accepted range 16 to 48) and the block's area
-lever. TRACKER_TURNAROUND is fixed in the design at the B-to-AW register
-turnaround, at least 2 cycles.
+lever. TRACKER_TURNAROUND covers the B-to-AW turnaround and is fixed in the
+design at 8.
 
-An entry is taken at the AW handshake and freed at the B handshake.
-Write-response latency L is counted from the AW handshake to BVALID, and a
-freed entry can be taken again K = TRACKER_TURNAROUND cycles later. At line
-rate a 256-byte write leaves every 8 ns, so (L + K) / 8 entries are in use.
-With L = 8 ns x TRACKER_DEPTH this is TRACKER_DEPTH + K / 8, which the pool
-covers. A pool of TRACKER_DEPTH alone, with entries reusable one cycle after
+An entry is taken at the AW handshake. The B handshake marks it answered,
+and it is freed in the next cycle. Write-response latency L is counted from
+the AW handshake to BVALID. A freed entry is taken again K cycles later,
+after the response register, the release, the write engine's planning stages
+and its AW queue, and K is about 15 core cycles. At line rate a 256-byte
+write leaves every 8 ns, so (L + K) / 8 entries are in use. With
+L = 8 ns x TRACKER_DEPTH this is TRACKER_DEPTH + 2. The arrivals of 64
+interleaved channels bunch, so the pool keeps 8 entries beyond
+TRACKER_DEPTH. With 8 the bench runs workload, workload_small and unaligned
+all measured 256 Gb/s, and with 4 the unaligned run fell to 238.9 Gb/s. A pool of TRACKER_DEPTH alone, with entries reusable one cycle after
 their response, would carry 256 x 8D / (8D + 1) Gb/s, which is 255 Gb/s at
 D = 32.
 
@@ -709,7 +712,8 @@ the condition becomes DESC_THRESHOLD >= 1 + floor((R - 1 + F) / 2). The reset
 value then covers F up to 4, which is more than the highest line threshold
 covers.
 
-DESC_THRESHOLD must not be set above 4. A channel whose packet is open holds
+DESC_THRESHOLD is therefore limited to 4 in hardware, and a larger write is
+taken as 4. A channel whose packet is open holds
 that packet's descriptor until its last write. With 4 unclaimed descriptors
 and one open packet only 3 slots are free, so no fetch starts. With a
 threshold of 5 or more the channel shows XOFF, the far end stops in the
@@ -742,7 +746,7 @@ eighths serve APB and timer flushes.
 The requirements ask for one word per ilkn_clk cycle without a packet size.
 This specification keeps line rate for packets of 65 bytes and more and
 records the difference as a conflict with the requirements. For one-word
-packets two resources set the rate:
+packets three resources set the rate:
 
 * The W channel. A one-word packet that crosses a host 64-byte line needs 2
   payload beats plus its share of a completion beat. At count 4, with groups
@@ -754,7 +758,14 @@ packets two resources set the rate:
   This caps one-word packets at f / (f + 1) of line rate, between 205 and
   228 Gb/s, whether or not they cross a host line.
 
-The lower of the two limits applies. The excess is held off by XOFF and no
+* The tracker. Every one-word packet is one payload write, so the pool
+  carries (TRACKER_DEPTH + TRACKER_TURNAROUND) writes of 64 bytes per
+  write-response latency. At 8 ns x 32 that is 40 x 512 bits / 256 ns, or
+  80 Gb/s, and the bench run short measured 73.7 Gb/s. The limit rises in
+  proportion as the latency falls, and the two limits above take over below
+  about 90 ns.
+
+The lowest of the limits applies. The excess is held off by XOFF and no
 packet is lost.
 
 8.10 Hold buffers

@@ -39,7 +39,7 @@ module idb_write_tracker #(
   // handshake that reuses the entry (about 15 cycles) and the bunching of
   // the 64-channel arrival pattern, which at 8 ns x TRACKER_DEPTH of latency
   // holds up to 14 more entries for a few hundred cycles at a time.
-  localparam int TRACKER_TURNAROUND = 16;
+  localparam int TRACKER_TURNAROUND = 8;
   localparam int ENTRIES            = TRACKER_DEPTH + TRACKER_TURNAROUND;
   localparam int LOWER              = ENTRIES / 2;
   localparam int ENGINE_RESERVE     = 2;

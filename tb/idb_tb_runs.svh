@@ -277,7 +277,8 @@
     host_batch = 32;
     wait_ready();
     source_on = 1;
-    configure(mask, 7, 4, 0);
+    // count 1 keeps many completion writes outstanding beside payload writes
+    configure(mask, 7, 1, 0);
     wait_ns(1000.0);
     measure(2000, "short_gbps");
     drain();
@@ -307,6 +308,8 @@
     scoreboard.buffer_length_min = 1024;
     scoreboard.buffer_length_max = 1024;
     host_batch = 4;
+    // short responses retire zero-line packets next to new writes of their channel
+    response_latency = 2;
     wait_ready();
     configure(mask, 3, 2, 0);
     source_on = 1;
