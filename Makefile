@@ -46,7 +46,7 @@ define hash
 endef
 
 $(HASHES)/synth.sha: FORCE
-	$(call hash,$(RTL) flow/config.mk $(CONSTRAINTS))
+	$(call hash,$(RTL) flow/config.mk flow/synth.tcl $(CONSTRAINTS))
 
 $(HASHES)/floorplan.sha: $(HASHES)/synth.sha FORCE
 	$(call hash,$< flow/floorplan.tcl flow/load.tcl)

@@ -39,7 +39,8 @@ export CORNER       = WC
 # override. The HB delay cells stay barred here, because ABC takes them as
 # buffers, and the flow frees them for hold repair. DFFHQx4 and DFFLQx4 have
 # no scan twin, and latches come only from the lockup step. DFFASRHQNx1 stays
-# for the reset synchronisers.
+# for the reset synchronisers. ICG stays barred for ABC and dfflibmap, and
+# clockgate instantiates it by name.
 override export DONT_USE_CELLS = *x1p*_ASAP7* \
                                  A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
                                  O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* HB*_ASAP7* \
@@ -62,3 +63,14 @@ export SYNTH_HIERARCHICAL    = 0
 # design. Implicit inference also turned the W buffer's net array into a
 # memory with an unclocked write port, which no pass maps.
 export SYNTH_SLANG_ARGS = --no-implicit-memories
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# ASAP7 has no enable flop, so each one would cost a mux. The project's
+# script gates every enable that loads at least this many flops. The rows of
+# the tag, end-record and tail-count tables keep six or seven live bits after
+# optimisation, so a minimum of 8 would leave them all on muxes.
+export SYNTH_SCRIPT         = $(PROJECT_ROOT)/flow/synth.tcl
+export CLOCK_GATE_MIN_FLOPS = 4

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan.tcl: flops swapped for their scan twins
+# scan.tcl: scan flops and clock gate test enables
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -50,6 +50,38 @@ foreach inst [$block getInsts] {
 if {$plain > 0} {
   error "$plain flops have no scan twin"
 }
+
+# ----------------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------------
+
+# Synthesis ties SE low on the clock gates that it infers. Each is moved to
+# scan_en, so that every gated flop sees the shift clock. The gates of the
+# RTL already have SE on scan_en, and any other SE net stops the stage.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test [$inst findITerm SE]
+  set net [$test getNet]
+  if {$net eq $scan_enable} continue
+
+  set tied 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied} {
+    error "Clock gate [$inst getName] has SE on neither scan_en nor a tie"
+  }
+
+  $test disconnect
+  $test connect $scan_enable
+  incr moved
+}
+puts "Moved SE of $moved clock gates to scan_en"
 
 global_connect
 write_db $build/4_1_scan.odb
