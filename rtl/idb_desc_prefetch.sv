@@ -529,10 +529,24 @@ module idb_desc_prefetch (
   end
 
   // offsets land with their slot writes
-  always_ff @(posedge clk) begin
+  logic [1:0][5:0] bank_offset;
+  logic [1:0][1:0] bank_pair;
+
+  always_comb begin
     for (int b = 0; b < 2; b++) begin
-      if (bank_write[b]) begin
-        offset_table[beat_chan][write_slot[bank_lane[b]]] <= beat_data[bank_lane[b]][5:0];
+      bank_offset[b] = beat_data[bank_lane[b]][5:0];
+      bank_pair[b]   = write_slot[bank_lane[b]][2:1];
+    end
+  end
+
+  // Slot k lives in bank k[0], so each entry has one writer and its own
+  // enable.
+  for (genvar c = 0; c < 64; c++) begin : g_offset_chan
+    for (genvar k = 0; k < 8; k++) begin : g_offset_slot
+      always_ff @(posedge clk) begin
+        if (bank_write[k % 2] && beat_chan == 6'(c) && bank_pair[k % 2] == 2'(k / 2)) begin
+          offset_table[c][k] <= bank_offset[k % 2];
+        end
       end
     end
   end
