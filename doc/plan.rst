@@ -530,6 +530,19 @@ The block guarantees the following order, and no other:
 * Descriptors are used in ring order, one per packet that reaches the block
   with a descriptor available.
 
+The tracker keeps this order with these rules, which the protocol models
+(section 10.1) fixed:
+
+* A B response marks the oldest unanswered payload entry of its channel as
+  answered. It never retires an entry itself.
+* One entry retires per cycle, chosen among entries that are first of their
+  channel and either answered or null (a packet that needs no write, or
+  whose last write went out before its end was known). A retiring last or
+  null entry passes its packet to the ring manager.
+* axi_bready is high whenever the core is out of reset. A response never
+  waits for room in the queue towards the ring manager, because retiring
+  does.
+
 =======================
 8 Sizes and margins
 =======================
@@ -899,3 +912,59 @@ the first stage of a synchroniser.
 LVT is the base library. SLVT is allowed on at most 32% of cells. Hold
 buffers use the HB delay cells, which the platform's stock dont-use list bars
 and the flow allows.
+
+================
+10 Verification
+================
+
+10.1 Protocol models
+====================
+
+Two Murphi models check the write-ordering protocol before and beside the
+RTL, and make model runs both. They run outside CI.
+
+==========================  ============================================  ===========  ========
+Model                       Checks                                        States       Time
+==========================  ============================================  ===========  ========
+formal/write_messages.m     Message order, ownership, ring placement,     3,527,168    53 s
+                            4 KB splits, one completion per descriptor,
+                            deadlock and liveness
+formal/tracker_pipeline.m   Tracker table and completion pipeline cycle   261,123      40 s
+                            by cycle: ownership, data, order, deadlock
+==========================  ============================================  ===========  ========
+
+The message model has 2 channels, a payload pool of 2 and a completion pool
+of 1, rings of 8 entries with indices counted modulo 16, and packets of 0 to
+2 payload writes. One ring starts 64 bytes below a 4 KB boundary. Responses
+are reordered across IDs and delayed freely, and a message that a state does
+not expect is an error. Record data, byte lengths, AWLEN, descriptor fetch,
+the W channel, APB and reset are left out, and the host keeps at most 3
+descriptors in flight.
+
+The pipeline model has 2 channels, TRACKER_DEPTH 1 with 2 turnaround entries,
+a completion pool of 1 and a done queue of 3, one rule per core cycle. It
+leaves out addresses, ring wrap and the phase bit (covered by the message
+model), byte lengths, fetch and APB traffic on the ring context port, the W
+channel and AWREADY backpressure. The timer flush is an arbitrary operation
+of lowest priority.
+
+The models found two faults in the first form of the tracker rules, and both
+became the rules in section 7.3 and a bench run.
+
+* A bready that followed the done queue deadlocked. Finished packets filled
+  the queue, the ring manager waited for a completion entry, and the
+  completion entries waited for B responses that the low bready held back.
+  The short run coalesces by 1 with long response latency, so that payload
+  responses meet many outstanding completion writes.
+* A B response that retired the oldest entry of its channel retired a null
+  entry in place of the write it answered, when the null entry waited for
+  room in the done queue and the channel's next write was answered at once.
+  The ignore_xoff run answers writes after 2 cycles, so that zero-line
+  packets retire next to new writes of their channel.
+
+Decisions that the models needed and that the specification now states are
+these. Null entries take a payload entry. One allocation and one retirement
+happen per cycle, and a freed entry can be taken again in the same cycle.
+The ring manager starts a read-modify-write only while its completion output
+has room.
+
