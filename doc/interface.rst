@@ -385,3 +385,15 @@ of a transfer has these results:
   accept rises.
 * apb_rst_n during an access. The access is applied whole or not at all, and
   its response is lost. Traffic is not disturbed.
+
+===============
+10 Scan inputs
+===============
+
+In func mode scan_mode and scan_en are 0. scan_mode selects scan_clk at the
+root of every clock domain, so while it is high every register, the reset
+synchronisers included, is clocked by scan_clk alone. With scan_clk held,
+every output then keeps its value whatever the functional clocks, resets and
+inputs do, and an APB access gets no PREADY. scan_mode changes only while
+core_clk, ilkn_clk and apb_clk are all low, and after it returns to 0 the
+block is used again only after a reset of all three domains.

@@ -120,6 +120,8 @@ package idb_ref_model;
   // Host records
   // --------------------------------------------------------------------------
 
+  typedef class write_record;
+
   class buffer_record;
     int              identity;
     int              chan;
@@ -134,6 +136,7 @@ package idb_ref_model;
     int              bytes_written;
     logic [7:0]      data[];
     bit              written[];
+    write_record     writes[$];
   endclass
 
   class packet_record;
@@ -166,6 +169,8 @@ package idb_ref_model;
     logic [1:0]      response;
     buffer_record    buffer;
     int              records;
+    bit              flow_known;
+    longint          xoff_gap;
   endclass
 
   class channel_record;
@@ -180,6 +185,8 @@ package idb_ref_model;
     int              producer_started;
     int              done;
     int              claims;
+    int              skew;
+    int              reads;
     int              post_limit;
     buffer_record    buffers[int];
     packet_record    packets[$];
@@ -229,6 +236,9 @@ package idb_ref_model;
     int              short_groups;
     int              boundary_bursts;
     int              lost_words;
+    int              short_writes;
+    int              xoff_window;
+    longint          xoff_gap_max;
 
     function new(longint unsigned seed);
       random = new(seed);
@@ -252,6 +262,11 @@ package idb_ref_model;
       short_groups = 0;
       boundary_bursts = 0;
       lost_words = 0;
+      short_writes = 0;
+      // A write planned under XOFF can wait behind those planned before it
+      // and for a tracker entry, so its AW may come well after the XOFF.
+      xoff_window = 128;
+      xoff_gap_max = 0;
       foreach (status_count[i])
         status_count[i] = 0;
       for (int c = 0; c < CHANNELS; c++) begin
@@ -455,6 +470,7 @@ package idb_ref_model;
                                    id, address, record.buffer.index, record.buffer.chan));
           record.buffer.outstanding++;
           record.buffer.had_write = 1;
+          record.buffer.writes.push_back(record);
         end
       end
       return record;
@@ -604,11 +620,11 @@ package idb_ref_model;
       if (phase != expected_phase)
         report_error($sformatf("channel %0d completion %0d phase %0d, expected %0d",
                                channel.chan, index, phase, expected_phase));
-      if (!channel.buffers.exists(index)) begin
+      if (!channel.buffers.exists(index + channel.skew)) begin
         report_error($sformatf("channel %0d completion %0d for a descriptor never posted", channel.chan, index));
         return;
       end
-      buffer = channel.buffers[index];
+      buffer = channel.buffers[index + channel.skew];
       if (buffer.outstanding != 0)
         report_error($sformatf("channel %0d completion %0d issued with %0d payload writes unanswered",
                                channel.chan, index, buffer.outstanding));
@@ -637,6 +653,8 @@ package idb_ref_model;
         if (reason == "") begin
           if (status == STATUS_TRUNCATED)
             lost_words += packet.words_sent - (length + 63) / 64;
+          else
+            check_write_sizes(channel, buffer, length);
           packet.matched = 1;
           channel.match_index++;
           break;
@@ -654,6 +672,29 @@ package idb_ref_model;
         break;
       end
       buffer.completed = 1;
+    endfunction
+
+    // A write of fewer than four beats needs a cause: the end of the packet,
+    // a 4 KB boundary, the end of the buffer or XOFF on the channel.
+    function void check_write_sizes(channel_record channel, buffer_record buffer, int length);
+      write_record     write;
+      longint unsigned finish;
+      foreach (buffer.writes[i]) begin
+        write = buffer.writes[i];
+        finish = write.address + longint'(64 * (write.length + 1));
+        if (write.length == 3 || finish >= buffer.address + longint'(length) || finish[11:0] == 0 ||
+            !write.flow_known)
+          continue;
+        short_writes++;
+        if (write.xoff_gap > xoff_gap_max)
+          xoff_gap_max = write.xoff_gap;
+        if (write.xoff_gap > longint'(xoff_window)) begin
+          report_error($sformatf("channel %0d wrote %0d beats at %h in the middle of buffer %0d (%0d bytes), last XOFF %0d cycles before",
+                                 channel.chan, write.length + 1, write.address, buffer.index, length,
+                                 write.xoff_gap));
+          return;
+        end
+      end
     endfunction
 
     function string compare(packet_record packet, buffer_record buffer, int length, int status);
@@ -712,6 +753,7 @@ package idb_ref_model;
 
     function void read_address(int id, longint unsigned address, int length);
       longint unsigned line;
+      channels[id].reads++;
       if (address[5:0] != 0)
         report_error($sformatf("AR address %h not 64-byte aligned", address));
       if (length > 1)

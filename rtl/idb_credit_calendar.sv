@@ -175,11 +175,13 @@ module idb_credit_calendar (
     end
   end
 
+  // The engine's line XOFF follows the status that the calendar shows, so a
+  // count that dips between two phase_en cycles starts no short write.
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (core_reset) begin
         line_xoff[c] <= 1'b0;
-      end else begin
+      end else if (phase_en) begin
         line_xoff[c] <= line_count[c] < {1'b0, line_threshold};
       end
     end

@@ -94,14 +94,20 @@
   // Configuration
   // --------------------------------------------------------------------------
 
+  // A slot can only show XON once accept has returned, so a later STATUS
+  // read must find the block ready.
   task automatic wait_ready();
     logic [31:0] status;
     int          polls;
+    real         start_ns;
     polls = 0;
     forever begin
+      start_ns = $realtime;
       apb_read(REG_STATUS, status);
       if (status[0])
         break;
+      if (xon_after_reset_ns >= 0.0 && xon_after_reset_ns < start_ns)
+        report_error($sformatf("ilkn_fc_xon showed XON at %0.1f ns, before STATUS.ready", xon_after_reset_ns));
       polls++;
       if (polls > 200) begin
         report_error($sformatf("STATUS never ready (%h)", status));
@@ -149,9 +155,12 @@
     source_channels = source_channels | added;
   endtask
 
+  // The slot is left unchecked until the write has reached ilkn_fc_xon.
   task automatic write_calendar(input int slot, input int chan);
+    slot_settled[slot] = 64'h7FFF_FFFF_FFFF;
     apb_write(REG_CALENDAR + 16'(4 * slot), 32'(chan));
     calendar[slot] = 6'(chan);
+    slot_settled[slot] = ilkn_cycle + 4;
   endtask
 
   // --------------------------------------------------------------------------

@@ -8,6 +8,7 @@
     int              beats;
     int              beat;
     longint          due;
+    int              error_beat;
     logic [511:0]    lines[];
   endclass
 
@@ -21,7 +22,9 @@
   int           jitter_of_id[128];
   read_record   read_queue[$];
   read_record   read_current;
+  int           reads_open[64];
   int           host_reset_edges;
+  longint       aw_wait_start;
 
   // previous cycle, for the handshake stability checks
   logic         held_aw;
@@ -52,6 +55,7 @@
     response_current = null;
     read_current = null;
     host_reset_edges = 0;
+    aw_wait_start = -1;
     held_aw = 0;
     held_w = 0;
     held_ar = 0;
@@ -60,6 +64,8 @@
       last_due[id] = 0;
       jitter_of_id[id] = 0;
     end
+    foreach (reads_open[id])
+      reads_open[id] = 0;
   end
 
   // --------------------------------------------------------------------------
@@ -136,10 +142,13 @@
       read_current = null;
       for (int id = 0; id < 128; id++)
         last_due[id] = 0;
+      foreach (reads_open[id])
+        reads_open[id] = 0;
       if (host_reset_edges >= 2 && (axi_awvalid || axi_wvalid || axi_arvalid))
         report_error($sformatf("AXI valid during core reset (aw %0d w %0d ar %0d)",
                                axi_awvalid, axi_wvalid, axi_arvalid));
       host_reset_edges++;
+      aw_wait_start = -1;
       held_aw = 0;
       held_w = 0;
       held_ar = 0;
@@ -173,9 +182,14 @@
       held_araddr = axi_araddr;
       held_arlen = axi_arlen;
 
-      // write address
+      // write address, with the channel's flow-control history for the size check
+      if (axi_awvalid && aw_wait_start < 0)
+        aw_wait_start = core_cycle;
       if (axi_awvalid && axi_awready) begin
         record = scoreboard.write_address(int'(axi_awid), axi_awaddr, int'(axi_awlen), core_cycle);
+        record.flow_known = channel_shown[axi_awid[5:0]];
+        record.xoff_gap = aw_wait_start - last_xoff_cycle[axi_awid[5:0]];
+        aw_wait_start = -1;
         if (trace_chan == int'(axi_awid[5:0]))
           $display("trace %0.1f ns: AW id %h address %h beats %0d", $realtime, axi_awid, axi_awaddr, axi_awlen + 1);
         write_queue.push_back(record);
@@ -231,12 +245,25 @@
       // read address
       if (axi_arvalid && axi_arready) begin
         scoreboard.read_address(int'(axi_arid), axi_araddr, int'(axi_arlen));
+        if (reads_open[axi_arid] != 0)
+          report_error($sformatf("AR for channel %0d with a read of the channel outstanding", axi_arid));
+        reads_open[axi_arid]++;
         read = new();
         read.id = int'(axi_arid);
         read.address = axi_araddr;
         read.beats = int'(axi_arlen) + 1;
         read.beat = 0;
         read.due = core_cycle + longint'(read_latency);
+        read.error_beat = -1;
+        // The first beat of the channel's first read holds descriptors 0 to 3.
+        if (read_error_chan == int'(axi_arid)) begin
+          if (scoreboard.channels[read_error_chan].reads != 1)
+            report_error($sformatf("channel %0d read before the armed read error", read_error_chan));
+          read.error_beat = 0;
+          scoreboard.channels[read_error_chan].skew = 4;
+          read_errors_sent++;
+          read_error_chan = -1;
+        end
         read.lines = new[read.beats];
         for (int beat = 0; beat < read.beats; beat++)
           read.lines[beat] = scoreboard.read_line(axi_araddr + 64'(64 * beat));
@@ -246,8 +273,10 @@
       // read data
       if (axi_rvalid && axi_rready) begin
         read_current.beat++;
-        if (read_current.beat == read_current.beats)
+        if (read_current.beat == read_current.beats) begin
           retire_read(read_current);
+          reads_open[read_current.id]--;
+        end
         read_current = null;
       end
       if (read_current == null) begin
@@ -256,7 +285,7 @@
           axi_rvalid <= 1;
           axi_rid <= 6'(read_current.id);
           axi_rdata <= read_current.lines[read_current.beat];
-          axi_rresp <= 2'b00;
+          axi_rresp <= (read_current.beat == read_current.error_beat) ? 2'b10 : 2'b00;
           axi_rlast <= (read_current.beat == read_current.beats - 1);
         end
         else begin

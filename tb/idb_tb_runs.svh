@@ -19,6 +19,8 @@
     arready_percent = 100;
     error_responses = 0;
     error_responses_sent = 0;
+    read_error_chan = -1;
+    read_errors_sent = 0;
     core_reset_armed = 0;
     core_reset_fire = 0;
     host_on = 1;
@@ -153,30 +155,99 @@
     int values[5];
     read_counters(values);
     if (values[0] != 0 || values[1] != 0 || values[2] != 0 || values[3] != orphans_sent ||
-        values[4] != error_responses_sent)
+        values[4] != error_responses_sent + read_errors_sent)
       report_error($sformatf("drop counters %0d %0d %0d %0d, AXI errors %0d (expected %0d protocol drops, %0d errors)",
                              values[0], values[1], values[2], values[3], values[4], orphans_sent,
-                             error_responses_sent));
+                             error_responses_sent + read_errors_sent));
   endtask
 
-  // Checks COMP_DONE and DESC_FETCH of up to four channels against the host.
+  // --------------------------------------------------------------------------
+  // Channels at rest
+  // --------------------------------------------------------------------------
+
+  function automatic int unclaimed(input int chan);
+    channel_record channel;
+    channel = scoreboard.channels[chan];
+    if (!channel.configured)
+      return 0;
+    return channel.producer_started - channel.done - channel.skew;
+  endfunction
+
+  function automatic bit xon_expected(input int chan);
+    return enabled_model[chan] && unclaimed(chan) >= desc_threshold_model;
+  endfunction
+
+  function automatic int slot_mismatch();
+    for (int s = 0; s < 64; s++)
+      if (ilkn_fc_xon[s] != xon_expected(calendar[s]))
+        return s;
+    return -1;
+  endfunction
+
+  function automatic void report_slot(input int slot, input string where);
+    report_error($sformatf("%s: slot %0d shows %s for channel %0d (enabled %0d, %0d descriptors unclaimed)",
+                           where, slot, ilkn_fc_xon[slot] ? "XON" : "XOFF", calendar[slot],
+                           enabled_model[calendar[slot]], unclaimed(calendar[slot])));
+  endfunction
+
+  // With no traffic and every line free, a channel shows XON exactly when it
+  // is enabled and holds DESC_THRESHOLD descriptors. The bound covers one
+  // fetch per channel.
+  task automatic settle(input string where);
+    longint limit;
+    int     slot;
+    host_on = 0;
+    while (apb_busy)
+      @(posedge apb_clk);
+    limit = ilkn_cycle + 1500;
+    forever begin
+      @(negedge ilkn_clk);
+      slot = slot_mismatch();
+      if (slot < 0)
+        break;
+      if (ilkn_cycle >= limit) begin
+        report_slot(slot, where);
+        break;
+      end
+    end
+  endtask
+
+  // Checks COMP_DONE and DESC_FETCH at rest. A channel fetches whenever it
+  // holds 4 descriptors or fewer and more are posted, so it ends up holding
+  // between 5 and 8 of those available.
   task automatic check_ring_registers(input logic [63:0] mask);
     logic [31:0]   data;
     channel_record channel;
-    int            checked;
-    int            ahead;
-    checked = 0;
-    for (int c = 0; c < 64 && checked < 4; c++) begin
+    bit            host_was_on;
+    int            held;
+    int            available;
+    host_was_on = host_on;
+    settle("at rest");
+    for (int c = 0; c < 64; c++) begin
       if (!mask[c])
         continue;
       channel = scoreboard.channels[c];
       apb_expect(channel_register(c, RING_DONE), 32'(channel.done & 16'hFFFF), $sformatf("COMP_DONE[%0d]", c));
       apb_read(channel_register(c, RING_FETCH), data);
-      ahead = (int'(data[15:0]) - channel.done) & 16'hFFFF;
-      if (ahead > channel.producer - channel.done)
-        report_error($sformatf("DESC_FETCH[%0d] %0d beyond producer %0d (done %0d)", c, data[15:0],
-                               channel.producer, channel.done));
-      checked++;
+      held = (int'(data[15:0]) - channel.done - channel.skew) & 16'hFFFF;
+      available = unclaimed(c);
+      if (held > available || held > 8 || held < ((available < 5) ? available : 5))
+        report_error($sformatf("DESC_FETCH[%0d] %0d holds %0d descriptors, %0d available (done %0d, producer %0d)",
+                               c, data[15:0], held, available, channel.done, channel.producer_started));
+    end
+    host_on = host_was_on;
+  endtask
+
+  // Remaps slots at rest and checks every slot after each write.
+  task automatic exercise_calendar(input int slots[], input int chans[]);
+    int slot;
+    foreach (slots[i]) begin
+      write_calendar(slots[i], chans[i]);
+      repeat (4)
+        @(negedge ilkn_clk);
+      slot = slot_mismatch();
+      if (slot >= 0)
+        report_slot(slot, $sformatf("CALENDAR[%0d] written with %0d", slots[i], chans[i]));
     end
   endtask
 
@@ -187,6 +258,8 @@
              scoreboard.status_count[0], scoreboard.status_count[1], scoreboard.status_count[2],
              scoreboard.status_count[3], scoreboard.short_groups, scoreboard.boundary_bursts);
     $display("summary: %0d packets cut by a new SOP, %0d words outside packets", abandoned_packets, orphans_sent);
+    $display("summary: %0d short writes inside packets, the latest %0d cycles after an XOFF",
+             scoreboard.short_writes, scoreboard.xoff_gap_max);
   endtask
 
   // --------------------------------------------------------------------------
@@ -250,8 +323,14 @@
     packets_left[0] = 6;
     configure(64'h1, 5, 4, 0);
     source_on = 1;
-    for (int c = 1; c < 64; c++)
-      setup_channel(c, 5, 4, 32, 0);
+    // Odd channels get five descriptors in all, so that two packets leave
+    // them below the reset DESC_THRESHOLD. The packets run at threshold 2,
+    // because a channel in XOFF in the middle of a packet waits for the host.
+    for (int c = 1; c < 64; c++) begin
+      setup_channel(c, 5, 4, (c % 2 == 1) ? 5 : 32, 0);
+      if (c % 2 == 1)
+        scoreboard.channels[c].post_limit = 5;
+    end
     while (packets_left[0] != 0 || !source_idle() || !scoreboard.drained())
       @(posedge core_clk);
     $display("offset2: one channel done at %0.0f ns", $realtime);
@@ -260,11 +339,18 @@
     stick_percent = 0;
     for (int c = 0; c < 64; c++)
       packets_left[c] = 2;
+    apb_write(REG_DESC_THRESHOLD, 2);
+    desc_threshold_model = 2;
     enable_channels('1);
     drain();
     summary();
     expect_clean_counters();
-    check_ring_registers(64'h8000_0000_0000_0001);
+    check_ring_registers('1);
+
+    // the odd channels fall to XOFF at the reset threshold
+    apb_write(REG_DESC_THRESHOLD, 4);
+    desc_threshold_model = 4;
+    settle("DESC_THRESHOLD back to 4 at rest");
   endtask
 
   task automatic run_short();
@@ -361,7 +447,9 @@
   endtask
 
   task automatic run_threshold_max();
-    logic [63:0] mask = 64'hF;
+    logic [63:0] mask = 64'h0400_0040_0020_000F;
+    logic [63:0] short_post = 64'h0000_0040_0000_0000;
+    int          producer;
     length_min = 65;
     length_max = 128;
     scoreboard.buffer_offset = -1;
@@ -375,12 +463,28 @@
     apb_write(REG_LINE_THRESHOLD, 7);
     apb_expect(REG_LINE_THRESHOLD, 7, "LINE_THRESHOLD");
     apb_write(REG_COALESCE_TIMER, 0);
-    configure(mask, 4, 2, 0);
+    // six posted, so that the next fetch starts in lane 2
+    for (int c = 0; c < 64; c++)
+      if (short_post[c])
+        setup_channel(c, 4, 2, 6, 0);
+    configure(mask & ~short_post, 4, 2, 0);
+    enable_channels(mask);
     source_on = 1;
     drain();
     summary();
     expect_clean_counters();
     check_ring_registers(mask);
+
+    // doorbells one descriptor apart, while the channel's read is outstanding
+    read_latency = 300;
+    setup_channel(46, 4, 2, 1, 0);
+    for (int posted = 2; posted <= 4; posted++) begin
+      producer = scoreboard.post_descriptors(46, posted);
+      scoreboard.channels[46].producer_started = producer;
+      apb_write(channel_register(46, RING_PRODUCER), 32'(producer));
+    end
+    wait_ns(1000.0);
+    check_ring_registers(64'h1 << 46);
   endtask
 
   task automatic run_mixed();
@@ -421,6 +525,7 @@
     write_calendar(11, 8);
     write_calendar(40, 3);
     write_calendar(41, 40);
+    read_error_chan = 1;
     setup_channel(40, 12, 3, 16, 0);
     configure(mask & ~(64'h1 << 40), 4, 0, 0);
     enable_channels(mask);
@@ -446,7 +551,13 @@
     apb_read(REG_AXI_ERRORS, data);
     if (data != 0)
       report_error($sformatf("AXI_ERRORS reads %0d after a read, not cleared", data));
+    if (read_errors_sent != 1)
+      report_error("the read error on channel 1 was never sent");
     check_ring_registers(mask);
+
+    // slot 50 alternates between shown and hidden channels
+    exercise_calendar('{50, 27, 50, 5, 50, 13, 50, 27, 50, 62, 50, 50},
+                      '{9, 3, 50, 40, 1, 20, 60, 27, 8, 2, 33, 10});
   endtask
 
   // --------------------------------------------------------------------------
@@ -580,6 +691,9 @@
     scoreboard.buffer_length_min = 1536;
     scoreboard.buffer_length_max = 1536;
     wait_ready();
+    write_calendar(27, 1);
+    write_calendar(50, 2);
+    write_calendar(1, 40);
     configure(mask, 4, 2, 0);
     source_on = 1;
     wait_ns(1200.0);
@@ -630,6 +744,96 @@
     if (values[0] != 0 || values[1] != 0 || values[3] != 0 || values[4] != 0)
       report_error("drop counters other than DROP_RESET are not zero");
     check_ring_registers(mask);
+
+    // ilkn reset at rest, with every enabled channel showing XON
+    @(posedge ilkn_clk);
+    #(0.4 * period_ns);
+    ilkn_rst_n = 0;
+    repeat (6)
+      @(posedge ilkn_clk);
+    #(0.3 * period_ns);
+    ilkn_rst_n = 1;
+    wait_ready();
+    settle("after an ilkn reset at rest");
+
+    hold_scan_mode();
+    for (int c = 0; c < 64; c++)
+      packets_left[c] = 4;
+    source_stop = 0;
+    host_on = 1;
+    configure(64'h3, 4, 2, 0);
+    source_on = 1;
+    drain();
+    check_ring_registers(64'h3);
+  endtask
+
+  // scan_mode with scan_clk held stops every register, whatever the
+  // functional clocks, resets and APB do. All three domains are reset after.
+  task automatic wait_clocks_low();
+    @(negedge apb_clk);
+    @(negedge ilkn_clk);
+    #(0.75 * period_ns);
+  endtask
+
+  task automatic hold_scan_mode();
+    logic [63:0]  xon_held;
+    logic [575:0] ft_held;
+    logic [4:0]   axi_held;
+    while (apb_busy)
+      @(posedge apb_clk);
+    apb_busy = 1;
+    wait_clocks_low();
+    scan_hold = 1;
+    scan_mode = 1;
+    xon_held = ilkn_fc_xon;
+    ft_held = ft_out;
+    axi_held = {axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready};
+    if (xon_held == '0)
+      report_error("no slot shows XON to hold in scan_mode");
+    $display("scan_mode: raised at %0.3f ns with ilkn_fc_xon %h", $realtime, xon_held);
+
+    #3.3;
+    ilkn_rst_n = 0;
+    apb_psel = 1;
+    apb_penable = 1;
+    apb_pwrite = 0;
+    apb_paddr = REG_ID;
+    repeat (200) begin
+      @(negedge core_clk);
+      if (ilkn_fc_xon !== xon_held || ft_out !== ft_held || apb_pready !== 1'b0 ||
+          {axi_awvalid, axi_wvalid, axi_arvalid, axi_bready, axi_rready} !== axi_held) begin
+        report_error($sformatf("outputs moved in scan_mode with scan_clk held: ilkn_fc_xon %h, pready %0d, AXI %b",
+                               ilkn_fc_xon, apb_pready, {axi_awvalid, axi_wvalid, axi_arvalid, axi_bready,
+                                                         axi_rready}));
+        break;
+      end
+    end
+
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    core_resets++;
+    source_on = 0;
+    enabled_model = '0;
+    source_channels = '0;
+    desc_threshold_model = 4;
+    scoreboard.forget_host();
+    for (int s = 0; s < 64; s++)
+      calendar[s] = 6'(s);
+    wait_clocks_low();
+    scan_mode = 0;
+    wait_ns(50.0);
+    scan_hold = 0;
+    apb_rst_n = 1;
+    #1.13;
+    core_rst_n = 1;
+    #0.71;
+    ilkn_rst_n = 1;
+    apb_busy = 0;
+    $display("scan_mode: lowered, block reset, released at %0.3f ns", $realtime);
+    wait_ready();
+    apb_expect(REG_ID, ID_VALUE, "ID after scan_mode");
   endtask
 
   // APB reset in the middle of a write, then an access in the first cycle.

@@ -13,8 +13,16 @@
     ilkn_rx_err = 0;
     for (int s = 0; s < 64; s++) begin
       calendar[s] = 6'(s);
+      slot_settled[s] = 0;
       off_age[s] = 0;
+      last_xoff_cycle[s] = -100000;
+      channel_shown[s] = 1;
     end
+    ilkn_reset_age = 0;
+    core_reset_age = 0;
+    reset_check_on = 0;
+    xon_after_reset_ns = -1.0;
+    scan_hold = 0;
   end
 
   function automatic int pick_length();
@@ -31,6 +39,8 @@
 
   always @(posedge ilkn_clk) begin : interlaken_source
     logic [63:0]   xon_chan;
+    logic [63:0]   off_chan;
+    logic [63:0]   shown;
     logic [511:0]  data;
     int            eligible[$];
     int            chan;
@@ -41,10 +51,39 @@
     packet_record  packet;
     bit            must_off;
 
+    // slots settle after a calendar write
     xon_chan = '0;
-    for (int s = 0; s < 64; s++)
+    off_chan = '0;
+    shown = '0;
+    for (int s = 0; s < 64; s++) begin
+      if (ilkn_cycle < slot_settled[s])
+        continue;
+      shown[calendar[s]] = 1;
       if (ilkn_fc_xon[s])
         xon_chan[calendar[s]] = 1;
+      else
+        off_chan[calendar[s]] = 1;
+    end
+    for (int c = 0; c < 64; c++) begin
+      channel_shown[c] = shown[c];
+      if (off_chan[c])
+        last_xoff_cycle[c] = core_cycle;
+    end
+
+    // XOFF from the first ilkn edge of an ilkn reset, and within 2 ilkn
+    // cycles of a core reset, until accept returns. The power-on reset is
+    // left out, because the synchronisers may start without it.
+    ilkn_reset_age = ilkn_rst_n ? 0 : ilkn_reset_age + 1;
+    core_reset_age = core_rst_n ? 0 : core_reset_age + 1;
+    if (ilkn_rst_n && core_rst_n)
+      reset_check_on = 1;
+    if (reset_check_on && !scan_hold && ilkn_fc_xon != '0 && (ilkn_reset_age >= 2 || core_reset_age >= 3))
+      report_error($sformatf("ilkn_fc_xon %h, %0d ilkn cycles into an ilkn reset and %0d into a core reset",
+                             ilkn_fc_xon, ilkn_reset_age, core_reset_age));
+    if (!ilkn_rst_n || !core_rst_n)
+      xon_after_reset_ns = -1.0;
+    else if (ilkn_fc_xon != '0 && xon_after_reset_ns < 0.0)
+      xon_after_reset_ns = $realtime;
     if (trace_chan >= 0 && trace_chan < 64 && xon_chan[trace_chan] != trace_xon) begin
       $display("trace %0.1f ns: channel %0d %s", $realtime, trace_chan, xon_chan[trace_chan] ? "XON" : "XOFF");
       trace_xon = xon_chan[trace_chan];
@@ -54,17 +93,19 @@
     for (int c = 0; c < 64; c++) begin
       channel = scoreboard.channels[c];
       must_off = !enabled_model[c] || !ilkn_rst_n || !core_rst_n || ilkn_cycle < ilkn_quiet_until;
-      if (desc_check_on && channel.configured && channel.producer_started - channel.claims < desc_threshold_model)
+      if (desc_check_on && channel.configured &&
+          channel.producer_started - channel.claims - channel.skew < desc_threshold_model)
         must_off = 1;
       off_age[c] = must_off ? off_age[c] + 1 : 0;
     end
-    if (xoff_check_on) begin
+    if (xoff_check_on && !scan_hold) begin
       for (int s = 0; s < 64; s++) begin
-        if (ilkn_fc_xon[s] && off_age[calendar[s]] >= 5)
+        if (ilkn_fc_xon[s] && off_age[calendar[s]] >= 5 && ilkn_cycle >= slot_settled[s])
           report_error($sformatf("slot %0d shows XON for channel %0d, which must be XOFF (enabled %0d, descriptors %0d)",
                                  s, calendar[s], enabled_model[calendar[s]],
                                  scoreboard.channels[calendar[s]].producer_started -
-                                 scoreboard.channels[calendar[s]].claims));
+                                 scoreboard.channels[calendar[s]].claims -
+                                 scoreboard.channels[calendar[s]].skew));
       end
     end
 
@@ -117,6 +158,7 @@
     end
     else if (!send) begin
       ilkn_rx_valid <= 0;
+      ilkn_rx_data <= {8{noise.next()}};
       ilkn_rx_chan <= 6'(noise.next());
       ilkn_rx_sop <= noise.chance(50);
       ilkn_rx_eop <= noise.chance(50);

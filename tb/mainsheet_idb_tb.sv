@@ -157,6 +157,8 @@ module mainsheet_idb_tb;
   int            arready_percent;
   int            error_responses;
   int            error_responses_sent;
+  int            read_error_chan;
+  int            read_errors_sent;
   bit            core_reset_armed;
   bit            core_reset_fire;
   longint        last_write_cycle;
@@ -197,6 +199,14 @@ module mainsheet_idb_tb;
   bit            desc_check_on;
   int            off_age[64];
   longint        ilkn_quiet_until;
+  longint        slot_settled[64];
+  longint        last_xoff_cycle[64];
+  bit            channel_shown[64];
+  int            ilkn_reset_age;
+  int            core_reset_age;
+  bit            reset_check_on;
+  real           xon_after_reset_ns;
+  bit            scan_hold;
 
   longint        core_cycle;
   longint        ilkn_cycle;
@@ -223,15 +233,16 @@ module mainsheet_idb_tb;
     end
   end
 
-  // asynchronous to both, with an odd phase
+  // Asynchronous to both, with an odd phase. The period is 0.3% long, so
+  // that APB requests reach the core at every ilkn phase.
   initial begin
     apb_clk = 0;
     #3.37;
     forever begin
       apb_clk = 1;
-      #5.0;
+      #5.015;
       apb_clk = 0;
-      #5.0;
+      #5.015;
     end
   end
 
@@ -277,9 +288,11 @@ module mainsheet_idb_tb;
   end
 
   always @(posedge core_clk) begin
-    if (ft_age >= 4 && ft_out !== ft_history[1])
+    if (ft_age >= 4 && !scan_hold && ft_out !== ft_history[1])
       report_error($sformatf("ft_out %h, expected %h", ft_out[63:0], ft_history[1][63:0]));
-    if (ft_age < 4)
+    if (scan_hold)
+      ft_age <= 0;
+    else if (ft_age < 4)
       ft_age <= ft_age + 1;
     ft_in <= {noise.next(), noise.next(), noise.next(), noise.next(), noise.next(), noise.next(),
               noise.next(), noise.next(), noise.next()};
