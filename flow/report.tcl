@@ -8,7 +8,12 @@ read_sdc $::env(FLOW_SDC)
 set_flow_rc
 estimate_parasitics -placement
 
+# scan_en is held low for the func report, because it has no tree before the
+# chains are stitched.
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set report $build/reports/4_place_$mode.txt
 file mkdir [file dirname $report]
 

@@ -1,0 +1,24 @@
+# ============================================================================
+# ci.mk: checks that run on every landing
+# ============================================================================
+
+CI_OUT := build/ci
+
+.PHONY: ci
+
+# Each step runs even when an earlier one failed, and the last line counts
+# them.
+ci:
+	@passed=0; failed=0; \
+	step() { \
+	  name="$$1"; shift; \
+	  echo "=== $$name"; \
+	  if "$$@"; then passed=$$((passed + 1)); else echo "FAILED: $$name"; failed=$$((failed + 1)); fi; \
+	}; \
+	step "signoff lock, design, bench and mutants" \
+	  signoff run signoff/mainsheet_idb.toml --only lock,design,bench,mutants --out $(CI_OUT)/function; \
+	step "flow through global placement" $(MAKE) --no-print-directory ci-flow; \
+	step "signoff early on the placed database" \
+	  signoff run signoff/mainsheet_idb.toml --early $(FLOW_BUILD)/4_2_global_place.odb --out $(CI_OUT)/early; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
