@@ -21,9 +21,10 @@ estimate_parasitics -placement
 # Clock nets wait for the tree, and the ports keep their own buffers.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
-# The nets from the feedthrough's second stage cross the RAM row to the south
-# pins, where no buffer can stand. repair_design spends seconds on each of
-# them looking for one, so they are left to the stage-2 flops' own drive.
+# The feedthrough's nets run 90 um or more, and those of its second stage
+# cross the RAM row to the south pins, where no buffer can stand.
+# repair_design spends seconds on each of them looking for one, so they are
+# left to the flops' own drive.
 set feedthrough_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match "u_feedthrough.*" [$inst getName]]} {
@@ -39,18 +40,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "feedthrough output nets held: [llength $feedthrough_nets]"
 set_dont_touch [get_nets $feedthrough_nets]
 
-# scan_en reaches every scan flop and clock gate, behind its port buffer. Its
-# tree is built with the chains after placement, so repair leaves it alone.
+# scan_en reaches every scan flop and clock gate. Its tree is built with the
+# chains after placement, so repair leaves it alone. buffer_ports skips it,
+# because it is held by case analysis here.
 set scan_enable_nets {scan_en}
-set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
-foreach load [$port_net getITerms] {
-  foreach iterm [[$load getInst] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend scan_enable_nets [[$iterm getNet] getName]
-    }
-  }
-}
-puts "scan enable nets held: $scan_enable_nets"
+puts "scan enable net held: [llength [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms]] loads"
 set_dont_touch [get_nets $scan_enable_nets]
 
 repair_design -slew_margin 20 -cap_margin 20
@@ -65,15 +59,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Setup repair
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -max_passes 200
-detailed_placement
-check_placement -verbose
-
+# Setup repair waits for the clock tree. On this netlist repair_timing
+# finished no pass in 10 minutes against 7,115 failing endpoints, and the
+# placed paths are read here to guide the RTL instead.
 estimate_parasitics -placement
 report_design_area
 report_tns

@@ -1,0 +1,21 @@
+##################
+Mainsheet-IDB runs
+##################
+
+Each run below has a record in this folder. Areas are standard-cell areas
+without the 15,689 um2 of macros, after synthesis for r01 and r02 and after
+legal placement (scan flops, port buffers and repair included) for r03. Runs that stop before routing have no
+overflow after routing or DRC count.
+
+==========  ========  =================  ===========  ==========  ========  =============  ========  ==========
+Run         Commit    Stage reached      WNS (ps)     TNS (ns)    Hold      GPL overflow   DRC       Area (um2)
+==========  ========  =================  ===========  ==========  ========  =============  ========  ==========
+r01         055b012   Synthesis          not timed    not timed   no tree   not run        not run   21,704
+r02         b499e6a   Global placement   not timed    not timed   no tree   0.213          not run   18,804
+r03         7d8be50   Legal placement    -709.8       -855.4      no tree   0.0997         not run   22,608
+==========  ========  =================  ===========  ==========  ========  =============  ========  ==========
+
+The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
+clocks. r02 was placed only to check the clock gates. Its global placement,
+like the first one of the r01 netlist, diverged and reverted to an overflow
+of 0.213.
