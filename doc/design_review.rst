@@ -4,8 +4,9 @@ Mainsheet-IDB design review
 
 The plan was reviewed against the requirements before any design work, and
 findings R1 to R9 come from that review. The revised plan was reviewed
-again, which gave R10 to R14. Each finding was shown with a failing case, and
-the plan and the specification were changed as listed.
+again, which gave R10 to R14, and R15 was found while the specification was
+written. Each finding was shown with a failing case, and the plan and the
+specification were changed as listed.
 
 Severity is high where the case loses or misplaces data, deadlocks, or
 misses a stated target by construction, and medium where it limits a rate
@@ -83,7 +84,8 @@ which does not exist yet, so that check is pending.
      - None in hardware. Line rate is stated for packets of 65 bytes and
        more, and one-word packets are carried at the lower rate with XOFF
        and no loss. The plan records this as a conflict with the
-       requirements.
+       requirements, together with the tracker's own limit on one-word
+       packets (80 Gb/s at 8 ns x 32 of latency, 72.7 Gb/s measured).
      - short
    * - R7
      - With core and ilkn means 50 ps apart and 80 ps of skew, each crossing
@@ -157,3 +159,13 @@ which does not exist yet, so that check is pending.
      - High
      - TRACKER_TURNAROUND extra payload entries cover the B-to-AW turnaround.
      - workload, formal/tracker_pipeline.m
+   * - R15
+     - With DESC_THRESHOLD at 5 or more, a channel holding one open packet
+       and 4 unclaimed descriptors has only 3 free slots, so no fetch
+       starts. It shows XOFF in mid-packet, the far end stops, the packet
+       never ends and its descriptor is never released.
+     - Medium
+     - DESC_THRESHOLD is limited to 4 in hardware, and a larger write is
+       taken as 4.
+     - reset_apb, offset2
+

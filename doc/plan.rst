@@ -774,7 +774,7 @@ packets three resources set the rate:
 * The tracker. Every one-word packet is one payload write, so the pool
   carries (TRACKER_DEPTH + TRACKER_TURNAROUND) writes of 64 bytes per
   write-response latency. At 8 ns x 32 that is 40 x 512 bits / 256 ns, or
-  80 Gb/s, and the bench run short measured 73.7 Gb/s. The limit rises in
+  80 Gb/s, and the bench run short (count 1) measured 72.7 Gb/s. The limit rises in
   proportion as the latency falls, and the two limits above take over below
   about 90 ns.
 
@@ -819,13 +819,16 @@ sides follow from the macro area A_m and the cell area A_c::
 
 The macro area is fixed at 10 x 16.72 x 84.0 + 33.25 x 46.8 + 14.63 x 6.0 =
 15,689 um2. The planning row uses an estimate of the cell area. The row from
-the first synthesis is filled in from that run.
+the first synthesis of the full RTL gives the outline that the flow keeps,
+with the sides rounded up to whole rows (0.27 um) and sites (0.054 um): a
+core of 317.142 x 226.530 um (71,842 um2) and a die of 321.462 x 230.850 um
+(74,210 um2).
 
 ==========================  ==================  ==================  ==================  ==================
 Basis                       A_c (um2)           A (um2)             Width (um)          Height (um)
 ==========================  ==================  ==================  ==================  ==================
 Planning estimate           7,000               43,632              247                 177
-From the first synthesis    (first synthesis)   (first synthesis)   (first synthesis)   (first synthesis)
+From the first synthesis    21,585              71,681              317.142             226.530
 ==========================  ==================  ==================  ==================  ==================
 
 9.2 Floorplan

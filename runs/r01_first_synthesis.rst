@@ -28,6 +28,7 @@ every enable that loads 4 flops or more with an ICG cell, and each entry of
 the descriptor offset table gets its own enable, since slot k can only be
 written from bank k[0].
 
-The outline was derived from this synthesis at 52% utilization of cells and
-macros over the core, 1.4 to 1 wide to tall, and is kept fixed from here on:
-core 317.142 x 226.53 um, die 321.462 x 230.85 um.
+The outline was derived from the first synthesis of the full RTL, taken
+just before this one, with 21,585 um2 of cells, at 52% utilization of cells
+and macros over the core, 1.4 to 1 wide to tall. It is kept fixed from here
+on: core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2).
