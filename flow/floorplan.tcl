@@ -128,9 +128,11 @@ set_io_pin_constraint -pin_names $ilkn_pins -region left:$ilkn_bottom-$die_top
 set axi_pins [lmap port [get_ports {axi_* core_clk core_rst_n}] {get_name $port}]
 set_io_pin_constraint -pin_names $axi_pins -region right:*
 
-# Each ft_out bit leaves the south edge below its ft_in bit, west of the ring
-# context, so the bit runs straight down over the RAM row on M5 or M7.
-set feedthrough_right [expr {$core_middle - 33.250 / 2 - 4.0}]
+# Each ft_out bit leaves the south edge below its ft_in bit, in the west band
+# beside the RAM row, so the bit runs straight down without crossing a RAM.
+# Over the RAM row no buffer can stand next to the stage-2 wires, which
+# missed the output budget by 318 ps at placement (run r03).
+set feedthrough_right [expr {$row_left - 1.0}]
 set mirrored {}
 for {set bit 0} {$bit < 576} {incr bit} {
   lappend mirrored "ft_in\[$bit\]" "ft_out\[$bit\]"
