@@ -13,9 +13,11 @@ Run         Commit    Stage reached      WNS (ps)     TNS (ns)    Hold      GPL 
 r01         055b012   Synthesis          not timed    not timed   no tree   not run        not run   21,704
 r02         b499e6a   Global placement   not timed    not timed   no tree   0.213          not run   18,804
 r03         7d8be50   Legal placement    -709.8       -855.4      no tree   0.0997         not run   22,608
+r04         a5e2e59   Legal placement    -501.7       -560.2      no tree   0.211          not run   22,717
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
 clocks. r02 was placed only to check the clock gates. Its global placement,
-like the first one of the r01 netlist, diverged and reverted to an overflow
-of 0.213.
+like the first one of the r01 netlist and the one of r04, diverged and
+reverted to the snapshot of least wire length, at an overflow of 0.211 to
+0.213. The cause has not been traced; r03 converged at 0.0997.

@@ -11,6 +11,10 @@ block is one flat level, `mainsheet_idb`, in ASAP7 at a 1.0 GHz core clock
 
 ![Placed layout](runs/place.png)
 
+The picture shows the legal placement of run r04: the RAM row along the
+south edge, the ring context RAM at the north edge and the logic band above
+the row.
+
 The block is **not signed off**. It has been taken through placement. Clock
 trees, routing, GDS and the full sign-off run are not done yet, and the open
 items stand in `signoff/pending`.
@@ -22,8 +26,8 @@ The targets are the specification's. Figures come from the runs recorded in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | -709.8 ps at legal placement, before setup repair | r03, 7d8be50 |
-| ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +98.2 ps at legal placement | r03, 7d8be50 |
+| core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | -501.7 ps at legal placement, before setup repair | r04, a5e2e59 |
+| ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +50.8 ps at legal placement | r04, a5e2e59 |
 | Hold at SS, TT and FF, both modes | no violation | not measured (no clock tree) | |
 | Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench run workload) | sign-off bench, 7d8be50 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified; sign-off sdc check passes | early run, f6e84ee |
@@ -31,7 +35,7 @@ The targets are the specification's. Figures come from the runs recorded in
 | Skew, insertion delay | 80 ps, 350 ps, core and ilkn means within 50 ps | not measured (no clock tree) | |
 | Hold buffers | under 10% of standard-cell area, by class | not measured | |
 | SLVT cells | at most 32% | 8.4% of synthesized cells | r03 netlist, 7d8be50 |
-| Starting utilization | 52% | 52% at floorplan, 53% after legal placement | r03, 7d8be50 |
+| Starting utilization | 52% | 52% at floorplan, 53% after legal placement | r04, a5e2e59 |
 | Scan chains | 24, lengths within 5%, lockup latches | flops swapped to scan flops, chains not stitched | |
 | Static IR drop | 2% per rail | not measured | |
 | Standard cells | about 49,000 (estimate) | 144,523 synthesized | r02, b499e6a |
@@ -68,7 +72,8 @@ Verilator, KLayout and GNU make. `make model` also needs Rumur, which
 
 ## Use
 
-The test command is `make ci`. It runs the sign-off checks of the lock, the
+The test command is `make ci`, which takes about 45 minutes, most of it in
+synthesis, against an aim of 20. It runs the sign-off checks of the lock, the
 design description, the testbench and the mutants, the flow from synthesis
 through global placement, the early sign-off run on the placed database and
 the floorplan check. `.ci/run` installs what it needs and calls it.
