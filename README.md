@@ -29,17 +29,17 @@ The targets are the specification's. Figures come from the runs recorded in
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | -501.7 ps at legal placement, before setup repair | r04, a5e2e59 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +50.8 ps at legal placement | r04, a5e2e59 |
 | Hold at SS, TT and FF, both modes | no violation | not measured (no clock tree) | |
-| Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench run workload) | sign-off bench, 7d8be50 |
-| Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified; sign-off sdc check passes | early run, f6e84ee |
-| Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival; sdc check passes | early run, f6e84ee |
+| Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench run workload) | sign-off bench, a5e2e59 |
+| Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified; sign-off sdc check passes | early run, a5e2e59 |
+| Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival; sdc check passes | early run, a5e2e59 |
 | Skew, insertion delay | 80 ps, 350 ps, core and ilkn means within 50 ps | not measured (no clock tree) | |
 | Hold buffers | under 10% of standard-cell area, by class | not measured | |
-| SLVT cells | at most 32% | 8.4% of synthesized cells | r03 netlist, 7d8be50 |
+| SLVT cells | at most 32% | 8.4% of synthesized cells | r04 netlist, 7d8be50 |
 | Starting utilization | 52% | 52% at floorplan, 53% after legal placement | r04, a5e2e59 |
 | Scan chains | 24, lengths within 5%, lockup latches | flops swapped to scan flops, chains not stitched | |
 | Static IR drop | 2% per rail | not measured | |
-| Standard cells | about 49,000 (estimate) | 144,523 synthesized | r02, b499e6a |
-| Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um | r01, 055b012 |
+| Standard cells | about 49,000 (estimate) | 144,662 synthesized (29,250 flops) | r04 netlist, 7d8be50 |
+| Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um | first synthesis, r01 |
 
 The function checks (`signoff run --only lock,design,bench,mutants`) pass:
 all twelve bench runs, and 26 of 30 mutants over all modules and 20 of 20 in
