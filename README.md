@@ -72,8 +72,8 @@ Verilator, KLayout and GNU make. `make model` also needs Rumur, which
 
 ## Use
 
-The test command is `make ci`, which takes about 45 minutes, most of it in
-synthesis, against an aim of 20. It runs the sign-off checks of the lock, the
+The test command is `make ci`, which took 17 minutes in a clean clone, most
+of it in synthesis and the mutants. It runs the sign-off checks of the lock, the
 design description, the testbench and the mutants, the flow from synthesis
 through global placement, the early sign-off run on the placed database and
 the floorplan check. `.ci/run` installs what it needs and calls it.
