@@ -85,9 +85,7 @@ module idb_desc_prefetch (
   logic [5:0]   winner_upper;
   logic [5:0]   winner_any;
   logic         winner_found;
-  logic [3:0]   issue_count;
-  logic [1:0]   issue_lane;
-  logic         read_accepted;
+  logic         read_issued;
 
   // lowest set bit through a prefix OR, six levels deep
   function automatic logic [5:0] lowest_set(input logic [63:0] bits);
@@ -125,7 +123,9 @@ module idb_desc_prefetch (
   assign winner = (eligible_upper != 64'd0) ? winner_upper : winner_any;
   assign winner_found = eligible != 64'd0;
 
-  assign read_accepted = axi_arvalid && axi_arready;
+  // Slots are reserved when the read is issued, so that axi_arready drives
+  // only the AR register and the state.
+  assign read_issued = fetch_state == FETCH_WAIT && fetch_resp_valid && fetch_resp_count != 4'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -138,8 +138,6 @@ module idb_desc_prefetch (
       axi_arid <= '0;
       axi_araddr <= '0;
       axi_arlen <= '0;
-      issue_count <= '0;
-      issue_lane <= '0;
     end else begin
       case (fetch_state)
         FETCH_IDLE: begin
@@ -174,8 +172,6 @@ module idb_desc_prefetch (
               axi_arid <= fetch_resp_chan;
               axi_araddr <= fetch_resp_addr;
               axi_arlen <= ({2'd0, fetch_resp_lane} + fetch_resp_count > 4'd4) ? 8'd1 : 8'd0;
-              issue_count <= fetch_resp_count;
-              issue_lane <= fetch_resp_lane;
               fetch_state <= FETCH_ISSUE;
             end
           end
@@ -466,8 +462,8 @@ module idb_desc_prefetch (
   always_comb begin
     for (int c = 0; c < 64; c++) begin
       used_next[c] = used[c];
-      if (read_accepted && axi_arid == 6'(c)) begin
-        used_next[c] = used_next[c] + issue_count;
+      if (read_issued && fetch_resp_chan == 6'(c)) begin
+        used_next[c] = used_next[c] + fetch_resp_count;
       end
       if (decode_active && beat_error && beat_chan == 6'(c)) begin
         used_next[c] = used_next[c] - {1'b0, decode_count};
@@ -502,9 +498,9 @@ module idb_desc_prefetch (
         end
 
         // read issued
-        if (read_accepted && axi_arid == 6'(c)) begin
-          remaining[c] <= issue_count;
-          first_lane[c] <= issue_lane;
+        if (read_issued && fetch_resp_chan == 6'(c)) begin
+          remaining[c] <= fetch_resp_count;
+          first_lane[c] <= fetch_resp_lane;
         end
 
         // beat decoded
