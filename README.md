@@ -72,7 +72,7 @@ Verilator, KLayout and GNU make. `make model` also needs Rumur, which
 
 ## Use
 
-The test command is `make ci`, which took 17 minutes in a clean clone, most
+The test command is `make ci`, which took 17 to 19 minutes in a clean clone, most
 of it in synthesis and the mutants. It runs the sign-off checks of the lock, the
 design description, the testbench and the mutants, the flow from synthesis
 through global placement, the early sign-off run on the placed database and
