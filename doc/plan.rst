@@ -577,6 +577,13 @@ word of the same channel two core cycles later reads the written value
 through a bypass register that holds the last written channel and state, so
 the loop closes whatever the RAM returns on a read after a write.
 
+The buffer offset of the channel's head descriptor is not selected inside
+the loop. It is looked up with the input word's channel in the capture cycle
+and held in a capture register, from which the next state, the bypass and
+the aligner offset take it. The prefetcher must therefore hold the head
+offset from the capture cycle to the claim, and a descriptor's offset is in
+its table at least one cycle before the credit unit can grant it.
+
 8.3 Buffer bank bandwidth
 =========================
 
@@ -613,8 +620,9 @@ design at 8.
 An entry is taken at the AW handshake. The B handshake marks it answered,
 and it is freed in the next cycle. Write-response latency L is counted from
 the AW handshake to BVALID. A freed entry is taken again K cycles later,
-after the response register, the release, the write engine's planning stages
-and its AW queue, and K is about 15 core cycles. At line rate a 256-byte
+after the response register, the release, the write engine's planning stages,
+the reassembly buffer's read register and the AW queue, and K is about 16
+core cycles. At line rate a 256-byte
 write leaves every 8 ns, so (L + K) / 8 entries are in use. With
 L = 8 ns x TRACKER_DEPTH this is TRACKER_DEPTH + 2. The arrivals of 64
 interleaved channels bunch, so the pool keeps 8 entries beyond

@@ -200,24 +200,39 @@ module idb_apb_regs (
   // Core side handshake
   // --------------------------------------------------------------------------
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     CORE_IDLE,
+    CORE_DECODE,
     CORE_EXECUTE,
     CORE_CONTEXT,
     CORE_DONE
   } core_state_t;
 
-  core_state_t core_state;
-  logic        armed;
-  logic [13:0] core_addr;
-  logic [31:0] core_wdata;
-  logic        core_write;
-  logic        hit_global;
-  logic        hit_calendar;
-  logic        hit_context;
-  logic [31:0] global_rdata;
-  logic        global_write;
-  logic        carry_wait;
+  core_state_t         core_state;
+  logic                armed;
+  logic [13:0]         core_addr;
+  logic [31:0]         core_wdata;
+  logic                core_write;
+  logic [31:0]         global_rdata;
+  logic                global_write;
+  logic                carry_wait;
+  logic                select_id;
+  logic                select_status;
+  logic                select_line;
+  logic                select_desc;
+  logic                select_timer;
+  logic                select_enable_low;
+  logic                select_enable_high;
+  logic [COUNTERS-1:0] select_counter;
+  logic                select_calendar;
+  logic                select_context;
+  logic                select_none;
+  logic [5:0]          calendar_chan;
+  logic [COUNTERS-1:0] counter_read;
+  logic [31:0]         event_count [COUNTERS];
+  logic [15:0]         count_low   [COUNTERS];
+  logic [15:0]         count_high  [COUNTERS];
+  logic [COUNTERS-1:0] carry;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -256,6 +271,8 @@ module idb_apb_regs (
     end
   end
 
+  // CORE_DECODE gives the address decode and the calendar read a cycle of
+  // their own, so CORE_EXECUTE works from registered selects.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       core_state <= CORE_IDLE;
@@ -270,13 +287,17 @@ module idb_apb_regs (
             core_busy  <= 1'b1;
             core_ack   <= 1'b1;
           end else if (req_sync) begin
-            core_state <= CORE_EXECUTE;
+            core_state <= CORE_DECODE;
             core_busy  <= 1'b1;
           end
         end
 
+        CORE_DECODE: begin
+          core_state <= CORE_EXECUTE;
+        end
+
         CORE_EXECUTE: begin
-          if (hit_context) begin
+          if (select_context) begin
             core_state <= CORE_CONTEXT;
             ctx_req    <= 1'b1;
           end else if (!carry_wait) begin
@@ -305,13 +326,15 @@ module idb_apb_regs (
   end
 
   // Response fields have no reset. They stay stable while ack is high and are
-  // rewritten before every rising ack.
+  // rewritten before every rising ack. CORE_EXECUTE loads them in every cycle,
+  // so the last load before CORE_DONE is the one that counts and the enable
+  // needs neither the counter carry nor the context select.
   always_ff @(posedge core_clk) begin
     if (core_state == CORE_IDLE && req_sync && !armed) begin
       resp_error <= 1'b1;
       resp_data  <= 32'd0;
-    end else if (core_state == CORE_EXECUTE && !hit_context && !carry_wait) begin
-      resp_error <= !(hit_global || hit_calendar);
+    end else if (core_state == CORE_EXECUTE) begin
+      resp_error <= select_none;
       resp_data  <= global_rdata;
     end else if (core_state == CORE_CONTEXT && ctx_ack) begin
       resp_error <= 1'b0;
@@ -323,61 +346,71 @@ module idb_apb_regs (
   // Address decode
   // --------------------------------------------------------------------------
 
-  logic [COUNTERS-1:0] counter_read;
-  logic [31:0]         event_count [COUNTERS];
-  logic [15:0]         count_low   [COUNTERS];
-  logic [15:0]         count_high  [COUNTERS];
-  logic [COUNTERS-1:0] carry;
+  logic                hit_calendar;
+  logic                hit_context;
+  logic                hit_global;
+  logic [COUNTERS-1:0] hit_counter;
 
   assign hit_calendar = core_addr[13:6] == 8'h01;
   assign hit_context  = core_addr[13:9] == 5'b00010;
-  assign global_write = core_state == CORE_EXECUTE && core_write;
 
   always_comb begin
-    hit_global   = 1'b1;
-    global_rdata = 32'd0;
-    counter_read = '0;
-    carry_wait   = 1'b0;
-
-    if (hit_calendar) begin
-      global_rdata = {26'd0, cal_rd_chan};
-    end else begin
-      case (core_addr)
-        ADDR_ID: begin
-          global_rdata = IDENTITY;
-        end
-        ADDR_STATUS: begin
-          global_rdata = {30'd0, ilkn_active, ready};
-        end
-        ADDR_LINE_THRESHOLD: begin
-          global_rdata = {29'd0, line_threshold};
-        end
-        ADDR_DESC_THRESHOLD: begin
-          global_rdata = {28'd0, desc_threshold};
-        end
-        ADDR_TIMER: begin
-          global_rdata = {16'd0, coalesce_timer};
-        end
-        ADDR_ENABLE_LOW: begin
-          global_rdata = chan_enable[31:0];
-        end
-        ADDR_ENABLE_HIGH: begin
-          global_rdata = chan_enable[63:32];
-        end
-        default: begin
-          hit_global = 1'b0;
-          for (int i = 0; i < COUNTERS; i++) begin
-            if (core_addr == ADDR_COUNTER_FIRST + 14'(i)) begin
-              hit_global      = 1'b1;
-              global_rdata    = event_count[i];
-              carry_wait      = carry[i];
-              counter_read[i] = core_state == CORE_EXECUTE && !core_write && !carry[i];
-            end
-          end
-        end
-      endcase
+    for (int i = 0; i < COUNTERS; i++) begin
+      hit_counter[i] = core_addr == ADDR_COUNTER_FIRST + 14'(i);
     end
   end
+
+  assign hit_global = core_addr == ADDR_ID
+                    || core_addr == ADDR_STATUS
+                    || core_addr == ADDR_LINE_THRESHOLD
+                    || core_addr == ADDR_DESC_THRESHOLD
+                    || core_addr == ADDR_TIMER
+                    || core_addr == ADDR_ENABLE_LOW
+                    || core_addr == ADDR_ENABLE_HIGH
+                    || |hit_counter;
+
+  // The selects follow core_addr one cycle late. core_addr is loaded only in
+  // CORE_IDLE, so they are settled by CORE_EXECUTE.
+  always_ff @(posedge core_clk) begin
+    select_id          <= core_addr == ADDR_ID;
+    select_status      <= core_addr == ADDR_STATUS;
+    select_line        <= core_addr == ADDR_LINE_THRESHOLD;
+    select_desc        <= core_addr == ADDR_DESC_THRESHOLD;
+    select_timer       <= core_addr == ADDR_TIMER;
+    select_enable_low  <= core_addr == ADDR_ENABLE_LOW;
+    select_enable_high <= core_addr == ADDR_ENABLE_HIGH;
+    select_counter     <= hit_counter;
+    select_calendar    <= hit_calendar;
+    select_context     <= hit_context;
+    select_none        <= !(hit_global || hit_calendar);
+    calendar_chan      <= cal_rd_chan;
+  end
+
+  // read data
+  always_comb begin
+    global_rdata = {32{select_id}}          & IDENTITY
+                 | {32{select_status}}      & {30'd0, ilkn_active, ready}
+                 | {32{select_line}}        & {29'd0, line_threshold}
+                 | {32{select_desc}}        & {28'd0, desc_threshold}
+                 | {32{select_timer}}       & {16'd0, coalesce_timer}
+                 | {32{select_enable_low}}  & chan_enable[31:0]
+                 | {32{select_enable_high}} & chan_enable[63:32]
+                 | {32{select_calendar}}    & {26'd0, calendar_chan};
+    carry_wait   = 1'b0;
+
+    for (int i = 0; i < COUNTERS; i++) begin
+      global_rdata = global_rdata | {32{select_counter[i]}} & event_count[i];
+      carry_wait   = carry_wait | select_counter[i] & carry[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_read[i] = core_state == CORE_EXECUTE && !core_write && select_counter[i] && !carry[i];
+    end
+  end
+
+  assign global_write = core_state == CORE_EXECUTE && core_write;
 
   // --------------------------------------------------------------------------
   // Global registers
@@ -390,28 +423,28 @@ module idb_apb_regs (
       coalesce_timer <= 16'd256;
       chan_enable    <= 64'd0;
     end else if (global_write) begin
-      case (core_addr)
-        ADDR_LINE_THRESHOLD: begin
-          line_threshold <= core_wdata[2:0] == 3'd0 ? 3'd1 : core_wdata[2:0];
-        end
-        // Larger values are taken as 4. A fetch needs four free slots, so a
-        // channel that holds an open packet could never reach 5 and would stay
-        // XOFF in mid-packet.
-        ADDR_DESC_THRESHOLD: begin
-          desc_threshold <= core_wdata[3:0] > 4'd4 ? 4'd4 : core_wdata[3:0];
-        end
-        ADDR_TIMER: begin
-          coalesce_timer <= core_wdata[15:0];
-        end
-        ADDR_ENABLE_LOW: begin
-          chan_enable[31:0] <= core_wdata;
-        end
-        ADDR_ENABLE_HIGH: begin
-          chan_enable[63:32] <= core_wdata;
-        end
-        default: begin
-        end
-      endcase
+      if (select_line) begin
+        line_threshold <= core_wdata[2:0] == 3'd0 ? 3'd1 : core_wdata[2:0];
+      end
+
+      // Larger values are taken as 4. A fetch needs four free slots, so a
+      // channel that holds an open packet could never reach 5 and would stay
+      // XOFF in mid-packet.
+      if (select_desc) begin
+        desc_threshold <= core_wdata[3:0] > 4'd4 ? 4'd4 : core_wdata[3:0];
+      end
+
+      if (select_timer) begin
+        coalesce_timer <= core_wdata[15:0];
+      end
+
+      if (select_enable_low) begin
+        chan_enable[31:0] <= core_wdata;
+      end
+
+      if (select_enable_high) begin
+        chan_enable[63:32] <= core_wdata;
+      end
     end
   end
 
@@ -420,7 +453,7 @@ module idb_apb_regs (
     if (core_reset) begin
       cal_wr_valid <= 1'b0;
     end else begin
-      cal_wr_valid <= global_write && hit_calendar;
+      cal_wr_valid <= global_write && select_calendar;
     end
   end
 

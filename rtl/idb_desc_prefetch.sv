@@ -52,18 +52,57 @@ module idb_desc_prefetch (
   // --------------------------------------------------------------------------
 
   // slot pointers and reserved slot count
-  logic [2:0]      tail [64];
   logic [2:0]      claim_pointer [64];
   logic [2:0]      head [64];
   logic [3:0]      used [64];
 
   // read in flight
   logic            busy [64];
-  logic [3:0]      remaining [64];
-  logic [1:0]      first_lane [64];
+
+  // The next beat of each channel is kept ready to decode. Lane i of that
+  // beat fills slot lane_base + i when lane_mask[i] is set, and
+  // remaining_after counts the descriptors of later beats.
+  logic [2:0]      lane_base [64];
+  logic [3:0]      lane_mask [64];
+  logic [2:0]      remaining_after [64];
 
   // buffer offset of every slot
   logic [7:0][5:0] offset_table [64];
+
+  // Lane masks are one run of set bits, which these decodes rely on.
+  function automatic logic [2:0] lane_count(input logic [3:0] lanes);
+    logic all;
+    logic pair;
+    all = lanes[0] && lanes[3];
+    pair = (lanes[0] && lanes[1]) || (lanes[1] && lanes[2]) || (lanes[2] && lanes[3]);
+    return {all, pair && !all, ^lanes};
+  endfunction
+
+  // lowest lane of the run
+  function automatic logic [2:0] lane_first(input logic [3:0] lanes);
+    logic [1:0] first;
+    first[0] = (lanes[1] && !lanes[0]) || (lanes[3] && !lanes[2]);
+    first[1] = (lanes[2] && !lanes[1]) || (lanes[3] && !lanes[2]);
+    return {1'b0, first};
+  endfunction
+
+  // one past the highest lane of the run
+  function automatic logic [2:0] lane_end(input logic [3:0] lanes);
+    logic [2:0] limit;
+    limit[2] = lanes[3];
+    limit[1] = (lanes[1] && !lanes[2]) || (lanes[2] && !lanes[3]);
+    limit[0] = (lanes[0] && !lanes[1]) || (lanes[2] && !lanes[3]);
+    return limit;
+  endfunction
+
+  // run of count lanes from first
+  function automatic logic [3:0] lane_run(input logic [1:0] first, input logic [3:0] count);
+    logic [3:0] run;
+    for (int i = 0; i < 4; i++) begin
+      run[i] = 4'(i) >= {2'd0, first} && 4'(i) < {2'd0, first} + count;
+    end
+    return run;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Fetch request and read address
@@ -206,7 +245,6 @@ module idb_desc_prefetch (
   logic [3:0][79:0] beat_data;
   logic [5:0]       beat_chan;
   logic             beat_error;
-  logic             beat_last;
   logic             beat_capture;
 
   assign beat_capture = axi_rvalid && axi_rready;
@@ -219,7 +257,39 @@ module idb_desc_prefetch (
       end
       beat_chan <= axi_rid;
       beat_error <= axi_rresp != 2'd0;
-      beat_last <= axi_rlast;
+    end
+  end
+
+  // The channel is decoded at capture so that the decode cycle selects with
+  // a one-hot register. decode_select is set only in the decode cycle and
+  // decoded_select only in the cycle after it.
+  logic [63:0] decode_select;
+  logic [63:0] decoded_select;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      decode_select <= '0;
+      decoded_select <= '0;
+    end else begin
+      for (int c = 0; c < 64; c++) begin
+        decode_select[c] <= beat_capture && axi_rid == 6'(c);
+      end
+      decoded_select <= decode_select;
+    end
+  end
+
+  // Error and last flags are copied per slice of 8 channels to bound their
+  // fanout. The keep attribute stops synthesis from merging the copies.
+  logic [7:0] slice_error;
+  logic [7:0] slice_last;
+
+  for (genvar s = 0; s < 8; s++) begin : g_beat_flags
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (beat_capture) begin
+        slice_error[s] <= axi_rresp != 2'd0;
+        slice_last[s] <= axi_rlast;
+      end
     end
   end
 
@@ -227,30 +297,29 @@ module idb_desc_prefetch (
   // Beat decode
   // --------------------------------------------------------------------------
 
-  logic [2:0]      decode_tail;
-  logic [3:0]      decode_remaining;
-  logic [1:0]      decode_lane;
-  logic [2:0]      decode_room;
+  logic [2:0]      decode_base;
   logic [2:0]      decode_count;
   logic [3:0]      decode_mask;
   logic [3:0][2:0] decode_slot;
   logic            decode_active;
 
   assign decode_active = beat_state == BEAT_DECODE;
-  assign decode_tail = tail[beat_chan];
-  assign decode_remaining = remaining[beat_chan];
-  assign decode_lane = first_lane[beat_chan];
-  assign decode_room = 3'd4 - {1'b0, decode_lane};
+
+  // channel state through the one-hot select
+  always_comb begin
+    decode_base = '0;
+    decode_mask = '0;
+    for (int c = 0; c < 64; c++) begin
+      decode_base = decode_base | (lane_base[c] & {3{decode_select[c]}});
+      decode_mask = decode_mask | (lane_mask[c] & {4{decode_select[c]}});
+    end
+  end
+
+  assign decode_count = lane_count(decode_mask);
 
   always_comb begin
-    if (decode_remaining < {1'b0, decode_room}) begin
-      decode_count = decode_remaining[2:0];
-    end else begin
-      decode_count = decode_room;
-    end
     for (int i = 0; i < 4; i++) begin
-      decode_mask[i] = (3'(i) >= {1'b0, decode_lane}) && (3'(i) < {1'b0, decode_lane} + decode_count);
-      decode_slot[i] = decode_tail + 3'(i) - {1'b0, decode_lane};
+      decode_slot[i] = decode_base + 3'(i);
     end
   end
 
@@ -308,7 +377,7 @@ module idb_desc_prefetch (
         end
       end
       BEAT_DECODE: begin
-        if (beat_error || decode_count == 3'd0) begin
+        if (beat_error || decode_mask == 4'd0) begin
           beat_state_next = BEAT_EMPTY;
         end else begin
           beat_state_next = BEAT_WRITE;
@@ -330,7 +399,6 @@ module idb_desc_prefetch (
       beat_state <= BEAT_EMPTY;
       axi_rready <= 1'b0;
       axi_rerror <= 1'b0;
-      write_mask <= '0;
       write_count <= '0;
       desc_added_valid <= 1'b0;
       desc_added_chan <= '0;
@@ -342,10 +410,7 @@ module idb_desc_prefetch (
       desc_added_valid <= 1'b0;
 
       if (decode_active) begin
-        write_mask <= beat_error ? 4'd0 : decode_mask;
         write_count <= decode_count;
-      end else begin
-        write_mask <= write_mask & ~written;
       end
 
       if (beat_state == BEAT_WRITE && write_done) begin
@@ -356,9 +421,14 @@ module idb_desc_prefetch (
     end
   end
 
+  // Lanes and slots matter only in BEAT_WRITE, which an error beat never
+  // reaches, so they need neither reset nor error masking.
   always_ff @(posedge clk) begin
     if (decode_active) begin
+      write_mask <= decode_mask;
       write_slot <= decode_slot;
+    end else begin
+      write_mask <= write_mask & ~written;
     end
   end
 
@@ -439,22 +509,31 @@ module idb_desc_prefetch (
   // Claim offset
   // --------------------------------------------------------------------------
 
-  logic [7:0][5:0] claim_row;
-  logic [2:0]      claim_slot;
+  logic [5:0] claim_head_offset [64];
 
-  assign claim_row = offset_table[claim_chan];
-  assign claim_slot = claim_pointer[claim_chan];
-  assign claim_offset = claim_row[claim_slot];
+  // each channel's head offset is picked ahead of claim_chan
+  always_comb begin
+    for (int c = 0; c < 64; c++) begin
+      claim_head_offset[c] = offset_table[c][claim_pointer[c]];
+    end
+  end
+
+  assign claim_offset = claim_head_offset[claim_chan];
 
   // --------------------------------------------------------------------------
   // Per-channel updates
   // --------------------------------------------------------------------------
 
-  logic [2:0] decode_tail_next;
-  logic [3:0] decode_remaining_next;
+  // first beat of an issued read
+  logic [3:0] issue_room;
+  logic [3:0] issue_first;
+  logic [3:0] issue_mask;
+  logic [2:0] issue_after;
 
-  assign decode_tail_next = beat_error ? decode_tail : decode_tail + decode_count;
-  assign decode_remaining_next = decode_remaining - {1'b0, decode_count};
+  assign issue_room = 4'd4 - {2'd0, fetch_resp_lane};
+  assign issue_first = fetch_resp_count < issue_room ? fetch_resp_count : issue_room;
+  assign issue_mask = lane_run(fetch_resp_lane, issue_first);
+  assign issue_after = 3'(fetch_resp_count - issue_first);
 
   // reserved slot count
   logic [3:0] used_next [64];
@@ -465,8 +544,8 @@ module idb_desc_prefetch (
       if (read_issued && fetch_resp_chan == 6'(c)) begin
         used_next[c] = used_next[c] + fetch_resp_count;
       end
-      if (decode_active && beat_error && beat_chan == 6'(c)) begin
-        used_next[c] = used_next[c] - {1'b0, decode_count};
+      if (decode_select[c] && slice_error[c / 8]) begin
+        used_next[c] = used_next[c] - {1'b0, lane_count(lane_mask[c])};
       end
       if (desc_release_valid && desc_release_chan == 6'(c)) begin
         used_next[c] = used_next[c] - 4'd1;
@@ -477,13 +556,13 @@ module idb_desc_prefetch (
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int c = 0; c < 64; c++) begin
-        tail[c] <= '0;
         claim_pointer[c] <= '0;
         head[c] <= '0;
         used[c] <= '0;
         busy[c] <= 1'b0;
-        remaining[c] <= '0;
-        first_lane[c] <= '0;
+        lane_base[c] <= '0;
+        lane_mask[c] <= '0;
+        remaining_after[c] <= '0;
       end
     end else begin
       for (int c = 0; c < 64; c++) begin
@@ -497,19 +576,33 @@ module idb_desc_prefetch (
           busy[c] <= 1'b0;
         end
 
-        // read issued
+        // read issued, the first beat starts at the wanted lane
         if (read_issued && fetch_resp_chan == 6'(c)) begin
-          remaining[c] <= fetch_resp_count;
-          first_lane[c] <= fetch_resp_lane;
+          lane_base[c] <= lane_base[c] - 3'(fetch_resp_lane);
+          lane_mask[c] <= issue_mask;
+          remaining_after[c] <= issue_after;
         end
 
         // beat decoded
-        if (decode_active && beat_chan == 6'(c)) begin
-          tail[c] <= decode_tail_next;
-          remaining[c] <= decode_remaining_next;
-          first_lane[c] <= '0;
-          if (beat_last) begin
-            busy[c] <= 1'b0;
+        if (decode_select[c] && slice_last[c / 8]) begin
+          busy[c] <= 1'b0;
+        end
+
+        // The lanes move on in the cycle after decode, still ahead of the
+        // next decode, to keep these loads off decode_select. An error beat
+        // leaves the tail where it was.
+        if (decoded_select[c]) begin
+          if (slice_error[c / 8]) begin
+            lane_base[c] <= lane_base[c] + lane_first(lane_mask[c]);
+          end else begin
+            lane_base[c] <= lane_base[c] + lane_end(lane_mask[c]);
+          end
+          if (remaining_after[c] > 3'd4) begin
+            lane_mask[c] <= 4'b1111;
+            remaining_after[c] <= remaining_after[c] - 3'd4;
+          end else begin
+            lane_mask[c] <= lane_run(2'd0, {1'b0, remaining_after[c]});
+            remaining_after[c] <= '0;
           end
         end
 
@@ -524,24 +617,37 @@ module idb_desc_prefetch (
     end
   end
 
-  // offsets land with their slot writes
-  logic [1:0][5:0] bank_offset;
-  logic [1:0][1:0] bank_pair;
+  // Offsets are written in the cycle after decode from registered values,
+  // never later than the slot writes. Each slice of 32 channels has its own
+  // copy of the per-slot enables and values to bound their fanout.
+  logic [1:0][7:0]      offset_enable;
+  logic [1:0][7:0][5:0] offset_value;
+  logic [7:0]           slot_enable;
+  logic [7:0][5:0]      slot_value;
 
+  // slot k takes lane k - lane_base of the beat
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      bank_offset[b] = beat_data[bank_lane[b]][5:0];
-      bank_pair[b]   = write_slot[bank_lane[b]][2:1];
+    for (int k = 0; k < 8; k++) begin
+      logic [2:0] source;
+      source = 3'(k) - decode_base;
+      slot_enable[k] = !beat_error && !source[2] && decode_mask[source[1:0]];
+      slot_value[k] = beat_data[source[1:0]][5:0];
     end
   end
 
-  // Slot k lives in bank k[0], so each entry has one writer and its own
-  // enable.
+  for (genvar s = 0; s < 2; s++) begin : g_offset_stage
+    (* keep *)
+    always_ff @(posedge clk) begin
+      offset_enable[s] <= slot_enable;
+      offset_value[s] <= slot_value;
+    end
+  end
+
   for (genvar c = 0; c < 64; c++) begin : g_offset_chan
     for (genvar k = 0; k < 8; k++) begin : g_offset_slot
       always_ff @(posedge clk) begin
-        if (bank_write[k % 2] && beat_chan == 6'(c) && bank_pair[k % 2] == 2'(k / 2)) begin
-          offset_table[c][k] <= bank_offset[k % 2];
+        if (decoded_select[c] && offset_enable[c / 32][k]) begin
+          offset_table[c][k] <= offset_value[c / 32][k];
         end
       end
     end

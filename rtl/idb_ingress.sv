@@ -97,6 +97,16 @@ module idb_ingress (
     rx_err  <= ilkn_rx_err;
   end
 
+  // The claim offset lookup gets its own copy of the channel, because
+  // rx_chan also drives the channel decode in the credit unit.
+  logic [5:0] lookup_chan;
+
+  always_ff @(posedge ilkn_clk) begin
+    if (ilkn_rx_valid) begin
+      lookup_chan <= ilkn_rx_chan;
+    end
+  end
+
   // word head to credit
   assign word_valid = rx_valid;
   assign word_chan  = rx_chan;
@@ -127,6 +137,7 @@ module idb_ingress (
 
   logic         capture_load;
   logic         capture_valid;
+  logic         capture_held;
   logic         capture_clk;
   logic [511:0] capture_data;
   logic [5:0]   capture_chan;
@@ -134,17 +145,22 @@ module idb_ingress (
   logic         capture_eop;
   logic [5:0]   capture_mty;
   logic         capture_err;
+  logic [5:0]   capture_offset;
 
   assign capture_load = phase_en && rx_valid;
 
-  // capture_valid is high only in the update cycle that follows the capture
+  // capture_valid is high only in the update cycle that follows the capture.
+  // capture_held is the same without accept and only steers claim_chan, so
+  // that select has a light load.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       capture_valid <= 1'b0;
+      capture_held  <= 1'b0;
       drop_reset    <= 1'b0;
       ilkn_active   <= 1'b0;
     end else begin
       capture_valid <= capture_load && accept;
+      capture_held  <= capture_load;
       drop_reset    <= capture_load && !accept;
       if (phase_en) begin
         ilkn_active <= ilkn_running;
@@ -152,13 +168,18 @@ module idb_ingress (
     end
   end
 
+  // The claim offset is looked up with the input channel in the capture
+  // cycle and held, which keeps the offset table select out of the state
+  // loop. The slot cannot move before the claim, because its pointer steps
+  // only on claims and a descriptor is granted cycles after its offset lands.
   always_ff @(posedge core_clk) begin
     if (capture_load) begin
-      capture_chan <= rx_chan;
-      capture_sop  <= rx_sop;
-      capture_eop  <= rx_eop;
-      capture_mty  <= rx_mty;
-      capture_err  <= rx_err;
+      capture_chan   <= rx_chan;
+      capture_sop    <= rx_sop;
+      capture_eop    <= rx_eop;
+      capture_mty    <= rx_mty;
+      capture_err    <= rx_err;
+      capture_offset <= claim_offset;
     end
   end
 
@@ -328,7 +349,7 @@ module idb_ingress (
   assign next_open     = packet_live && !capture_eop;
   assign next_dropping = next_open && truncated;
   assign next_discard  = !capture_eop && (capture_sop ? !desc_grant : current_discard);
-  assign next_offset   = capture_sop ? claim_offset : current_offset;
+  assign next_offset   = capture_sop ? capture_offset : current_offset;
 
   always_comb begin
     if (truncated) begin
@@ -342,9 +363,9 @@ module idb_ingress (
 
   assign valid_bytes = capture_eop ? 7'd64 - {1'b0, capture_mty} : 7'd64;
 
-  // descriptor claim at SOP
+  // descriptor claim at SOP, lookup channel outside the update cycle
   assign claim_valid = capture_valid && capture_sop && desc_grant;
-  assign claim_chan  = capture_chan;
+  assign claim_chan  = capture_held ? capture_chan : lookup_chan;
 
   // next state
   always_comb begin

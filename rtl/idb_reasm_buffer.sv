@@ -84,24 +84,49 @@ module idb_reasm_buffer (
   // Read return
   // --------------------------------------------------------------------------
 
-  logic read_bank;
+  // Read data is registered after the bank multiplexer, so it leaves two
+  // edges after the accept and the tag is looked up from the held line.
+  logic       read_pending;
+  logic [8:0] read_line;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      read_pending  <= 1'b0;
       rd_data_valid <= 1'b0;
     end else begin
-      rd_data_valid <= read_accept;
+      read_pending  <= read_accept;
+      rd_data_valid <= read_pending;
     end
+  end
+
+  // The bank select is copied once per 8-byte group so that no copy drives
+  // the whole RAM row. The keep attribute stops synthesis merging the copies,
+  // and the held line for the tag lookup is kept apart from them as well.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    read_line <= rd_line;
   end
 
   always_ff @(posedge clk) begin
-    if (read_accept) begin
-      read_bank <= rd_line[0];
-      rd_tag    <= tag_table[rd_line];
+    if (read_pending) begin
+      rd_tag <= tag_table[read_line];
     end
   end
 
-  assign rd_data = read_bank ? bank_rdata[1] : bank_rdata[0];
+  for (genvar group = 0; group < 8; group++) begin : gen_group
+    logic read_bank;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      read_bank <= rd_line[0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_pending) begin
+        rd_data[64*group +: 64] <= read_bank ? bank_rdata[1][64*group +: 64] : bank_rdata[0][64*group +: 64];
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Write events

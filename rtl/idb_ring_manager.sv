@@ -252,7 +252,7 @@ module idb_ring_manager (
 
   logic [5:0]  sweep_row;
   logic        port_free;
-  logic [2:0]  emit_in_flight;
+  logic [2:0]  emit_reserved;
   logic [2:0]  fifo_level;
   logic        emit_room;
   logic        issue_any;
@@ -269,15 +269,8 @@ module idb_ring_manager (
     emits = operation == OP_DONE || operation == OP_FLUSH;
   endfunction
 
-  always_comb begin
-    emit_in_flight = 3'(d_valid && emits(d_operation))
-                   + 3'(p_valid && emits(p_operation))
-                   + 3'(c_valid && emits(c_operation))
-                   + 3'(e_valid);
-  end
-
   // room for two entries per coalescing operation still in flight
-  assign emit_room = {1'b0, fifo_level} + {emit_in_flight, 1'b0} + 4'd2 <= 4'(FIFO_DEPTH);
+  assign emit_room = emit_reserved <= 3'(FIFO_DEPTH - 2);
 
   // one port: a read cannot share the cycle with a write back
   assign port_free = ready && !c_valid;
@@ -507,9 +500,15 @@ module idb_ring_manager (
   // first 64-byte line of the window or group
   logic [57:0] c_base;
   logic [57:0] c_beat_line;
+  logic [57:0] c_next_line;
 
   assign c_base = c_operation == OP_FETCH ? c_row.desc_base : c_row.comp_base;
   assign c_beat_line = line_add(c_base, c_slot[11:2]);
+
+  // The line after the first beat is formed here beside it, so that stage E
+  // has no 48-bit carry ahead of the queue. It is used only where that beat
+  // is not the ring's last, so the slot increment cannot wrap.
+  assign c_next_line = line_add(c_base, c_slot[11:2] + 10'd1);
 
   // fetch count is the smallest of window, space and room
   always_comb begin
@@ -693,6 +692,7 @@ module idb_ring_manager (
 
   logic [5:0]       e_chan;
   logic [57:0]      e_beat_line;
+  logic [57:0]      e_next_line;
   logic [57:0]      e_comp_base;
   logic             e_last_beat;
   logic             e_phase;
@@ -724,6 +724,7 @@ module idb_ring_manager (
   always_ff @(posedge clk) begin
     e_chan <= c_chan;
     e_beat_line <= c_beat_line;
+    e_next_line <= c_next_line;
     e_comp_base <= c_row.comp_base;
     e_last_beat <= c_last_beat;
     e_phase <= c_phase;
@@ -753,7 +754,7 @@ module idb_ring_manager (
       second_addr = {e_comp_base, 2'd0};
       second_phase = !e_phase;
     end else begin
-      second_addr = {line_add(e_beat_line, 10'd1), 2'd0};
+      second_addr = {e_next_line, 2'd0};
       second_phase = e_phase;
     end
 
@@ -802,6 +803,21 @@ module idb_ring_manager (
       fifo_write_pointer <= fifo_write_pointer + fifo_push_count;
       fifo_read_pointer <= fifo_read_pointer + 2'(fifo_pop);
       fifo_level <= fifo_level + {1'b0, fifo_push_count} - 3'(fifo_pop);
+    end
+  end
+
+  // The queue level plus two entries for every coalescing operation from
+  // issue to stage E is kept as a count, so that the issue test starts from
+  // a register and the context RAM address stays short.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      emit_reserved <= '0;
+    end else begin
+      emit_reserved <= emit_reserved
+                     + ((issue_done || issue_flush) ? 3'd2 : 3'd0)
+                     - ((c_valid && emits(c_operation) && !c_emit) ? 3'd2 : 3'd0)
+                     - ((e_valid && !split) ? 3'd1 : 3'd0)
+                     - 3'(fifo_pop);
     end
   end
 

@@ -70,7 +70,7 @@ module idb_write_engine #(
   // --------------------------------------------------------------------------
 
   localparam int PLAN_DEPTH     = 4;
-  localparam int W_STORAGE      = 5;
+  localparam int W_STORAGE      = 6;  // one entry for the buffer read stage
   localparam int AW_STORAGE     = 3;
   localparam int ENGINE_RESERVE = 2;  // same value in idb_write_tracker
 
@@ -111,6 +111,32 @@ module idb_write_engine #(
     logic [1:0]  status;
   } request_t;
 
+  typedef struct packed {
+    logic        read;
+    logic        line;
+    logic        comp;
+    logic        last;
+    logic        extra;
+    logic        first;
+    logic        end_here;
+    logic        extra_end;
+    logic [5:0]  chan;
+    logic [5:0]  offset;
+    logic [5:0]  last_lane;
+    logic        has_write;
+    logic        final_burst;
+    logic        from_tag;
+    logic [6:0]  threshold;
+    logic [10:0] last_line;
+    logic [16:0] length;
+    logic [1:0]  status;
+    logic        clipped;
+    logic [2:0]  free_count;
+    logic [57:0] line_addr;
+    logic [75:0] records;
+    logic [3:0]  lanes;
+  } beat_t;
+
   // --------------------------------------------------------------------------
   // Functions
   // --------------------------------------------------------------------------
@@ -147,23 +173,23 @@ module idb_write_engine #(
   // Event inputs
   // --------------------------------------------------------------------------
 
-  logic       line_event_valid;
-  logic [5:0] line_event_chan;
-  logic       end_event_valid;
-  logic [5:0] end_event_chan;
-  logic [3:0] end_event_ptr;
-  logic [1:0] end_event_status;
+  // Channels are decoded to one-hot at capture, so each channel's state
+  // and end record rows see a single select bit.
+  logic [63:0] line_event_select;
+  logic [63:0] end_event_select;
+  logic [3:0]  end_event_ptr;
+  logic [1:0]  end_event_status;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      line_event_valid <= 1'b0;
-      end_event_valid  <= 1'b0;
-    end else begin
-      line_event_valid <= line_done_valid;
-      end_event_valid  <= end_valid;
+    for (int c = 0; c < 64; c++) begin
+      if (reset) begin
+        line_event_select[c] <= 1'b0;
+        end_event_select[c]  <= 1'b0;
+      end else begin
+        line_event_select[c] <= line_done_valid & (line_done_chan == 6'(c));
+        end_event_select[c]  <= end_valid & (end_chan == 6'(c));
+      end
     end
-    line_event_chan  <= line_done_chan;
-    end_event_chan   <= end_chan;
     end_event_ptr    <= end_ptr;
     end_event_status <= end_status;
   end
@@ -194,9 +220,13 @@ module idb_write_engine #(
   logic        update_overrun;
   logic        update_final;
 
-  logic [2:0]  end_tail;
+  logic [2:0]  end_tail [64];
 
-  assign end_tail = end_head[end_event_chan] + end_count[end_event_chan][2:0];
+  always_comb begin
+    for (int c = 0; c < 64; c++) begin
+      end_tail[c] = end_head[c] + end_count[c][2:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 64; c++) begin
@@ -210,10 +240,10 @@ module idb_write_engine #(
         end_head[c]   <= 3'd0;
         end_count[c]  <= 4'd0;
       end else begin
-        if (line_event_valid & (line_event_chan == 6'(c))) begin
+        if (line_event_select[c]) begin
           write_ptr[c] <= write_ptr[c] + 4'd1;
         end
-        end_count[c] <= end_count[c] + {3'd0, end_event_valid & (end_event_chan == 6'(c))} -
+        end_count[c] <= end_count[c] + {3'd0, end_event_select[c]} -
                         {3'd0, update_valid & update_final & (update_chan == 6'(c))};
         if (update_valid & (update_chan == 6'(c))) begin
           read_ptr[c]   <= read_ptr[c] + 4'(update_consumed);
@@ -225,8 +255,12 @@ module idb_write_engine #(
         end
       end
     end
-    if (end_event_valid) begin
-      end_store[{end_event_chan, end_tail}] <= {end_event_ptr, end_event_status};
+    for (int c = 0; c < 64; c++) begin
+      for (int t = 0; t < 8; t++) begin
+        if (end_event_select[c] & (end_tail[c] == 3'(t))) begin
+          end_store[8*c + t] <= {end_event_ptr, end_event_status};
+        end
+      end
     end
   end
 
@@ -518,6 +552,8 @@ module idb_write_engine #(
   logic [2:0]  burst_frees;
   logic [6:0]  threshold_pick [5];
   logic [6:0]  burst_threshold;
+  logic [23:0] high_low_step;
+  logic [22:0] high_up_step;
 
   always_comb begin
     writing = ~stage4_past & ~stage4_zero;
@@ -592,6 +628,11 @@ module idb_write_engine #(
       end
     end
     burst_threshold = threshold_pick[writing ? burst_lines : 3'd0];
+
+    // Both halves of the incremented high address are formed here and picked
+    // in the next stage, so the 46-bit carry never runs in one cycle.
+    high_low_step = {1'b0, stage4_high[22:0]} + 24'd1;
+    high_up_step  = stage4_high[45:23] + 23'd1;
   end
 
   logic        stage5_valid;
@@ -605,6 +646,9 @@ module idb_write_engine #(
   logic        stage5_open_length;
   logic [10:0] stage5_last_step;
   logic [10:0] stage5_written_step;
+  logic        stage5_carry;
+  logic [23:0] stage5_high_low_step;
+  logic [22:0] stage5_high_up_step;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -623,7 +667,7 @@ module idb_write_engine #(
     stage5_plan.last_lane   <= stage4_last_lane;
     stage5_plan.end_beat    <= (stage4_to_end <= 3'd4) ? stage4_to_end - 3'd1 : 3'd7;
     stage5_plan.first_beat  <= stage4_index == 11'd0;
-    stage5_plan.line_addr   <= {stage4_high + 46'(stage4_low_sum[12]), stage4_low_sum[11:0]};
+    stage5_plan.line_addr   <= {stage4_high, stage4_low_sum[11:0]};
     stage5_plan.length      <= stage4_buffer_len;
     stage5_plan.from_tag    <= burst_from_tag;
     stage5_plan.threshold   <= burst_threshold;
@@ -640,6 +684,9 @@ module idb_write_engine #(
     stage5_open_length      <= writing & ~burst_final & ~burst_past;
     stage5_last_step        <= 11'(burst_consumed) - 11'd1;
     stage5_written_step     <= 11'(burst_consumed) - 11'(stage4_offset != 6'd0);
+    stage5_carry            <= stage4_low_sum[12];
+    stage5_high_low_step    <= high_low_step;
+    stage5_high_up_step     <= high_up_step;
   end
 
   // --------------------------------------------------------------------------
@@ -657,6 +704,12 @@ module idb_write_engine #(
     written_so_far = {stage5_index + stage5_written_step, 6'd0 - stage5_plan.offset};
     plan_out       = stage5_plan;
     plan_out.last_line = last_line;
+    if (stage5_carry) begin
+      plan_out.line_addr[34:12] = stage5_high_low_step[22:0];
+      if (stage5_high_low_step[23]) begin
+        plan_out.line_addr[57:35] = stage5_high_up_step;
+      end
+    end
     if (stage5_zero) begin
       plan_out.length = 17'd0;
     end else if (stage5_open_length) begin
@@ -762,6 +815,7 @@ module idb_write_engine #(
   logic [1:0]  payload_pending;
   logic [1:0]  comp_pending;
   logic [2:0]  w_count;
+  logic        w_moved;
   logic        prefer_comp;
 
   logic        slot_boundary;
@@ -793,7 +847,7 @@ module idb_write_engine #(
     end
     slot_extra = slot_read & slot_last & current.extra;
     slot_beats = 2'(slot_line | current_comp) + 2'(slot_extra);
-    credit_ok  = (w_count + 3'(slot_beats)) <= 3'(W_STORAGE);
+    credit_ok  = ({1'b0, w_count} + 4'(slot_beats)) <= 4'(W_STORAGE) + 4'(w_moved);
     slot_go    = current_valid & credit_ok & (~slot_read | rd_ready);
     load       = ~current_valid | (slot_go & slot_last);
 
@@ -814,8 +868,21 @@ module idb_write_engine #(
   logic unused_plan;
   assign unused_plan = ^{buffer_remaining[5:0], current.boundary, current.read_ptr};
 
+  // The bank bit of the read line has its own copy of current_ptr[0], so
+  // the buffer's ready answer starts from a lightly loaded flop.
+  logic line_bank;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (load & ~take_comp) begin
+      line_bank <= plan_head.read_ptr[0];
+    end else if (~load & slot_go & slot_read) begin
+      line_bank <= ~line_bank;
+    end
+  end
+
   assign rd_valid = current_valid & slot_read & credit_ok;
-  assign rd_line  = {current.chan, current_ptr[2:0]};
+  assign rd_line  = {current.chan, current_ptr[2:1], line_bank};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -865,33 +932,17 @@ module idb_write_engine #(
   end
 
   // --------------------------------------------------------------------------
-  // Reader output stage
+  // Reader output stages
   // --------------------------------------------------------------------------
 
+  // A slot's fields wait one cycle in the issue stage, because the buffer
+  // returns read data two edges after the request.
+  logic        issue_valid;
+  beat_t       issue;
   logic        out_valid;
-  logic        out_read;
-  logic        out_line;
-  logic        out_comp;
-  logic        out_last;
-  logic        out_extra;
-  logic        out_first;
-  logic        out_end_here;
-  logic        out_extra_end;
-  logic [5:0]  out_chan;
-  logic [5:0]  out_offset;
-  logic [5:0]  out_last_lane;
-  logic        out_has_write;
-  logic        out_final;
-  logic        out_from_tag;
-  logic [6:0]  out_threshold;
-  logic [10:0] out_last_line;
-  logic [16:0] out_length;
-  logic [1:0]  out_status;
-  logic        out_clipped;
-  logic [2:0]  out_free_count;
-  logic [57:0] out_line_addr;
-  logic [18:0] out_records [4];
-  logic [3:0]  out_lanes;
+  beat_t       out;
+  logic [6:0]  out_tail;
+  logic [6:0]  out_spill_limit;
   logic [2:0]  out_beat_count;
 
   logic [18:0] lane_record [4];
@@ -908,33 +959,47 @@ module idb_write_engine #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_valid <= 1'b0;
+      issue_valid <= 1'b0;
+      out_valid   <= 1'b0;
     end else begin
-      out_valid <= slot_go;
+      issue_valid <= slot_go;
+      out_valid   <= issue_valid;
     end
-    out_read       <= slot_read;
-    out_line       <= slot_line;
-    out_comp       <= current_comp;
-    out_last       <= slot_last;
-    out_extra      <= slot_extra;
-    out_first      <= slot_line & (current_position == 3'd0) & current.first_beat;
-    out_end_here   <= slot_line & (current_position == current.end_beat);
-    out_extra_end  <= current.line_beats == current.end_beat;
-    out_chan       <= current.chan;
-    out_offset     <= current.offset;
-    out_last_lane  <= current.last_lane;
-    out_has_write  <= current.has_write;
-    out_final      <= ~current_comp & current.final_burst;
-    out_from_tag   <= current.from_tag;
-    out_threshold  <= current.threshold;
-    out_last_line  <= current.last_line;
-    out_length     <= current.length;
-    out_status     <= current.status;
-    out_clipped    <= current.clipped;
-    out_free_count <= current_comp ? 3'd0 : current.free_count;
-    out_line_addr  <= current.line_addr;
-    out_records    <= lane_record;
-    out_lanes      <= current_comp ? lane_valid : 4'd0;
+    issue.read        <= slot_read;
+    issue.line        <= slot_line;
+    issue.comp        <= current_comp;
+    issue.last        <= slot_last;
+    issue.extra       <= slot_extra;
+    issue.first       <= slot_line & (current_position == 3'd0) & current.first_beat;
+    issue.end_here    <= slot_line & (current_position == current.end_beat);
+    issue.extra_end   <= current.line_beats == current.end_beat;
+    issue.chan        <= current.chan;
+    issue.offset      <= current.offset;
+    issue.last_lane   <= current.last_lane;
+    issue.has_write   <= current.has_write;
+    issue.final_burst <= ~current_comp & current.final_burst;
+    issue.from_tag    <= current.from_tag;
+    issue.threshold   <= current.threshold;
+    issue.last_line   <= current.last_line;
+    issue.length      <= current.length;
+    issue.status      <= current.status;
+    issue.clipped     <= current.clipped;
+    issue.free_count  <= current_comp ? 3'd0 : current.free_count;
+    issue.line_addr   <= current.line_addr;
+    issue.records     <= {lane_record[3], lane_record[2], lane_record[1], lane_record[0]};
+    issue.lanes       <= current_comp ? lane_valid : 4'd0;
+    out               <= issue;
+    out_spill_limit   <= 7'd64 - 7'(issue.offset);
+  end
+
+  // completion select, one copy per 8-byte group
+  logic [7:0] out_comp_copy;
+
+  for (genvar group = 0; group < 8; group++) begin : g_comp_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      out_comp_copy[group] <= issue.comp;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -943,7 +1008,9 @@ module idb_write_engine #(
 
   logic [511:0] previous_data;
   logic [6:0]   tag;
-  logic [6:0]   lane_sum;
+  logic [5:0]   lane_sum;
+  logic         lane_wrap;
+  logic         lane_spill;
   logic [63:0]  below_offset;
   logic [63:0]  below_sum;
   logic [63:0]  through_last;
@@ -963,25 +1030,27 @@ module idb_write_engine #(
 
   always_comb begin
     tag          = rd_tag[6:0];
-    lane_sum     = 7'(out_offset) + tag;
-    below_offset = lanes_below(out_offset);
-    below_sum    = lanes_below(lane_sum[5:0]);
+    lane_sum     = out.offset + tag[5:0];
+    lane_wrap    = tag >= out_spill_limit;
+    lane_spill   = tag > out_spill_limit;
+    below_offset = lanes_below(out.offset);
+    below_sum    = lanes_below(lane_sum);
     for (int j = 0; j < 64; j++) begin
-      through_last[j] = 6'(j) <= out_last_lane;
+      through_last[j] = 6'(j) <= out.last_lane;
     end
 
-    line_strobe = below_offset & {64{~out_first}};
-    if (lane_sum[6]) begin
+    line_strobe = below_offset & {64{~out.first}};
+    if (lane_wrap) begin
       line_strobe = line_strobe | ~below_offset;
     end else begin
       line_strobe = line_strobe | (~below_offset & below_sum);
     end
-    if (out_end_here) begin
+    if (out.end_here) begin
       line_strobe = line_strobe & through_last;
     end
 
-    extra_strobe = below_sum & {64{lane_sum[6]}};
-    if (out_extra_end) begin
+    extra_strobe = below_sum & {64{lane_wrap}};
+    if (out.extra_end) begin
       extra_strobe = extra_strobe & through_last;
     end
 
@@ -990,21 +1059,19 @@ module idb_write_engine #(
     end
 
     for (int j = 0; j < 4; j++) begin
-      comp_data[128*j +: 128] = {96'd0, out_records[j][18], 13'd0, out_records[j][17:0]} &
-                                {128{out_lanes[j]}};
-      comp_strobe[16*j +: 16] = {16{out_lanes[j]}};
+      comp_data[128*j +: 128] = {96'd0, out.records[19*j + 18], 13'd0, out.records[19*j +: 18]} &
+                                {128{out.lanes[j]}};
+      comp_strobe[16*j +: 16] = {16{out.lanes[j]}};
     end
 
-    push_main  = out_valid & (out_line | out_comp);
-    push_extra = out_valid & out_extra & lane_sum[6] & (lane_sum[5:0] != 6'd0);
-    main_last  = out_last & ~push_extra;
-    if (out_comp) begin
-      main_data   = comp_data;
-      main_strobe = comp_strobe;
-    end else begin
-      main_data   = merged_data;
-      main_strobe = line_strobe;
+    for (int g = 0; g < 8; g++) begin
+      main_data[64*g +: 64] = out_comp_copy[g] ? comp_data[64*g +: 64] : merged_data[64*g +: 64];
     end
+
+    push_main   = out_valid & (out.line | out.comp);
+    push_extra  = out_valid & out.extra & lane_spill;
+    main_last   = out.last & ~push_extra;
+    main_strobe = out.comp ? comp_strobe : line_strobe;
   end
 
   logic previous_enable;
@@ -1023,9 +1090,16 @@ module idb_write_engine #(
     previous_data <= rd_data;
   end
 
+  // The tail byte count is looked up in the issue stage. A read of the same
+  // channel that returns in that cycle is passed straight through.
   always_ff @(posedge clk) begin
     if (rd_data_valid) begin
-      tail_count[out_chan] <= tag;
+      tail_count[out.chan] <= tag;
+    end
+    if (rd_data_valid & (out.chan == issue.chan)) begin
+      out_tail <= tag;
+    end else begin
+      out_tail <= tail_count[issue.chan];
     end
   end
 
@@ -1044,35 +1118,35 @@ module idb_write_engine #(
   request_t    aw_item;
 
   always_comb begin
-    final_tag     = out_read ? tag : tail_count[out_chan];
-    clip_now      = final_tag > out_threshold;
-    packet_len    = {out_last_line + 11'(final_tag[6]), final_tag[5:0]};
-    written       = out_length;
-    clipped_final = out_clipped;
-    if (out_from_tag) begin
+    final_tag     = out.read ? tag : out_tail;
+    clip_now      = final_tag > out.threshold;
+    packet_len    = {out.last_line + 11'(final_tag[6]), final_tag[5:0]};
+    written       = out.length;
+    clipped_final = out.clipped;
+    if (out.from_tag) begin
       clipped_final = clip_now;
       if (~clip_now) begin
         written = packet_len;
       end
     end
-    if (out_status != 2'd0) begin
-      status_final = out_status;
+    if (out.status != 2'd0) begin
+      status_final = out.status;
     end else if (clipped_final) begin
       status_final = 2'd3;
     end else begin
       status_final = 2'd0;
     end
     beats_total = out_beat_count + 3'(push_main) + 3'(push_extra);
-    aw_push     = out_valid & out_last & out_has_write;
+    aw_push     = out_valid & out.last & out.has_write;
 
-    aw_item.comp      = out_comp;
-    aw_item.empty     = ~out_comp & (beats_total == 3'd0);
-    aw_item.chan      = out_chan;
-    aw_item.line_addr = out_line_addr;
+    aw_item.comp      = out.comp;
+    aw_item.empty     = ~out.comp & (beats_total == 3'd0);
+    aw_item.chan      = out.chan;
+    aw_item.line_addr = out.line_addr;
     aw_item.beats     = 2'(beats_total - 3'd1);
-    aw_item.last      = out_final;
+    aw_item.last      = out.final_burst;
     aw_item.len       = written[15:0];
-    aw_item.status    = out_final ? status_final : 2'd0;
+    aw_item.status    = out.final_burst ? status_final : 2'd0;
   end
 
   logic unused_written;
@@ -1084,12 +1158,12 @@ module idb_write_engine #(
       line_free_valid <= 1'b0;
     end else begin
       if (out_valid) begin
-        out_beat_count <= out_last ? 3'd0 : beats_total;
+        out_beat_count <= out.last ? 3'd0 : beats_total;
       end
-      line_free_valid <= out_valid & out_last & (out_free_count != 3'd0);
+      line_free_valid <= out_valid & out.last & (out.free_count != 3'd0);
     end
-    line_free_chan  <= out_chan;
-    line_free_count <= out_free_count;
+    line_free_chan  <= out.chan;
+    line_free_count <= out.free_count;
   end
 
   // --------------------------------------------------------------------------
@@ -1102,26 +1176,40 @@ module idb_write_engine #(
   logic [2:0]   w_write;
   logic [2:0]   w_write_next;
   logic [2:0]   w_read;
+  logic [2:0]   w_read_next;
+  logic [2:0]   w_stored_raw;
+  logic [2:0]   w_allowed_raw;
   logic [2:0]   w_stored;
   logic [2:0]   w_allowed;
   logic         w_move;
-  logic         extra_slot;
+  logic         extra_pending;
   logic [W_STORAGE-1:0] w_main_select;
+  logic [W_STORAGE-1:0] w_extra_target;
   logic [W_STORAGE-1:0] w_extra_select;
 
   // The last line of a packet can carry the wrap beat as well, so up to two
   // beats are written per cycle. A burst's beats leave only after its AW
   // request has been queued.
+  //
+  // The level counters take a moved beat off one cycle late (w_moved), so
+  // axi_wready reaches only the W register, the read pointer and w_moved.
+  // The true levels subtract w_moved again.
   always_comb begin
-    w_write_next = (w_write == 3'(W_STORAGE - 1)) ? 3'd0 : w_write + 3'd1;
-    extra_slot   = push_main;
+    w_write_next  = (w_write == 3'(W_STORAGE - 1)) ? 3'd0 : w_write + 3'd1;
+    w_read_next   = (w_read == 3'(W_STORAGE - 1)) ? 3'd0 : w_read + 3'd1;
+    w_stored      = w_stored_raw - 3'(w_moved);
+    w_allowed     = w_allowed_raw - 3'(w_moved & axi_wlast);
+    extra_pending = out_valid & out.extra;
     for (int e = 0; e < W_STORAGE; e++) begin
       w_main_select[e]  = push_main & (w_write == 3'(e));
-      w_extra_select[e] = push_extra & ((extra_slot ? w_write_next : w_write) == 3'(e));
+      w_extra_target[e] = extra_pending & ((push_main ? w_write_next : w_write) == 3'(e));
+      w_extra_select[e] = w_extra_target[e] & lane_spill;
     end
     w_move = (~axi_wvalid | axi_wready) & (w_stored != 3'd0) & (w_allowed != 3'd0);
   end
 
+  // The entry data select is built from registers only. The tag decides
+  // just the clock enable of the extra beat's entry.
   for (genvar e = 0; e < W_STORAGE; e++) begin : g_w_entry
     logic         entry_clock;
     logic [511:0] entry_data;
@@ -1136,10 +1224,10 @@ module idb_write_engine #(
     );
 
     always_ff @(posedge entry_clock) begin
-      if (w_extra_select[e]) begin
+      if (w_extra_target[e]) begin
         entry_data   <= rd_data;
         entry_strobe <= extra_strobe;
-        entry_last   <= out_last;
+        entry_last   <= out.last;
       end else begin
         entry_data   <= main_data;
         entry_strobe <= main_strobe;
@@ -1154,11 +1242,12 @@ module idb_write_engine #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      w_write   <= 3'd0;
-      w_read    <= 3'd0;
-      w_stored  <= 3'd0;
-      w_allowed <= 3'd0;
-      w_count   <= 3'd0;
+      w_write       <= 3'd0;
+      w_read        <= 3'd0;
+      w_stored_raw  <= 3'd0;
+      w_allowed_raw <= 3'd0;
+      w_count       <= 3'd0;
+      w_moved       <= 1'b0;
     end else begin
       if (push_main & push_extra) begin
         w_write <= (w_write_next == 3'(W_STORAGE - 1)) ? 3'd0 : w_write_next + 3'd1;
@@ -1166,12 +1255,13 @@ module idb_write_engine #(
         w_write <= w_write_next;
       end
       if (w_move) begin
-        w_read <= (w_read == 3'(W_STORAGE - 1)) ? 3'd0 : w_read + 3'd1;
+        w_read <= w_read_next;
       end
-      w_stored  <= w_stored + 3'(push_main) + 3'(push_extra) - 3'(w_move);
-      w_allowed <= w_allowed + {2'd0, aw_push & ~aw_item.empty} - {2'd0, w_move & w_last[w_read]};
-      w_count   <= w_count + (slot_go ? 3'(slot_beats) : 3'd0) - 3'(w_move) -
-                   {2'd0, out_valid & out_extra & ~push_extra};
+      w_moved       <= w_move;
+      w_stored_raw  <= w_stored_raw + 3'(push_main) + 3'(push_extra) - 3'(w_moved);
+      w_allowed_raw <= w_allowed_raw + {2'd0, aw_push & ~aw_item.empty} - {2'd0, w_moved & axi_wlast};
+      w_count       <= w_count + (slot_go ? 3'(slot_beats) : 3'd0) - 3'(w_moved) -
+                       {2'd0, extra_pending & ~lane_spill};
     end
   end
 

@@ -41,50 +41,46 @@ module idb_write_tracker #(
   // holds up to 14 more entries for a few hundred cycles at a time.
   localparam int TRACKER_TURNAROUND = 8;
   localparam int ENTRIES            = TRACKER_DEPTH + TRACKER_TURNAROUND;
-  localparam int LOWER              = ENTRIES / 2;
+  localparam int QUARTER            = (ENTRIES + 3) / 4;
   localparam int ENGINE_RESERVE     = 2;
   localparam int DONE_DEPTH         = 4;
-  localparam int SLOT_BITS          = index_width(ENTRIES);
 
   // --------------------------------------------------------------------------
   // Functions
   // --------------------------------------------------------------------------
 
-  function automatic int index_width(input int count);
-    index_width = 1;
-    for (int width = 1; width < 8; width++) begin
-      if ((1 << width) < count) begin
-        index_width = width + 1;
-      end
+  // lowest set bit, one-hot
+  function automatic logic [7:0] first_of_eight(input logic [7:0] bits);
+    for (int i = 0; i < 8; i++) begin
+      first_of_eight[i] = bits[i] & ~|(bits & 8'((1 << i) - 1));
     end
   endfunction
 
-  function automatic logic [2:0] first_of_eight(input logic [7:0] bits);
-    first_of_eight = 3'd0;
-    for (int i = 7; i >= 0; i--) begin
-      if (bits[i]) begin
-        first_of_eight = 3'(i);
-      end
-    end
-  endfunction
-
-  function automatic logic [5:0] first_of_sixty_four(input logic [63:0] bits);
+  // The result stays one-hot, so it drives the entry table without a decode.
+  function automatic logic [63:0] first_of_sixty_four(input logic [63:0] bits);
     logic [7:0] group_any;
-    logic [2:0] group_first [8];
-    logic [2:0] group;
+    logic [7:0] group_pick;
     for (int g = 0; g < 8; g++) begin
-      group_any[g]   = |bits[8*g +: 8];
-      group_first[g] = first_of_eight(bits[8*g +: 8]);
+      group_any[g] = |bits[8*g +: 8];
     end
-    group = first_of_eight(group_any);
-    first_of_sixty_four = {group, group_first[group]};
+    group_pick = first_of_eight(group_any);
+    for (int g = 0; g < 8; g++) begin
+      first_of_sixty_four[8*g +: 8] = {8{group_pick[g]}} & first_of_eight(bits[8*g +: 8]);
+    end
   endfunction
 
-  function automatic logic [5:0] count_ones(input logic [ENTRIES-1:0] bits, input int low, input int high);
-    count_ones = 6'd0;
-    for (int i = low; i < high; i++) begin
-      count_ones = count_ones + 6'(bits[i]);
+  // Adder tree over one quarter of the table, which holds at most 14 entries.
+  function automatic logic [3:0] count_ones(input logic [ENTRIES-1:0] bits, input int low);
+    logic [3:0] partial [16];
+    for (int i = 0; i < 16; i++) begin
+      partial[i] = i < QUARTER && low + i < ENTRIES ? 4'(bits[low + i]) : 4'd0;
     end
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        partial[i] = partial[2*i] + partial[2*i + 1];
+      end
+    end
+    count_ones = partial[0];
   endfunction
 
   // --------------------------------------------------------------------------
@@ -135,86 +131,18 @@ module idb_write_tracker #(
     response_resp  <= axi_bresp;
   end
 
-  // The response is applied one cycle after capture, so an entry allocated by
-  // an AW handshake is already valid when even the fastest legal B is applied.
-  logic       ack_valid;
-  logic [6:0] ack_id;
-  logic [1:0] ack_resp;
+  // --------------------------------------------------------------------------
+  // Table write and retire selects
+  // --------------------------------------------------------------------------
+
+  // The table takes its own copy of the reset, placed next to it, because the
+  // reset net has no slack for the fanout of every entry. The copy is a cycle
+  // late at both edges, and no write reaches the table that soon after reset.
+  (* keep *) logic table_reset;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      ack_valid <= 1'b0;
-    end else begin
-      ack_valid <= response_valid;
-    end
-    ack_id   <= response_id;
-    ack_resp <= response_resp;
+    table_reset <= reset;
   end
-
-  // --------------------------------------------------------------------------
-  // Payload responses
-  // --------------------------------------------------------------------------
-
-  logic [ENTRIES-1:0] ack_match;
-  logic [ENTRIES-1:0] ack_select;
-  logic               ack_hit;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      ack_match[e]  = ack_valid & ~ack_id[6] & entry_valid[e] & ~entry_null[e] & ~entry_acked[e] &
-                      (entry_chan[e] == ack_id[5:0]);
-      ack_select[e] = ack_match[e] & (entry_open[e] == 6'd0);
-    end
-    ack_hit = |ack_select;
-  end
-
-  // --------------------------------------------------------------------------
-  // Retire selection
-  // --------------------------------------------------------------------------
-
-  logic               retire_valid;
-  logic [SLOT_BITS-1:0] retire_slot;
-  logic [5:0]         retire_chan;
-  logic               retire_push;
-  logic [15:0]        retire_len;
-  logic [1:0]         retire_status;
-  logic [ENTRIES-1:0] retire_onehot;
-  logic [ENTRIES-1:0] candidate;
-  logic [63:0]        candidate_wide;
-  logic [SLOT_BITS-1:0] candidate_slot;
-  logic [2:0]         done_count;
-  logic               done_room;
-
-  always_comb begin
-    retire_onehot = '0;
-    if (retire_valid) begin
-      retire_onehot[retire_slot] = 1'b1;
-    end
-    for (int e = 0; e < ENTRIES; e++) begin
-      candidate[e] = entry_valid[e] & (entry_rank[e] == 6'd0) & (entry_null[e] | entry_acked[e]) &
-                     ~retire_onehot[e];
-    end
-    candidate_wide = 64'(candidate);
-    candidate_slot = SLOT_BITS'(first_of_sixty_four(candidate_wide));
-    done_room      = (done_count + 3'(retire_valid & retire_push)) < 3'(DONE_DEPTH);
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      retire_valid <= 1'b0;
-    end else begin
-      retire_valid <= (|candidate) & done_room;
-    end
-    retire_slot   <= candidate_slot;
-    retire_chan   <= entry_chan[candidate_slot];
-    retire_push   <= entry_last[candidate_slot] | entry_null[candidate_slot];
-    retire_len    <= entry_len[candidate_slot];
-    retire_status <= entry_status[candidate_slot];
-  end
-
-  // --------------------------------------------------------------------------
-  // Allocation, first cycle: slot and partial counts
-  // --------------------------------------------------------------------------
 
   logic               write_valid;
   logic [5:0]         write_chan;
@@ -222,28 +150,190 @@ module idb_write_tracker #(
   logic               write_null;
   logic [15:0]        write_len;
   logic [1:0]         write_status;
-  logic [SLOT_BITS-1:0] write_slot;
-  logic [5:0]         write_lower_all;
-  logic [5:0]         write_upper_all;
-  logic [5:0]         write_lower_open;
-  logic [5:0]         write_upper_open;
-  logic               write_add_all;
-  logic               write_add_open;
-  logic               write_sub_all;
-  logic               write_sub_open;
+  logic [ENTRIES-1:0] write_onehot;
+  logic [ENTRIES-1:0] write_hit;
+  logic               retire_valid;
+  logic [ENTRIES-1:0] retire_onehot;
 
-  logic [ENTRIES-1:0] same_all;
-  logic [ENTRIES-1:0] same_open;
-  logic [ENTRIES-1:0] free_slots;
-  logic [63:0]        free_wide;
+  // The write select has no reset and counts only with write_valid.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      write_hit[e] = write_valid & write_onehot[e];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Payload responses
+  // --------------------------------------------------------------------------
+
+  // The response is applied one cycle after capture, so an entry allocated by
+  // an AW handshake is already valid when even the fastest legal B is applied.
+  // The channel match and the hit are formed in the capture cycle from the
+  // table as it will be after this cycle's write, retire and ack, so the
+  // apply cycle starts from flops.
+  logic               ack_valid;
+  logic [6:0]         ack_id;
+  logic [1:0]         ack_resp;
+  logic               ack_write_chan;
+  logic               ack_hit;
+  logic [ENTRIES-1:0] ack_candidate;
+  logic [ENTRIES-1:0] ack_match;
+  logic [ENTRIES-1:0] ack_select;
+  logic [ENTRIES-1:0] candidate_next;
+  logic [ENTRIES-1:0] unanswered_next;
+  logic               response_payload;
+
+  assign response_payload = response_valid & ~response_id[6];
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      same_all[e]   = entry_valid[e] & (entry_chan[e] == request_chan);
-      same_open[e]  = same_all[e] & ~entry_null[e] & ~entry_acked[e];
-      free_slots[e] = ~entry_valid[e] & ~(write_valid & (write_slot == SLOT_BITS'(e)));
+      ack_match[e]  = ack_candidate[e] & ~entry_acked[e];
+      ack_select[e] = ack_match[e] & (entry_open[e] == 6'd0);
+
+      if (write_hit[e]) begin
+        candidate_next[e]  = response_payload & ~write_null & (write_chan == response_id[5:0]);
+        unanswered_next[e] = candidate_next[e];
+      end else begin
+        candidate_next[e]  = response_payload & entry_valid[e] & ~retire_onehot[e] & ~entry_null[e] &
+                             (entry_chan[e] == response_id[5:0]);
+        unanswered_next[e] = candidate_next[e] & ~entry_acked[e] & ~ack_select[e];
+      end
     end
-    free_wide = 64'(free_slots);
+  end
+
+  // The unanswered entries of a channel hold the open counts 0 to n-1, so any
+  // unanswered entry of the channel means that the response finds its entry.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ack_valid <= 1'b0;
+    end else begin
+      ack_valid <= response_valid;
+    end
+    ack_id         <= response_id;
+    ack_resp       <= response_resp;
+    ack_write_chan <= response_id[5:0] == request_chan;
+    ack_candidate  <= candidate_next;
+    ack_hit        <= |unanswered_next;
+  end
+
+  // --------------------------------------------------------------------------
+  // Retire selection
+  // --------------------------------------------------------------------------
+
+  localparam int GROUPS = (ENTRIES + 7) / 8;
+
+  logic [5:0]          retire_chan;
+  logic                retire_push;
+  logic [15:0]         retire_len;
+  logic [1:0]          retire_status;
+  logic [ENTRIES-1:0]  candidate;
+  logic [ENTRIES-1:0]  candidate_first;
+  logic [2:0]          done_count;
+  logic                done_room;
+  logic [7:0]          group_first [GROUPS];
+  logic [5:0]          group_chan  [GROUPS];
+  logic [GROUPS-1:0]   group_any;
+  logic [GROUPS-1:0]   group_pick;
+  logic [5:0]          first_chan;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      candidate[e] = entry_valid[e] & (entry_rank[e] == 6'd0) & (entry_null[e] | entry_acked[e]) &
+                     ~retire_onehot[e];
+    end
+  end
+
+  // Each group of eight reads the channel of its own first candidate while
+  // the groups are ranked.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [7:0] bits;
+      bits = 8'd0;
+      for (int i = 0; i < 8; i++) begin
+        if (8*g + i < ENTRIES) begin
+          bits[i] = candidate[8*g + i];
+        end
+      end
+      group_any[g]   = |bits;
+      group_first[g] = first_of_eight(bits);
+      group_chan[g]  = 6'd0;
+      for (int i = 0; i < 8; i++) begin
+        if (8*g + i < ENTRIES) begin
+          group_chan[g] = group_chan[g] | {6{group_first[g][i]}} & entry_chan[8*g + i];
+        end
+      end
+    end
+
+    group_pick = GROUPS'(first_of_eight(8'(group_any)));
+    first_chan = 6'd0;
+    for (int g = 0; g < GROUPS; g++) begin
+      first_chan = first_chan | {6{group_pick[g]}} & group_chan[g];
+    end
+
+    for (int e = 0; e < ENTRIES; e++) begin
+      candidate_first[e] = group_pick[e / 8] & group_first[e / 8][e % 8];
+    end
+  end
+
+  // The select is cleared with the table and kept clear while nothing
+  // retires, so candidate needs no retire_valid term. Only the channel is
+  // registered, because the rank update needs it early. The other fields are
+  // read through the select in the retire cycle, when the entry is still
+  // valid and cannot be written.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retire_valid <= 1'b0;
+    end else begin
+      retire_valid <= (|candidate) & done_room;
+    end
+
+    if (table_reset) begin
+      retire_onehot <= '0;
+    end else begin
+      retire_onehot <= done_room ? candidate_first : '0;
+    end
+
+    retire_chan <= first_chan;
+  end
+
+  always_comb begin
+    retire_push   = 1'b0;
+    retire_len    = 16'd0;
+    retire_status = 2'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      retire_push   = retire_push | retire_onehot[e] & (entry_last[e] | entry_null[e]);
+      retire_len    = retire_len | {16{retire_onehot[e]}} & entry_len[e];
+      retire_status = retire_status | {2{retire_onehot[e]}} & entry_status[e];
+    end
+    done_room = (done_count + 3'(retire_valid & retire_push)) < 3'(DONE_DEPTH);
+  end
+
+  // --------------------------------------------------------------------------
+  // Allocation, first cycle: slot and partial counts
+  // --------------------------------------------------------------------------
+
+  logic [3:0]         write_count_all  [4];
+  logic [3:0]         write_count_open [4];
+  logic               request_write_chan;
+  logic [ENTRIES-1:0] same_all;
+  logic [ENTRIES-1:0] same_open;
+  logic [ENTRIES-1:0] free_slots;
+
+  // The counts see the table as it will be after this cycle's write, retire
+  // and ack, so the second cycle has only the events of its own to apply.
+  assign request_write_chan = write_chan == request_chan;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (write_hit[e]) begin
+        same_all[e]  = request_write_chan;
+        same_open[e] = request_write_chan & ~write_null;
+      end else begin
+        same_all[e]  = entry_valid[e] & ~retire_onehot[e] & (entry_chan[e] == request_chan);
+        same_open[e] = same_all[e] & ~entry_null[e] & ~entry_acked[e] & ~ack_select[e];
+      end
+      free_slots[e] = ~entry_valid[e] & ~write_hit[e];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -252,34 +342,35 @@ module idb_write_tracker #(
     end else begin
       write_valid <= request_valid;
     end
-    write_chan       <= request_chan;
-    write_last       <= request_last;
-    write_null       <= request_null;
-    write_len        <= request_len;
-    write_status     <= request_status;
-    write_slot       <= SLOT_BITS'(first_of_sixty_four(free_wide));
-    write_lower_all  <= count_ones(same_all, 0, LOWER);
-    write_upper_all  <= count_ones(same_all, LOWER, ENTRIES);
-    write_lower_open <= count_ones(same_open, 0, LOWER);
-    write_upper_open <= count_ones(same_open, LOWER, ENTRIES);
-    write_add_all    <= write_valid & (write_chan == request_chan);
-    write_add_open   <= write_valid & ~write_null & (write_chan == request_chan);
-    write_sub_all    <= retire_valid & (retire_chan == request_chan);
-    write_sub_open   <= ack_hit & (ack_id[5:0] == request_chan);
+    write_chan   <= request_chan;
+    write_last   <= request_last;
+    write_null   <= request_null;
+    write_len    <= request_len;
+    write_status <= request_status;
+    write_onehot <= ENTRIES'(first_of_sixty_four(64'(free_slots)));
+    for (int q = 0; q < 4; q++) begin
+      write_count_all[q]  <= count_ones(same_all, QUARTER*q);
+      write_count_open[q] <= count_ones(same_open, QUARTER*q);
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Allocation, second cycle: rank with the events of both cycles
+  // Allocation, second cycle: rank with the events of this cycle
   // --------------------------------------------------------------------------
 
+  logic [5:0] all_count;
+  logic [5:0] open_count;
   logic [5:0] write_rank;
   logic [5:0] write_open;
 
+  // The retire and the ack of this cycle only pick between two counts.
   always_comb begin
-    write_rank = write_lower_all + write_upper_all + 6'(write_add_all) - 6'(write_sub_all) -
-                 6'(retire_valid & (retire_chan == write_chan));
-    write_open = write_lower_open + write_upper_open + 6'(write_add_open) - 6'(write_sub_open) -
-                 6'(ack_hit & (ack_id[5:0] == write_chan));
+    all_count  = (6'(write_count_all[0]) + 6'(write_count_all[1])) +
+                 (6'(write_count_all[2]) + 6'(write_count_all[3]));
+    open_count = (6'(write_count_open[0]) + 6'(write_count_open[1])) +
+                 (6'(write_count_open[2]) + 6'(write_count_open[3]));
+    write_rank = (retire_valid & (retire_chan == write_chan)) ? all_count - 6'd1 : all_count;
+    write_open = (ack_hit & ack_write_chan) ? open_count - 6'd1 : open_count;
   end
 
   // --------------------------------------------------------------------------
@@ -288,15 +379,15 @@ module idb_write_tracker #(
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (reset) begin
+      if (table_reset) begin
         entry_valid[e] <= 1'b0;
-      end else if (write_valid & (write_slot == SLOT_BITS'(e))) begin
+      end else if (write_hit[e]) begin
         entry_valid[e] <= 1'b1;
       end else if (retire_onehot[e]) begin
         entry_valid[e] <= 1'b0;
       end
 
-      if (write_valid & (write_slot == SLOT_BITS'(e))) begin
+      if (write_hit[e]) begin
         entry_chan[e]   <= write_chan;
         entry_last[e]   <= write_last;
         entry_null[e]   <= write_null;
