@@ -13,7 +13,7 @@ endif
 # Flow settings
 # ----------------------------------------------------------------------------
 
-THREADS       := 8
+THREADS       := 12
 FLOW_BUILD    := build/flow
 ORFS_WORK     := $(FLOW_BUILD)/orfs
 ORFS_NETLIST  := $(ORFS_WORK)/results/asap7/mainsheet_idb/base/1_2_yosys.v
@@ -60,8 +60,23 @@ $(HASHES)/scan.sha: $(HASHES)/pdn.sha FORCE
 $(HASHES)/global_place.sha: $(HASHES)/scan.sha FORCE
 	$(call hash,$< flow/global_place.tcl)
 
-$(HASHES)/place.sha: $(HASHES)/global_place.sha FORCE
+$(HASHES)/stitch.sha: $(HASHES)/global_place.sha FORCE
+	$(call hash,$< flow/scan_stitch.tcl)
+
+$(HASHES)/place.sha: $(HASHES)/stitch.sha FORCE
 	$(call hash,$< flow/detail_place.tcl flow/report.tcl flow/picture.py)
+
+$(HASHES)/cts.sha: $(HASHES)/place.sha FORCE
+	$(call hash,$< flow/cts.tcl)
+
+$(HASHES)/global_route.sha: $(HASHES)/cts.sha FORCE
+	$(call hash,$< flow/global_route.tcl)
+
+$(HASHES)/route.sha: $(HASHES)/global_route.sha FORCE
+	$(call hash,$< flow/detail_route.tcl)
+
+$(HASHES)/finish.sha: $(HASHES)/route.sha FORCE
+	$(call hash,$< flow/finish.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -93,20 +108,62 @@ $(FLOW_BUILD)/4_1_scan.odb: $(HASHES)/scan.sha | $(FLOW_BUILD)/3_pdn.odb
 $(FLOW_BUILD)/4_2_global_place.odb: $(HASHES)/global_place.sha | $(FLOW_BUILD)/4_1_scan.odb
 	$(call stage,flow/global_place.tcl,4_2_global_place)
 
-$(FLOW_BUILD)/4_place.odb: $(HASHES)/place.sha | $(FLOW_BUILD)/4_2_global_place.odb
+$(FLOW_BUILD)/4_3_stitch.odb: $(HASHES)/stitch.sha | $(FLOW_BUILD)/4_2_global_place.odb
+	$(call stage,flow/scan_stitch.tcl,4_3_stitch)
+
+$(FLOW_BUILD)/4_place.odb: $(HASHES)/place.sha | $(FLOW_BUILD)/4_3_stitch.odb
 	$(call stage,flow/detail_place.tcl,4_3_detail_place)
 	FLOW_SDC=constraints/func.sdc $(OPENROAD) flow/report.tcl > $(FLOW_BUILD)/logs/4_4_report_func.log 2>&1
 	FLOW_SDC=constraints/shift.sdc $(OPENROAD) flow/report.tcl > $(FLOW_BUILD)/logs/4_4_report_shift.log 2>&1
 	klayout -zz -r flow/picture.py > $(FLOW_BUILD)/logs/4_5_picture.log 2>&1
 
-.PHONY: synth floorplan pdn global-place place check-floorplan ci-flow FORCE
+$(FLOW_BUILD)/5_cts.odb: $(HASHES)/cts.sha | $(FLOW_BUILD)/4_place.odb
+	$(call stage,flow/cts.tcl,5_cts)
+
+$(FLOW_BUILD)/5_1_global_route.odb: $(HASHES)/global_route.sha | $(FLOW_BUILD)/5_cts.odb
+	$(call stage,flow/global_route.tcl,5_1_global_route)
+
+$(FLOW_BUILD)/5_2_route.odb: $(HASHES)/route.sha | $(FLOW_BUILD)/5_1_global_route.odb
+	$(call stage,flow/detail_route.tcl,5_2_detail_route)
+
+$(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/5_2_route.odb
+	$(call stage,flow/finish.tcl,6_finish)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The platform's layer table with this block's LEFs, named relative to the
+# DEF's folder, since KLayout reads them from there. The RAMs have no
+# layout in the kit and stream as empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach ram,fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(ram).lef)
+GDS_CELLS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mainsheet_idb -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_gds.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/6_gds.log; false; }
+	@! grep -E "ERROR|LEF Cell .* has no matching GDS" $(FLOW_BUILD)/logs/6_gds.log | grep -v "fakeram"
+
+.PHONY: synth floorplan pdn global-place stitch place cts global-route route finish gds check-floorplan ci-flow FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 global-place: $(FLOW_BUILD)/4_2_global_place.odb
+stitch: $(FLOW_BUILD)/4_3_stitch.odb
 place: $(FLOW_BUILD)/4_place.odb
+cts: $(FLOW_BUILD)/5_cts.odb
+global-route: $(FLOW_BUILD)/5_1_global_route.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+finish: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -117,10 +174,11 @@ CHECK_ODB ?= $(FLOW_BUILD)/4_2_global_place.odb
 check-floorplan: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# Synthesis through global placement, as CI runs it. The stages fail on an
-# SDC name that matches nothing, an unconstrained endpoint or an unconnected
-# supply, and the floorplan check fails on an illegal macro.
-ci-flow: global-place check-floorplan
+# Synthesis through global placement and scan stitching, as CI runs it. The
+# stages fail on an SDC name that matches nothing, an unconstrained endpoint
+# or an unconnected supply, and the floorplan check fails on an illegal
+# macro.
+ci-flow: stitch check-floorplan
 
 # ----------------------------------------------------------------------------
 # Other parts of the project

@@ -902,12 +902,19 @@ limit is 2% per rail, computed with 3 mW for each 256x128, 1.5 mW for the
 9.5 Clock trees
 ===============
 
-Each functional domain has one tree, rooted at its idb_clock_mux. The RAM
-clock pins are taken off the macro tree and hung on the register tree.
+Each functional domain has one tree, rooted at its idb_clock_mux, which the
+flow sizes up to an AO21x2 ahead of the tree. The tree uses SLVT buffers and
+is estimated on M5, the layer that it is routed on. The RAM clock pins are
+taken off before the tree is built, so that the tree builder does not put
+them on a macro tree of their own, and each is then fed by a buffer of its
+own from the net that feeds the nearest leaf of the register tree.
 Insertion delay is at most 350 ps and skew at most 80 ps in each domain, and
 the core and ilkn mean insertion delays are within 50 ps of each other (15 ps
-planned, section 5.2). These figures and the hold-buffer shares are measured
-by the project's own scripts.
+planned, section 5.2). The tree builder balances each root alone. The flow
+therefore measures the mean register latency of both trees after the tree is
+built and puts delay buffers at the root of the shorter one until the means
+are within 10 ps. These figures and the hold-buffer shares are measured by
+the project's own scripts.
 
 9.6 Scan
 ========
@@ -915,7 +922,16 @@ by the project's own scripts.
 Flops are swapped for SDFH cells and stitched by location after global
 placement into 24 chains whose lengths are within 5% of each other. A DLLx1
 lockup latch is placed wherever a chain changes domain, and no chain ends on
-the first stage of a synchroniser.
+the first stage of a synchroniser. Each domain's flops are walked along
+stripes of the core, left to right and back, and the domains follow each
+other, so a chain changes domain only where it spans two of them. SDFH has
+only an inverting output, so the data inverts at every flop of a chain.
+
+scan_en reaches every scan flop and clock gate through a two-level buffer
+tree by location, with leaves of about 12 um that drive up to 40 pins and
+branches of about 80 um that drive up to 40 leaves. The flow gives every
+other signal net of more than 400 loads, the core reset above all, a tree of
+the same kind before electrical repair.
 
 9.7 Cells
 =========

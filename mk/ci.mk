@@ -15,10 +15,12 @@ ci:
 	  echo "=== $$name"; \
 	  if "$$@"; then passed=$$((passed + 1)); else echo "FAILED: $$name"; failed=$$((failed + 1)); fi; \
 	}; \
-	step "signoff lock, design, bench and mutants" \
-	  signoff run signoff/mainsheet_idb.toml --only lock,design,bench,mutants --out $(CI_OUT)/function; \
+	step "signoff lock, design, bench, coverage and mutants" \
+	  signoff run signoff/mainsheet_idb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function; \
 	step "flow through global placement" $(MAKE) --no-print-directory ci-flow; \
+	step "scan chains on the stitched database" \
+	  $(MAKE) --no-print-directory scan-check CHECK_ODB=$(FLOW_BUILD)/4_3_stitch.odb; \
 	step "signoff early on the placed database" \
-	  signoff run signoff/mainsheet_idb.toml --early $(FLOW_BUILD)/4_2_global_place.odb --out $(CI_OUT)/early; \
+	  signoff run signoff/mainsheet_idb.toml --early $(FLOW_BUILD)/4_3_stitch.odb --out $(CI_OUT)/early; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -2,7 +2,7 @@
 # mainsheet_idb.toml: sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/mainsheet_idb.limits.toml"
+include = ["signoff/mainsheet_idb.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 4
 
@@ -81,8 +81,22 @@ what   = "unread_input"
 names  = ["ilkn_rx_burst_end"]
 reason = "burst boundaries carry no state in the block; packets are delimited by SOP and EOP"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock domain to the next"
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "idb_desc_prefetch"
+text   = ["default: begin"]
+reason = "fetch_state and beat_state are only ever loaded with their named codes, so the default arms of both state machines are unreachable"
