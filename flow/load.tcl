@@ -1,5 +1,5 @@
 # ============================================================================
-# load.tcl: kit views and timing setup shared by the flow stages
+# load.tcl: kit views and timing setup for every flow stage
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -7,16 +7,34 @@ set build $::env(FLOW_BUILD)
 set macros {fakeram_256x128 fakeram7_64x256 fakeram7_64x28}
 
 # ----------------------------------------------------------------------------
-# Slow corner Liberty (SS, 0.63 V, 100 C)
+# Liberty by corner
 # ----------------------------------------------------------------------------
 
-foreach flavour {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*] 0]
-  }
+# Placement stages time the slow corner alone (SS, 0.63 V, 100 C). From the
+# clock tree on, a stage sets flow_corners to {slow fast} before sourcing
+# this file, so that hold repair sees the fast corner (FF, 0.77 V, 0 C).
+if {![info exists flow_corners]} {
+  set flow_corners {slow}
 }
-foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
+set corner_files {slow SS fast FF}
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+}
+
+foreach corner $flow_corners {
+  set corner_option {}
+  if {[llength $flow_corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  set files [dict get $corner_files $corner]
+  foreach flavour {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty {*}$corner_option [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${files}_nldm_*.lib*] 0]
+    }
+  }
+  foreach macro $macros {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
 }
 
 # ----------------------------------------------------------------------------

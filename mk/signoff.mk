@@ -1,0 +1,23 @@
+# ============================================================================
+# signoff.mk: full build to GDS and every sign-off check
+# ============================================================================
+
+SIGNOFF_OUT := build/signoff/mainsheet_idb
+
+.PHONY: signoff
+
+# The flow runs first and must reach the GDS. The sign-off command and the
+# project's own checks then all run, and the last line counts them.
+signoff: gds
+	@passed=0; failed=0; \
+	step() { \
+	  name="$$1"; shift; \
+	  echo "=== $$name"; \
+	  if "$$@"; then passed=$$((passed + 1)); else echo "FAILED: $$name"; failed=$$((failed + 1)); fi; \
+	}; \
+	step "scan chains" $(MAKE) --no-print-directory scan-check CHECK_ODB=$(FLOW_BUILD)/6_final.odb; \
+	step "scan shift simulation" $(MAKE) --no-print-directory scan-sim NETLIST=$(FLOW_BUILD)/6_final.v; \
+	step "own targets" $(MAKE) --no-print-directory own-checks CHECK_ODB=$(FLOW_BUILD)/6_final.odb; \
+	step "signoff" signoff run signoff/mainsheet_idb.toml --out $(SIGNOFF_OUT); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

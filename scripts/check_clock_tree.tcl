@@ -1,0 +1,275 @@
+# ============================================================================
+# check_clock_tree.tcl: skew and insertion delay of the clock trees
+# ============================================================================
+
+# Usage: CHECK_ODB=build/flow/6_final.odb openroad -exit scripts/check_clock_tree.tcl
+#        (FLOW_BUILD, FLOW_HOME and SIGNOFF_SDC_TCL set as for the flow,
+#        SPEF optional, CHECK_MODE=func or shift for one mode alone)
+
+set skew_limit      80.0
+set insertion_limit 350.0
+set pair_limit      50.0
+set domains         {core_clk ilkn_clk apb_clk}
+set modes           {func shift}
+
+foreach name {CHECK_ODB FLOW_BUILD FLOW_HOME SIGNOFF_SDC_TCL} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "check_clock_tree: FAIL, $name is not set"
+    exit 1
+  }
+}
+if {![file readable $::env(CHECK_ODB)]} {
+  puts "check_clock_tree: FAIL, cannot read $::env(CHECK_ODB)"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Both modes
+# ----------------------------------------------------------------------------
+
+# The two SDCs cannot share one timing session, because neither the case
+# analysis nor the referenced input delays can be undone. Each mode runs in
+# a session of its own.
+if {![info exists ::env(CHECK_MODE)]} {
+  set failed 0
+  foreach mode $modes {
+    set ::env(CHECK_MODE) $mode
+    set status [catch {exec [info nameofexecutable] -no_init -exit -threads [ord::thread_count] \
+                         [info script] 2>@1} output]
+    set lines [lsearch -all -inline -not -exact [split $output "\n"] "child process exited abnormally"]
+    set first [lsearch -regexp $lines {^mode }]
+    if {$first < 0} {
+      set first [expr {max(0, [llength $lines] - 20)}]
+    }
+    puts [join [lrange $lines $first end] "\n"]
+    if {$status != 0 || ![regexp -line {^check_clock_tree: PASS} $output]} {
+      incr failed
+    }
+  }
+  if {$failed > 0} {
+    puts "check_clock_tree: FAIL in $failed of [llength $modes] modes"
+    exit 1
+  }
+  puts "check_clock_tree: PASS in [join $modes { and }]"
+  exit 0
+}
+
+set mode $::env(CHECK_MODE)
+if {$mode ni $modes} {
+  puts "check_clock_tree: FAIL, unknown mode $mode"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Views and parasitics
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow load.tcl]
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+
+# The SDCs place their port budgets at the mean register arrival, which they
+# measure only with this flag set.
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
+set_propagated_clock [all_clocks]
+set_flow_rc
+
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set parasitics "SPEF $::env(SPEF)"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "global routing estimate"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# ----------------------------------------------------------------------------
+# Register clock pins by domain
+# ----------------------------------------------------------------------------
+
+# Each domain is the fanout of its clock port through buffers, inverters,
+# the clock mux and the clock gates, up to the first clock pin of a register
+# or RAM. The walk is structural, so the domains are the same in shift mode,
+# where every root passes scan_clk. Inverting cells flip the parity, so that
+# the rising edge at the register can be traced to its source edge.
+set tree_pattern      {^(BUF|INV|CKINV|CKBUF|HB)}
+set inverting_pattern {^(INV|CKINV|NAND|NOR|AOI|OAI|XNOR)}
+set sinks {}
+set rams {}
+set tree_cells {}
+foreach domain $domains {
+  dict set tree_cells $domain 0
+  set port [$block findBTerm $domain]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    puts "check_clock_tree: FAIL, no port $domain"
+    exit 1
+  }
+  set front [list [list [$port getNet] 0]]
+  set seen {}
+  while {[llength $front] > 0} {
+    set next {}
+    foreach item $front {
+      lassign $item net parity
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        set cell [$master getName]
+        if {[$master isBlock]} {
+          lappend rams [list $domain [$inst getName]/[[$load getMTerm] getName] $parity]
+          continue
+        }
+        if {[[$load getMTerm] getSigType] eq "CLOCK" && ![string match ICG* $cell]} {
+          lappend sinks [list $domain [$inst getName]/[[$load getMTerm] getName] $parity]
+          continue
+        }
+        if {[dict exists $seen $inst]} continue
+        dict set seen $inst 1
+        if {[regexp $tree_pattern $cell]} {
+          dict incr tree_cells $domain
+        }
+        set flip [expr {$parity ^ [regexp $inverting_pattern $cell]}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] $flip]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Latency at every register
+# ----------------------------------------------------------------------------
+
+# The late arrival of the rising edge at each clock pin, less the time of the
+# source edge it comes from, is taken as the register's latency. Latches and
+# falling-edge flops are measured on the same edge, which differs from their
+# active one by the rise and fall imbalance of the tree only.
+#
+# With scan_en held at 1, OpenSTA takes the kit clock gate's conditional arc,
+# which has a falling delay only, so no rising edge passes the gate in shift
+# mode. The registers behind a gate are then measured on the falling edge and
+# counted in a note.
+proc latency {pin clock parity} {
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+      set source [lindex {rise fall rise} [expr {$parity + ($edge eq "fall")}]]
+      return [list [expr {$arrival - [sta::time_sta_ui [$clock time $source]]}] $edge]
+    }
+  }
+  return {}
+}
+
+set latencies {}
+set unclocked {}
+set falling 0
+foreach sink $sinks {
+  lassign $sink domain name parity
+  set pin [get_pins $name]
+  set clocks [get_property $pin clocks]
+  set measured [expr {[llength $clocks] ? [latency $pin [lindex $clocks 0] $parity] : {}}]
+  if {[llength $measured] == 0} {
+    lappend unclocked $name
+    continue
+  }
+  if {[lindex $measured 1] eq "fall"} {
+    incr falling
+  }
+  dict lappend latencies $domain [list [lindex $measured 0] $name]
+}
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "  FAIL $message"
+  incr failures
+}
+
+puts "mode $mode, corner SS, $parasitics, propagated clocks"
+if {$falling > 0} {
+  puts "note: $falling registers see no rising clock edge and are measured on the falling one"
+}
+if {[llength $unclocked] > 0} {
+  fail "[llength $unclocked] register clock pins have no clock arrival, the first [lindex $unclocked 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Figures by domain
+# ----------------------------------------------------------------------------
+
+puts [format "%-10s %9s %6s %8s %8s %8s %8s" domain registers tree min_ps max_ps skew_ps mean_ps]
+set means {}
+foreach domain $domains {
+  set buffers [dict get $tree_cells $domain]
+  if {![dict exists $latencies $domain]} {
+    puts [format "%-10s %9d %6d %8s %8s %8s %8s" $domain 0 $buffers - - - -]
+    fail "$domain reaches no clocked register"
+    continue
+  }
+  set values [lsort -real -index 0 [dict get $latencies $domain]]
+  set early [lindex $values 0]
+  set late [lindex $values end]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + [lindex $value 0]}]
+  }
+  set mean [expr {$total / [llength $values]}]
+  dict set means $domain $mean
+  set skew [expr {[lindex $late 0] - [lindex $early 0]}]
+  puts [format "%-10s %9d %6d %8.1f %8.1f %8.1f %8.1f" $domain [llength $values] $buffers \
+          [lindex $early 0] [lindex $late 0] $skew $mean]
+  puts "  earliest [lindex $early 1]"
+  puts "  latest   [lindex $late 1]"
+  if {$buffers == 0} {
+    fail "$domain has no clock tree (no buffer or inverter between its port and its registers)"
+    continue
+  }
+  if {$skew > $skew_limit} {
+    fail [format "%s skew %.1f ps is over %.0f ps" $domain $skew $skew_limit]
+  }
+  if {[lindex $late 0] > $insertion_limit} {
+    fail [format "%s insertion delay %.1f ps is over %.0f ps" $domain [lindex $late 0] $insertion_limit]
+  }
+}
+
+# RAM clock pins hang on the register trees. Their latency is listed for
+# reference and is not part of the register skew.
+foreach ram $rams {
+  lassign $ram domain name parity
+  set pin [get_pins $name]
+  set clocks [get_property $pin clocks]
+  set measured [expr {[llength $clocks] ? [latency $pin [lindex $clocks 0] $parity] : {}}]
+  if {[llength $measured] == 0} continue
+  puts [format "macro %-8s %8.1f %s" $domain [lindex $measured 0] $name]
+}
+
+# ----------------------------------------------------------------------------
+# Core and ilkn pair
+# ----------------------------------------------------------------------------
+
+if {[dict exists $means core_clk] && [dict exists $means ilkn_clk]} {
+  set difference [expr {[dict get $means core_clk] - [dict get $means ilkn_clk]}]
+  puts [format "pair core_clk - ilkn_clk mean insertion %+.1f ps (limit %.0f, planned 15)" $difference $pair_limit]
+  if {abs($difference) > $pair_limit} {
+    fail [format "core and ilkn means differ by %.1f ps, over %.0f ps" [expr {abs($difference)}] $pair_limit]
+  }
+} else {
+  fail "core and ilkn means cannot be compared"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures > 0} {
+  puts "check_clock_tree: FAIL in $mode, $failures failures"
+  exit 1
+}
+puts "check_clock_tree: PASS in $mode"
