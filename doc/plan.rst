@@ -430,8 +430,15 @@ rises. The first accesses after the release see the following:
 * The block starts no AXI transaction until a channel has a ring and a
   producer index ahead of its fetch index.
 
-An APB access in progress when core_rst_n falls, or one that starts while the
-core is in reset, ends with PSLVERR and is never applied later.
+An APB access in progress when core_rst_n falls ends with PSLVERR and is
+never applied later. So does an access that starts while the core is in
+reset, unless it starts within one apb_clk cycle before core_rst_n rises, in
+which case it is treated as an access that begins after the release. The
+APB side sees every core reset, however short, because the core holds its
+active flag low for 12 core cycles after a reset of under 10 cycles and for
+2 after a longer one, and arms for a new request only 16 cycles later, after
+any request raised from a sample older than the reset has reached it and been
+refused.
 
 6.3 APB reset alone
 ===================

@@ -141,9 +141,10 @@ module idb_apb_regs (
 
   // A new request waits until the core has dropped both busy and ack, which
   // covers a request still running from before an APB reset. A request cut by
-  // a core reset ends at once with an error. The core never applies it after
-  // the reset, because it answers a request that it finds high on leaving
-  // reset with an error, and anything applied before is cleared by the reset.
+  // a core reset ends with an error once core_active is seen low. The core
+  // never applies it after the reset, because a request raised before that
+  // reaches the core before it arms and is answered with an error, and
+  // anything applied before is cleared by the reset.
   always_ff @(posedge apb_clk) begin
     if (apb_reset) begin
       apb_state   <= APB_IDLE;
@@ -234,31 +235,51 @@ module idb_apb_regs (
   logic [15:0]         count_high  [COUNTERS];
   logic [COUNTERS-1:0] carry;
 
+  // Reset hold. core_active stays low for at least 12 cycles from the first
+  // reset edge, so that apb_clk takes a clean sample of even the shortest
+  // reset. After a reset of 10 or more cycles, which APB has seen anyway, it
+  // rises 2 cycles after the release. The core arms no sooner than 28 cycles
+  // after the first reset edge, by which time a request that APB raised on a
+  // sample older than the reset is high here.
+  localparam logic [4:0] SHORT_HOLD   = 5'd28;
+  localparam logic [4:0] LONG_HOLD    = 5'd18;
+  localparam logic [4:0] ACTIVE_BELOW = 5'd17;
+
+  logic [8:0] reset_age;
+  logic [4:0] hold_count;
+
+  // Shifting ones in, rather than counting, leaves no unknown bits after the
+  // first reset at power-on.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      reset_age <= {reset_age[7:0], 1'b1};
+    end else begin
+      reset_age <= 9'd0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      hold_count <= reset_age[8] ? LONG_HOLD : SHORT_HOLD;
+    end else if (hold_count != 5'd0) begin
+      hold_count <= hold_count - 5'd1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       core_active <= 1'b0;
-    end else begin
+    end else if (hold_count < ACTIVE_BELOW) begin
       core_active <= 1'b1;
     end
   end
 
-  // A request already high when the core leaves reset was cut by that reset.
-  // It is answered with an error. Only a low request seen after the
-  // synchroniser has refilled from its reset value arms the core.
-  logic [1:0] core_settle;
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      core_settle <= 2'b00;
-    end else begin
-      core_settle <= {core_settle[0], 1'b1};
-    end
-  end
-
+  // A request already high when the hold ends was cut by the reset and is
+  // answered with an error. Only a low request arms the core.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       armed <= 1'b0;
-    end else if (core_settle[1] && !req_sync) begin
+    end else if (hold_count == 5'd0 && !req_sync) begin
       armed <= 1'b1;
     end
   end

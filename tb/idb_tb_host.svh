@@ -26,6 +26,12 @@
   int           host_reset_edges;
   longint       aw_wait_start;
 
+  // B responses with no outstanding write, around the armed read error
+  bit           stray_armed;
+  longint       stray_from;
+  longint       stray_until;
+  int           strays_sent;
+
   // previous cycle, for the handshake stability checks
   logic         held_aw;
   logic [6:0]   held_awid;
@@ -56,6 +62,10 @@
     read_current = null;
     host_reset_edges = 0;
     aw_wait_start = -1;
+    stray_armed = 0;
+    stray_from = -1;
+    stray_until = -1;
+    strays_sent = 0;
     held_aw = 0;
     held_w = 0;
     held_ar = 0;
@@ -225,7 +235,10 @@
 
       // write response
       if (axi_bvalid && axi_bready) begin
-        scoreboard.write_response(response_current, core_cycle);
+        if (response_current != null)
+          scoreboard.write_response(response_current, core_cycle);
+        else
+          strays_sent++;
         response_current = null;
       end
       if (response_current == null) begin
@@ -234,6 +247,12 @@
           axi_bvalid <= 1;
           axi_bid <= 7'(response_current.id);
           axi_bresp <= response_current.response;
+        end
+        else if (core_cycle >= stray_from && core_cycle <= stray_until && write_queue.size() == 0 &&
+                 response_queue.size() == 0) begin
+          axi_bvalid <= 1;
+          axi_bid <= {core_cycle[0], 6'(noise.next())};
+          axi_bresp <= 2'b00;
         end
         else begin
           axi_bvalid <= 0;
@@ -262,6 +281,11 @@
           read.error_beat = 0;
           scoreboard.channels[read_error_chan].skew = 4;
           read_errors_sent++;
+          if (stray_armed) begin
+            stray_from = read.due - 6;
+            stray_until = read.due + 10;
+            stray_armed = 0;
+          end
           read_error_chan = -1;
         end
         read.lines = new[read.beats];

@@ -575,6 +575,7 @@
     bit          reset_aborted;
     int          threshold;
     real         release_ns;
+    real         pulse_ns;
     longint      limit;
     length_min = 1024;
     length_max = 1536;
@@ -677,6 +678,53 @@
     wait_ready();
     apb_expect(REG_ID, ID_VALUE, "ID after the second core reset");
     apb_expect(channel_register(2, RING_PRODUCER), 0, "DESC_PRODUCER[2] after a write cut by core reset");
+
+    // failed descriptor read among B responses that match no write
+    apb_expect(REG_AXI_ERRORS, 0, "AXI_ERRORS after core reset");
+    read_error_chan = 5;
+    read_errors_sent = 0;
+    strays_sent = 0;
+    stray_armed = 1;
+    setup_channel(5, 3, 1, 4, 0);
+    limit = core_cycle + 2000;
+    while ((read_errors_sent == 0 || core_cycle <= stray_until + 20) && core_cycle < limit)
+      @(posedge core_clk);
+    if (read_errors_sent != 1 || strays_sent == 0)
+      report_error($sformatf("%0d read errors and %0d stray B responses sent, expected 1 and some",
+                             read_errors_sent, strays_sent));
+    $display("reset_core: %0d B responses without a write around the failed read", strays_sent);
+    apb_expect(REG_AXI_ERRORS, 32'(strays_sent + 1), "AXI_ERRORS after stray B responses and a read error");
+    apb_expect(channel_register(5, RING_FETCH), 4, "DESC_FETCH[5] after its failed read");
+
+    // Short core reset pulses at points across one write. The write must
+    // never be applied after the pulse. It must end with PSLVERR, unless the
+    // pulse falls within the two apb_clk cycles that the answer needs to
+    // cross its synchroniser.
+    for (int point = 0; point < 8; point++) begin
+      wait_ready();
+      pulse_ns = $realtime + 1000.0;
+      fork
+        begin
+          apb_access(1, REG_LINE_THRESHOLD, 32'h6, data, error, aborted);
+          if (!error && $realtime - pulse_ns > 20.1)
+            report_error($sformatf("APB write answered without PSLVERR %0.1f ns after a core reset pulse %0d ns into it",
+                                   $realtime - pulse_ns, 7 * point));
+        end
+        begin
+          @(posedge apb_clk);
+          #(0.5 + 7.0 * point);
+          pulse_ns = $realtime;
+          core_rst_n = 0;
+          core_resets++;
+          scoreboard.forget_host();
+          #(2.0 * period_ns);
+          core_rst_n = 1;
+        end
+      join
+      wait_ready();
+      apb_expect(REG_LINE_THRESHOLD, 4, $sformatf("LINE_THRESHOLD written 6 with a core reset pulse %0d ns into the write",
+                                                   7 * point));
+    end
   endtask
 
   // ilkn reset alone in mid-traffic, with words in the first cycles after it.
@@ -869,6 +917,19 @@
     apb_write(REG_DESC_THRESHOLD, 4);
     apb_write(channel_register(41, RING_DESC_BASE_LO), 32'h1234_567F);
     apb_expect(channel_register(41, RING_DESC_BASE_LO), 32'h1234_5640, "DESC_BASE_LO[41]");
+
+    // read-only registers and reserved bits ignore writes
+    apb_write(REG_ID, 32'h0);
+    apb_expect(REG_ID, ID_VALUE, "ID after a write");
+    apb_write(REG_STATUS, 32'h0);
+    apb_expect(REG_STATUS, 3, "STATUS after a write");
+    apb_write(channel_register(41, RING_FETCH), 32'h0000_0123);
+    apb_expect(channel_register(41, RING_FETCH), 0, "DESC_FETCH[41] after a write");
+    apb_write(channel_register(41, RING_DONE), 32'h0000_0456);
+    apb_expect(channel_register(41, RING_DONE), 0, "COMP_DONE[41] after a write");
+    apb_write(REG_LINE_THRESHOLD, 32'hFFFF_FFF5);
+    apb_expect(REG_LINE_THRESHOLD, 5, "LINE_THRESHOLD after a write with reserved bits");
+    apb_write(REG_LINE_THRESHOLD, 4);
     apb_expect(REG_CALENDAR + 16'd20, 5, "CALENDAR[5]");
 
     configure(mask, 6, 2, 0);
