@@ -30,9 +30,19 @@ set_clock_uncertainty -hold 10 [get_clocks apb_clk]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional mode: every clock mux passes its functional clock. scan_en stays
-# free, so the scan paths between neighbouring flops are timed here too.
+# Functional mode: every clock mux passes its functional clock.
 set_case_analysis 0 [get_ports scan_mode]
+
+# The test controller holds scan_en low in functional mode, so sign-off
+# holds it by case analysis. The flow sets flow_scan_free and leaves it
+# free instead, so that hold repair also pads the shift paths between
+# neighbouring flops at the functional clocks, and it removes only the
+# setup checks from the port, which would ask for a 1 GHz scan_en tree.
+if {[info exists ::flow_scan_free]} {
+  set_false_path -setup -from [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates

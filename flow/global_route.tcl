@@ -4,6 +4,9 @@
 
 set flow_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
+
+# scan_en stays free for hold repair of the shift paths (see func.sdc).
+set flow_scan_free 1
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
