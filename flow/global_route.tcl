@@ -30,7 +30,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 file mkdir $build/reports
 pin_access
 global_route \
-  -congestion_iterations 100 \
+  -congestion_iterations 30 \
   -congestion_report_file $build/reports/5_1_congestion.rpt \
   -verbose
 

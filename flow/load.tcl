@@ -17,6 +17,11 @@ if {![info exists flow_corners]} {
   set flow_corners {slow}
 }
 set corner_files {slow SS fast FF}
+
+# The kit's releases of each group, as the platform names them. The FF
+# corner of RVT SIMPLE also ships a later release whose arcs do not match
+# the SS one.
+set library_releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 if {[llength $flow_corners] > 1} {
   define_corners {*}$flow_corners
 }
@@ -28,8 +33,8 @@ foreach corner $flow_corners {
   }
   set files [dict get $corner_files $corner]
   foreach flavour {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty {*}$corner_option [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${files}_nldm_*.lib*] 0]
+    foreach {group release} $library_releases {
+      read_liberty {*}$corner_option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${files}_nldm_${release}.lib*]
     }
   }
   foreach macro $macros {
