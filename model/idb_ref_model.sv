@@ -216,6 +216,7 @@ package idb_ref_model;
     int              buffer_offset;
     int              straddle_percent;
     int              largest_percent;
+    bit              end_lane_sweep;
     longint unsigned address_high;
 
     // host state
@@ -253,6 +254,7 @@ package idb_ref_model;
       buffer_offset = 0;
       straddle_percent = 0;
       largest_percent = 0;
+      end_lane_sweep = 0;
       address_high = 0;
       next_free = 64'h0010_0000;
       skipped = 0;
@@ -328,6 +330,13 @@ package idb_ref_model;
       if (layout.chance(largest_percent))
         length = 65536;
       offset = (buffer_offset < 0) ? layout.range(0, 63) : buffer_offset;
+
+      // last byte in lane (buffer number mod 64), so that buffer ends visit every lane
+      if (end_lane_sweep && length < 65536) begin
+        length = length - (offset + length - 1) % 64 + buffers.size() % 64;
+        if (length < 1)
+          length += 64;
+      end
       start = ((next_free + 63) & ~longint'(63)) + longint'(offset);
       if (length > 64 && layout.chance(straddle_percent)) begin
         boundary = (next_free + longint'(length) + 4095) & ~longint'(4095);

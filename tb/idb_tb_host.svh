@@ -9,6 +9,7 @@
     int              beat;
     longint          due;
     int              error_beat;
+    bit              error_all;
     logic [511:0]    lines[];
   endclass
 
@@ -274,6 +275,7 @@
         read.beat = 0;
         read.due = core_cycle + longint'(read_latency);
         read.error_beat = -1;
+        read.error_all = (read_error_every == int'(axi_arid));
         // The first beat of the channel's first read holds descriptors 0 to 3.
         if (read_error_chan == int'(axi_arid)) begin
           if (scoreboard.channels[read_error_chan].reads != 1)
@@ -309,7 +311,7 @@
           axi_rvalid <= 1;
           axi_rid <= 6'(read_current.id);
           axi_rdata <= read_current.lines[read_current.beat];
-          axi_rresp <= (read_current.beat == read_current.error_beat) ? 2'b10 : 2'b00;
+          axi_rresp <= (read_current.beat == read_current.error_beat || read_current.error_all) ? 2'b10 : 2'b00;
           axi_rlast <= (read_current.beat == read_current.beats - 1);
         end
         else begin
@@ -324,6 +326,6 @@
       // readiness
       axi_awready <= noise.chance(awready_percent);
       axi_wready <= noise.chance(wready_percent);
-      axi_arready <= noise.chance(arready_percent);
+      axi_arready <= noise.chance(arready_percent) || core_cycle == arready_pulse_cycle;
     end
   end

@@ -21,6 +21,8 @@
     error_responses_sent = 0;
     read_error_chan = -1;
     read_errors_sent = 0;
+    read_error_every = -1;
+    arready_pulse_cycle = -1;
     core_reset_armed = 0;
     core_reset_fire = 0;
     host_on = 1;
@@ -36,6 +38,7 @@
     length_min = 256;
     length_max = 1024;
     length_step = 1;
+    clip_percent = 0;
     error_percent = 0;
     orphan_words = 0;
     orphans_sent = 0;
@@ -116,8 +119,9 @@
   endtask
 
   // The window bounds are printed as figures so that the power analysis can
-  // take the same steady window.
-  task automatic measure(input int cycles, input string figure);
+  // take the same steady window. Runs at line rate pass a floor of 256, and
+  // the printed figure must reach it.
+  task automatic measure(input int cycles, input string figure, input real floor_gbps = 0.0);
     real rate;
     real start_ns;
     @(negedge ilkn_clk);
@@ -133,6 +137,8 @@
     $display("FIGURE window_start_ns %0.1f", start_ns);
     $display("FIGURE window_end_ns %0.1f", $realtime);
     $display("window: %0d words in %0d ilkn cycles", window_words, window_cycles);
+    if (rate < floor_gbps - 0.005)
+      report_error($sformatf("%s %0.2f Gb/s over the window, below line rate", figure, rate));
   endtask
 
   task automatic read_counters(output int values[5]);
@@ -281,7 +287,7 @@
     source_on = 1;
     configure(mask, 6, small_packets ? 1 : 4, 1);
     wait_ns(1500.0);
-    measure(4000, small_packets ? "small_gbps" : "rx_gbps");
+    measure(4000, small_packets ? "small_gbps" : "rx_gbps", 256.0);
     drain();
     summary();
     expect_clean_counters();
@@ -300,7 +306,7 @@
     source_on = 1;
     configure(mask, 5, 4, 1);
     wait_ns(1500.0);
-    measure(3000, "unaligned_gbps");
+    measure(3000, "unaligned_gbps", 256.0);
     drain();
     summary();
     expect_clean_counters();
@@ -321,6 +327,9 @@
     for (int c = 1; c < 64; c++)
       packets_left[c] = 0;
     packets_left[0] = 6;
+    // Slow responses let the one channel fill the whole payload pool, so
+    // that every entry holds a write of the same ID.
+    response_latency = 1200;
     configure(64'h1, 5, 4, 0);
     source_on = 1;
     // Odd channels get five descriptors in all, so that two packets leave
@@ -334,6 +343,7 @@
     while (packets_left[0] != 0 || !source_idle() || !scoreboard.drained())
       @(posedge core_clk);
     $display("offset2: one channel done at %0.0f ns", $realtime);
+    response_latency = int'(8.0 * TRACKER_DEPTH / period_ns);
     length_min = 1400;
     length_max = 2000;
     stick_percent = 0;
@@ -429,6 +439,8 @@
     scoreboard.buffer_length_min = 200;
     scoreboard.buffer_length_max = 1600;
     scoreboard.straddle_percent = 60;
+    scoreboard.end_lane_sweep = 1;
+    clip_percent = 30;
     response_jitter = 12;
     abandon_percent = 1;
     spread_jitter();
@@ -447,8 +459,8 @@
   endtask
 
   task automatic run_threshold_max();
-    logic [63:0] mask = 64'h0400_0040_0020_000F;
-    logic [63:0] short_post = 64'h0000_0040_0000_0000;
+    logic [63:0] mask = 64'h0400_1040_0020_000F;
+    logic [63:0] short_post = 64'h0000_1040_0000_0000;
     int          producer;
     length_min = 65;
     length_max = 128;
@@ -463,7 +475,8 @@
     apb_write(REG_LINE_THRESHOLD, 7);
     apb_expect(REG_LINE_THRESHOLD, 7, "LINE_THRESHOLD");
     apb_write(REG_COALESCE_TIMER, 0);
-    // six posted, so that the next fetch starts in lane 2
+    // Six posted, so that the first read ends two lanes into its second beat
+    // and the next fetch starts in lane 2.
     for (int c = 0; c < 64; c++)
       if (short_post[c])
         setup_channel(c, 4, 2, 6, 0);
@@ -485,6 +498,76 @@
     end
     wait_ns(1000.0);
     check_ring_registers(64'h1 << 46);
+
+    race_ring_off(20, 52);
+  endtask
+
+  // A disabled, idle channel has its ring turned off while its first fetch
+  // waits behind the held read address of another channel. The read address
+  // is let go one cycle earlier at each try, until the fetch wins, which
+  // leaves the channel undefined. Until then the ring goes off first, and the
+  // channel must fetch once its ring is set up again.
+  task automatic race_ring_off(input int chan, input int blocker);
+    logic [31:0] data;
+    logic [31:0] config_on;
+    bit          fetched;
+    int          tries;
+    longint      limit;
+    host_on = 0;
+    arready_percent = 0;
+    read_latency = 20;
+    read_error_every = blocker;
+    config_on = 32'h0000_0103;
+
+    // ring set up, then turned off before the doorbell
+    setup_channel(chan, 3, 1, 0, 0);
+    apb_write(channel_register(chan, RING_CONFIG), 0);
+    scoreboard.channels[chan].producer_started = scoreboard.post_descriptors(chan, 4);
+    apb_write(channel_register(chan, RING_PRODUCER), 4);
+
+    // The blocker's reads all fail, so it never fills and always has a
+    // read address waiting.
+    setup_channel(blocker, 12, 1, 1024, 0);
+
+    fetched = 0;
+    tries = 0;
+    for (int delay = 80; delay >= 0 && !fetched; delay--) begin
+      limit = core_cycle + 400;
+      while (!(axi_arvalid && int'(axi_arid) == blocker) && core_cycle < limit)
+        @(posedge core_clk);
+      if (core_cycle >= limit) begin
+        report_error($sformatf("channel %0d read address never waiting", blocker));
+        break;
+      end
+      apb_write(channel_register(chan, RING_CONFIG), config_on);
+      fork
+        apb_write(channel_register(chan, RING_CONFIG), 0);
+        begin
+          @(posedge apb_clk);
+          arready_pulse_cycle = core_cycle + longint'(delay);
+        end
+      join
+      limit = core_cycle + 200;
+      while (core_cycle < limit && !fetched) begin
+        @(posedge core_clk);
+        fetched = axi_arvalid && int'(axi_arid) == chan;
+      end
+      tries++;
+    end
+    $display("race_ring_off: %0d tries, fetch %s", tries, fetched ? "won the last one" : "never won");
+    arready_percent = 100;
+    read_error_every = -1;
+
+    if (!fetched) begin
+      apb_write(channel_register(chan, RING_CONFIG), config_on);
+      limit = core_cycle + 2000;
+      data = 0;
+      while (data[15:0] != 16'd4 && core_cycle < limit)
+        apb_read(channel_register(chan, RING_FETCH), data);
+      if (data[15:0] != 16'd4)
+        report_error($sformatf("channel %0d: DESC_FETCH %0d after its ring was set up again, expected 4",
+                               chan, data[15:0]));
+    end
   endtask
 
   task automatic run_mixed();
@@ -510,6 +593,8 @@
     scoreboard.buffer_length_max = 2100;
     scoreboard.straddle_percent = 30;
     scoreboard.largest_percent = 3;
+    scoreboard.end_lane_sweep = 1;
+    clip_percent = 30;
     scoreboard.address_high = 64'h0000_00A5_0000_0000;
     spread_jitter();
     scoreboard.flush_limit = flush_limit();

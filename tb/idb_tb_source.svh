@@ -33,6 +33,18 @@
     return length;
   endfunction
 
+  // Some packets run 1 to 64 bytes past the buffer that they will claim.
+  function automatic int packet_length(input int chan);
+    channel_record channel;
+    int            index;
+    channel = scoreboard.channels[chan];
+    index = channel.claims + channel.skew;
+    if (clip_percent > 0 && channel.buffers.exists(index) && channel.buffers[index].length <= 4096 &&
+        scoreboard.random.chance(clip_percent))
+      return channel.buffers[index].length + scoreboard.random.range(1, 64);
+    return pick_length();
+  endfunction
+
   // --------------------------------------------------------------------------
   // Word source
   // --------------------------------------------------------------------------
@@ -186,7 +198,7 @@
           abandoned_packets++;
         end
         if (channel.current == null) begin
-          channel.current = scoreboard.new_packet(chan, pick_length(), scoreboard.random.chance(error_percent),
+          channel.current = scoreboard.new_packet(chan, packet_length(chan), scoreboard.random.chance(error_percent),
                                                   ilkn_cycle);
           channel.current_word = 0;
           channel.claims++;
