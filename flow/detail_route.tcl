@@ -12,9 +12,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ----------------------------------------------------------------------------
 
 detailed_route \
-  -output_drc         $build/reports/5_2_route_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer  M7 \
+  -output_drc           $build/reports/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
 
