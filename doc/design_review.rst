@@ -12,8 +12,9 @@ Severity is high where the case loses or misplaces data, deadlocks, or
 misses a stated target by construction, and medium where it limits a rate
 or erodes a margin. Testbench runs are named by their +test value. The
 protocol models formal/write_messages.m and formal/tracker_pipeline.m are run
-by make model. The hold-buffer report by class needs the first clock tree,
-which does not exist yet, so that check is pending.
+by make model. The hold-buffer report by class is made by the project's own
+check (make check-hold-buffers) on the clock tree and routed databases of
+run r07.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +97,7 @@ which does not exist yet, so that check is pending.
      - Trees balanced within 15 ps, a multicycle hold on the phase-enabled
        crossings if their buffers exceed 3%, HB cells allowed, and a share
        for each class, 8.5% in total.
-     - Hold-buffer report by class after the first clock tree (pending)
+     - Hold-buffer report by class, make check-hold-buffers, run r07
    * - R8
      - A channel with no free line but 3 descriptors receives an SOP. The
        descriptor was claimed, nothing was written and no completion

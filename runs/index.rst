@@ -16,11 +16,15 @@ r03         7d8be50   Legal placement    -709.8       -855.4      no tree   0.09
 r04         a5e2e59   Legal placement    -501.7       -560.2      no tree   0.211          not run   22,717
 r05         118cf9b   Legal placement    -336.0       -20.1       no tree   0.099          not run   23,910
 r06         2740a95   Legal placement    +2.1         0.0         no tree   0.099          not run   24,001
+r07         bab13e8   Global route       -305.0       -9.88       -125.9    0.099          not run   not kept
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
 clocks, before any setup repair up to r05 and after the placement stage's
-repair in r06 (-74.1 ps before it). r02 was placed only to check the clock gates. Its global placement,
+repair in r06 (-74.1 ps before it). From r07 on they are taken after the
+last stage's repair, with propagated clocks and the stage's parasitics; Hold
+is the worst hold slack over both corners, and GPL overflow is that of global
+placement. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to
 0.213. The cause has not been traced; r03 converged at 0.0997.
