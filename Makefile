@@ -153,7 +153,11 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_gds.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/6_gds.log; false; }
 	@! grep -E "ERROR|LEF Cell .* has no matching GDS" $(FLOW_BUILD)/logs/6_gds.log | grep -v "fakeram"
 
-.PHONY: synth floorplan pdn global-place stitch place cts global-route route finish gds check-floorplan ci-flow FORCE
+# The routed picture, drawn from the GDS.
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.gds
+	klayout -zz -r flow/route_picture.py > $(FLOW_BUILD)/logs/6_picture.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/6_picture.log; false; }
+
+.PHONY: synth floorplan pdn global-place stitch place cts global-route route finish gds picture check-floorplan ci-flow FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -167,6 +171,7 @@ global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
+picture: $(FLOW_BUILD)/6_final.png
 
 # ----------------------------------------------------------------------------
 # Checks

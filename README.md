@@ -11,13 +11,24 @@ block is one flat level, `mainsheet_idb`, in ASAP7 at a 1.0 GHz core clock
 
 ![Placed layout](runs/place.png)
 
-The picture shows the legal placement of run r04: the RAM row along the
-south edge, the ring context RAM at the north edge and the logic band above
-the row.
+The picture shows the legal placement of run r06: the RAM row along the south
+edge, the ring context RAM at the north edge and the logic band above the
+row.
 
-The block is **not signed off**. It has been taken through placement. Clock
-trees, routing, GDS and the full sign-off run are not done yet, and the open
-items stand in `signoff/pending`.
+The block is **not signed off**. Run r08 takes the frozen RTL through clock
+trees, global routing and detailed routing to a GDS; its figures stand below
+as far as it has reached, and the misses stand in `signoff/pending`. The
+clock trees miss their insertion-delay and skew limits, global routing ends
+with setup and hold misses, and the cell count is three times the planned
+estimate.
+
+## RTL freeze
+
+The RTL is frozen at commit 3b6d6eb. Later RTL changes need a reason from a
+report, a review or a failing test. Runs r05 to r07 were built from the RTL
+of commit 118cf9b; the frozen RTL adds only the `idb_apb_regs` fix that
+refuses APB accesses cut by a core reset pulse shorter than one APB cycle,
+which the bench found. Run r08 is the first built from the frozen RTL.
 
 ## Targets and results
 
@@ -26,26 +37,27 @@ The targets are the specification's. Figures come from the runs recorded in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | -501.7 ps at legal placement, before setup repair | r04, a5e2e59 |
-| ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +50.8 ps at legal placement | r04, a5e2e59 |
-| Hold at SS, TT and FF, both modes | no violation | not measured (no clock tree) | |
-| Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench run workload) | sign-off bench, a5e2e59 |
-| Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified; sign-off sdc check passes | early run, a5e2e59 |
-| Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival; sdc check passes | early run, a5e2e59 |
-| Skew, insertion delay | 80 ps, 350 ps, core and ilkn means within 50 ps | not measured (no clock tree) | |
-| Hold buffers | under 10% of standard-cell area, by class | not measured | |
-| SLVT cells | at most 32% | 8.4% of synthesized cells | r04 netlist, 7d8be50 |
-| Starting utilization | 52% | 52% at floorplan, 53% after legal placement | r04, a5e2e59 |
-| Scan chains | 24, lengths within 5%, lockup latches | flops swapped to scan flops, chains not stitched | |
-| Static IR drop | 2% per rail | not measured | |
-| Standard cells | about 49,000 (estimate) | 144,662 synthesized (29,250 flops) | r04 netlist, 7d8be50 |
-| Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um | first synthesis, r01 |
+| core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -236.1 ps after global route and its repair (TNS -7.74 ns) | r08, 5de7d7b |
+| ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r08, 5de7d7b |
+| Hold after global route | no violation in any mode or corner | -64.1 ps worst over both corners | r08, 5de7d7b |
+| Setup and hold after routing | no violation in any mode or corner | not yet measured | r08 |
+| Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench run workload) | sign-off bench, 5542984 |
+| Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
+| Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
+| Skew, insertion delay | 80 ps, 350 ps | shift mode after the tree: core 101.9 ps and 765.4 ps, ilkn 50.4 and 851.7, apb 37.8 and 528.3 | r08, 5de7d7b |
+| core and ilkn mean insertion | within 50 ps (15 planned) | func 1.5 ps, shift 78.9 ps, after the tree | r08, 5de7d7b |
+| Hold buffers | under 10% of standard-cell area, by class | 6.65% after the tree (scan 4.92%, other 1.48%, port 0.21%, crossing 0.01%) | r08, 5de7d7b |
+| SLVT cells | at most 32% | 13.48% after the tree | r08, 5de7d7b |
+| Starting utilization | 52% | 52% at floorplan, 61.56% after the tree (limit 70%) | r08, 5de7d7b |
+| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,302 or 1,303 flops, 2 lockup latches | r08, 5de7d7b |
+| Static IR drop | 2% per rail | not yet measured | r08 |
+| Standard cells | about 49,000 (estimate) | 151,688 synthesized | r08, 3b6d6eb |
+| Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
 
-The function checks (`signoff run --only lock,design,bench,mutants`) pass:
-all twelve bench runs, and 26 of 30 mutants over all modules and 20 of 20 in
-control logic are caught. Coverage, gate-level simulation and every layout
-and timing check of the full run have not been run yet. The open items stand
-in `signoff/pending`, and the block is not signed off.
+The function checks (`signoff run --only lock,design,bench,coverage,mutants`)
+pass on commit 5542984: all twelve bench runs, 99.6% of lines and 99.2% of
+branches covered, and 26 of 30 mutants over all modules and 20 of 20 in
+control logic caught.
 
 ## Layout of the repository
 
@@ -53,41 +65,53 @@ in `signoff/pending`, and the block is not signed off.
 |-----------------|------------------------------------------------------------------|
 | `rtl/`          | SystemVerilog, one module per file, top `mainsheet_idb`          |
 | `macros/`       | Behavioural models of the three RAM macros                       |
-| `tb/`, `model/` | Self-checking top-level testbench and its reference model        |
+| `tb/`, `model/` | Self-checking testbench, reference model, scan and reset benches |
 | `formal/`       | Murphi models of the write-ordering protocol                     |
 | `constraints/`  | SDC for the `func` and `shift` modes                             |
 | `flow/`         | Synthesis settings and the Tcl stages of the physical flow       |
 | `scripts/`      | The project's own checks                                         |
 | `signoff/`      | Sign-off configuration, the specification's limits, open items   |
 | `doc/`          | Specification, interface, design review, integration notes      |
-| `runs/`         | Table of runs, run records, layout picture                       |
+| `runs/`         | Table of runs, run records, layout pictures                      |
 
 ## Tools
 
 The project needs these tools on the path: `signoff` (the sign-off command,
 which judges every result), OpenROAD with OpenROAD-flow-scripts (`FLOW_HOME`
 set to its `flow` folder, with the ASAP7 platform), Yosys with `read_slang`,
-Verilator, KLayout and GNU make. `make model` also needs Rumur, which
-`.ci/run` does not install because the models run outside CI.
+Verilator, Icarus Verilog, KLayout and GNU make. `make model` also needs
+Rumur, which `.ci/run` does not install because the models run outside CI.
 
 ## Use
 
-The test command is `make ci`, which took 17 to 19 minutes in a clean clone, most
-of it in synthesis and the mutants. It runs the sign-off checks of the lock, the
-design description, the testbench and the mutants, the flow from synthesis
-through global placement, the early sign-off run on the placed database and
-the floorplan check. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. It runs the sign-off checks of the lock, the
+design description, the testbench, coverage and the mutants, the flow from
+synthesis through global placement and scan stitching, the scan chain check
+and the floorplan check on that database, and the early sign-off run on the
+stitched database. `.ci/run` installs what it needs and calls it.
 
-| Command        | Does                                                          |
-|----------------|---------------------------------------------------------------|
-| `make bench`   | Builds the testbench with Verilator and runs all twelve runs  |
-| `make model`   | Runs the Murphi models                                        |
-| `make synth`   | Synthesis with OpenROAD-flow-scripts                          |
-| `make place`   | Floorplan, power grid, scan flops, placement, timing reports  |
-| `make ci`      | The CI checks                                                 |
+| Command           | Does                                                            |
+|-------------------|-----------------------------------------------------------------|
+| `make bench`      | Builds the testbench with Verilator and runs all twelve runs    |
+| `make model`      | Runs the Murphi models                                          |
+| `make place`      | Synthesis through scan stitching and legal placement            |
+| `make gds`        | The whole flow to the final database and its GDS                |
+| `make picture`    | The routed layout picture, drawn from the GDS                   |
+| `make own-checks` | The project's own target checks on the final database           |
+| `make signoff`    | Everything from a clean checkout to GDS, the sign-off command and the own checks |
+| `make ci`         | The CI checks                                                   |
 
 Each flow stage saves its database under `build/flow` and is rerun only when
-the content of its inputs changes.
+the content of its inputs changes. The flow runs at a fixed 12 threads, since
+the placer's results move with the thread count.
+
+The sign-off command measures everything but these targets, which the
+project's own scripts check: the hold-buffer share by class, the SLVT share,
+skew and insertion delay by domain and mode with the core and ilkn means,
+utilization, the scan chains (`make scan-check`), a scan shift simulation
+through every chain of the final netlist (`make scan-sim`), and a four-state
+Icarus simulation in which no control output is unknown after each reset
+(`make reset-x`). Each was seen to fail on a bad input.
 
 Flat timing across a hierarchy does not apply, because the block is hardened
 as one flat level.
