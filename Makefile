@@ -20,6 +20,12 @@ ORFS_NETLIST  := $(ORFS_WORK)/results/asap7/mainsheet_idb/base/1_2_yosys.v
 SYNTH_NETLIST := $(FLOW_BUILD)/1_synth.v
 OPENROAD      := openroad -no_init -exit -threads $(THREADS)
 
+# Detailed routing of this block needs more memory than the machine's 47 GB:
+# at 12 threads it passed 44 GB within its first iteration and was stopped
+# (run r08). It runs at 6 threads, which leaves cores and memory for the
+# checks beside it, and needs swap space on the machine.
+ROUTE_THREADS := 6
+
 # The SDC takes at_mean_arrival from the sign-off tool's helper, found beside
 # the installed command.
 SIGNOFF_SDC_TCL ?= $(abspath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
@@ -82,13 +88,14 @@ $(HASHES)/finish.sha: $(HASHES)/route.sha FORCE
 # Stages
 # ----------------------------------------------------------------------------
 
-# One stage: its script, its log, and the lines that fail it. The kit's FF
-# release of the RVT SIMPLE library lacks some arcs of the SS release, which
-# OpenSTA reports as STA-1111 "not found" once the fast corner is loaded;
-# those lines are not the SDC's and are passed over.
+# One stage: its script, its log, the lines that fail it, and optionally a
+# thread count of its own. The kit's FF release of the RVT SIMPLE library
+# lacks some arcs of the SS release, which OpenSTA reports as STA-1111 "not
+# found" once the fast corner is loaded; those lines are not the SDC's and
+# are passed over.
 define stage
 	@mkdir -p $(FLOW_BUILD)/logs
-	$(OPENROAD) $(1) > $(FLOW_BUILD)/logs/$(2).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$(2).log; false; }
+	openroad -no_init -exit -threads $(or $(3),$(THREADS)) $(1) > $(FLOW_BUILD)/logs/$(2).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$(2).log; false; }
 	@! grep -v "STA-1111" $(FLOW_BUILD)/logs/$(2).log | \
 	  grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)|unconstrained endpoint|no clock|combinational loop"
 endef
@@ -127,7 +134,7 @@ $(FLOW_BUILD)/5_1_global_route.odb: $(HASHES)/global_route.sha | $(FLOW_BUILD)/5
 	$(call stage,flow/global_route.tcl,5_1_global_route)
 
 $(FLOW_BUILD)/5_2_route.odb: $(HASHES)/route.sha | $(FLOW_BUILD)/5_1_global_route.odb
-	$(call stage,flow/detail_route.tcl,5_2_detail_route)
+	$(call stage,flow/detail_route.tcl,5_2_detail_route,$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/5_2_route.odb
 	$(call stage,flow/finish.tcl,6_finish)
