@@ -3,8 +3,10 @@ Run r08: first full pass of the frozen RTL
 #############################################
 
 The netlist is synthesized from the frozen RTL (commit 3b6d6eb) by the flow
-of commit 5de7d7b, at 12 threads, from an empty build folder. This record
-is filled in stage by stage as the run reaches each one.
+of commit 5de7d7b, at 12 threads, from an empty build folder. It reached
+global routing; detailed routing at 12 threads was stopped by the machine
+when it passed the 47 GB of memory, and no GDS or full sign-off run comes
+from it yet.
 
 Synthesis and placement
 =======================
@@ -74,6 +76,41 @@ The same database shows one TIELOx1 that drives 139 constant pins across
 the die (RAM inputs, 25 port buffers and 3 flops), with 13.9 ns of slew: no
 stage gives each load a tie of its own.
 
+Own checks on the global-route database
+=======================================
+
+The project's checks, run on the global-route database:
+
+- scan chains: 24 chains of 1,302 or 1,303 flops, lengths within 5%, one
+  lockup latch on chain 23 where it changes clock tree, no chain ending on
+  a synchroniser's first stage; pass;
+- hold cells 7.12% of standard-cell area (19,997 HB4xp67, 50 BUFx2,
+  10 BUFx4): scan 5.20%, other 1.67%, port 0.21%, crossing 0.01%; pass;
+- SLVT 13.37% of 190,258 cells; pass;
+- utilization 62.05%, 10.05 points over the starting 52%; pass;
+- clock trees, func mode: core_clk skew 370.1 ps and insertion 863.7 ps,
+  ilkn_clk 22.1 and 595.1 ps, apb_clk 102.0 and 441.1 ps, core and ilkn
+  means 18.7 ps apart; shift mode: core_clk 443.2 and 1,142.9 ps, ilkn_clk
+  38.6 and 896.6 ps, apb_clk 100.7 and 628.4 ps, means 86.6 ps apart. Fail.
+
+The clock check's global-route figures are not consistent with a path
+report on the same database: the check names
+u_reasm_buffer.rd_data[106] as core_clk's latest register at 863.7 ps,
+where report_checks, with the route guides read, gives its clock pin
+374.8 ps at SS. The check estimates from the database's routes without
+reading the guides; which reading is right has not been traced, so its
+global-route skew and insertion are not relied on.
+
+Detailed routing
+================
+
+At 12 threads the router's first iteration reached 60% in 40 minutes, with
+36,112 violations and 44.1 GB of memory, and the machine's out-of-memory
+handler stopped it at 49 GB. A second attempt at 6 threads, with 40 GB of
+swap space added to the machine, had reached 30% of the first iteration
+in 22 minutes at 37.1 GB when this record was written. Memory grows with
+the iteration's progress rather than with the thread count.
+
 What it decided
 ===============
 
@@ -81,3 +118,6 @@ What it decided
   without delay-buffer chains, and scan hold must be padded at the scan
   input, not at the driver; both are open.
 - The floorplan stage needs a tie cell for each constant load; open.
+- Detailed routing of 190,000 cells needs more than the machine's memory;
+  the route stage runs at 6 threads (commit b58b26b) and needs swap space.
+  Fewer cells, above all the 20,000 hold cells, would help more.

@@ -15,12 +15,12 @@ The picture shows the legal placement of run r06: the RAM row along the south
 edge, the ring context RAM at the north edge and the logic band above the
 row.
 
-The block is **not signed off**. Run r08 takes the frozen RTL through clock
-trees, global routing and detailed routing to a GDS; its figures stand below
-as far as it has reached, and the misses stand in `signoff/pending`. The
-clock trees miss their insertion-delay and skew limits, global routing ends
-with setup and hold misses, and the cell count is three times the planned
-estimate.
+The block is **not signed off**, and has not yet been routed in detail. Run
+r08 takes the frozen RTL through clock trees and global routing without
+overflow; its detailed routing needed more than the machine's 47 GB of
+memory and was stopped. No GDS exists yet, so the full sign-off run and the
+own checks on a routed database have not run. The misses found so far stand
+in `signoff/pending` and under Open items below.
 
 ## RTL freeze
 
@@ -58,6 +58,38 @@ The function checks (`signoff run --only lock,design,bench,coverage,mutants`)
 pass on commit 5542984: all twelve bench runs, 99.6% of lines and 99.2% of
 branches covered, and 26 of 30 mutants over all modules and 20 of 20 in
 control logic caught.
+
+## Open items
+
+- Detailed routing: at 12 threads it passed 44 GB in its first iteration
+  and was stopped (run r08). The route stage now runs at 6 threads and
+  needs swap space on a 47 GB machine; fewer hold cells would cut its
+  memory more.
+- Routed GDS, the full sign-off run in both modes at every corner, power
+  and static IR drop, the scan shift simulation on the final netlist and
+  the own checks on the routed database: not run, since no routed database
+  exists.
+- Setup after global routing is -236.1 ps (TNS -7.74 ns) and hold -64.1 ps
+  (r08). The worst paths run through chains of HB4xp67 hold cells that
+  scan hold repair put on the driver side of nets shared with functional
+  logic; the cure is padding at the scan input and a tree with less skew.
+- Clock trees miss the 80 ps skew and 350 ps insertion limits in both
+  modes, and the core and ilkn means are 78.9 ps apart in shift mode: the
+  tree builder balances gated and free branches with chains of delay
+  buffers, and the ilkn delay buffers that balance func mode add to one
+  side in shift.
+- The clock check's figures on the global-route database disagree with a
+  path report on the same database (863.7 ps against 374.8 ps at one
+  register); the cause is not traced, and those figures are not relied on.
+- One TIELOx1 drives 139 constant pins across the die, with 13.9 ns of
+  slew at global route; the floorplan stage needs a tie cell for each
+  load.
+- The cell count is about three times the planned 49,000, above the
+  locked ceiling of 98,000 that the sign-off size check applies.
+- Known bench weaknesses: inputs that the bench drives on the clock edge
+  meet the DUT's clock through the clock mux in the same time step, and
+  4 of the 30 mutants over all modules survive (the check's bar of 85% is
+  met); their causes are not written down yet.
 
 ## Layout of the repository
 
@@ -102,7 +134,7 @@ stitched database. `.ci/run` installs what it needs and calls it.
 | `make ci`         | The CI checks                                                   |
 
 Each flow stage saves its database under `build/flow` and is rerun only when
-the content of its inputs changes. The flow runs at a fixed 12 threads, since
+the content of its inputs changes. The flow runs at a fixed 12 threads, and detailed routing at 6, since
 the placer's results move with the thread count.
 
 The sign-off command measures everything but these targets, which the
