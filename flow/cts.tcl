@@ -223,6 +223,44 @@ report_wns
 report_worst_slack -min
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning -max_utilization 75
 
+# Hold repair pads a path at the driver of the net where its margin runs
+# short. Where a scan input shares that net with functional loads, run r08
+# got chains of three to five HB4xp67 there, about 115 ps each at the slow
+# corner, in functional paths (setup -236 ps at global route). A scan input
+# that misses hold first gets a delay cell of its own, beside it, so that
+# the padding stays on the shift path.
+set short_scan_inputs {}
+foreach path [find_timing_paths -path_delay min -slack_max 15 -group_path_count 200000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[string match */SI [get_full_name $pin]]} {
+    lappend short_scan_inputs [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+}
+set scan_delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+set scan_delays 0
+foreach inst $short_scan_inputs {
+  set si [$inst findITerm SI]
+  set net [$si getNet]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} {
+    continue
+  }
+  lassign [$si getAvgXY] found x y
+  set name scan_delay_$scan_delays
+  incr scan_delays
+  set cell [odb::dbInst_create $block $scan_delay_master $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $si disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $branch
+  $si connect $branch
+  $cell setLocation [expr {int($x)}] [expr {int($y)}]
+  $cell setPlacementStatus PLACED
+}
+puts "Scan inputs short of hold: [llength $short_scan_inputs], given a delay cell of their own: $scan_delays"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # The HB delay cells are freed for hold repair alone, which pads the scan
 # and crossing paths at the fast corner.
 unset_dont_use [get_lib_cells */HB*]

@@ -173,7 +173,7 @@ foreach flops $chain_flops {
   }
 
   # The RTL ties scan_out low through a port buffer. Its input moves from
-  # the tie to the chain's last QN, and the tie stays for its other loads.
+  # the tie to the chain's last QN.
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set port_buffer ""
   foreach iterm [$port_net getITerms] {
@@ -197,6 +197,27 @@ foreach flops $chain_flops {
   incr chain
 }
 puts "lockup latches: $lockups"
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell for each constant value: in run r08 one
+# TIELOx1 drove 139 pins across the die (RAM inputs, reset flops and port
+# buffers) with 13.9 ns of slew. Once the scan stages have moved the clock
+# gates' test enables and the scan outputs off it, each remaining load gets
+# a tie cell of its own beside it, which detailed placement legalizes.
+set tie_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master] && $master ni $tie_masters} {
+    lappend tie_masters $master
+  }
+}
+foreach master $tie_masters {
+  set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+  repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */$master/$port] 0]
+}
 
 # ----------------------------------------------------------------------------
 # scan_en tree
