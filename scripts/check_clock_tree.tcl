@@ -65,6 +65,7 @@ if {$mode ni $modes} {
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] check_parasitics.tcl]
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -75,16 +76,7 @@ read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 set_flow_rc
 
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  set parasitics "SPEF $::env(SPEF)"
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set parasitics "global routing estimate"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
+set parasitics [load_check_parasitics]
 
 # ----------------------------------------------------------------------------
 # Register clock pins by domain

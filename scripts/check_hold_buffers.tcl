@@ -21,6 +21,7 @@ if {![file readable $::env(CHECK_ODB)]} {
 }
 
 source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] check_parasitics.tcl]
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -107,16 +108,7 @@ if {[dict size $hold_cells] > 0} {
   read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
   set_propagated_clock [all_clocks]
   set_flow_rc
-  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-    set parasitics "SPEF $::env(SPEF)"
-  } elseif {[grt::have_routes]} {
-    estimate_parasitics -global_routing
-    set parasitics "global routing estimate"
-  } else {
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
-  }
+  set parasitics [load_check_parasitics]
 }
 
 # Class of one sink, from its kind or from the worst hold path that ends
