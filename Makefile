@@ -21,10 +21,10 @@ SYNTH_NETLIST := $(FLOW_BUILD)/1_synth.v
 OPENROAD      := openroad -no_init -exit -threads $(THREADS)
 
 # Detailed routing of this block needs more memory than the machine's 47 GB:
-# at 12 threads it passed 44 GB within its first iteration and was stopped
-# (run r08). It runs at 6 threads, which leaves cores and memory for the
-# checks beside it, and needs swap space on the machine.
-ROUTE_THREADS := 6
+# in run r08 it passed 44 GB within its first iteration at 12 threads, and
+# grew at the same rate with the routed share at 6. It runs at 12 threads
+# and needs about 40 GB of swap space on the machine.
+ROUTE_THREADS := 12
 
 # The SDC takes at_mean_arrival from the sign-off tool's helper, found beside
 # the installed command.

@@ -3,9 +3,9 @@
 # ============================================================================
 
 # A SPEF given in the environment comes first. A routed database is
-# extracted with the platform's rules; the global-route database is
-# estimated from the guides that its stage wrote beside it, and any other
-# from placement. Returns what was used, for the check's report.
+# extracted with the platform's rules, a globally routed one estimated from
+# its routes, and any other from placement. Returns what was used, for the
+# check's report.
 proc load_check_parasitics {} {
   global platform
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
@@ -21,14 +21,9 @@ proc load_check_parasitics {} {
     file delete $spef
     return "extraction with the platform's rules"
   }
-  if {[file tail $::env(CHECK_ODB)] eq "5_1_global_route.odb"} {
-    set guides [file join [file dirname $::env(CHECK_ODB)] 5_1_route.guide]
-    if {![file exists $guides]} {
-      error "No guides $guides beside the global-route database"
-    }
-    read_guides $guides
+  if {[grt::have_routes]} {
     estimate_parasitics -global_routing
-    return "global routing estimate from its guides"
+    return "global routing estimate"
   }
   estimate_parasitics -placement
   return "placement estimate"
