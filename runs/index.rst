@@ -5,7 +5,7 @@ Mainsheet-IDB runs
 Each run below has a record in this folder. Areas are standard-cell areas
 without the 15,689 um2 of macros, after synthesis for r01 and r02 and after
 legal placement (scan flops, port buffers and repair included) for r03 to
-r06, and after global routing and its repair for r08; r07's databases were
+r06, and after global routing and its repair for r08 and r09; r07's databases were
 not kept. Runs that stop before routing have no
 overflow after routing or DRC count.
 
@@ -20,6 +20,7 @@ r05         118cf9b   Legal placement    -336.0       -20.1       no tree   0.09
 r06         2740a95   Legal placement    +2.1         0.0         no tree   0.099          not run   24,001
 r07         bab13e8   Global route       -305.0       -9.88       -125.9    0.099          not run   not kept
 r08         5de7d7b   Global route       -236.1       -7.74       -64.1     0.0995         not run   28,736
+r09         bc9ad25   Global route       -171.6       -0.90       -7.7      0.0995         not run   28,725
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal

@@ -1,0 +1,95 @@
+##############################################
+Run r09: tie cells and scan hold on own branch
+##############################################
+
+The frozen RTL (commit 3b6d6eb) is built by the flow of commit bc9ad25 at
+12 threads from an empty build folder. Two changes against run r08 follow
+from r08's global-route database. The stitch stage gives each constant
+load a tie cell of its own (repair_tie_fanout) once the scan stages have
+moved the clock gates' test enables and the scan outputs off the tie net.
+After the clock tree, each scan input short of hold whose driver also
+feeds functional loads gets an HB1xp67 of its own before hold repair, so
+that the padding lands on the shift path and not on the functional one.
+
+Placement
+=========
+
+Synthesis and placement match r08: 151,688 cells, 1,524 input and 1,412
+output port buffers, 5,005 repair buffers, 24 chains of 1,302 or 1,303
+flops with 2 lockup latches, and core_clk -263.5 ps before the placement
+stage's repair and 0.0 ps after it. The stitch stage placed 139 TIELOx1 and
+6 TIEHIx1 cells beside their loads, where r08 had one TIELOx1 on 139 pins.
+
+Clock trees
+===========
+
+The tree is r08's: core_clk's mean register latency 577.6 ps against
+265.3 ps on ilkn_clk, and 16 delay buffers at the ilkn root brought it to
+571.0 ps. Setup after the tree was -92.3 ps on 167 endpoints and 0.0 after
+repair.
+
+Of the hold paths within 15 ps of margin, 13,549 ended at a scan input, and
+13,548 of those shared their driver with other loads and got a delay cell
+of their own. Hold repair then found 9,819 violating endpoints and inserted
+4,183 buffers (r08: 18,221 endpoints and 7,205 reported insertions, with
+18,474 HB4xp67 counted on its tree database), and ended at +8.8 ps of hold.
+
+Global routing
+==============
+
+Global routing ended with no overflow after 13 extra iterations, at 32.10%
+usage (M2 42.2%, M3 43.3%, M4 39.0%) and 2.04 m of wire on 195,732 nets.
+
+=======================  ==========  ===========  ==========
+Global-route timing      Setup (ps)  TNS (ns)     Hold (ps)
+=======================  ==========  ===========  ==========
+r08, before repair       -221.8      -9.41        -47.3
+r08, after repair        -236.1      -7.74        -64.1
+r09, before repair       -291.6      -5.35        -68.5
+r09, after repair        -171.6      -0.90        -7.7
+=======================  ==========  ===========  ==========
+
+repair_design inserted 805 buffers on 446 nets for 451 slew violations,
+and setup repair then closed to +5.0 ps; hold repair of 572 endpoints, the
+worst -163.5 ps at u_reasm_buffer.rd_data[84]/SI, brought setup back to
+-171.6 ps. One slew violation is left (wire6223/A, 1,046 ps against 320).
+
+The two worst paths, read from the stored global routes, end at ports. The
+feedthrough register u_feedthrough.ft_out[130] reaches ft_out[130] at
+-171.6 ps: its clock arrives at 613.9 ps against the 549.4 ps of the port
+budget's reference register, and a 44 fF wire into an INVx1 costs 248 ps.
+u_write_engine.ended_status_q[39] reaches scan_out[8] in func mode at
+-162.2 ps through a BUFx3 of 413 ps. Both are long nets that the global-route
+repair left under-driven, and both launch from late leaves of the core tree.
+
+With the route guides read (read_guides), report_checks reads the database
+with placement parasitics, since the command drops the stored routes for
+estimation (GRT-0008). That is how r08's path report and its clock check
+came to disagree; the check, which estimates from the stored routes, was
+the right one. In that reading the worst path runs from
+u_reasm_buffer.gen_group[1].read_bank to u_reasm_buffer.rd_data[84] through
+five HB4xp67, which now sit on branches that feed other registers' data
+inputs rather than scan inputs.
+
+Own checks on the global-route database
+=======================================
+
+The project's checks on the global-route database (commit 3f9a1e5) read:
+
+- scan chains: 24 chains of 1,302 or 1,303 flops, one lockup latch on
+  chain 23, pass;
+- hold cells 7.02% of standard-cell area (25,582 cells): scan 4.89%, other
+  1.89%, port 0.21%, macro 0.03%, crossing 0.02%; pass;
+- SLVT 12.96% of cells; pass;
+- utilization 62.04%, 10.04 points over the starting 52%; pass;
+- four-state reset simulation; pass;
+- clock trees, func mode: core_clk skew 259.9 ps and insertion 763.2 ps,
+  ilkn_clk insertion 585.0 ps, apb_clk skew 205.6 ps and insertion
+  531.6 ps; shift mode: core_clk 308.6 and 1,027.5 ps, ilkn_clk insertion
+  908.0 ps, apb_clk 217.3 and 762.5 ps, core and ilkn means 79.5 ps apart.
+  Fail.
+
+The hold cells' share barely moved (7.12% in r08), since each isolated scan
+input brings its own HB1xp67. The tree grows from about 578 ps of mean
+core latency on the placement estimate to 763 ps of insertion on the
+global routes, so the tree, not the data paths, is the next fix.
