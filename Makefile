@@ -21,10 +21,14 @@ SYNTH_NETLIST := $(FLOW_BUILD)/1_synth.v
 OPENROAD      := openroad -no_init -exit -threads $(THREADS)
 
 # Detailed routing of this block needs more memory than the machine's 47 GB:
-# in run r08 it passed 44 GB within its first iteration at 12 threads, and
-# grew at the same rate with the routed share at 6. It runs at 12 threads
-# and needs about 40 GB of swap space on the machine.
-ROUTE_THREADS := 12
+# its first iteration peaked at 47.8 GB with 23 GB of swap in use (run r09,
+# 12 threads), and memory grows with the routed share, not the thread count.
+# The machine needs about 40 GB of swap space. The first iteration takes
+# 76 minutes at 12 threads; ROUTE_ITERATIONS=1 on the command line stops
+# there, for a first look at a routed database.
+ROUTE_THREADS    := 14
+ROUTE_ITERATIONS ?= 64
+export ROUTE_ITERATIONS
 
 # The SDC takes at_mean_arrival from the sign-off tool's helper, found beside
 # the installed command.
@@ -78,8 +82,11 @@ $(HASHES)/cts.sha: $(HASHES)/place.sha FORCE
 $(HASHES)/global_route.sha: $(HASHES)/cts.sha FORCE
 	$(call hash,$< flow/global_route.tcl)
 
+# The route stage's hash also takes its iteration limit.
 $(HASHES)/route.sha: $(HASHES)/global_route.sha FORCE
-	$(call hash,$< flow/detail_route.tcl)
+	@mkdir -p $(HASHES)
+	@{ sha256sum $< flow/detail_route.tcl; echo "iterations $(ROUTE_ITERATIONS)"; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(HASHES)/finish.sha: $(HASHES)/route.sha FORCE
 	$(call hash,$< flow/finish.tcl)

@@ -13,6 +13,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 detailed_route \
   -output_drc           $build/reports/5_2_route_drc.rpt \
+  -droute_end_iter      $::env(ROUTE_ITERATIONS) \
   -drc_report_iter_step 5 \
   -verbose 1
 
