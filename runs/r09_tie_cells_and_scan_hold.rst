@@ -17,7 +17,7 @@ Placement
 Synthesis and placement match r08: 151,688 cells, 1,524 input and 1,412
 output port buffers, 5,005 repair buffers, 24 chains of 1,302 or 1,303
 flops with 2 lockup latches, and core_clk -263.5 ps before the placement
-stage's repair and 0.0 ps after it. The stitch stage placed 139 TIELOx1 and
+stage's repair and +0.1 ps after it. The stitch stage placed 139 TIELOx1 and
 6 TIEHIx1 cells beside their loads, where r08 had one TIELOx1 on 139 pins.
 
 Clock trees
@@ -93,3 +93,29 @@ The hold cells' share barely moved (7.12% in r08), since each isolated scan
 input brings its own HB1xp67. The tree grows from about 578 ps of mean
 core latency on the placement estimate to 763 ps of insertion on the
 global routes, so the tree, not the data paths, is the next fix.
+
+Detailed routing
+================
+
+At 12 threads, with 70 GB of swap space on the machine, the router's first
+iteration took 76 minutes and ended with 79,933 violations, 1.75 m of wire
+and 2.27 million vias. Memory peaked at 47.8 GB with 23 GB of swap in use.
+The violations by type and layer were:
+
+=============  ======  ======  ======  ======  ======  ======  =====
+Type           M2      M3      M4      M5      M6      M7      Vias
+=============  ======  ======  ======  ======  ======  ======  =====
+eolKeepOut     21,015  4,329   3,730   375     42      0       0
+Recheck        9,029   6,488   2,113   650     173     22      0
+Short          7,642   2,425   1,689   367     296     18      484
+Metal spacing  2,304   6,151   1,850   328     55      28      0
+EOL            4,045   1,281   746     79      13      0       0
+Cut spacing    0       0       0       0       0       0       2,007
+=============  ======  ======  ======  ======  ======  ======  =====
+
+M1 had 158 and corner spacing one more. A converged route would have taken
+several more iterations, beyond this session's time, so that run was
+stopped in its second iteration, and the route stage was run again with
+ROUTE_ITERATIONS=1 at 14 threads (commit 7d32021) for a first-iteration
+database. That database carries the violations above and is what the GDS,
+the sign-off run and the routed own checks below read.

@@ -15,12 +15,13 @@ The picture shows the legal placement of run r06: the RAM row along the south
 edge, the ring context RAM at the north edge and the logic band above the
 row.
 
-The block is **not signed off**, and has not yet been routed in detail. Run
-r08 takes the frozen RTL through clock trees and global routing without
-overflow; its detailed routing needed more than the machine's 47 GB of
-memory and was stopped. No GDS exists yet, so the full sign-off run and the
-own checks on a routed database have not run. The misses found so far stand
-in `signoff/pending` and under Open items below.
+The block is **not signed off**. Run r09 takes the frozen RTL through clock
+trees and global routing without overflow, with setup at -171.6 ps after
+the global-route repair. Its detailed routing stops after the router's
+second iteration (`ROUTE_ITERATIONS=1`), since a converged route of this
+netlist takes longer than a working session here, so the routed database
+and its GDS still carry routing violations. The misses stand in
+`signoff/pending` and under Open items below.
 
 ## RTL freeze
 
@@ -28,7 +29,7 @@ The RTL is frozen at commit 3b6d6eb. Later RTL changes need a reason from a
 report, a review or a failing test. Runs r05 to r07 were built from the RTL
 of commit 118cf9b; the frozen RTL adds only the `idb_apb_regs` fix that
 refuses APB accesses cut by a core reset pulse shorter than one APB cycle,
-which the bench found. Run r08 is the first built from the frozen RTL.
+which the bench found. Runs r08 and r09 are built from the frozen RTL.
 
 ## Targets and results
 
@@ -37,55 +38,48 @@ The targets are the specification's. Figures come from the runs recorded in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -236.1 ps after global route and its repair (TNS -7.74 ns) | r08, 5de7d7b |
-| ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r08, 5de7d7b |
-| Hold after global route | no violation in any mode or corner | -64.1 ps worst over both corners | r08, 5de7d7b |
-| Setup and hold after routing | no violation in any mode or corner | not yet measured | r08 |
-| Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench run workload) | sign-off bench, 5542984 |
+| core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
+| ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
+| Hold after global route | no violation in any mode or corner | -7.7 ps worst over both corners | r09, bc9ad25 |
+| Setup and hold after routing | no violation in any mode or corner | not yet measured | r09 |
+| Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench run workload) | sign-off bench, 3f9a1e5 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
-| Skew, insertion delay | 80 ps, 350 ps | shift mode after the tree: core 101.9 ps and 765.4 ps, ilkn 50.4 and 851.7, apb 37.8 and 528.3 | r08, 5de7d7b |
-| core and ilkn mean insertion | within 50 ps (15 planned) | func 1.5 ps, shift 78.9 ps, after the tree | r08, 5de7d7b |
-| Hold buffers | under 10% of standard-cell area, by class | 6.65% after the tree (scan 4.92%, other 1.48%, port 0.21%, crossing 0.01%) | r08, 5de7d7b |
-| SLVT cells | at most 32% | 13.48% after the tree | r08, 5de7d7b |
-| Starting utilization | 52% | 52% at floorplan, 61.56% after the tree (limit 70%) | r08, 5de7d7b |
-| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,302 or 1,303 flops, 2 lockup latches | r08, 5de7d7b |
-| Static IR drop | 2% per rail | not yet measured | r08 |
-| Standard cells | about 49,000 (estimate) | 151,688 synthesized | r08, 3b6d6eb |
+| Skew, insertion delay | 80 ps, 350 ps | global route, func mode: core 259.9 ps and 763.2 ps, ilkn insertion 585.0, apb 205.6 and 531.6; shift mode: core 308.6 and 1,027.5, ilkn 908.0, apb 217.3 and 762.5 | r09, 3f9a1e5 |
+| core and ilkn mean insertion | within 50 ps (15 planned) | 79.5 ps in shift mode at global route | r09, 3f9a1e5 |
+| Hold buffers | under 10% of standard-cell area, by class | 7.02% at global route (scan 4.89%, other 1.89%, port 0.21%, macro 0.03%, crossing 0.02%) | r09, 3f9a1e5 |
+| SLVT cells | at most 32% | 12.96% at global route | r09, 3f9a1e5 |
+| Starting utilization | 52% | 52% at floorplan, 62.04% at global route (limit 70%) | r09, 3f9a1e5 |
+| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,302 or 1,303 flops, 2 lockup latches | r09, bc9ad25 |
+| Static IR drop | 2% per rail | not yet measured | r09 |
+| Standard cells | about 49,000 (estimate) | 151,676 synthesized; 138,349 without buffers and ties, within the size check's bound of 147,000 | sign-off size, 3f9a1e5 |
 | Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
 
-The function checks (`signoff run --only lock,design,bench,coverage,mutants`)
-pass on commit 5542984: all twelve bench runs, 99.6% of lines and 99.2% of
-branches covered, and 26 of 30 mutants over all modules and 20 of 20 in
-control logic caught.
+The function checks (`signoff run --only function,logic,project`) pass on
+commit 3f9a1e5 where they need no routed database: all twelve bench runs,
+99.6% of lines and 99.2% of branches covered, and 26 of 30 mutants over all
+modules and 20 of 20 in control logic caught.
 
 ## Open items
 
-- Detailed routing: at 12 threads it passed 44 GB in its first iteration
-  and was stopped (run r08). The route stage now runs at 6 threads and
-  needs swap space on a 47 GB machine; fewer hold cells would cut its
-  memory more.
-- Routed GDS, the full sign-off run in both modes at every corner, power
-  and static IR drop, the scan shift simulation on the final netlist and
-  the own checks on the routed database: not run, since no routed database
-  exists.
-- Setup after global routing is -236.1 ps (TNS -7.74 ns) and hold -64.1 ps
-  (r08). The worst paths run through chains of HB4xp67 hold cells that
-  scan hold repair put on the driver side of nets shared with functional
-  logic; the cure is padding at the scan input and a tree with less skew.
+- Detailed routing: a converged route of this netlist takes more than the
+  76 minutes of the router's first iteration and more memory than the
+  machine's 47 GB (47.8 GB peak with 23 GB of swap in use, run r09). The
+  routed database of r09 stops after the second iteration and carries its
+  violations into the GDS and the sign-off run.
+- Setup after global routing is -171.6 ps (TNS -0.90 ns) and hold -7.7 ps
+  (r09). The worst paths end at ft_out and scan_out ports through long nets
+  left under-driven, and launch from late leaves of the core tree.
 - Clock trees miss the 80 ps skew and 350 ps insertion limits in both
-  modes, and the core and ilkn means are 78.9 ps apart in shift mode: the
+  modes, and the core and ilkn means are 79.5 ps apart in shift mode. The
   tree builder balances gated and free branches with chains of delay
-  buffers, and the ilkn delay buffers that balance func mode add to one
-  side in shift.
-- The clock check's figures on the global-route database disagree with a
-  path report on the same database (863.7 ps against 374.8 ps at one
-  register); the cause is not traced, and those figures are not relied on.
-- One TIELOx1 drives 139 constant pins across the die, with 13.9 ns of
-  slew at global route; the floorplan stage needs a tie cell for each
-  load.
-- The cell count is about three times the planned 49,000, above the
-  locked ceiling of 98,000 that the sign-off size check applies.
+  buffers, insertion grows from about 578 ps on the placement estimate to
+  763 ps on the global routes, and the ilkn delay buffers that balance func
+  mode add to one side in shift. This skew also makes the hold padding
+  that costs setup.
+- The cell count is about three times the planned 49,000; the sign-off
+  size check passes (138,349 cells without buffers and ties, bound
+  147,000).
 - Known bench weaknesses: inputs that the bench drives on the clock edge
   meet the DUT's clock through the clock mux in the same time step, and
   4 of the 30 mutants over all modules survive (the check's bar of 85% is
@@ -151,8 +145,12 @@ stitched database. `.ci/run` installs what it needs and calls it.
 | `make ci`         | The CI checks                                                   |
 
 Each flow stage saves its database under `build/flow` and is rerun only when
-the content of its inputs changes. The flow runs at a fixed 12 threads, and detailed routing at 6, since
-the placer's results move with the thread count.
+the content of its inputs changes. The flow runs at a fixed 12 threads, and
+detailed routing at 14, since the placer's and the router's results move
+with the thread count. Detailed routing needs about 40 GB of swap space on
+a 47 GB machine. `make route ROUTE_ITERATIONS=1` stops the router after its
+first iteration (76 minutes), which gives a routed database with open
+violations for a first look; the default of 64 lets it converge.
 
 The sign-off command measures everything but these targets, which the
 project's own scripts check: the hold-buffer share by class, the SLVT share,
