@@ -10,9 +10,15 @@ read_db $build/5_2_route.odb
 # ----------------------------------------------------------------------------
 
 # Every row gap gets a decap or a filler, so the wells and rails run
-# unbroken.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# unbroken. The placer asks for fillers of each threshold flavour that
+# stands beside the gap (DPL-0050 with LVT fillers alone).
+set fillers {}
+foreach flavour {L R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${master}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
