@@ -116,6 +116,26 @@ Cut spacing    0       0       0       0       0       0       2,007
 M1 had 158 and corner spacing one more. A converged route would have taken
 several more iterations, beyond this session's time, so that run was
 stopped in its second iteration, and the route stage was run again with
-ROUTE_ITERATIONS=1 at 14 threads (commit 7d32021) for a first-iteration
-database. That database carries the violations above and is what the GDS,
-the sign-off run and the routed own checks below read.
+ROUTE_ITERATIONS=1 at 14 threads (commit 7d32021). The router counts its
+end iteration inclusively, so that run did iterations 0 and 1: the first
+took 55 minutes and gave the same 79,933 violations, the second 95 minutes
+with swap in use, and the stage 2 hours 30 minutes in all, at the same
+47.8 GB peak. After the second iteration 15,569 violations are left, on
+1.75 m of wire with 2.23 million vias; check_antennas finds none.
+
+=============  ======  ======  ======  ======  ======  =====
+Type           M2      M3      M4      M5      M6-M7   Vias
+=============  ======  ======  ======  ======  ======  =====
+eolKeepOut     4,056   1,151   1,426   153     21      0
+Metal spacing  425     2,633   380     41      13      0
+Short          778     683     372     37      11      41
+EOL            900     333     290     34      5       0
+Recheck        627     414     52      1       0       0
+Cut spacing    0       0       0       0       0       612
+=============  ======  ======  ======  ======  ======  =====
+
+M1 has 78 more (47 spacing, 31 recheck) and corner spacing 2. This
+database, with its violations, is what the finish stage, the GDS, the
+sign-off run and the routed own checks read. The finish stage first
+stopped with DPL-0050, since its filler list held LVT cells only; with
+fillers and decaps in all three flavours (commit 2b0e57e) it passed.
