@@ -15,6 +15,13 @@ The picture shows the legal placement of run r06: the RAM row along the south
 edge, the ring context RAM at the north edge and the logic band above the
 row.
 
+![Routed layout](runs/route.png)
+
+The routed picture is drawn from run r09's GDS after the router's second
+iteration, with the top cell's routing and power grid only: the RAM row at
+the south-east, the ring context RAM at the north edge, and the M8 and M9
+mesh over the whole core.
+
 The block is **not signed off**. Run r09 takes the frozen RTL through clock
 trees and global routing without overflow, with setup at -171.6 ps after
 the global-route repair. Its detailed routing stops after the router's
