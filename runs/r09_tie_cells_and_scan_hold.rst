@@ -139,3 +139,34 @@ database, with its violations, is what the finish stage, the GDS, the
 sign-off run and the routed own checks read. The finish stage first
 stopped with DPL-0050, since its filler list held LVT cells only; with
 fillers and decaps in all three flavours (commit 2b0e57e) it passed.
+
+Own checks on the routed database
+=================================
+
+The project's checks read the final database of commit 2b0e57e (fillers
+placed, 189,308 of them), with parasitics extracted by the platform's rules:
+
+- scan chains: 24 chains of 1,302 or 1,303 flops, one lockup latch on
+  chain 23; pass;
+- scan shift simulation of the final netlist: 1,883 shift cycles through
+  the 24 chains and 31,249 scan flops, no mismatch at any scan output; pass;
+- hold cells 7.02% of standard-cell area (scan 4.89%, other 1.89%, port
+  0.21%, macro 0.03%, crossing 0.02%); pass;
+- SLVT 12.96% of cells; pass;
+- utilization 62.04%, 10.04 points over the starting 52%; pass;
+- four-state reset simulation; pass;
+- clock trees, fail:
+
+========  ====  ==========  ===============  ==========  ===============
+Clock     Mode  Skew (ps)   Insertion (ps)   Mean (ps)   Limit
+========  ====  ==========  ===============  ==========  ===============
+core_clk  func  246.3       727.8            548.4       80 / 350
+ilkn_clk  func  20.9        579.4            570.4       80 / 350
+apb_clk   func  193.2       494.6            341.7       80 / 350
+core_clk  shift 292.1       1,023.3          809.7       80 / 350
+ilkn_clk  shift 36.8        939.0            914.2       80 / 350
+apb_clk   shift 204.1       760.4            611.5       80 / 350
+========  ====  ==========  ===============  ==========  ===============
+
+The core and ilkn means are 22.0 ps apart in func mode, within the 50 ps
+limit, and 104.5 ps apart in shift mode, over it.
