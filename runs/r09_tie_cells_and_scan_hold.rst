@@ -170,3 +170,35 @@ apb_clk   shift 204.1       760.4            611.5       80 / 350
 
 The core and ilkn means are 22.0 ps apart in func mode, within the 50 ps
 limit, and 104.5 ps apart in shift mode, over it.
+
+Sign-off run
+============
+
+The full sign-off run (`signoff run signoff/mainsheet_idb.toml --record`,
+configuration of commit a525599) read run r09's final database and GDS.
+Its checks of function, power, placement, grid and corners pass; those
+below fail.
+
+===========  ======================================================================
+Check        Result
+===========  ======================================================================
+structure    25 constant outputs and 194 unread inputs without an allowance
+crossings    90 crossings without an entry
+drc          14 of 17 deck items, on 159 of 792 windows
+lvs          980 shorts, VDD to VSS among them
+rtl          135 of 31,285 registers' next states differ from the RTL
+electrical   289 pins over the 320 ps slew limit at SS, in both modes
+slack        func setup -122.2 ps at SS, output setup -199.5 ps, hold -13.2 ps
+             at FF; shift hold -185.8 ps on 614 endpoints
+===========  ======================================================================
+
+The structure and crossings misses were configuration: the constant bits
+are the aligned AXI address bits and unused length bits, the unread ones
+apb_paddr bits 1 to 0 and the ignored descriptor bytes, and the crossings
+are the reset synchronizers and the APB register handshake. With those
+listed (commit e7ea098), `signoff run --only crossings,structure` passes.
+The drc and lvs misses follow from the unfinished route. The rtl miss
+stands beside a passing equivalence check and gate-level simulation on the
+same netlist, and its cause has not been traced. The slack misses come from
+the clock trees' skew and from long nets that no post-route repair has
+mended yet.

@@ -23,12 +23,13 @@ the south-east, the ring context RAM at the north edge, and the M8 and M9
 mesh over the whole core.
 
 The block is **not signed off**. Run r09 takes the frozen RTL through clock
-trees and global routing without overflow, with setup at -171.6 ps after
-the global-route repair. Its detailed routing stops after the router's
-second iteration (`ROUTE_ITERATIONS=1`), since a converged route of this
-netlist takes longer than a working session here, so the routed database
-and its GDS still carry routing violations. The misses stand in
-`signoff/pending` and under Open items below.
+trees and global routing without overflow, then stops detailed routing
+after the router's second iteration (`ROUTE_ITERATIONS=1`), since a
+converged route of this netlist takes longer than a working session here.
+Its GDS therefore carries 15,569 routing violations, and the full sign-off
+run on it fails drc, lvs, rtl, electrical and slack, besides structure and
+crossings, which were configuration and pass since commit e7ea098. The
+misses stand in `signoff/pending` and under Open items below.
 
 ## RTL freeze
 
@@ -48,16 +49,16 @@ The targets are the specification's. Figures come from the runs recorded in
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
 | Hold after global route | no violation in any mode or corner | -7.7 ps worst over both corners | r09, bc9ad25 |
-| Setup and hold after routing | no violation in any mode or corner | not yet measured | r09 |
+| Setup and hold after routing | no violation in any mode or corner | sign-off: func setup -122.2 ps at SS (70 endpoints), output setup -199.5 ps, hold -13.2 ps at FF; shift hold -185.8 ps (614 endpoints); route stopped after two iterations | r09, a525599 |
 | Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench run workload) | sign-off bench, 3f9a1e5 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
-| Skew, insertion delay | 80 ps, 350 ps | global route, func mode: core 259.9 ps and 763.2 ps, ilkn insertion 585.0, apb 205.6 and 531.6; shift mode: core 308.6 and 1,027.5, ilkn 908.0, apb 217.3 and 762.5 | r09, 3f9a1e5 |
-| core and ilkn mean insertion | within 50 ps (15 planned) | 79.5 ps in shift mode at global route | r09, 3f9a1e5 |
-| Hold buffers | under 10% of standard-cell area, by class | 7.02% at global route (scan 4.89%, other 1.89%, port 0.21%, macro 0.03%, crossing 0.02%) | r09, 3f9a1e5 |
-| SLVT cells | at most 32% | 12.96% at global route | r09, 3f9a1e5 |
-| Starting utilization | 52% | 52% at floorplan, 62.04% at global route (limit 70%) | r09, 3f9a1e5 |
-| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,302 or 1,303 flops, 2 lockup latches | r09, bc9ad25 |
+| Skew, insertion delay | 80 ps, 350 ps | routed and extracted, func mode: core 246.3 ps and 727.8 ps, ilkn 20.9 and 579.4, apb 193.2 and 494.6; shift mode: core 292.1 and 1,023.3, ilkn 36.8 and 939.0, apb 204.1 and 760.4 | r09, 2b0e57e |
+| core and ilkn mean insertion | within 50 ps (15 planned) | 22.0 ps in func mode, 104.5 ps in shift mode, routed | r09, 2b0e57e |
+| Hold buffers | under 10% of standard-cell area, by class | 7.02% routed (scan 4.89%, other 1.89%, port 0.21%, macro 0.03%, crossing 0.02%) | r09, 2b0e57e |
+| SLVT cells | at most 32% | 12.96% routed | r09, 2b0e57e |
+| Starting utilization | 52% | 52% at floorplan, 62.04% routed (limit 70%) | r09, 2b0e57e |
+| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,302 or 1,303 flops, 2 lockup latches; shift simulation of the final netlist passes through all 31,249 scan flops | r09, 2b0e57e |
 | Static IR drop | 2% per rail | not yet measured | r09 |
 | Standard cells | about 49,000 (estimate) | 151,676 synthesized; 138,349 without buffers and ties, within the size check's bound of 147,000 | sign-off size, 3f9a1e5 |
 | Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
@@ -74,9 +75,14 @@ modules and 20 of 20 in control logic caught.
   machine's 47 GB (47.8 GB peak with 23 GB of swap in use, run r09). The
   routed database of r09 stops after the second iteration and carries its
   violations into the GDS and the sign-off run.
-- Setup after global routing is -171.6 ps (TNS -0.90 ns) and hold -7.7 ps
-  (r09). The worst paths end at ft_out and scan_out ports through long nets
-  left under-driven, and launch from late leaves of the core tree.
+- Routed timing (sign-off, run r09): func setup -122.2 ps at SS and output
+  setup -199.5 ps, hold -13.2 ps at FF on RAM inputs, and shift hold
+  -185.8 ps on 614 endpoints; 289 pins over the slew limit. The worst
+  paths launch from late leaves of the core tree or run through long nets
+  left under-driven, and no post-route repair stage exists yet.
+- The sign-off rtl check finds 135 registers whose next states differ from
+  the RTL, while equivalence and gate-level simulation pass on the same
+  netlist; not traced.
 - Clock trees miss the 80 ps skew and 350 ps insertion limits in both
   modes, and the core and ilkn means are 79.5 ps apart in shift mode. The
   tree builder balances gated and free branches with chains of delay
