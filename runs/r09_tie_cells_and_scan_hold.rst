@@ -202,3 +202,9 @@ stands beside a passing equivalence check and gate-level simulation on the
 same netlist, and its cause has not been traced. The slack misses come from
 the clock trees' skew and from long nets that no post-route repair has
 mended yet.
+
+The run's ir, routing, clocks, sdc, constrained, exceptions and record
+checks had not reported when this record was written: the shift-mode SDC
+audit at SS was still running after 40 minutes on one thread. So no IR drop
+figure exists yet and runs/signoff.csv was not written; those checks count
+as not run.

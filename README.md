@@ -28,8 +28,11 @@ after the router's second iteration (`ROUTE_ITERATIONS=1`), since a
 converged route of this netlist takes longer than a working session here.
 Its GDS therefore carries 15,569 routing violations, and the full sign-off
 run on it fails drc, lvs, rtl, electrical and slack, besides structure and
-crossings, which were configuration and pass since commit e7ea098. The
-misses stand in `signoff/pending` and under Open items below.
+crossings, which were configuration and pass since commit e7ea098. Its ir,
+routing, clocks, sdc, constrained, exceptions and record checks had not
+reported when the results were written, so static IR drop is not measured
+and `runs/signoff.csv` does not exist yet. The misses stand in
+`signoff/pending` and under Open items below.
 
 ## RTL freeze
 
