@@ -30,6 +30,12 @@ ROUTE_THREADS    := 14
 ROUTE_ITERATIONS ?= 64
 export ROUTE_ITERATIONS
 
+# The post-route repair stages route the nets that their edits touched, and
+# the router's iterations go on with the violations that the route stage
+# left. ECO_ITERATIONS bounds them as ROUTE_ITERATIONS bounds the route.
+ECO_ITERATIONS ?= 64
+export ECO_ITERATIONS
+
 # The SDC takes at_mean_arrival from the sign-off tool's helper, found beside
 # the installed command.
 SIGNOFF_SDC_TCL ?= $(abspath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
@@ -88,7 +94,18 @@ $(HASHES)/route.sha: $(HASHES)/global_route.sha FORCE
 	@{ sha256sum $< flow/detail_route.tcl; echo "iterations $(ROUTE_ITERATIONS)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
-$(HASHES)/finish.sha: $(HASHES)/route.sha FORCE
+$(HASHES)/eco_shift.sha: $(HASHES)/route.sha FORCE
+	$(call hash,$< flow/eco_shift.tcl flow/eco_lib.tcl constraints/shift.sdc)
+
+$(HASHES)/eco.sha: $(HASHES)/eco_shift.sha FORCE
+	$(call hash,$< flow/eco.tcl flow/eco_lib.tcl)
+
+$(HASHES)/eco_route.sha: $(HASHES)/eco.sha FORCE
+	@mkdir -p $(HASHES)
+	@{ sha256sum $< flow/eco_route.tcl; echo "iterations $(ECO_ITERATIONS)"; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(HASHES)/finish.sha: $(HASHES)/eco_route.sha FORCE
 	$(call hash,$< flow/finish.tcl)
 
 # ----------------------------------------------------------------------------
@@ -143,7 +160,18 @@ $(FLOW_BUILD)/5_1_global_route.odb: $(HASHES)/global_route.sha | $(FLOW_BUILD)/5
 $(FLOW_BUILD)/5_2_route.odb: $(HASHES)/route.sha | $(FLOW_BUILD)/5_1_global_route.odb
 	$(call stage,flow/detail_route.tcl,5_2_detail_route,$(ROUTE_THREADS))
 
-$(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/5_2_route.odb
+# Post-route repair: hold in shift mode first, then slew, setup and hold in
+# functional mode, and the route of both rounds' edits.
+$(FLOW_BUILD)/5_3_eco_shift.odb: $(HASHES)/eco_shift.sha | $(FLOW_BUILD)/5_2_route.odb
+	$(call stage,flow/eco_shift.tcl,5_3_eco_shift)
+
+$(FLOW_BUILD)/5_4_eco.odb: $(HASHES)/eco.sha | $(FLOW_BUILD)/5_3_eco_shift.odb
+	$(call stage,flow/eco.tcl,5_4_eco)
+
+$(FLOW_BUILD)/5_5_eco_route.odb: $(HASHES)/eco_route.sha | $(FLOW_BUILD)/5_4_eco.odb
+	$(call stage,flow/eco_route.tcl,5_5_eco_route,$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/5_5_eco_route.odb
 	$(call stage,flow/finish.tcl,6_finish)
 
 # ----------------------------------------------------------------------------
@@ -171,7 +199,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.gds
 	klayout -zz -r flow/route_picture.py > $(FLOW_BUILD)/logs/6_picture.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/6_picture.log; false; }
 
-.PHONY: synth floorplan pdn global-place stitch place cts global-route route finish gds picture check-floorplan ci-flow FORCE
+.PHONY: synth floorplan pdn global-place stitch place cts global-route route eco-shift eco eco-route finish gds picture check-floorplan ci-flow FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -183,6 +211,9 @@ place: $(FLOW_BUILD)/4_place.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+eco-shift: $(FLOW_BUILD)/5_3_eco_shift.odb
+eco: $(FLOW_BUILD)/5_4_eco.odb
+eco-route: $(FLOW_BUILD)/5_5_eco_route.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 picture: $(FLOW_BUILD)/6_final.png

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
-read_db $build/5_2_route.odb
+read_db $build/5_5_eco_route.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -1,0 +1,46 @@
+# ============================================================================
+# eco.tcl: post-route repair in functional mode
+# ============================================================================
+
+# Reads the database after the shift-mode hold round and repairs slew,
+# capacitance, setup and hold at both flow corners on extracted parasitics.
+# The nets that either round touched are routed by the next stage.
+
+set flow_corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
+
+# scan_en stays free, as in every stage from the clock tree on (see
+# func.sdc).
+set flow_scan_free 1
+read_db $build/5_3_eco_shift.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_flow_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The shift round's hold buffers have no wires yet, so their nets count
+# only their pins here.
+eco_extract $build/5_4_eco.spef
+eco_report "functional mode, before repair"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Pin swaps and buffer removal would change a locked cell's connections
+# under its wires, so neither is used; gate cloning adds cells in crowded
+# places for little gain here.
+set snapshot [eco_snapshot]
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 75 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+eco_legalise_and_release $snapshot
+eco_report "functional mode, after repair (edited nets unrouted)"
+file delete $build/5_4_eco.spef
+write_db $build/5_4_eco.odb

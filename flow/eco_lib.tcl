@@ -1,0 +1,167 @@
+# ============================================================================
+# eco_lib.tcl: procedures of the post-route repair stages
+# ============================================================================
+
+# A round of post-route repair reads a routed database, times it on
+# extracted parasitics, edits the netlist, legalises only the cells that the
+# edits added or resized, and takes the wires off every net whose pins
+# changed, so that the incremental global route gives those nets new guides
+# and the detailed router routes them again. Wires of untouched nets stay.
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Extraction with the platform's rules, read into both flow corners. Nets
+# that a previous round left without wires have no parasitics until they
+# are routed.
+proc eco_extract {spef} {
+  global platform flow_corners
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $flow_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report {title} {
+  puts "== $title ([clock format [clock seconds] -format %T])"
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance
+}
+
+# ----------------------------------------------------------------------------
+# Change tracking
+# ----------------------------------------------------------------------------
+
+proc eco_signal_net {net} {
+  expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}
+}
+
+# The state that decides whether a net's wires still fit: each cell's
+# master, origin and orientation, and each signal net's pins.
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {![eco_signal_net $net]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+# A master swap between threshold flavours keeps every pin's shape, so the
+# cell's wires still fit.
+proc eco_same_footprint {old new} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_base
+  regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_base
+  expr {$old_base eq $new_base}
+}
+
+# Cells that were placed before the edits and kept their shape, or were
+# swapped between flavours in place, are locked, so that legalisation moves
+# only new and reshaped cells. Cells that were locked or fixed before stay
+# as they were.
+proc eco_lock_unchanged {snapshot} {
+  set cells [lindex $snapshot 0]
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set old_master [lindex [dict get $cells $name] 0]
+    if {[eco_same_footprint $old_master [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc eco_unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Takes the wires off each signal net whose pins changed, or that reaches a
+# cell that is new, moved, re-oriented or changed shape. The resizer already
+# takes them off the nets that its buffers split; this catches the nets of
+# cells that legalisation moved. Returns the count.
+proc eco_release_changed_nets {snapshot} {
+  lassign $snapshot cells nets
+  set block [ord::get_db_block]
+  set changed_cells [dict create]
+  set new_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells $name]} {
+      dict set changed_cells $name 1
+      incr new_cells
+      continue
+    }
+    lassign [dict get $cells $name] old_master old_location old_orient
+    if {$old_location ne [lindex $now 1] || $old_orient ne [lindex $now 2]
+        || ![eco_same_footprint $old_master [lindex $now 0]]} {
+      dict set changed_cells $name 1
+    }
+  }
+  set released 0
+  foreach net [$block getNets] {
+    if {![eco_signal_net $net]} {
+      continue
+    }
+    set pins {}
+    set touched 0
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+      if {[dict exists $changed_cells $inst_name]} {
+        set touched 1
+      }
+    }
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+      set touched 1
+    }
+    set wire [$net getWire]
+    if {$touched && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr released
+    }
+  }
+  set others [expr {[dict size $changed_cells] - $new_cells}]
+  puts "ECO: $new_cells new cells, $others moved or reshaped; wires taken off $released more nets"
+  return $released
+}
+
+# Legalises the new and reshaped cells, then releases the nets that they
+# touch.
+proc eco_legalise_and_release {snapshot} {
+  set locked [eco_lock_unchanged $snapshot]
+  detailed_placement
+  eco_unlock $locked
+  check_placement
+  eco_release_changed_nets $snapshot
+}

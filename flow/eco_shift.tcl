@@ -1,0 +1,38 @@
+# ============================================================================
+# eco_shift.tcl: post-route hold repair in scan shift mode
+# ============================================================================
+
+# In shift mode every tree runs from scan_clk through its clock mux, and the
+# core tree's insertion there exceeds the APB tree's by some 260 ps (run
+# r09), so paths from APB registers into core registers and RAM inputs miss
+# hold at FF. The flow's earlier stages time functional mode only. This
+# round adds hold buffers under the shift constraints; the functional round
+# that follows repairs setup with them in place.
+
+set flow_corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
+
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_flow_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+eco_extract $build/5_3_eco_shift.spef
+eco_report "shift mode, before repair"
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+set snapshot [eco_snapshot]
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 75 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+eco_legalise_and_release $snapshot
+file delete $build/5_3_eco_shift.spef
+write_db $build/5_3_eco_shift.odb

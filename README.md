@@ -154,6 +154,8 @@ stitched database. `.ci/run` installs what it needs and calls it.
 | `make bench`      | Builds the testbench with Verilator and runs all twelve runs    |
 | `make model`      | Runs the Murphi models                                          |
 | `make place`      | Synthesis through scan stitching and legal placement            |
+| `make route`      | The flow through detailed routing                               |
+| `make eco-route`  | The post-route repair rounds and the route of their edits       |
 | `make gds`        | The whole flow to the final database and its GDS                |
 | `make picture`    | The routed layout picture, drawn from the GDS                   |
 | `make own-checks` | The project's own target checks on the final database           |
@@ -165,8 +167,21 @@ the content of its inputs changes. The flow runs at a fixed 12 threads, and
 detailed routing at 14, since the placer's and the router's results move
 with the thread count. Detailed routing needs about 40 GB of swap space on
 a 47 GB machine. `make route ROUTE_ITERATIONS=1` stops the router after its
-first iteration (76 minutes), which gives a routed database with open
-violations for a first look; the default of 64 lets it converge.
+second iteration (iterations 0 and 1, about two and a half hours), which
+gives a routed database with open violations for a first look; the default
+of 64 lets it converge. The same value must then be given to every later
+target, since it is part of the route stage's inputs.
+
+Three post-route repair stages follow the route, each on the database
+before it: `make eco-shift` adds hold buffers under the shift-mode
+constraints, `make eco` repairs slew, capacitance, setup and hold in
+functional mode at both flow corners, and `make eco-route` gives the nets
+that the two rounds touched new guides and routes them, with the router's
+iterations (`ECO_ITERATIONS`, default 64) also working on the violations
+that the route stage left. The repair rounds time the routed database on
+its own extraction with the platform's rules, lock every cell that they
+did not add or reshape during legalisation, and take the wires off each
+net whose pins changed or moved.
 
 The sign-off command measures everything but these targets, which the
 project's own scripts check: the hold-buffer share by class, the SLVT share,
