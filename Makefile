@@ -100,7 +100,10 @@ $(HASHES)/eco_shift.sha: $(HASHES)/route.sha FORCE
 $(HASHES)/eco.sha: $(HASHES)/eco_shift.sha FORCE
 	$(call hash,$< flow/eco.tcl flow/eco_lib.tcl)
 
-$(HASHES)/eco_route.sha: $(HASHES)/eco.sha FORCE
+$(HASHES)/eco_groute.sha: $(HASHES)/eco.sha FORCE
+	$(call hash,$< flow/eco_groute.tcl)
+
+$(HASHES)/eco_route.sha: $(HASHES)/eco_groute.sha FORCE
 	@mkdir -p $(HASHES)
 	@{ sha256sum $< flow/eco_route.tcl; echo "iterations $(ECO_ITERATIONS)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
@@ -168,7 +171,10 @@ $(FLOW_BUILD)/5_3_eco_shift.odb: $(HASHES)/eco_shift.sha | $(FLOW_BUILD)/5_2_rou
 $(FLOW_BUILD)/5_4_eco.odb: $(HASHES)/eco.sha | $(FLOW_BUILD)/5_3_eco_shift.odb
 	$(call stage,flow/eco.tcl,5_4_eco)
 
-$(FLOW_BUILD)/5_5_eco_route.odb: $(HASHES)/eco_route.sha | $(FLOW_BUILD)/5_4_eco.odb
+$(FLOW_BUILD)/5_5_eco_groute.odb: $(HASHES)/eco_groute.sha | $(FLOW_BUILD)/5_4_eco.odb
+	$(call stage,flow/eco_groute.tcl,5_5_eco_groute)
+
+$(FLOW_BUILD)/5_5_eco_route.odb: $(HASHES)/eco_route.sha | $(FLOW_BUILD)/5_5_eco_groute.odb
 	$(call stage,flow/eco_route.tcl,5_5_eco_route,$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/5_5_eco_route.odb
@@ -199,7 +205,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.gds
 	klayout -zz -r flow/route_picture.py > $(FLOW_BUILD)/logs/6_picture.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/6_picture.log; false; }
 
-.PHONY: synth floorplan pdn global-place stitch place cts global-route route eco-shift eco eco-route finish gds picture check-floorplan ci-flow FORCE
+.PHONY: synth floorplan pdn global-place stitch place cts global-route route eco-shift eco eco-groute eco-route finish gds picture check-floorplan ci-flow FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -213,6 +219,7 @@ global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco-shift: $(FLOW_BUILD)/5_3_eco_shift.odb
 eco: $(FLOW_BUILD)/5_4_eco.odb
+eco-groute: $(FLOW_BUILD)/5_5_eco_groute.odb
 eco-route: $(FLOW_BUILD)/5_5_eco_route.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
