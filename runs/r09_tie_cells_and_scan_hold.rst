@@ -204,7 +204,43 @@ the clock trees' skew and from long nets that no post-route repair has
 mended yet.
 
 The run's ir, routing, clocks, sdc, constrained, exceptions and record
-checks had not reported when this record was written: the shift-mode SDC
-audit at SS was still running after 40 minutes on one thread. So no IR drop
-figure exists yet and runs/signoff.csv was not written; those checks count
-as not run.
+checks had not reported when the run was stopped: the shift-mode SDC audit
+at SS was still running after 40 minutes on one thread.
+
+Full sign-off, second run
+=========================
+
+The full run was repeated on the same databases with the configuration of
+commit a148211 (`signoff run signoff/mainsheet_idb.toml --record -j 12`),
+and took 3 hours 6 minutes; the functional-mode SDC audit at SS alone took
+54 minutes on one thread, and the routing check reported last. It
+ends SIGNOFF FAIL, with 20 checks passing, structure and crossings among
+them, and writes its 19 figures to runs/signoff.csv.
+
+===========  ======================================================================
+Check        Result
+===========  ======================================================================
+routing      13,656 rule violations (end-of-line keep-out 6,802, metal spacing
+             2,812, shorts 1,825), no open net
+ir           static drop 6.13% on VDD (42.9 mV) and 6.11% on VSS against 2%,
+             worst at the ingress state RAM
+clocks       clock-pin slew 370.3 ps at TT against 60 on 58 pins (worst
+             u_apb_regs.held_wdata[1]); core_clk port registers 63.8 ps from
+             the mean at SS against 50, on 288 of 2,343
+drc          14 of 17 deck items
+lvs          980 shorts, VDD to VSS among them
+rtl          135 of 31,285 registers' next states differ from the RTL
+electrical   289 pins over the slew limit at SS, 160 at TT, 147 at FF
+slack        func setup -122.2 ps at SS (70 endpoints), output setup -199.5 ps
+             at SS; func hold -13.2 ps at FF; shift hold -185.8 ps at SS (614
+             endpoints, u_apb_regs.held_wdata[23] to ctx_wdata[23]), -155.7 ps
+             at FF (909); shift output hold -62.4 ps at FF
+===========  ======================================================================
+
+The sdc, constrained, exceptions, macros, power, corners and parasitics
+checks pass. The rtl check's 135 are 128 registers that differ
+(u_desc_prefetch.busy and eligible, 64 bits each) and 7 unmatched ones
+(u_write_engine.current[40:34]); 16 more are undecided, and the
+two-dimensional u_write_engine.plan_store of the RTL has no partner among
+the netlist's flat names. Routing, ir and clocks fail outright because
+they were not yet on the pending list; they are now.

@@ -26,13 +26,14 @@ The block is **not signed off**. Run r09 takes the frozen RTL through clock
 trees and global routing without overflow, then stops detailed routing
 after the router's second iteration (`ROUTE_ITERATIONS=1`), since a
 converged route of this netlist takes longer than a working session here.
-Its GDS therefore carries 15,569 routing violations, and the full sign-off
-run on it fails drc, lvs, rtl, electrical and slack, besides structure and
-crossings, which were configuration and pass since commit e7ea098. Its ir,
-routing, clocks, sdc, constrained, exceptions and record checks had not
-reported when the results were written, so static IR drop is not measured
-and `runs/signoff.csv` does not exist yet. The misses stand in
-`signoff/pending` and under Open items below.
+Its GDS therefore carries the router's violations, and the full sign-off
+run on it (configuration of commit a148211, figures in `runs/signoff.csv`,
+which `signoff run --record` writes) ends SIGNOFF FAIL: routing, ir and
+clocks fail, and rtl, drc, lvs, slack and electrical are open items; the
+other 20 checks pass. Every miss stands in `signoff/pending` and under
+Open items below. Run r10 adds post-route repair stages and runs them on
+r09's routed database; its route of the edits had not ended when this was
+written, so no sign-off figure comes from it yet.
 
 ## RTL freeze
 
@@ -62,7 +63,7 @@ The targets are the specification's. Figures come from the runs recorded in
 | SLVT cells | at most 32% | 12.96% routed | r09, 2b0e57e |
 | Starting utilization | 52% | 52% at floorplan, 62.04% routed (limit 70%) | r09, 2b0e57e |
 | Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,302 or 1,303 flops, 2 lockup latches; shift simulation of the final netlist passes through all 31,249 scan flops | r09, 2b0e57e |
-| Static IR drop | 2% per rail | not yet measured | r09 |
+| Static IR drop | 2% per rail | 6.13% on VDD and 6.11% on VSS at SS, worst at the ingress state RAM, fed at the bump points of the chip grid | sign-off ir, r09, a148211 |
 | Standard cells | about 49,000 (estimate) | 151,676 synthesized; 138,349 without buffers and ties, within the size check's bound of 147,000 | sign-off size, 3f9a1e5 |
 | Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
 
@@ -83,9 +84,16 @@ modules and 20 of 20 in control logic caught.
   -185.8 ps on 614 endpoints; 289 pins over the slew limit. The worst
   paths launch from late leaves of the core tree or run through long nets
   left under-driven, and no post-route repair stage exists yet.
-- The sign-off rtl check finds 135 registers whose next states differ from
-  the RTL, while equivalence and gate-level simulation pass on the same
-  netlist; not traced.
+- The sign-off rtl check finds 128 registers whose next states differ from
+  the RTL (u_desc_prefetch.busy and eligible, 64 bits each), while
+  equivalence and gate-level simulation pass on the same netlist; not
+  traced.
+- Static IR drop is 6.1% on each rail against 2% (sign-off, run r09), worst
+  at the ingress state RAM near the west edge of the core; not traced.
+- Clock-pin slew reaches 370 ps at TT on 58 register pins (worst
+  u_apb_regs.held_wdata[1]) against 60 ps, and core_clk's port registers
+  lie up to 63.8 ps from the mean against 50 ps (sign-off clocks, run
+  r09); the slew's cause is not traced.
 - Clock trees miss the 80 ps skew and 350 ps insertion limits in both
   modes, and the core and ilkn means are 79.5 ps apart in shift mode. The
   tree builder balances gated and free branches with chains of delay
