@@ -40,6 +40,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75 \
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 75 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+eco_mend_hold HB4xp67_ASAP7_75t_R
 eco_legalise_and_release $snapshot
 eco_report "functional mode, after repair (edited nets unrouted)"
 file delete $build/5_4_eco.spef

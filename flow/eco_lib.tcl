@@ -35,6 +35,44 @@ proc eco_report {title} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold leftovers
+# ----------------------------------------------------------------------------
+
+# repair_timing -hold can leave endpoints short of hold (RSZ-0064), as the
+# shift round did on run r09's database (-24.0 ps at a scan input). Each
+# register or macro pin still below zero gets a delay cell of its own in
+# front of it, placed at the pin, for up to three passes; the legalisation
+# that follows moves the new cells. Output ports are left as they are.
+proc eco_mend_hold {cell} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set count 0
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        # An output port: its hold is the port's budget, left to the report.
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set units [[ord::get_db_tech] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name eco_hold_${pass}_$count -net_name eco_hold_net_${pass}_$count
+      incr count
+    }
+    puts "ECO: hold pass $pass, $count delay cells on endpoints below zero"
+    if {$count == 0} {
+      break
+    }
+  }
+  report_worst_slack -min
+}
+
+# ----------------------------------------------------------------------------
 # Change tracking
 # ----------------------------------------------------------------------------
 

@@ -17,6 +17,15 @@ read_db $build/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1, so with scan_en at its shift-mode value every register behind
+# a gate would go untimed here, while sign-off times them. scan_en is freed
+# for this round, as the functional stages leave it free: on run r09's
+# database the round then finds the APB-to-core paths (held_wdata into
+# ctx_wdata, -185.8 ps at SS) that sign-off reports, and which the round
+# of run r10 could not see.
+unset_case_analysis [get_ports scan_en]
 set_flow_rc
 set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -33,6 +42,7 @@ set snapshot [eco_snapshot]
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 75 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+eco_mend_hold HB4xp67_ASAP7_75t_R
 eco_legalise_and_release $snapshot
 file delete $build/5_3_eco_shift.spef
 write_db $build/5_3_eco_shift.odb
