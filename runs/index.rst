@@ -21,6 +21,7 @@ r06         2740a95   Legal placement    +2.1         0.0         no tree   0.09
 r07         bab13e8   Global route       -305.0       -9.88       -125.9    0.099          not run   not kept
 r08         5de7d7b   Global route       -236.1       -7.74       -64.1     0.0995         not run   28,736
 r09         bc9ad25   Route, 2 iter.     -171.6       -0.90       -7.7      0.0995         15,569    28,725
+r10         a27de40   Post-route repair  -2.1         -0.002      +5.6      0.0995         not run   28,929
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
@@ -29,7 +30,11 @@ repair in r06 (-74.1 ps before it). From r07 on they are taken after the
 last stage's repair, with propagated clocks and the stage's parasitics; Hold
 is the worst hold slack over both corners, and GPL overflow is that of global
 placement. r09's DRC count is the router's after its second iteration,
-with WNS, TNS and hold still those of global routing. r02 was placed only to check the clock gates. Its global placement,
+with WNS, TNS and hold still those of global routing. r10's figures are
+those of its functional repair round on r09's routed database, extracted,
+with the edited nets not yet routed, so they bound what a route of the
+edits would give; its area is r09's with the 204 um2 that the repair
+rounds added, and its route of the edits did not fit the machine. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to
 0.213. The cause has not been traced; r03 converged at 0.0997.

@@ -32,8 +32,12 @@ which `signoff run --record` writes) ends SIGNOFF FAIL: routing, ir and
 clocks fail, and rtl, drc, lvs, slack and electrical are open items; the
 other 20 checks pass. Every miss stands in `signoff/pending` and under
 Open items below. Run r10 adds post-route repair stages and runs them on
-r09's routed database; its route of the edits had not ended when this was
-written, so no sign-off figure comes from it yet.
+r09's routed database: on the flow's own extraction, with the edited nets
+not yet routed, functional setup comes to -2.1 ps and hold to +5.6 ps,
+after the shift-mode round ended at +5.0 ps of hold over its 1,025 failing
+endpoints (shift mode was not timed again after the functional round).
+The route of the edits does not fit the machine's memory, so no sign-off
+figure comes from the repair yet.
 
 ## RTL freeze
 
@@ -83,7 +87,19 @@ modules and 20 of 20 in control logic caught.
   setup -199.5 ps, hold -13.2 ps at FF on RAM inputs, and shift hold
   -185.8 ps on 614 endpoints; 289 pins over the slew limit. The worst
   paths launch from late leaves of the core tree or run through long nets
-  left under-driven, and no post-route repair stage exists yet.
+  left under-driven.
+- Post-route repair (run r10): the repair rounds reach the figures above
+  on the flow's own extraction, with the edited nets not yet routed, but
+  the detailed route of their edits does not fit the machine:
+  the router's first iteration walks the whole die and had 46 GB resident
+  and 33 GB swapped past a fifth of it. So no routed database, GDS or
+  sign-off figure comes from the repair yet.
+- The shift-mode hold misses are clock-tree skew in the main: in shift
+  mode the core tree runs through the delay buffers that balance it
+  against ilkn_clk in func mode: on the worst path the core register is
+  clocked 278 ps after its APB launch register, and the worst Interlaken
+  capture register 172 ps after scan_clk's mean arrival, from which the
+  ports' budgets count (SS, run r09's routed database).
 - The sign-off rtl check finds 128 registers whose next states differ from
   the RTL (u_desc_prefetch.busy and eligible, 64 bits each), while
   equivalence and gate-level simulation pass on the same netlist; not
