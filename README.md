@@ -105,11 +105,15 @@ modules and 20 of 20 in control logic caught.
   equivalence and gate-level simulation pass on the same netlist; not
   traced.
 - Static IR drop is 6.1% on each rail against 2% (sign-off, run r09), worst
-  at the ingress state RAM near the west edge of the core; not traced.
+  at the ingress state RAM near the west edge of the core. Of the VDD
+  terminals over 2%, most lie within 41 um of the east edge, 54 um past
+  the last VDD bump column of power.sources; the grid near the edges has
+  not been studied further.
 - Clock-pin slew reaches 370 ps at TT on 58 register pins (worst
   u_apb_regs.held_wdata[1]) against 60 ps, and core_clk's port registers
   lie up to 63.8 ps from the mean against 50 ps (sign-off clocks, run
-  r09); the slew's cause is not traced.
+  r09). The worst pin hangs on a leaf net behind an APB clock gate whose
+  13 sinks spread over 49 by 130 um from one buffer.
 - Clock trees miss the 80 ps skew and 350 ps insertion limits in both
   modes, and the core and ilkn means are 79.5 ps apart in shift mode. The
   tree builder balances gated and free branches with chains of delay
