@@ -209,7 +209,10 @@ iterations (`ECO_ITERATIONS`, default 64) also working on the violations
 that the route stage left. The repair rounds time the routed database on
 its own extraction with the platform's rules, lock every cell that they
 did not add or reshape during legalisation, and take the wires off each
-net whose pins changed or moved.
+net whose pins changed or moved. The shift round frees scan_en after the
+shift constraints, since OpenSTA passes no clock edge through a clock gate
+whose test enable is held at 1 and would leave every gated register
+untimed; sign-off holds scan_en at 1 and times them.
 
 The sign-off command measures everything but these targets, which the
 project's own scripts check: the hold-buffer share by class, the SLVT share,
