@@ -36,6 +36,18 @@ export ROUTE_ITERATIONS
 ECO_ITERATIONS ?= 64
 export ECO_ITERATIONS
 
+# The route of the repair's edits does not fit this machine's memory (run
+# r10), so POST_ROUTE_REPAIR=0 finishes from the route stage's database.
+POST_ROUTE_REPAIR ?= 1
+ifeq ($(POST_ROUTE_REPAIR),1)
+FINISH_FROM := 5_5_eco_route
+FINISH_HASH := eco_route.sha
+else
+FINISH_FROM := 5_2_route
+FINISH_HASH := route.sha
+endif
+export FINISH_FROM
+
 # The SDC takes at_mean_arrival from the sign-off tool's helper, found beside
 # the installed command.
 SIGNOFF_SDC_TCL ?= $(abspath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
@@ -108,7 +120,10 @@ $(HASHES)/eco_route.sha: $(HASHES)/eco_groute.sha FORCE
 	@{ sha256sum $< flow/eco_route.tcl; echo "iterations $(ECO_ITERATIONS)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
-$(HASHES)/finish.sha: $(HASHES)/eco_route.sha FORCE
+# The finish stage takes the post-route repair's database, or with
+# POST_ROUTE_REPAIR=0 the route stage's, as run r09 did. The choice is part
+# of the finish stage's inputs.
+$(HASHES)/finish.sha: $(HASHES)/$(FINISH_HASH) FORCE
 	$(call hash,$< flow/finish.tcl)
 
 # ----------------------------------------------------------------------------
@@ -177,7 +192,7 @@ $(FLOW_BUILD)/5_5_eco_groute.odb: $(HASHES)/eco_groute.sha | $(FLOW_BUILD)/5_4_e
 $(FLOW_BUILD)/5_5_eco_route.odb: $(HASHES)/eco_route.sha | $(FLOW_BUILD)/5_5_eco_groute.odb
 	$(call stage,flow/eco_route.tcl,5_5_eco_route,$(ROUTE_THREADS))
 
-$(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/5_5_eco_route.odb
+$(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/$(FINISH_FROM).odb
 	$(call stage,flow/finish.tcl,6_finish)
 
 # ----------------------------------------------------------------------------

@@ -3,7 +3,9 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
-read_db $build/5_5_eco_route.odb
+# The post-route repair's database, or the route stage's (see the
+# Makefile's POST_ROUTE_REPAIR).
+read_db $build/$::env(FINISH_FROM).odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -88,6 +88,9 @@ first pass, in about 8 minutes, with overflow on 2.9% usage where the
 edits lie among crowded wires, so congestion is allowed and left to the
 detailed router.
 
+For the final pass's edits it routed 4,294 nets and 131,837 um in 11
+minutes, at 3.1% usage with overflow left, as before.
+
 The detailed route of the first pass's edits was stopped twice. The
 router's first iteration walks the whole die even when all but these nets
 are routed, and its memory grew with the share done: 29.5 GB at 10% of
@@ -95,4 +98,5 @@ the iteration, and past 20% 46.2 GB resident with 33 GB of swap in use,
 against r09's 47.8 GB peak for the whole first route. The first attempt
 ran beside the sign-off run and reached 10% in 10.7 minutes; the second
 ran alone and was stopped past 20%, swapping. Neither wrote a database.
-The route of the final pass's edits was not started.
+The route of the final pass's edits was not run as a stage; a probe at 4
+threads (below) looked at its memory.

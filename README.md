@@ -200,19 +200,27 @@ gives a routed database with open violations for a first look; the default
 of 64 lets it converge. The same value must then be given to every later
 target, since it is part of the route stage's inputs.
 
-Three post-route repair stages follow the route, each on the database
+Four post-route repair stages follow the route, each on the database
 before it: `make eco-shift` adds hold buffers under the shift-mode
 constraints, `make eco` repairs slew, capacitance, setup and hold in
-functional mode at both flow corners, and `make eco-route` gives the nets
-that the two rounds touched new guides and routes them, with the router's
-iterations (`ECO_ITERATIONS`, default 64) also working on the violations
-that the route stage left. The repair rounds time the routed database on
+functional mode at both flow corners, `make eco-groute` gives the nets
+that the two rounds touched new guides, and `make eco-route` routes them,
+with the router's iterations (`ECO_ITERATIONS`, default 64) also working
+on the violations that the route stage left. The repair rounds time the routed database on
 its own extraction with the platform's rules, lock every cell that they
 did not add or reshape during legalisation, and take the wires off each
 net whose pins changed or moved. The shift round frees scan_en after the
 shift constraints, since OpenSTA passes no clock edge through a clock gate
 whose test enable is held at 1 and would leave every gated register
 untimed; sign-off holds scan_en at 1 and times them.
+
+The finish stage takes the repair's routed database. That route does not
+fit this machine's memory (run r10), so `POST_ROUTE_REPAIR=0` finishes from
+the route stage's database instead, and
+`make signoff ROUTE_ITERATIONS=1 POST_ROUTE_REPAIR=0` is the one command
+that rebuilds the recorded results of run r09 from a clean checkout: the
+flow through the router's second iteration, the finish stage, GDS,
+picture, the own checks and the full sign-off run.
 
 The sign-off command measures everything but these targets, which the
 project's own scripts check: the hold-buffer share by class, the SLVT share,
