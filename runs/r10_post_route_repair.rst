@@ -98,5 +98,7 @@ the iteration, and past 20% 46.2 GB resident with 33 GB of swap in use,
 against r09's 47.8 GB peak for the whole first route. The first attempt
 ran beside the sign-off run and reached 10% in 10.7 minutes; the second
 ran alone and was stopped past 20%, swapping. Neither wrote a database.
-The route of the final pass's edits was not run as a stage; a probe at 4
-threads (below) looked at its memory.
+The route of the final pass's edits was not run as a stage. A probe of it
+at 4 threads held 33.2 GB before it reached 10% of the first iteration,
+about 20 minutes in, against 29.5 GB at 10% at 14 threads: fewer threads
+do not lower the memory. It was stopped there.
