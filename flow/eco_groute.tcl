@@ -11,7 +11,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # On a database with detailed routes, the global router routes only the
 # nets without wires, around the wires of the others: 3,406 nets after the
 # two rounds of run r10. The incremental global route did not serve here:
-# in the session of the resizer's edits it had not ended after 30 minutes,
+# in the session of the resizer's edits it had not ended after 28 minutes,
 # and on a database read afresh it found no net to route. The edits lie
 # among the wires of crowded places, where the grid shows overflow on
 # almost no demand, so congestion is allowed and left to the detailed

@@ -80,7 +80,7 @@ Route of the edits
 ==================
 
 The incremental global route did not serve: in the session of the
-resizer's edits it had not ended after 30 minutes on some 2,400 nets, and
+resizer's edits it had not ended after 28 minutes on some 2,400 nets, and
 on a database read afresh it found no net to route. The global router run
 afresh on a database with detailed routes routes only the nets without
 wires, around the wires of the others: 3,406 nets and 124,804 um in the
