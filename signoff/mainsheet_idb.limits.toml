@@ -90,3 +90,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_rx_gbps"
 min    = 256.0
+
+# Die outline at the starting utilization of 52% and 1.4:1, from the first
+# synthesis of the full RTL: 321.462 x 230.850 um
+[[goal]]
+figure = "die_area_um2"
+max    = 74210.0
