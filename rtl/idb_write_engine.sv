@@ -3,7 +3,7 @@
 // ============================================================================
 
 module idb_write_engine #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         reset,

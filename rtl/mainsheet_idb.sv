@@ -3,7 +3,7 @@
 // ============================================================================
 
 module mainsheet_idb #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 16
 ) (
   input  logic         core_clk,
   input  logic         ilkn_clk,

@@ -10,7 +10,7 @@ module mainsheet_idb_tb;
 
   // Must follow the design's default TRACKER_DEPTH, since the write-response
   // latency of the workload is 8 ns per tracker entry.
-  localparam int TRACKER_DEPTH = 32;
+  localparam int TRACKER_DEPTH = 16;
 
   // --------------------------------------------------------------------------
   // Ports
