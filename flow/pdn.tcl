@@ -18,18 +18,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# M1 and M2 follow the rails, and M5 and M6 straps run over the logic. The M8
-# and M9 mesh carries the block's supply pins. M6 reaches M8 only through M7,
-# so thin M7 straps stand every 10.8 um, close enough for one to cross each
-# RAM, and take 5% of M7.
+# M8 and M9 carry no signals, so they take 67% of their area as a mesh of
+# 2.0 um straps at the wide-wire spacing of 1.0 um. M5 straps stand at
+# 10.8 um, so that the M2 to M5 via stacks, which block M3 and M4 tracks,
+# are half as many as at 5.4 um. M6 and M7 stand at 5.4 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.400 -pitch 10.800 -offset 4.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 21.600 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 21.600 -offset 4.000
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.216 -pitch 10.800 -offset 2.400
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.288 -pitch 5.400 -offset 2.400
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch 5.400 -offset 2.400
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 1.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 1.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -46,15 +46,32 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # RAMs
 # ----------------------------------------------------------------------------
 
-# Every RAM supply pin is an M4 bar along the macro. M5 straps cross the bars
-# and M6 straps join them to the M7 straps above.
-define_pdn_grid -name rams -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram7_64x256 fakeram7_64x28} -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid rams -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 1.000
-add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 1.000
-add_pdn_connect -grid rams -layers {M4 M5}
-add_pdn_connect -grid rams -layers {M5 M6}
-add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
+# Every RAM supply pin is a set of M4 bars across the macro. M5 straps cross
+# the bars every 5.4 um and M6 straps join them to the core's M7. The
+# reassembly state RAM draws the densest current, so its straps stand at
+# half the pitch and it has M7 straps of its own.
+set rams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict set rams [$master getName] [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+  }
+}
+
+dict for {master size} $rams {
+  lassign $size width height
+  set pitch [expr {$width < 20.0 && $height < 10.0 ? 2.7 : 5.4}]
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo {0.5 0.5 0.5 0.5}
+  add_pdn_stripe -grid $master -layer M5 -width 0.216 -spacing 0.216 -pitch $pitch -offset 0.300
+  add_pdn_stripe -grid $master -layer M6 -width 0.288 -spacing 0.288 -pitch $pitch -offset 0.300
+  if {$pitch < 5.4} {
+    add_pdn_stripe -grid $master -layer M7 -width 0.288 -spacing 0.288 -pitch $pitch -offset 0.300
+    add_pdn_connect -grid $master -layers {M7 M8}
+  }
+  add_pdn_connect -grid $master -layers {M4 M5}
+  add_pdn_connect -grid $master -layers {M5 M6}
+  add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch 0.078
+}
 
 pdngen
 
