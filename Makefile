@@ -135,16 +135,21 @@ $(HASHES)/finish.sha: $(HASHES)/$(FINISH_HASH) FORCE
 # lacks some arcs of the SS release, which OpenSTA reports as STA-1111 "not
 # found" once the fast corner is loaded; those lines are not the SDC's and
 # are passed over.
+# Every stage appends its wall time and peak resident memory to
+# logs/stages.time, for the runs table.
+timed = /usr/bin/time -a -o $(FLOW_BUILD)/logs/stages.time -f "$(1) %e s %M KB"
+
 define stage
 	@mkdir -p $(FLOW_BUILD)/logs
-	openroad -no_init -exit -threads $(or $(3),$(THREADS)) $(1) > $(FLOW_BUILD)/logs/$(2).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$(2).log; false; }
+	$(call timed,$(2)) openroad -no_init -exit -threads $(or $(3),$(THREADS)) $(1) > $(FLOW_BUILD)/logs/$(2).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$(2).log; false; }
 	@! grep -v "STA-1111" $(FLOW_BUILD)/logs/$(2).log | \
 	  grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)|unconstrained endpoint|no clock|combinational loop"
 endef
 
 $(SYNTH_NETLIST): $(HASHES)/synth.sha
 	rm -rf $(ORFS_WORK)
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(call timed,1_synth) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
 	  NUM_CORES=$(THREADS) $(abspath $(ORFS_NETLIST)) > $(FLOW_BUILD)/synth.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/synth.log; false; }
 	cp $(ORFS_NETLIST) $@
 
