@@ -17,10 +17,11 @@ crosses the block through two register stages. Configuration is by APB3 on
 its own clock.
 
 The block is built in ASAP7 for a 1.0 GHz core clock (SS, 0.63 V, 100 C) as
-one flat level with 12 SRAM macros and about 49,000 placed standard cells
-(estimate). It carries one 512-bit word per ilkn_clk cycle (256 Gb/s) with
-all channels interleaved, for packets of 65 bytes and more. Section 8.9
-states the rate for shorter packets.
+one flat level with 12 SRAM macros and about 148,000 standard cells from
+synthesis, about 200,000 once placed and routed (section 9.8). It carries
+one 512-bit word per ilkn_clk cycle (256 Gb/s) with all channels
+interleaved, for packets of 65 bytes and more. Section 8.9 states the rate
+for shorter packets.
 
 These invariants hold in every mode of operation:
 
@@ -946,6 +947,70 @@ the same kind before electrical repair.
 LVT is the base library. SLVT is allowed on at most 32% of cells. Hold
 buffers use the HB delay cells, which the platform's stock dont-use list bars
 and the flow allows.
+
+9.8 Cell count
+==============
+
+The block synthesizes to about three times the 49,000 cells of the first
+estimate. The table below gives the standard cells of each unit by kind,
+from a synthesis that keeps the ten units of section 2 as modules, at
+TRACKER_DEPTH 16. The last two columns give the hold cells of run r09's
+routed database, each counted in the unit whose registers, macros or ports
+its output reaches, and the delay cells among them that the clock-tree
+stage puts on scan inputs. Run r09 was built at TRACKER_DEPTH 32. Macros
+are not counted, and the totals include ten tie cells.
+
+===================  ======  =====  ======  =======  =========  =======  ======  ==========
+Unit                 Flops   Clock  Logic   Buffers  Inverters  Total    Hold    Scan delay
+                             gates                                       (r09)   (r09)
+===================  ======  =====  ======  =======  =========  =======  ======  ==========
+idb_ingress          1,153   4      286     49       1,122      2,615    1,409   266
+idb_burst_aligner    1,089   0      4,944   932      578        7,543    1,192   150
+idb_reasm_buffer     4,655   513    7,496   1,031    1,671      15,367   3,178   2,155
+idb_desc_prefetch    5,329   515    16,443  1,980    2,851      27,119   3,337   1,733
+idb_write_engine     12,860  596    31,756  5,815    6,491      57,519   11,999  7,287
+idb_write_tracker    1,257   76     3,235   289      290        5,148    1,696   1,018
+idb_credit_calendar  1,130   1      14,898  2,098    1,025      19,153   247     162
+idb_ring_manager     1,988   3      5,725   996      1,417      10,130   658     407
+idb_apb_regs         480     3      1,271   242      264        2,261    208     106
+idb_feedthrough      1,152   0      0       0        1,152      2,304    1,460   264
+Top level            6       0      5       24       7          44       3       0
+Several units                                                            195     0
+Total                31,099  1,711  86,059  13,456   16,868     149,203  25,582  13,548
+===================  ======  =====  ======  =======  =========  =======  ======  ==========
+
+The flops set the count. The 31,099 flops take 9,072 um2, more than the
+7,000 um2 that the planning row of section 9.1 allowed for all cells.
+Of them, 10,240 hold the three tables that this specification keeps in
+flops: the line tags of the reassembly buffer (4,096), the slot offsets of
+the prefetcher (3,072) and the end records of the write engine (3,072).
+A further 7,416 hold 512-bit words and their strobes in the data path and
+the six W buffer entries, 1,152 the feedthrough stages, and about 7,100
+the per-channel state in rows of 64. ASAP7 flops have an inverting output only, and 14,941
+of the 16,868 inverters are driven straight by a flop. The logic adds 2.8
+cells per flop.
+
+At TRACKER_DEPTH 32 the same synthesis gives 152,322 cells. The tracker
+grows by 3,070 to 8,218 cells, and no other unit moves by more than 64.
+The flow's own synthesis, which flattens the block, gives 147,719 cells
+at depth 16 (134,813 without buffers and ties) and 151,676 at depth 32
+(the frozen RTL), so keeping the units costs 1,484 and 646 cells.
+
+Run r09's routed database holds 201,314 standard cells: 151,293 that carry
+synthesis names, 25,582 hold cells, 8,917 clock-tree cells, 8,752 repair
+buffers, 5,347 tap cells, 1,276 cells of the scan_en and core reset fanout
+trees, 145 tie cells and 2 lockup latches. Hold cells are the HB delay
+cells and the repair's holdN buffers, as the hold-buffer check counts them.
+
+The synthesis figures come from commit 30fec7b, run from the project's root
+as ``make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk
+SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=1000000000`` with the flow's
+synthesis settings otherwise, and with VERILOG_TOP_PARAMS="TRACKER_DEPTH
+32" for depth 32. SYNTH_KEEP_MODULES holds the ten units under their
+elaborated names (idb_ingress$mainsheet_idb.u_ingress and so on), which
+a SYNTH_SCRIPT sets before it sources the flow's own script, because make
+would expand the dollar signs. The routed figures were read from run r09's
+route-stage database through OpenROAD's database interface.
 
 ================
 10 Verification
