@@ -57,7 +57,7 @@ module idb_desc_prefetch (
   logic [3:0]      used [64];
 
   // read in flight
-  logic            busy [64];
+  logic [63:0]     busy;
 
   // The next beat of each channel is kept ready to decode. Lane i of that
   // beat fills slot lane_base + i when lane_mask[i] is set, and
