@@ -47,9 +47,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # Every RAM supply pin is a set of M4 bars across the macro. M5 straps cross
-# the bars every 5.4 um and M6 straps join them to the core's M7. The
-# reassembly state RAM draws the densest current, so its straps stand at
-# half the pitch and it has M7 straps of its own.
+# the bars from 0.3 um inside one end to 0.3 um inside the other, so that
+# every bar of both nets is tied at both ends, and M6 straps join them to
+# the core's M7. The reassembly state RAM draws the densest current, so its
+# straps stand at half the pitch and it has M7 straps of its own.
+proc strap_pitch {length target} {
+  set span [expr {$length - 2 * 0.300 - 0.432}]
+  set count [expr {int(ceil($span / $target))}]
+  return [expr {floor(1000.0 * $span / $count) / 1000.0}]
+}
+
 set rams {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -60,12 +67,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 dict for {master size} $rams {
   lassign $size width height
-  set pitch [expr {$width < 20.0 && $height < 10.0 ? 2.7 : 5.4}]
+  set target [expr {$width * $height < 100.0 ? 2.7 : 5.4}]
+  set across [strap_pitch $width $target]
+  set along [strap_pitch $height $target]
   define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo {0.5 0.5 0.5 0.5}
-  add_pdn_stripe -grid $master -layer M5 -width 0.216 -spacing 0.216 -pitch $pitch -offset 0.300
-  add_pdn_stripe -grid $master -layer M6 -width 0.288 -spacing 0.288 -pitch $pitch -offset 0.300
-  if {$pitch < 5.4} {
-    add_pdn_stripe -grid $master -layer M7 -width 0.288 -spacing 0.288 -pitch $pitch -offset 0.300
+  add_pdn_stripe -grid $master -layer M5 -width 0.216 -spacing 0.216 -pitch $across -offset 0.300
+  add_pdn_stripe -grid $master -layer M6 -width 0.288 -spacing 0.144 -pitch $along -offset 0.300
+  if {$target < 5.4} {
+    add_pdn_stripe -grid $master -layer M7 -width 0.288 -spacing 0.144 -pitch $across -offset 0.300
     add_pdn_connect -grid $master -layers {M7 M8}
   }
   add_pdn_connect -grid $master -layers {M4 M5}
