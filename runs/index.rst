@@ -9,20 +9,20 @@ r06, and after global routing and its repair for r08 and r09; r07's databases we
 not kept. Runs that stop before routing have no
 overflow after routing or DRC count.
 
-==========  ========  =================  ===========  ==========  ========  =============  ========  ==========
-Run         Commit    Stage reached      WNS (ps)     TNS (ns)    Hold      GPL overflow   DRC       Area (um2)
-==========  ========  =================  ===========  ==========  ========  =============  ========  ==========
-r01         055b012   Synthesis          not timed    not timed   no tree   not run        not run   21,704
-r02         b499e6a   Global placement   not timed    not timed   no tree   0.213          not run   18,804
-r03         7d8be50   Legal placement    -709.8       -855.4      no tree   0.0997         not run   22,608
-r04         a5e2e59   Legal placement    -501.7       -560.2      no tree   0.211          not run   22,717
-r05         118cf9b   Legal placement    -336.0       -20.1       no tree   0.099          not run   23,910
-r06         2740a95   Legal placement    +2.1         0.0         no tree   0.099          not run   24,001
-r07         bab13e8   Global route       -305.0       -9.88       -125.9    0.099          not run   not kept
-r08         5de7d7b   Global route       -236.1       -7.74       -64.1     0.0995         not run   28,736
-r09         bc9ad25   Route, 2 iter.     -171.6       -0.90       -7.7      0.0995         15,569    28,725
-r10         a27de40   Post-route repair  -2.1         -0.002      +5.6      0.0995         not run   28,929
-==========  ========  =================  ===========  ==========  ========  =============  ========  ==========
+==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
+Run         Commit    Stage reached      WNS (ps)     TNS (ns)    Hold      GPL overflow   DRC       Area (um2)  Peak (GB)  Wall
+==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
+r01         055b012   Synthesis          not timed    not timed   no tree   not run        not run   21,704      n/r        n/r
+r02         b499e6a   Global placement   not timed    not timed   no tree   0.213          not run   18,804      n/r        n/r
+r03         7d8be50   Legal placement    -709.8       -855.4      no tree   0.0997         not run   22,608      n/r        n/r
+r04         a5e2e59   Legal placement    -501.7       -560.2      no tree   0.211          not run   22,717      n/r        n/r
+r05         118cf9b   Legal placement    -336.0       -20.1       no tree   0.099          not run   23,910      n/r        n/r
+r06         2740a95   Legal placement    +2.1         0.0         no tree   0.099          not run   24,001      n/r        n/r
+r07         bab13e8   Global route       -305.0       -9.88       -125.9    0.099          not run   not kept    n/r        n/r
+r08         5de7d7b   Global route       -236.1       -7.74       -64.1     0.0995         not run   28,736      n/r        n/r
+r09         bc9ad25   Route, 2 iter.     -171.6       -0.90       -7.7      0.0995         15,569    28,725      47.8       2 h 30
+r10         a27de40   Post-route repair  -2.1         -0.002      +5.6      0.0995         not run   28,929      79.0       stopped
+==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
 clocks, before any setup repair up to r05 and after the placement stage's
@@ -34,7 +34,11 @@ with WNS, TNS and hold still those of global routing. r10's figures are
 those of its functional repair round on r09's routed database, extracted,
 with the edited nets not yet routed, so they bound what a route of the
 edits would give; its area is r09's with the 204 um2 that the repair
-rounds added, and its route of the edits did not fit the machine. r02 was placed only to check the clock gates. Its global placement,
+rounds added, and its route of the edits did not fit the machine. Peak and Wall give the peak resident memory and the wall time of the run's
+largest stage, detailed routing from r09 on, as the router's DRT-0267 lines
+or the stage's timing line report them; n/r marks runs whose figures were not
+recorded. r09's route held 23 GB of swap at its peak, and r10's route of the
+edits held 46 GB resident and 33 GB swapped when it was stopped. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to
 0.213. The cause has not been traced; r03 converged at 0.0997.
