@@ -45,6 +45,20 @@
     return pick_length();
   endfunction
 
+  // A completion can only become pending once its packet has ended, which for
+  // a clipped or cut packet may be long after the last B of its buffer. The
+  // flush limit is therefore counted from the later of the two, by moving
+  // the buffer's last response up to the cycle in which its packet ends.
+  function automatic void mark_packet_end(input int chan);
+    channel_record channel;
+    int            index;
+    channel = scoreboard.channels[chan];
+    index = channel.claims - 1 + channel.skew;
+    if (scoreboard.flush_limit > 0 && channel.buffers.exists(index) &&
+        channel.buffers[index].last_response < core_cycle)
+      channel.buffers[index].last_response = core_cycle;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Word source
   // --------------------------------------------------------------------------
@@ -196,6 +210,7 @@
           channel.current.may_truncate = 1;
           channel.current = null;
           abandoned_packets++;
+          mark_packet_end(chan);
         end
         if (channel.current == null) begin
           channel.current = scoreboard.new_packet(chan, packet_length(chan), scoreboard.random.chance(error_percent),
@@ -226,8 +241,10 @@
       packet.last_cycle = ilkn_cycle;
       if (index == packet.words - 1) begin
         packet.end_sent = 1;
-        if (!forced)
+        if (!forced) begin
           channel.current = null;
+          mark_packet_end(chan);
+        end
       end
       else begin
         channel.current_word++;
