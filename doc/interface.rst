@@ -178,6 +178,19 @@ at most 4 beats and none extends past a 4 KB boundary or the end of the
 buffer. Beyond these rules the split of a packet into bursts is
 free, and it depends on arrival, flow control and the LINE_THRESHOLD value.
 
+The write engine serves one channel at a time, and each service gives at
+most one payload burst. A channel is waiting when the reassembly buffer
+holds the end of one of its packets, four or more of its lines, or at least
+one of its lines while the channel is in line XOFF or its packet has run
+past the end of its buffer. A channel is not waiting while its previous
+service is still being planned. After serving channel c the engine serves
+the first waiting channel in the order c + 1, c + 2, ..., 63, 0, ..., c, and
+after a core reset the order starts at channel 0. Payload bursts leave on AW
+in the order of service, with completion writes between them. Where every
+packet has arrived whole before its channel is served, each payload burst
+therefore belongs to the first channel after the previous burst's channel
+that still has a packet waiting.
+
 A completion write covers the consecutive records of one group, at most 4.
 AWADDR is the 64-byte line of its first record, AWLEN is 0 or 1, and WSTRB
 enables exactly the 16-byte records written.
@@ -317,7 +330,8 @@ resource, or states that their order is free.
      - The engine read goes first and the fill waits, with axi_rready low if
        needed. Only latency is visible.
    * - Payload and completion writes on AW and W
-     - Arbitrated round robin between whole bursts. Their order is free,
+     - Arbitrated round robin between whole bursts. Payload bursts keep the
+       channel service order of section 4. Beyond that their order is free,
        subject to the ordering in the plan, section 7.3.
    * - Two writes to one host 64-byte line
      - Their strobes never overlap. Writes on one AXI ID complete in the

@@ -205,6 +205,8 @@
           $display("trace %0.1f ns: AW id %h address %h beats %0d", $realtime, axi_awid, axi_awaddr, axi_awlen + 1);
         write_queue.push_back(record);
         last_write_cycle = core_cycle;
+        if (order_check_on && !axi_awid[6])
+          order_seen.push_back(int'(axi_awid[5:0]));
       end
 
       // write data

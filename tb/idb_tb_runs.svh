@@ -55,6 +55,7 @@
     xoff_check_on = 1;
     desc_check_on = 1;
     ilkn_quiet_until = 0;
+    order_check_on = 0;
   endtask
 
   function automatic void spread_jitter();
@@ -273,7 +274,8 @@
   // --------------------------------------------------------------------------
 
   // Every channel with aligned buffers and whole 256-byte packets. The small
-  // variant sends 256-byte packets with one completion per write.
+  // variant sends 256-byte packets with one completion per write, and ends
+  // with the service-order check.
   task automatic run_workload(input bit small_packets);
     logic [63:0] mask = '1;
     length_min = 256;
@@ -292,6 +294,8 @@
     summary();
     expect_clean_counters();
     check_ring_registers(mask);
+    if (small_packets)
+      check_service_order();
   endtask
 
   task automatic run_unaligned();
@@ -381,6 +385,82 @@
     summary();
     expect_clean_counters();
     check_ring_registers(mask);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Service order
+  // --------------------------------------------------------------------------
+
+  // first channel after the previous one, wrapping, with a packet waiting
+  function automatic int next_waiting(input int previous, input int waiting[64]);
+    for (int step = 1; step <= 64; step++)
+      if (waiting[(previous + step) % 64] > 0)
+        return (previous + step) % 64;
+    return -1;
+  endfunction
+
+  // Two whole packets per channel arrive while the host holds AWREADY and
+  // WREADY low, and then the stall ends. At most eight payload bursts are
+  // picked before the stall stops the scheduler (four in the AW register and
+  // queue, four in the plan queue). Those were picked while packets were
+  // still arriving, so the order is checked from the ninth burst on.
+  // LINE_THRESHOLD 1 lets every second packet in whole, and keeps line XOFF
+  // from making part of a packet ready. DESC_THRESHOLD 2 is needed because
+  // the prefetcher keeps claimed descriptors until their packets are
+  // written, so it fetches no more during the stall.
+  task automatic check_service_order();
+    localparam int PACKETS      = 2;
+    localparam int PICKED_AHEAD = 8;
+    int     waiting[64];
+    int     expected;
+    longint limit;
+    apb_write(REG_LINE_THRESHOLD, 1);
+    apb_write(REG_DESC_THRESHOLD, 2);
+    desc_threshold_model = 2;
+    awready_percent = 0;
+    wready_percent = 0;
+    order_seen.delete();
+    order_check_on = 1;
+    for (int c = 0; c < 64; c++)
+      packets_left[c] = PACKETS;
+    source_stop = 0;
+    source_on = 1;
+
+    limit = core_cycle + longint'(20000.0 / period_ns);
+    while ((packets_pending() || !source_idle()) && core_cycle < limit)
+      @(posedge core_clk);
+    for (int c = 0; c < 64 && core_cycle >= limit; c++)
+      if (packets_left[c] != 0 || scoreboard.channels[c].current != null) begin
+        report_error($sformatf("service order: channel %0d has not sent its packets behind the stalled AW port", c));
+        break;
+      end
+    repeat (200)
+      @(posedge core_clk);
+    awready_percent = 100;
+    wready_percent = 100;
+    drain();
+    order_check_on = 0;
+    apb_write(REG_LINE_THRESHOLD, 4);
+    apb_write(REG_DESC_THRESHOLD, 4);
+    desc_threshold_model = 4;
+
+    if (order_seen.size() != 64 * PACKETS)
+      report_error($sformatf("service order: %0d payload bursts, expected %0d", order_seen.size(), 64 * PACKETS));
+    foreach (waiting[c])
+      waiting[c] = PACKETS;
+    foreach (order_seen[i]) begin
+      if (i >= PICKED_AHEAD) begin
+        expected = next_waiting(order_seen[i - 1], waiting);
+        if (order_seen[i] != expected) begin
+          report_error($sformatf("service order: payload burst %0d is for channel %0d after channel %0d, expected %0d",
+                                 i + 1, order_seen[i], order_seen[i - 1], expected));
+          break;
+        end
+      end
+      waiting[order_seen[i]]--;
+    end
+    $display("service order: %0d payload bursts, order checked from burst %0d", order_seen.size(),
+             PICKED_AHEAD + 1);
   endtask
 
   // --------------------------------------------------------------------------

@@ -165,6 +165,10 @@ module mainsheet_idb_tb;
   bit            core_reset_fire;
   longint        last_write_cycle;
 
+  // write engine service order
+  bit            order_check_on;
+  int            order_seen[$];
+
   // host software
   bit            host_on;
   int            host_batch;
