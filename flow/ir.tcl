@@ -178,8 +178,8 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 
 foreach net {VDD VSS} {
-  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
   set supply_net [$block findNet $net]
+  set wire [odb::dbSWire_create $supply_net ROUTED]
 
   # The block pins become plain wires, so that only the feed points hold the
   # supply.
