@@ -910,19 +910,107 @@ limit is 2% per rail, computed with 3 mW for each 256x128, 1.5 mW for the
 9.5 Clock trees
 ===============
 
-Each functional domain has one tree, rooted at its idb_clock_mux, which the
-flow sizes up to an AO21x2 ahead of the tree. The tree uses SLVT buffers and
-is estimated on M5, the layer that it is routed on. The RAM clock pins are
-taken off before the tree is built, so that the tree builder does not put
-them on a macro tree of their own, and each is then fed by a buffer of its
-own from the net that feeds the nearest leaf of the register tree.
-Insertion delay is at most 350 ps and skew at most 80 ps in each domain, and
-the core and ilkn mean insertion delays are within 50 ps of each other (15 ps
-planned, section 5.2). The tree builder balances each root alone. The flow
-therefore measures the mean register latency of both trees after the tree is
-built and puts delay buffers at the root of the shorter one until the means
-are within 10 ps. These figures and the hold-buffer shares are measured by
-the project's own scripts.
+Each functional domain has one tree of its own, built by the flow's script
+from the sinks' locations. The tree starts at the domain's idb_clock_mux
+and has a root buffer, trunk levels of buffers at the centroids of their
+clusters, and one leaf level, where every leaf driver is either a buffer or
+a clock gate beside its own cluster of sinks. No clock gate has a subtree or
+a balancing chain below it. The sinks of each domain are given below (legal
+placement of run r09's netlist).
+
+========  ======  ==========  ===========  ===========  ================  ==============
+Domain    Sinks   Free sinks  Gated sinks  Clock gates  Spread (um)       Centroid (um)
+========  ======  ==========  ===========  ===========  ================  ==============
+core_clk  30,570  10,799      19,771       1,757        317 x 226         166.7, 146.3
+ilkn_clk  602     596         6            1            81 x 90           9.7, 98.8
+apb_clk   97      49          48           1            156 x 215         142.8, 103.4
+========  ======  ==========  ===========  ===========  ================  ==============
+
+The free core sinks include the 12 RAM clock pins. Of the 1,757 core clock
+gates, 1,690 load 24 sinks or fewer (median 6), and the largest loads 580.
+The APB gate loads 48 registers spread over most of the core.
+
+Root point. The three clock muxes and the scan_clk gate that feeds them
+stand together, fixed before global placement, at the point where the wires
+from the core_clk port (east edge) and the ilkn_clk port (west edge) are
+equally long: x = 160.7 um, y = 108.3 um. Both wires are 180 um, so the two
+clocks reach their muxes alike in func mode, and the core sinks' bounding
+box is centred 7 um away. The apb_clk port is 123 um away and the scan_clk
+port buffer 92 um. Each port wire is part of the insertion delay and is
+split by BUFx12f repeaters at most 100 um apart, the first at the port, so
+that the port driver (BUFx4, LVT) sees a short wire.
+
+Leaf size. The clock-pin slew limit is 60 ps at TT. A leaf of 24 SDFH clock
+pins (0.46 fF each) with about 8 fF of wire loads 19 fF, where the SLVT
+ICGx4 gives 36 ps and BUFx4 37 ps of output slew at TT, which leaves about
+20 ps for the wire and the input slew. A leaf therefore holds at most 24
+sinks within 24 um of width plus height. A clock gate whose sinks do not
+fit one leaf is cloned by location with the same enable and test enable,
+and each clone drives one cluster. A gate is sized by its cluster so that
+a small one is about as slow at SS as a full one: ICGx1 for up to 8 sinks
+(36 ps at 6 fF), ICGx2 for up to 16 and ICGx4 for up to 24 (39 ps at
+19 fF). Each RAM clock pin loads 25 fF and has a BUFx6f of its own beside
+it, at the leaf level.
+
+Levels. The leaf drivers of a domain are clustered again by location for
+each trunk level, with a buffer at each cluster's centroid, until at most
+four nodes remain for the root buffer, which stands at their centroid and
+is fed from the mux by a repeated wire. Trunk nets of 100 um clusters and
+wider, the root and port branches take a routing rule of double width and
+spacing. The levels and the counts that the build gives are these.
+
+==========  ==========  ======  ============  ========  ========  ========
+Level       Cell        Fanout  Span (um)     core_clk  ilkn_clk  apb_clk
+==========  ==========  ======  ============  ========  ========  ========
+Leaf        ICGx1-4,    24      24            3,231     32        30
+            BUFx4/x6f
+1           BUFx12f     12      50            277       5         13
+2           BUFx16f     10      120           28        2         6
+3           BUFx16f     4       200           7         -         3
+4           BUFx16f     4       400           2         -         -
+Root        BUFx24      4       -             1         1         1
+==========  ==========  ======  ============  ========  ========  ========
+
+Expected delay. At SS each trunk stage takes 30 to 36 ps of cell delay
+plus 5 to 30 ps of wire, the leaf about 40 ps, the mux 27 ps and a port
+branch of 180 um about 85 ps, which makes about 480 ps from the core_clk
+port to the latest register on the placement estimate. The insertion limit
+of 350 ps is therefore not met by this structure. Skew comes from the
+spread of the leaf delays (about 15 ps at SS with the gate sizes above) and
+from the unequal wire lengths of each level, largest at the top, where the
+branches run 60 to 150 um.
+
+Clock wire RC. The global router puts clock wires on M2 to M5 (97% of the
+clock guides' length in run r09, leaves on M2 and M3 above all, although
+the router's clock range is M4 to M7), so the flow estimates clock wires at
+the mean RC of M2 to M5 (30.5 ohm/um), not at M5 alone (19.3 ohm/um).
+
+Balance. The trees of the three domains differ in depth, and the shorter
+ones get BUFx4 delay buffers between their mux and their root buffer until
+their mean register latency, counted from the mux, is within about 10 ps
+of the core tree's. This delay sits after the mux, so it serves both modes.
+In func mode the equal port wires then give equal means for core_clk and
+ilkn_clk, and in shift mode scan_clk reaches all three trees from the same
+gate at the root point, so every domain's mean arrival is the same to within
+the balance step.
+
+Shift mode. scan_clk passes its port buffer, one repeater, the scan gate and
+each mux, so that shift-mode arrivals exceed func-mode ones by the
+difference between this branch and the functional port branches, about
+35 ps. Lockup latches stay where a chain changes domain, and the chains are
+not reordered by tree.
+
+Hold. With the core and ilkn means within 50 ps and skew near the 80 ps
+limit, the crossing class needs little padding, and the port class is set
+by the port registers' offset from the mean (at most 50 ps for core_clk).
+The scan class needs the most, because chain neighbours often hang on
+different leaves, whose arrivals can differ by up to the skew. The scan
+class's planned 1.5% of section 8.10 is therefore exceeded by the scan-input
+delay cells alone (2.68% at the tree stage of run r13), while the total of
+both hold-repair steps, 4.5%, stays under the 10% limit.
+
+The figures of the built trees are in the run record of run r13 and are
+measured by the project's clock tree check.
 
 9.6 Scan
 ========

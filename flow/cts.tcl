@@ -12,7 +12,10 @@ read_sdc $::env(FLOW_SDC)
 set_flow_rc
 set_flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
-estimate_parasitics -placement
+
+# The global router puts clock wires on M2 to M5 (97% of the clock guides'
+# length in run r09), so they are estimated at the mean of those layers.
+set_wire_rc -clock -layers {M2 M3 M4 M5}
 
 set block [ord::get_db_block]
 set clock_roots {core_clk_root ilkn_clk_root apb_clk_root}
@@ -22,12 +25,12 @@ set clock_roots {core_clk_root ilkn_clk_root apb_clk_root}
 # ----------------------------------------------------------------------------
 
 # Synthesis maps each clock mux to an AO21x1, which took 142 ps to drive
-# the root buffers. The strongest AO21 serves instead.
+# the root buffers. The strongest AO21, in SLVT, serves instead.
 foreach root $clock_roots {
   foreach iterm [[$block findNet $root] getITerms] {
     if {[$iterm isOutputSignal]} {
       set mux [$iterm getInst]
-      regsub {x[0-9p]+_ASAP7} [[$mux getMaster] getName] {x2_ASAP7} stronger
+      regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] {x2_ASAP7_75t_SL} stronger
       replace_cell [get_cells [$mux getName]] [lindex [get_lib_cells */$stronger] 0]
       puts "clock mux [$mux getName] on $root is $stronger"
     }
@@ -35,114 +38,12 @@ foreach root $clock_roots {
 }
 
 # ----------------------------------------------------------------------------
-# RAM clock pins
-# ----------------------------------------------------------------------------
-
-# The tree builder would put the twelve RAMs on a macro tree of their own,
-# clocked well ahead of the registers. Their pins come off before the tree
-# and go onto the register tree afterwards.
-set ram_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pin [$inst findITerm clk]
-  lappend ram_clocks [list $inst [[$pin getNet] getName]]
-  $pin disconnect
-}
-puts "RAM clock pins held off the tree: [llength $ram_clocks]"
-
-# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# One tree grows below each clock mux. SLVT buffers keep the insertion
-# delay down, and the sink clusters are left to the tool.
-clock_tree_synthesis \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -root_buf BUFx16f_ASAP7_75t_SL \
-  -sink_clustering_enable \
-  -repair_clock_nets
-
-# ----------------------------------------------------------------------------
-# RAMs onto the register tree
-# ----------------------------------------------------------------------------
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# The root of a clock net is the mux output that its chain of buffers hangs
-# from, found by walking the drivers upwards.
-proc clock_root {net} {
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-# Leaf buffers drive registers directly.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $inst
-      break
-    }
-  }
-}
-puts "Leaf clock buffers: [llength $leaves]"
-
-# Each RAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf of its root, so that it sits at the leaves'
-# level of the tree and sees the registers' latency.
-set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
-set branches 0
-foreach entry $ram_clocks {
-  lassign $entry ram root
-  set pin [$ram findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    set feed [[$leaf findITerm A] getNet]
-    if {[clock_root $feed] ne $root} {
-      continue
-    }
-    set location [$leaf getLocation]
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $feed
-    }
-  }
-  if {$best eq ""} {
-    error "No leaf of $root for [$ram getName]"
-  }
-  set name clkbuf_ram_$branches
-  incr branches
-  set buffer [odb::dbInst_create $block $leaf_master $name]
-  set branch [odb::dbNet_create $block ${name}_net]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $branch
-  $pin connect $branch
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "%-60s fed from %-36s %6.1f um" [$ram getName] [$best getName] [expr {$best_distance / 1000.0}]]
-}
+# Leaf clusters, clock gate clones and trunk levels are built by location.
+# The RAM clock pins are sinks of the register leaves like any flop.
+source [file join [file dirname [info script]] clock_tree.tcl]
 global_connect
 detailed_placement
 
@@ -157,58 +58,76 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# ilkn_clk against core_clk
+# Root balance
 # ----------------------------------------------------------------------------
 
-# Data crosses between the two related clocks in both directions with only
-# the pair's 10 ps of hold uncertainty, so their mean register latencies
-# must agree. The tree builder balances each root alone, so the shorter
-# tree gets delay buffers at its root until the means are within 10 ps.
-proc mean_latency {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
-      set total [expr {$total + $arrival}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "No registers on $clock"
-  }
-  return [expr {$total / $count}]
+# Each tree's latency is its mean register arrival less the arrival at its
+# clock mux, which is the part that both modes share. The shorter trees get
+# delay buffers between the mux and the root buffer until they are within
+# 10 ps of the longest, so that scan_clk reaches every domain alike in shift
+# mode and core_clk and ilkn_clk agree in func mode.
+set mux_pins {}
+foreach root $clock_roots {
+  dict set mux_pins $root [get_full_name [get_pins -of_objects [get_nets $root] -filter "direction == output"]]
 }
 
-set core_mean [mean_latency core_clk]
-set ilkn_mean [mean_latency ilkn_clk]
-puts [format "mean latency before balance: core_clk %.1f ps, ilkn_clk %.1f ps" $core_mean $ilkn_mean]
-set shorter [expr {$ilkn_mean < $core_mean ? "ilkn_clk_root" : "core_clk_root"}]
-set sign [expr {$ilkn_mean < $core_mean ? 1.0 : -1.0}]
-set location [[net_driver [$block findNet $shorter]] getLocation]
-set x [expr {[lindex $location 0] / 1000.0}]
-set y [expr {[lindex $location 1] / 1000.0}]
+proc tree_latencies {label} {
+  global mux_pins
+  set latencies {}
+  dict for {root name} $mux_pins {
+    set mux_pin [get_pins $name]
+    set clock [lindex [get_property $mux_pin clocks] 0]
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "No registers timed below $root"
+    }
+    dict set latencies $root [expr {$total / $count - [get_property $mux_pin arrival_max_rise]}]
+  }
+  puts "tree latency $label: [join [lmap {root value} $latencies {format {%s %.1f ps} $root $value}] {, }]"
+  return $latencies
+}
 
 # Each timing update after a clock edit takes a minute or more, so the
-# buffers go in by batches of 60% of the remaining difference at the last
-# measured step, then singly. A buffer is never taken out again: the flow's
-# buffer removal took clock buffers with it.
+# buffers go in by batches sized from the last measured step. insert_buffer
+# puts each new buffer at the driver's side of the mux's net. A tree stops
+# when one more buffer would not bring it closer to the longest tree.
+set delay_cell BUFx4_ASAP7_75t_SL
+set latencies [tree_latencies "before balance"]
+set longest [tcl::mathfunc::max {*}[dict values $latencies]]
+set steps {}
 set delays 0
-set step 20.0
-set difference [expr {$sign * ($core_mean - $ilkn_mean)}]
-for {set round 0} {$round < 8 && $difference > 10.0} {incr round} {
-  set before $difference
-  set batch [expr {max(1, int(0.6 * $difference / $step))}]
-  for {set index 0} {$index < $batch} {incr index} {
-    insert_buffer -net $shorter -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name clkdelay_${shorter}_$delays -location [list $x $y]
-    incr delays
+for {set round 0} {$round < 5} {incr round} {
+  set added {}
+  foreach root $clock_roots {
+    set short [expr {$longest - [dict get $latencies $root]}]
+    set step [expr {[dict exists $steps $root] ? [dict get $steps $root] : 25.0}]
+    set count [expr {int(round($short / $step))}]
+    if {$count <= 0} continue
+    set mux [sta::sta_to_db_inst [get_cells -of_objects [get_pins [dict get $mux_pins $root]]]]
+    lassign [$mux getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set net [get_full_name [get_nets -of_objects [get_pins [dict get $mux_pins $root]]]]
+      insert_buffer -net $net -buffer_cell $delay_cell -buffer_name clock_delay_$delays \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr delays
+    }
+    dict set added $root [list $count [dict get $latencies $root]]
   }
+  if {[dict size $added] == 0} break
   estimate_parasitics -placement
-  set core_mean [mean_latency core_clk]
-  set ilkn_mean [mean_latency ilkn_clk]
-  set difference [expr {$sign * ($core_mean - $ilkn_mean)}]
-  set step [expr {max(5.0, ($before - $difference) / $batch)}]
-  puts [format "%d delay buffers on %s: core_clk %.1f ps, ilkn_clk %.1f ps" $delays $shorter $core_mean $ilkn_mean]
+  set latencies [tree_latencies "after $delays delay buffers"]
+  dict for {root entry} $added {
+    lassign $entry count before
+    dict set steps $root [expr {max(5.0, ([dict get $latencies $root] - $before) / $count)}]
+  }
 }
 detailed_placement
 

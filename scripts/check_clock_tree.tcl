@@ -1,16 +1,21 @@
 # ============================================================================
-# check_clock_tree.tcl: skew and insertion delay of the clock trees
+# check_clock_tree.tcl: skew, insertion, port registers and clock-pin slew
 # ============================================================================
 
 # Usage: CHECK_ODB=build/flow/6_final.odb openroad -exit scripts/check_clock_tree.tcl
 #        (FLOW_BUILD, FLOW_HOME and SIGNOFF_SDC_TCL set as for the flow,
-#        SPEF optional, CHECK_MODE=func or shift for one mode alone)
+#        SPEF optional, CHECK_MODE=func or shift and CHECK_CORNER=slow or
+#        typical for one session alone)
 
 set skew_limit      80.0
 set insertion_limit 350.0
 set pair_limit      50.0
+set port_share      0.05
+set port_floor      30.0
+set slew_limit      60.0
 set domains         {core_clk ilkn_clk apb_clk}
 set modes           {func shift}
+set corners         {slow typical}
 
 foreach name {CHECK_ODB FLOW_BUILD FLOW_HOME SIGNOFF_SDC_TCL} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -24,39 +29,46 @@ if {![file readable $::env(CHECK_ODB)]} {
 }
 
 # ----------------------------------------------------------------------------
-# Both modes
+# Both modes, both corners
 # ----------------------------------------------------------------------------
 
 # The two SDCs cannot share one timing session, because neither the case
 # analysis nor the referenced input delays can be undone. Each mode runs in
-# a session of its own.
+# a session of its own at SS for the tree figures and at TT for the
+# clock-pin slew.
 if {![info exists ::env(CHECK_MODE)]} {
   set failed 0
+  set sessions 0
   foreach mode $modes {
-    set ::env(CHECK_MODE) $mode
-    set status [catch {exec [info nameofexecutable] -no_init -exit -threads [ord::thread_count] \
-                         [info script] 2>@1} output]
-    set lines [lsearch -all -inline -not -exact [split $output "\n"] "child process exited abnormally"]
-    set first [lsearch -regexp $lines {^mode }]
-    if {$first < 0} {
-      set first [expr {max(0, [llength $lines] - 20)}]
-    }
-    puts [join [lrange $lines $first end] "\n"]
-    if {$status != 0 || ![regexp -line {^check_clock_tree: PASS} $output]} {
-      incr failed
+    foreach corner $corners {
+      set ::env(CHECK_MODE) $mode
+      set ::env(CHECK_CORNER) $corner
+      incr sessions
+      set status [catch {exec [info nameofexecutable] -no_init -exit -threads [ord::thread_count] \
+                           [info script] 2>@1} output]
+      set lines [lsearch -all -inline -not -exact [split $output "\n"] "child process exited abnormally"]
+      set first [lsearch -regexp $lines {^mode }]
+      if {$first < 0} {
+        set first [expr {max(0, [llength $lines] - 20)}]
+      }
+      puts [join [lrange $lines $first end] "\n"]
+      if {$status != 0 || ![regexp -line {^check_clock_tree: PASS} $output]} {
+        incr failed
+      }
     }
   }
   if {$failed > 0} {
-    puts "check_clock_tree: FAIL in $failed of [llength $modes] modes"
+    puts "check_clock_tree: FAIL in $failed of $sessions sessions"
     exit 1
   }
-  puts "check_clock_tree: PASS in [join $modes { and }]"
+  puts "check_clock_tree: PASS in [join $modes { and }] at [join $corners { and }]"
   exit 0
 }
 
 set mode $::env(CHECK_MODE)
-if {$mode ni $modes} {
-  puts "check_clock_tree: FAIL, unknown mode $mode"
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+if {$mode ni $modes || $corner ni $corners} {
+  puts "check_clock_tree: FAIL, unknown mode $mode or corner $corner"
   exit 1
 }
 
@@ -64,8 +76,23 @@ if {$mode ni $modes} {
 # Views and parasitics
 # ----------------------------------------------------------------------------
 
+# The flow's views are SS alone. For TT the flow's file sets up nothing but
+# its procedures and names, and the same releases are read at TT.
+if {$corner eq "typical"} {
+  set flow_corners {}
+}
 source [file join [file dirname [info script]] .. flow load.tcl]
 source [file join [file dirname [info script]] check_parasitics.tcl]
+if {$corner eq "typical"} {
+  foreach flavour {LVT RVT SLVT} {
+    foreach {group release} $library_releases {
+      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_TT_nldm_${release}.lib*]
+    }
+  }
+  foreach macro $macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+}
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -75,6 +102,10 @@ set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 set_flow_rc
+
+# As in the clock stage, clock wires are estimated on the layers that the
+# global router gives them, M2 to M5. A routed database is extracted.
+set_wire_rc -clock -layers {M2 M3 M4 M5}
 
 set parasitics [load_check_parasitics]
 
@@ -146,10 +177,11 @@ foreach domain $domains {
 #
 # With scan_en held at 1, OpenSTA takes the kit clock gate's conditional arc,
 # which has a falling delay only, so no rising edge passes the gate in shift
-# mode. The registers behind a gate are then measured on the falling edge and
-# counted in a note.
-proc latency {pin clock parity} {
-  foreach edge {rise fall} {
+# mode. Every register of that mode is then measured on the falling edge, so
+# that gated and free registers are compared on the same edge, and the count
+# of gated ones is given in a note.
+proc latency {pin clock parity edges} {
+  foreach edge $edges {
     set arrival [get_property $pin arrival_max_$edge]
     if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
       set source [lindex {rise fall rise} [expr {$parity + ($edge eq "fall")}]]
@@ -159,22 +191,30 @@ proc latency {pin clock parity} {
   return {}
 }
 
-set latencies {}
-set unclocked {}
 set falling 0
-foreach sink $sinks {
-  lassign $sink domain name parity
-  set pin [get_pins $name]
-  set clocks [get_property $pin clocks]
-  set measured [expr {[llength $clocks] ? [latency $pin [lindex $clocks 0] $parity] : {}}]
-  if {[llength $measured] == 0} {
-    lappend unclocked $name
-    continue
+foreach edges {{rise fall} fall} {
+  set latencies {}
+  set by_clock {}
+  set sink_clock {}
+  set unclocked {}
+  foreach sink $sinks {
+    lassign $sink domain name parity
+    set pin [get_pins $name]
+    set clocks [get_property $pin clocks]
+    set measured [expr {[llength $clocks] ? [latency $pin [lindex $clocks 0] $parity $edges] : {}}]
+    if {[llength $measured] == 0} {
+      lappend unclocked $name
+      continue
+    }
+    if {[lindex $measured 1] eq "fall" && $edges ne "fall"} {
+      incr falling
+    }
+    dict lappend latencies $domain [list [lindex $measured 0] $name]
+    set clock [get_name [lindex $clocks 0]]
+    dict lappend by_clock $clock [lindex $measured 0]
+    dict set sink_clock $name [list $clock [lindex $measured 0]]
   }
-  if {[lindex $measured 1] eq "fall"} {
-    incr falling
-  }
-  dict lappend latencies $domain [list [lindex $measured 0] $name]
+  if {$falling == 0} break
 }
 
 set failures 0
@@ -184,12 +224,57 @@ proc fail {message} {
   incr failures
 }
 
-puts "mode $mode, corner SS, $parasitics, propagated clocks"
+puts "mode $mode, corner [dict get {slow SS typical TT} $corner], $parasitics, propagated clocks"
 if {$falling > 0} {
-  puts "note: $falling registers see no rising clock edge and are measured on the falling one"
+  puts "note: $falling registers see no rising clock edge, so every register is measured on the falling one"
 }
 if {[llength $unclocked] > 0} {
   fail "[llength $unclocked] register clock pins have no clock arrival, the first [lindex $unclocked 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew at TT
+# ----------------------------------------------------------------------------
+
+# The TT session judges the slew at every register and RAM clock pin alone.
+if {$corner eq "typical"} {
+  puts [format "%-10s %9s %8s %6s  %s" domain pins max_ps over worst]
+  foreach domain $domains {
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    set over 0
+    foreach sink [concat $sinks $rams] {
+      lassign $sink sink_domain name
+      if {$sink_domain ne $domain} continue
+      set slew [get_property [get_pins $name] slew_max]
+      if {![string is double -strict $slew]} {
+        fail "no slew at $name"
+        continue
+      }
+      incr count
+      if {$slew > $slew_limit} {
+        incr over
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+    }
+    puts [format "%-10s %9d %8.1f %6d  %s" $domain $count $worst $over $worst_pin]
+    if {$count == 0} {
+      fail "$domain has no clock pin with a slew"
+    }
+    if {$over > 0} {
+      fail [format "%s: %d clock pins over %.0f ps at TT, worst %.1f ps" $domain $over $slew_limit $worst]
+    }
+  }
+  if {$failures > 0} {
+    puts "check_clock_tree: FAIL in $mode at TT, $failures failures"
+    exit 1
+  }
+  puts "check_clock_tree: PASS in $mode at TT"
+  exit 0
 }
 
 # ----------------------------------------------------------------------------
@@ -237,7 +322,7 @@ foreach ram $rams {
   lassign $ram domain name parity
   set pin [get_pins $name]
   set clocks [get_property $pin clocks]
-  set measured [expr {[llength $clocks] ? [latency $pin [lindex $clocks 0] $parity] : {}}]
+  set measured [expr {[llength $clocks] ? [latency $pin [lindex $clocks 0] $parity $edges] : {}}]
   if {[llength $measured] == 0} continue
   puts [format "macro %-8s %8.1f %s" $domain [lindex $measured 0] $name]
 }
@@ -257,11 +342,107 @@ if {[dict exists $means core_clk] && [dict exists $means ilkn_clk]} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of their clock, so every register
+# that launches to an output or captures from an input must lie within 5% of
+# that clock's period (at least 30 ps) of the mean. Clock, reset and mode
+# inputs have no budget of this kind.
+set clock_means {}
+dict for {clock values} $by_clock {
+  dict set clock_means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set registers {}
+dict for {name entry} $sink_clock {
+  dict set registers [string range $name 0 [expr {[string last / $name] - 1}]] $name
+}
+set port_pins {}
+
+# Forward from the inputs through combinational cells to the first register
+set front {}
+foreach port [all_inputs] {
+  if {![regexp {_clk$|_rst_n$|^scan_mode$|^scan_en$} [get_name $port]]} {
+    lappend front [[$block findBTerm [get_name $port]] getNet]
+  }
+}
+set visited {}
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getSigType] eq "CLOCK"} continue
+      set inst [$load getInst]
+      set name [$inst getName]
+      if {[dict exists $registers $name]} {
+        dict set port_pins [dict get $registers $name] 1
+        continue
+      }
+      if {[dict exists $visited $name] || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+      dict set visited $name 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set front $next
+}
+
+# Backward from the outputs to the last register
+set front [lmap port [all_outputs] {[$block findBTerm [get_name $port]] getNet}]
+set visited {}
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      set name [$inst getName]
+      if {[dict exists $registers $name]} {
+        dict set port_pins [dict get $registers $name] 1
+        continue
+      }
+      if {[dict exists $visited $name] || [[$inst getMaster] isBlock]} continue
+      dict set visited $name 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+  }
+  set front $next
+}
+if {[dict size $port_pins] == 0} {
+  fail "no register on a port path"
+}
+set spread {}
+foreach name [dict keys $port_pins] {
+  lassign [dict get $sink_clock $name] clock value
+  set offset [expr {$value - [dict get $clock_means $clock]}]
+  if {![dict exists $spread $clock] || abs($offset) > abs([lindex [dict get $spread $clock] 0])} {
+    dict set spread $clock [list $offset $name]
+  }
+  dict incr port_counts $clock
+}
+dict for {clock entry} $spread {
+  lassign $entry offset name
+  set limit [expr {max($port_floor, $port_share * [get_property [get_clocks $clock] period])}]
+  puts [format "port %-9s %6d registers, worst %+.1f ps from the mean (limit %.0f) %s" \
+          $clock [dict get $port_counts $clock] $offset $limit $name]
+  if {abs($offset) > $limit} {
+    fail [format "%s port register %s lies %.1f ps from the mean, over %.0f ps" $clock $name $offset $limit]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
 if {$failures > 0} {
-  puts "check_clock_tree: FAIL in $mode, $failures failures"
+  puts "check_clock_tree: FAIL in $mode at SS, $failures failures"
   exit 1
 }
-puts "check_clock_tree: PASS in $mode"
+puts "check_clock_tree: PASS in $mode at SS"
