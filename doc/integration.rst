@@ -85,13 +85,15 @@ packet is dropped and counted in DROP_NODESC.
 ========================
 
 The AXI master uses 7-bit write IDs and 6-bit read IDs. The interconnect must
-accept up to TRACKER_DEPTH + TRACKER_TURNAROUND outstanding payload writes,
-as many completion writes and 64 reads, with responses in order on each ID.
+accept up to TRACKER_DEPTH + TRACKER_TURNAROUND outstanding payload writes
+(24 at the default depth of 16), as many completion writes and 64 reads,
+with responses in order on each ID.
 Writes are non-bufferable (AWCACHE 0), so the B response must come from the
 final destination. Line rate holds for a write-response latency of up to
-8 ns x TRACKER_DEPTH (plan, section 8.5), and for a descriptor read latency
-of about 1 us when traffic is spread over all channels (plan, section 8.7). TRACKER_DEPTH is set when the block is
-built and is fixed in the delivered views.
+8 ns x TRACKER_DEPTH, which is 128 ns at the default depth (plan, section
+8.5), and for a descriptor read latency of about 1 us when traffic is spread
+over all channels (plan, section 8.7). TRACKER_DEPTH is set when the block
+is built, from 16 to 48, and is fixed in the delivered views.
 
 =============
 5 Pin sides

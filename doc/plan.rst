@@ -621,7 +621,7 @@ packets in 64-byte-aligned buffers) needs at most 5 beats in 8.
 
 The tracker holds TRACKER_DEPTH + TRACKER_TURNAROUND payload entries and a
 completion pool of the same capacity. TRACKER_DEPTH is a parameter of
-mainsheet_idb (default 32, accepted range 16 to 48) and the block's area
+mainsheet_idb (default 16, accepted range 16 to 48) and the block's area
 lever. TRACKER_TURNAROUND covers the B-to-AW turnaround and is fixed in the
 design at 8.
 
@@ -635,15 +635,16 @@ write leaves every 8 ns, so (L + K) / 8 entries are in use. With
 L = 8 ns x TRACKER_DEPTH this is TRACKER_DEPTH + 2. The arrivals of 64
 interleaved channels bunch, so the pool keeps 8 entries beyond
 TRACKER_DEPTH. With 8 the bench runs workload, workload_small and unaligned
-all measured 256 Gb/s, and with 4 the unaligned run fell to 238.9 Gb/s. A pool of TRACKER_DEPTH alone, with entries reusable one cycle after
-their response, would carry 256 x 8D / (8D + 1) Gb/s, which is 255 Gb/s at
-D = 32.
+all measured 256 Gb/s at the default depth (run r11), as they did at depth
+32 (run r09). With 4 at depth 32 the unaligned run fell to 238.9 Gb/s. A pool of
+TRACKER_DEPTH alone, with entries reusable one cycle after their response,
+would carry 256 x 8D / (8D + 1) Gb/s, which is 254 Gb/s at D = 16.
 
 At coalescing count 1 every packet also makes one completion write, which
 holds a completion entry for the same time. For 256-byte packets that is
 one completion per 8 ns, the same demand as the payload, so the completion
-pool has the payload pool's capacity. A pool of 8 entries would carry
-8 x 256 bytes per 256 ns, which is 64 Gb/s.
+pool has the payload pool's capacity. At the default depth a pool of 8
+entries would carry 8 x 256 bytes per 128 ns, which is 128 Gb/s.
 
 The latency covered at line rate with 256-byte writes is given below for the
 accepted depths.
@@ -901,11 +902,103 @@ lower part of the east edge route over the descriptor pair on M6.
 9.4 Power
 =========
 
-M1 and M2 follow the standard-cell rails. M5 and M6 carry straps over the
-logic and over the RAMs, which tie to their M4 pins. M8 and M9 form the mesh
-that carries the block's supply pins. Signals use M1 to M7. The static drop
-limit is 2% per rail, computed with 3 mW for each 256x128, 1.5 mW for the
-64x256 and 0.4 mW for the 64x28.
+The grid is fed from the chip's flip-chip bump array on M9 and reaches the
+standard-cell rails through straps on every layer from M9 down to M5 and via
+stacks from M5 to M2. M8 and M9 carry power only, and signals route on M2 to
+M7. The static drop limit is 2% per rail, which at the typical corner
+(0.70 V), where the sign-off computes the drop, is 14.0 mV on each rail.
+
+The workload draws 132.1 mW (sign-off power check, run r09), or 188.7 mA,
+which is 2.63 uA/um2 over the core of 71,842 um2. The RAMs count with their
+Liberty power (2.8 mW each) plus 3 mW for each 256x128, 1.5 mW for the 64x256
+and 0.4 mW for the 64x28. The 64x28 thus draws 4.6 mA over 88 um2, twenty
+times the mean density, and the feedthrough logic in the west half reaches
+about twice the mean.
+
+The kit's technology LEF states no sheet resistance. The grid is therefore
+sized with the platform's set_layer_rc values taken at each layer's minimum
+width, which the sign-off also uses: 1.268, 0.832, 0.654, 0.487, 0.463,
+0.380 and 0.401 ohm/sq for M1 to M7, and 17.2, 11.8, 8.2 and 6.3 ohm per cut
+for V1 to V3, V4 and V5, V6 and V7, and V8. The platform gives M8, M9 and
+V9 no resistance, so they take the values of M7 and V8.
+
+The budget below splits the 14.0 mV over the path from a bump to the M1
+rail. Each estimate is the drop at the mean density for the structure as
+built, and each must stay within its budget at twice that density.
+
+============================  =======================================  ==============  ==============
+Part of the path              Design                                   Budget (mV)     Estimate (mV)
+============================  =======================================  ==============  ==============
+Bump to M9 and M8 mesh        2.0 um at 6.0 um, 1.20 ohm/sq per net    4.0             1.6
+M7 straps                     0.288 um at 5.4 um                       1.0             0.1
+M6 and M5 straps              0.288 um at 5.4 um, 0.216 um at 10.8 um  2.0             0.3
+Vias V2 to V7                 6, 4 and 1 cuts in each M2 to M5 stack   3.0             0.9
+M2 and M1 rails               0.018 um, joined, tapped every 10.8 um   2.0             0.6
+Margin                                                                 2.0
+Total                                                                  14.0            3.5
+============================  =======================================  ==============  ==============
+
+The mesh estimate takes each bump as a 16 um pad that feeds a 50 um cell of
+the M8 and M9 sheet. The strap estimates take a strap fed at both ends by
+the layer above, and the via estimate the current of one crossing through
+its cuts. The drop itself is measured by the flow's check below.
+
+M5 stands at twice the pitch of M6 and M7, so that the M2 to M5 via stacks
+are half as many as at 5.4 um (8,618 per net). Each stack blocks M3 over its
+0.198 um landing pad and the M4 track next to its rail. The share of each
+layer's tracks that the grid takes over the logic is given below.
+
+=======  ======================================  ===========
+Layer    Power shapes                            Track share
+=======  ======================================  ===========
+M2       Follow-pin rails of the cell rows       13%
+M3       Via stack pads, 2 per 10.8 um           4.3%
+M4       Via stack pads at the rails             1%
+M5       Straps, 2 per 10.8 um                   4.9%
+M6       Straps, 2 per 5.4 um                    13.0%
+M7       Straps, 2 per 5.4 um                    13.0%
+M8, M9   Mesh                                    67%
+=======  ======================================  ===========
+
+Every RAM supply pin is a set of M4 bars across the macro. Each RAM has a
+grid of its own, whose M5 straps run from 0.3 um inside one end of the bars
+to 0.3 um inside the other, so that the bars of both nets are fed from both
+ends. M6 straps join the M5 straps to the core's M7. The 64x28 has straps
+at about half the pitch and M7 straps of its own.
+
+=================  ==================  ==================  ==================
+Macro              M5 per net          M6 per net          M7 per net
+=================  ==================  ==================  ==================
+fakeram_256x128    4 at 5.229 um       17 at 5.185 um      core grid
+fakeram7_64x256    7 at 5.369 um       10 at 5.085 um      core grid
+fakeram7_64x28     7 at 2.266 um       3 at 2.484 um       7 at 2.266 um
+=================  ==================  ==================  ==================
+
+The feed points are the bumps of the chip's array, which has a 50 um pitch
+on each rail with every VSS bump 25 um from the VDD bumps in x and in y.
+The array continues over the block's edges, so every bump whose 16 um pad
+covers part of the block feeds it, at three points 8 um apart on each M9
+strap of its net under the pad. With a VDD bump at the block's origin this
+gives 247 VDD and 252 VSS points. The block may sit anywhere under the
+array. The worst placement for a rail puts its nearest bumps 42 um from two
+edges, with the array moved by (29.5, 39) um for VDD and by (4.5, 14) um for
+VSS.
+
+The flow checks the drop on the placed database (make check-ir) with the
+workload's power from the sign-off power check, the RAM powers above, the
+same resistances and the feed points of the sign-off configuration, and
+fails when either rail drops more than 2%. Its results on r09's placed
+cells with this grid (run r12) are given below for the array at the block's
+origin and at the worst placement of each rail. r09's grid read 6.13% on
+VDD and 6.10% on VSS in the same check.
+
+=================================  ====================  ====================
+Bump array                         VDD                   VSS
+=================================  ====================  ====================
+VDD bump at the block's origin     9.4 mV, 1.34%         8.2 mV, 1.18%
+Moved by (29.5, 39) um             9.7 mV, 1.39%         8.8 mV, 1.26%
+Moved by (4.5, 14) um              9.7 mV, 1.39%         9.1 mV, 1.31%
+=================================  ====================  ====================
 
 9.5 Clock trees
 ===============
