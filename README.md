@@ -126,23 +126,26 @@ modules and 20 of 20 in control logic caught.
   147,000).
 - Known bench weaknesses: inputs that the bench drives on the clock edge
   meet the DUT's clock through the clock mux in the same time step, and
-  4 of the 30 mutants over all modules survive (the check's bar of 85% is
+  3 of the 30 mutants over all modules survive (the check's bar of 85% is
   met). They are listed below.
 
 ### Surviving mutants
 
-Four mutants of the sign-off draw survive the bench (run with
-`signoff run --only bench,mutants` on commit 3f9a1e5, 26 of 30 caught).
-With the bench's seed, the output ports of mutants 11, 25 and 31 match the
-unmutated design cycle for cycle in all twelve runs; mutant 20 changes the
-traffic of four runs, and every check still passes. No test was added,
-since each difference lies outside what the specification requires, and
-each stays a listed miss. The table gives the change and the reason.
+Three mutants of the sign-off draw survive the bench (run with
+`signoff run --only bench,coverage,mutants` on commit 6bf59f2, 27 of 30
+caught and 20 of 20 in control logic). On commit 3f9a1e5, with the bench's
+seed, the output ports of mutants 11, 25 and 31 matched the unmutated
+design cycle for cycle in all twelve runs, which was not repeated after
+the bench's new phase. No test was added for them, since each difference lies
+outside what the specification requires, and each stays a listed miss.
+The table gives the change and the reason. Mutant 20 (`rotate_mask[41]`
+computed as `40 > pick_chan`) survived on commit 3f9a1e5 and is now caught
+by the service-order check of run workload_small, which tests the write
+engine's channel order as the interface document states it.
 
 | Mutant | Change | Why no port-level test catches it |
 |---|---|---|
 | 11 | SE of the ingress capture clock gate stuck at 1 | The capture register then loads on every core edge. With the edge-aligned 2:1 clocks, the only extra load before the aligner reads a word falls on the ilkn edge where rx_data changes and reloads the same word; other extra loads are never read. |
-| 20 | `rotate_mask[41]` computed as `40 > pick_chan` | Channel 41 may wait one more round after channel 40 is served. The order between channels is free and no wait bound is specified, so a fairness check would have no requirement to rest on. |
 | 25 | `remaining_after[c] > 4` stuck at 1 | Only the clear of a count that the next issued read overwrites is lost; a difference needs an R beat the block never asked for, which the AXI interface does not define. |
 | 31 | Reset write of the lane mask goes to row 61 instead of 53 | Row 53 keeps an old value after a core reset, but is always loaded when channel 53's next read is issued and read only for that read's beats. |
 
