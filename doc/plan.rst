@@ -1040,9 +1040,10 @@ ICGx4 gives 36 ps and BUFx4 37 ps of output slew at TT, which leaves about
 sinks within 24 um of width plus height. A clock gate whose sinks do not
 fit one leaf is cloned by location with the same enable and test enable,
 and each clone drives one cluster. A gate is sized by its cluster so that
-a small one is about as slow at SS as a full one: ICGx1 for up to 8 sinks
-(36 ps at 6 fF), ICGx2 for up to 16 and ICGx4 for up to 24 (39 ps at
-19 fF). Each RAM clock pin loads 25 fF and has a BUFx6f of its own beside
+a small one is about as slow at SS as a full one: ICGx1 for up to 4 sinks,
+ICGx2 for up to 12 and ICGx4 for up to 24 (39 ps at 19 fF). ICGx1 and
+ICGx2 give about 41 ps of slew at TT at 5.8 and 11.5 fF, which bounds their
+clusters. Each RAM clock pin loads 25 fF and has a BUFx6f of its own beside
 it, at the leaf level.
 
 Levels. The leaf drivers of a domain are clustered again by location for
@@ -1099,8 +1100,8 @@ by the port registers' offset from the mean (at most 50 ps for core_clk).
 The scan class needs the most, because chain neighbours often hang on
 different leaves, whose arrivals can differ by up to the skew. The scan
 class's planned 1.5% of section 8.10 is therefore exceeded by the scan-input
-delay cells alone (2.68% at the tree stage of run r13), while the total of
-both hold-repair steps, 4.5%, stays under the 10% limit.
+delay cells alone (2.63% at the tree stage of run r13), while the total of
+both hold-repair steps, 4.7%, stays under the 10% limit.
 
 The figures of the built trees are in the run record of run r13 and are
 measured by the project's clock tree check.

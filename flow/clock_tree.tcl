@@ -33,8 +33,8 @@ set port_repeater  BUFx12f_ASAP7_75t_SL
 # A clock gate is sized by the sinks of its cluster, up to the count on the
 # left, so that a small cluster's gate is about as slow as a full leaf.
 set leaf_gates {
-   8 ICGx1_ASAP7_75t_SL
-  16 ICGx2_ASAP7_75t_SL
+   4 ICGx1_ASAP7_75t_SL
+  12 ICGx2_ASAP7_75t_SL
   24 ICGx4_ASAP7_75t_SL
 }
 

@@ -54,10 +54,10 @@ The clock stage log shows the build:
    core_clk_root   10799 free sinks on  566 leaves, 1757 clock gates with  908 clones
    core_clk_root  level 1:  277 BUFx12f_ASAP7_75t_SL
    core_clk_root  level 4:    2 BUFx16f_ASAP7_75t_SL
-   tree latency before balance: core_clk_root 299.8 ps, ilkn_clk_root 194.7 ps, apb_clk_root 187.2 ps
-   tree latency after 9 delay buffers: core_clk_root 299.8 ps, ilkn_clk_root 291.8 ps, apb_clk_root 302.9 ps
-   Scan inputs short of hold: 11732, given a delay cell of their own: 11732
-   [INFO RSZ-0032] Inserted 4633 hold buffers.
+   tree latency before balance: core_clk_root 297.0 ps, ilkn_clk_root 194.6 ps, apb_clk_root 186.5 ps
+   tree latency after 9 delay buffers: core_clk_root 297.0 ps, ilkn_clk_root 291.7 ps, apb_clk_root 302.3 ps
+   Scan inputs short of hold: 11541, given a delay cell of their own: 11541
+   [INFO RSZ-0032] Inserted 5265 hold buffers.
 
 Results
 =======
@@ -69,12 +69,12 @@ tree stage database and for r13's.
 ========  =====  ========  ========  =============  =============  ========  ========
 Domain    Mode   Skew r09  Skew r13  Insertion r09  Insertion r13  Mean r09  Mean r13
 ========  =====  ========  ========  =============  =============  ========  ========
-core_clk  func   106.3     95.2      631.0          488.9          583.9     444.7
-ilkn_clk  func   22.5      23.6      592.1          419.4          578.8     411.0
-apb_clk   func   38.3      77.3      395.2          444.1          371.8     409.7
-core_clk  shift  130.5     101.5     807.3          528.9          749.5     478.9
-ilkn_clk  shift  24.2      22.3      872.8          463.8          858.7     455.5
-apb_clk   shift  37.5      77.4      537.5          506.1          520.8     472.9
+core_clk  func   106.3     95.2      631.0          488.9          583.9     442.0
+ilkn_clk  func   22.5      24.1      592.1          419.4          578.8     411.0
+apb_clk   func   38.3      77.3      395.2          444.1          371.8     409.1
+core_clk  shift  130.5     101.5     807.3          528.9          749.5     477.0
+ilkn_clk  shift  24.2      23.8      872.8          463.8          858.7     455.5
+apb_clk   shift  37.5      77.4      537.5          506.1          520.8     472.5
 ========  =====  ========  ========  =============  =============  ========  ========
 
 In shift mode r09's core and ilkn means were 109.1 ps apart, and its
@@ -86,24 +86,28 @@ The other figures of r13's tree stage are these.
 ==========================================  ==========================  ============
 Figure                                      r13                         Limit
 ==========================================  ==========================  ============
-core and ilkn mean insertion, func / shift  +33.7 / +23.3 ps            50 ps
-scan_clk port registers from the mean       +50.2 ps (3,025 registers)  500 ps
-core_clk port registers from the mean       -45.4 ps (2,343 registers)  50 ps
-ilkn_clk port registers from the mean       -15.3 ps (599 registers)    100 ps
-Clock-pin slew at TT, core_clk              70.4 ps, 75 pins over       60 ps
-Clock-pin slew at TT, ilkn_clk, apb_clk     34.7 ps, 39.7 ps            60 ps
-Clock tree cells                            1,897 (414.5 um2)           -
-Scan-input delay cells                      11,732 (2.68% of area)      -
-Hold buffers of hold repair                 4,633 (1.85% of area)       -
+core and ilkn mean insertion, func / shift  +31.0 / +21.5 ps            50 ps
+scan_clk port registers from the mean       +52.2 ps (3,025 registers)  500 ps
+core_clk port registers from the mean       +46.5 ps (2,343 registers)  50 ps
+ilkn_clk port registers from the mean       -15.7 ps (599 registers)    100 ps
+Clock-pin slew at TT, both modes            49.0, 34.7, 36.4 ps         60 ps
+Clock tree cells                            1,897 (417.2 um2)           -
+Scan-input delay cells                      11,541 (2.63% of area)      -
+Hold buffers of hold repair                 5,265 (2.10% of area)       -
 ==========================================  ==========================  ============
 
 At the same stage r09 had 7,172 clock tree cells (2,295 um2), 13,548
 scan-input delay cells (2.78%) and 11,360 hold buffers (4.07%). The cell
-area at the tree stage falls from 28,452 to 25,494 um2. Setup is met after
+area at the tree stage falls from 28,452 to 25,574 um2. The slew figures
+are core_clk, ilkn_clk and apb_clk in turn. Setup is met after
 the stage's repair. Before it, the worst endpoint was the enable of a clone
-of _263895_, whose 519 sinks spread over the whole core, at -1,029 ps: its
-enable net gained 400 loads, and the repair buffered it (13 buffers, 98
-resized cells).
+of _263895_, whose 519 sinks spread over the whole core, at -1,028.8 ps: its
+enable net gained 400 loads, and the repair buffered it.
+
+A first build sized clock gates as ICGx1 up to 8 sinks and ICGx2 up to 16.
+It gave the same skew and insertion, but 75 core clock pins over 60 ps at
+TT, up to 70.4 ps behind an ICGx1 with 7 sinks over 10 x 14 um. With ICGx1
+up to 4 sinks and ICGx2 up to 12 the worst pin is at 49.0 ps.
 
 What is not met or not checked
 ==============================
@@ -117,10 +121,10 @@ What is not met or not checked
   over the core, has 77.3 ps against r09's 38.3 ps.
   The earliest register hangs on a short branch near the root, the latest on
   the far end of a top-level branch.
-* 75 core clock pins are over the 60 ps slew limit at TT, up to 70.4 ps.
-* The core and ilkn means are 33.7 ps apart in func mode, within the 50 ps
-  limit but not the 15 ps planned.
-* Scan-input delay cells are still needed (11,732), since neighbouring
+* The core and ilkn means are 31.0 ps apart in func mode, within the 50 ps
+  limit but not the 15 ps planned. The core_clk port registers, at 46.5 ps
+  from the mean, have 3.5 ps left.
+* Scan-input delay cells are still needed (11,541), since neighbouring
   flops of a chain often sit on different leaves.
 * Global placement was not rerun with the clock root step, the stage was
   not followed by global routing, and nothing here was routed or extracted.
