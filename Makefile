@@ -95,7 +95,7 @@ $(HASHES)/place.sha: $(HASHES)/stitch.sha FORCE
 	$(call hash,$< flow/detail_place.tcl flow/report.tcl flow/picture.py)
 
 $(HASHES)/cts.sha: $(HASHES)/place.sha FORCE
-	$(call hash,$< flow/cts.tcl)
+	$(call hash,$< flow/cts.tcl flow/clock_tree.tcl)
 
 $(HASHES)/global_route.sha: $(HASHES)/cts.sha FORCE
 	$(call hash,$< flow/global_route.tcl)
