@@ -4,7 +4,7 @@ Mainsheet-IDB ports and registers
 
 This document gives what is seen at the ports and registers of mainsheet_idb,
 in enough detail to verify the block from it. Clocking, reset timing and the
-derivation of every size are in the specification (doc/plan.rst), which is
+derivation of every size are in the Mainsheet-IDB specification, which is
 cited here as the plan.
 
 =====================

@@ -533,8 +533,10 @@ The block guarantees the following order, and no other:
   so that B comes from the final destination.
 * The payload writes of one channel use one AXI ID, and its completion
   writes use another, so each stream completes in the order it was sent.
-* Between channels, and between one channel's payload and another channel's
-  completions, the order is free.
+* Between channels, payload bursts leave in the write engine's service
+  order, round robin from the last channel served (Mainsheet-IDB ports and
+  registers, section 4). Between one channel's payload and another channel's
+  completions the order is free.
 * Descriptors are used in ring order, one per packet that reaches the block
   with a descriptor available.
 
@@ -710,16 +712,16 @@ holds the range 1 to 7.
 
 The table gives the effect of each threshold. The last column is the
 write-response latency at which line rate holds for unaligned buffers, at
-TRACKER_DEPTH = 32.
+TRACKER_DEPTH = 16.
 
 =========  =================  =================  ====================  ===============
 Threshold  F covered, R = 4   F covered, R = 3   Unaligned write, max  Latency
 =========  =================  =================  ====================  ===============
-1 to 3     Words can be lost  Words can be lost  256 bytes             256 ns
-4          0                  1                  256 bytes             256 ns
-5          1                  2                  192 bytes             192 ns
-6          2                  3                  128 bytes             128 ns
-7          3                  4                  64 bytes              64 ns
+1 to 3     Words can be lost  Words can be lost  256 bytes             128 ns
+4          0                  1                  256 bytes             128 ns
+5          1                  2                  192 bytes             96 ns
+6          2                  3                  128 bytes             64 ns
+7          3                  4                  64 bytes              32 ns
 =========  =================  =================  ====================  ===============
 
 At threshold 3 the planned 3-cycle response still covers F = 0.
@@ -790,10 +792,10 @@ packets three resources set the rate:
 
 * The tracker. Every one-word packet is one payload write, so the pool
   carries (TRACKER_DEPTH + TRACKER_TURNAROUND) writes of 64 bytes per
-  write-response latency. At 8 ns x 32 that is 40 x 512 bits / 256 ns, or
-  80 Gb/s, and the bench run short (count 1) measured 72.7 Gb/s. The limit rises in
-  proportion as the latency falls, and the two limits above take over below
-  about 90 ns.
+  write-response latency. At 8 ns x 16 that is 24 x 512 bits / 128 ns, or
+  96 Gb/s, and the bench run short (count 1) measured 81.8 Gb/s (run r11).
+  The limit rises in proportion as the latency falls, and the two limits
+  above take over below about 60 ns.
 
 The lowest of the limits applies. The excess is held off by XOFF and no
 packet is lost.
