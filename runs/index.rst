@@ -22,6 +22,9 @@ r07         bab13e8   Global route       -305.0       -9.88       -125.9    0.09
 r08         5de7d7b   Global route       -236.1       -7.74       -64.1     0.0995         not run   28,736      n/r        n/r
 r09         bc9ad25   Route, 2 iter.     -171.6       -0.90       -7.7      0.0995         15,569    28,725      47.8       2 h 30
 r10         a27de40   Post-route repair  -2.1         -0.002      +5.6      0.0995         not run   28,929      79.0       stopped
+r11         6bf59f2   Bench, mutants     not timed    not timed   no tree   not run        not run   not run     n/r        n/r
+r12         5730b6b   Drop check         not timed    not timed   no tree   r09's          not run   r09's       2.9        5 min
+r13         e741f0d   Clock tree         0.0          0.0         +12.1     r09's          not run   25,574      3.0        7 min
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
@@ -38,7 +41,10 @@ rounds added, and its route of the edits did not fit the machine. Peak and Wall 
 largest stage, detailed routing from r09 on, as the router's DRT-0267 lines
 or the stage's timing line report them; n/r marks runs whose figures were not
 recorded. r09's route held 23 GB of swap at its peak, and r10's route of the
-edits held 46 GB resident and 33 GB swapped when it was stopped. r02 was placed only to check the clock gates. Its global placement,
+edits held 46 GB resident and 33 GB swapped when it was stopped. r11 ran the bench, coverage and mutants at tracker depth 16 (all line-rate
+runs 256 Gb/s). r12 checked the new power grid's static drop on a copy of
+r09's placed cells (1.34% on VDD, 1.18% on VSS), and r13 built the new clock
+structure on a copy of r09's placement; both took r09's netlist. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to
 0.213. The cause has not been traced; r03 converged at 0.0997.
