@@ -25,6 +25,7 @@ r10         a27de40   Post-route repair  -2.1         -0.002      +5.6      0.09
 r11         6bf59f2   Bench, mutants     not timed    not timed   no tree   not run        not run   not run     n/r        n/r
 r12         5730b6b   Drop check         not timed    not timed   no tree   r09's          not run   r09's       2.9        5 min
 r13         e741f0d   Clock tree         0.0          0.0         +12.1     r09's          not run   25,574      3.0        7 min
+r16         23ff78e   Clock tree trials  not timed    not timed   not timed  r15's          not run   r15's       n/r        n/r
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
@@ -44,7 +45,9 @@ recorded. r09's route held 23 GB of swap at its peak, and r10's route of the
 edits held 46 GB resident and 33 GB swapped when it was stopped. r11 ran the bench, coverage and mutants at tracker depth 16 (all line-rate
 runs 256 Gb/s). r12 checked the new power grid's static drop on a copy of
 r09's placed cells (1.34% on VDD, 1.18% on VSS), and r13 built the new clock
-structure on a copy of r09's placement; both took r09's netlist. r02 was placed only to check the clock gates. Its global placement,
+structure on a copy of r09's placement; both took r09's netlist. r16 broke the insertion delay of r15's tree down by
+level and tried two trunk fanouts, neither better, so the flow kept r13's
+tree. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to
 0.213. The cause has not been traced; r03 converged at 0.0997.
