@@ -1106,7 +1106,10 @@ delay cells alone (2.63% at the tree stage of run r13), while the total of
 both hold-repair steps, 4.7%, stays under the 10% limit.
 
 The figures of the built trees are in the run record of run r13 and are
-measured by the project's clock tree check.
+measured by the project's clock tree check. Runs r16 and r17 measure this
+structure on the tracker depth 16 placement and a third structure, with
+the root buffer beside the core mux, two trunk levels and leaf drivers
+sized for equal delay, which was not adopted because core_clk skew rose.
 
 9.6 Scan
 ========
