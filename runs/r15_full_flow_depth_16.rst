@@ -59,3 +59,59 @@ M2-to-M5 via stacks, by half (M5 straps at 10.8 um in place of 5.4 um,
 run r12). The memory per share of the die fell by 42%, more than the
 instance count alone explains, so the grid's via stacks weigh in the
 router's per-worker memory; how much each change gave was not separated.
+
+Stages
+======
+
+Each stage's wall time and peak resident memory come from the flow's
+logs/stages.time (commit 4414cc6). No stage used swap.
+
+==================  ===========  ===========
+Stage               Wall time    Peak (GB)
+==================  ===========  ===========
+Synthesis           5 min        1.1
+Floorplan           16 s         1.1
+Power grid          2.7 min      2.7
+Scan insertion      12 s         0.7
+Global placement    2.6 min      1.2
+Scan stitching      37 s         0.7
+Detail placement    10.6 min     1.9
+Clock trees         5.2 min      3.1
+Global route        38 min       5.9
+Detailed route      over 3 h     29.2
+==================  ===========  ===========
+
+From an empty build folder the flow reached the detailed route in 65
+minutes. The clock stage put 11,869 delay cells on scan inputs and 4,020
+hold buffers; global routing ended without overflow at 1,924,652 um of
+wire, with core_clk setup at -90.4 ps and hold at +10.0 ps after its
+repair (flow estimate, SS and FF).
+
+Route
+=====
+
+The router's first iterations converged quickly and then stalled:
+
+==========  ==========  ==========
+Iteration   Violations  Time (min)
+==========  ==========  ==========
+0           67,695      17.4
+1           11,725      17.7
+2           8,686       about 9
+3           902         short
+10          351         under 2
+30          200         under 2
+53          115         about 4
+==========  ==========  ==========
+
+From about iteration 35 on, 110 to 210 violations stay. The router's
+report after iteration 50 gives 144, of which 126 are Rect Only on M5 (93)
+and M4 (33), and their nets are the clock trunk, root and port nets
+(clock_trunk_core_2_13_net alone has 24, scan_clk 18). These nets carry
+the clock tree's non-default rule of twice the width and spacing on M4 to
+M7, and ASAP7's M4 and M5 take rectangles only, so every bend or via
+landing of a double-width wire there makes a shape the rule forbids.
+The fix is a rule that widens the trunk on M6 and M7 only, with the
+trunk kept to those layers; it was not run here. The route stage was
+left to end at its 64 iterations, so run r15 has no converged route, and
+no GDS or sign-off figure of it is recorded here.
