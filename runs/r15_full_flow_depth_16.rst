@@ -90,18 +90,19 @@ repair (flow estimate, SS and FF).
 Route
 =====
 
-The router's first iterations converged quickly and then stalled:
+Pin access took 8.2 minutes. The router's first iterations converged
+quickly and then stalled:
 
 ==========  ==========  ==========
 Iteration   Violations  Time (min)
 ==========  ==========  ==========
 0           67,695      17.4
 1           11,725      17.7
-2           8,686       about 9
-3           902         short
-10          351         under 2
-30          200         under 2
-53          115         about 4
+2           8,686       15.5
+3           902         8.5
+10          351         2.6
+30          200         1.9
+53          115         3.9
 ==========  ==========  ==========
 
 From about iteration 35 on, 110 to 210 violations stay. The router's
