@@ -26,8 +26,8 @@ r11         6bf59f2   Bench, mutants     not timed    not timed   no tree   not 
 r12         5730b6b   Drop check         not timed    not timed   no tree   r09's          not run   r09's       2.9        5 min
 r13         e741f0d   Clock tree         0.0          0.0         +12.1     r09's          not run   25,574      3.0        7 min
 r15         3c39ba4   Route, stalled     -90.4        not kept    +10.0     not kept       115       not kept    29.2       over 3 h
-r16         23ff78e   Clock tree trials  not timed    not timed   not timed  r15's          not run   r15's       n/r        n/r
-r17         737444d   Clock tree trials  not timed    not timed   not timed  r15's          not run   r15's       n/r        n/r
+r16         23ff78e   Clock tree trials  not timed    not timed   not run   r15's          not run   r15's       n/r        n/r
+r17         737444d   Clock tree trials  not timed    not timed   not run   r15's          not run   r15's       n/r        n/r
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
