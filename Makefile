@@ -20,12 +20,11 @@ ORFS_NETLIST  := $(ORFS_WORK)/results/asap7/mainsheet_idb/base/1_2_yosys.v
 SYNTH_NETLIST := $(FLOW_BUILD)/1_synth.v
 OPENROAD      := openroad -no_init -exit -threads $(THREADS)
 
-# Detailed routing of this block needs more memory than the machine's 47 GB:
-# its first iteration peaked at 47.8 GB with 23 GB of swap in use (run r09,
-# 12 threads), and memory grows with the routed share, not the thread count.
-# The machine needs about 40 GB of swap space. The first iteration takes
-# 76 minutes at 12 threads; ROUTE_ITERATIONS=1 on the command line stops
-# there, for a first look at a routed database.
+# Detailed routing peaked at 29.2 GB with no swap at 14 threads (run r15),
+# and its memory follows the share of the die walked, not the thread count.
+# Its first four iterations take about an hour; ROUTE_ITERATIONS=1 on the
+# command line stops after the second, for a first look at a routed
+# database.
 ROUTE_THREADS    := 14
 ROUTE_ITERATIONS ?= 64
 export ROUTE_ITERATIONS
