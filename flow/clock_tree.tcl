@@ -146,7 +146,9 @@ proc repeat_wire {net load from_x from_y to_x to_y name first} {
 # Port branches
 # ----------------------------------------------------------------------------
 
-create_ndr -name $trunk_rule -width {M4:M7 *2} -spacing {M4:M7 *2}
+# M4 and M5 take rectangles only, and a double-width wire there made a Rect
+# Only violation at every bend (run r15), so only M6 and M7 are widened.
+create_ndr -name $trunk_rule -width {M6:M7 *2} -spacing {M4:M7 *2}
 set trunk_nets {}
 
 # Each clock port reaches the root point through repeaters at most 100 um
