@@ -2,16 +2,56 @@
 Mainsheet-IDB integration notes
 ##################################
 
-These notes give what the chip integrator needs to place and connect
-mainsheet_idb. The behaviour and the derivations are in the specification
-(doc/plan.rst, cited as the plan) and the port rules in doc/interface.rst.
+mainsheet_idb is delivered as one flat hard block of 321.462 x 230.850 um
+(74,210 um2) in ASAP7, with its signal pins on M4 to M7 at the die edge and
+its supply pins on M9 over the whole block. It contains 12 SRAM macros and
+about 196,000 placed cells, and it is signed off at 1.0 GHz on core_clk (SS,
+0.63 V, 100 C). The behaviour and the derivations are in the Mainsheet-IDB
+specification (cited as the specification) and the port rules in the
+Mainsheet-IDB interface specification.
 
-===========
-1 Clocks
-===========
+The figures below come from run r09's final database, the block's latest
+routed layout, whose route stopped after the router's second iteration and
+whose sign-off ends in SIGNOFF FAIL. The views, the timing models and the
+acceptance at the top that stand behind them are run r14, made on that
+database. Later runs of the flow will update every figure.
 
-The block takes four clocks, each on its own port. The table gives what each
-one must be at the block's pins.
+==========
+1 Pins
+==========
+
+The block has 3,163 pins: 3,161 signal pins and one supply pin on each of
+VDD and VSS. Each interface sits on one edge with its clock and reset pins
+beside it. The table gives the edge, the layers and the extent of each
+interface along its edge, measured from the die's lower left corner (LEF of
+run r14, checked against the GDS). The scan ports are scan_in, scan_out,
+scan_en and scan_mode.
+
+================================  =====  ======  =====  ===================  ===================
+Interface                         Edge   Layers  Pins   Along the edge (um)  Neighbour
+================================  =====  ======  =====  ===================  ===================
+Interlaken, ilkn_clk, ilkn_rst_n  West   M4, M6  595    y 96.3 to 230.1      Interlaken MAC
+AXI, core_clk, core_rst_n         East   M4, M6  1,276  y 0.7 to 154.4       Host interconnect
+ft_in                             North  M5, M7  576    x 40.1 to 76.1       Transmit DMA engine
+ft_out                            South  M5, M7  576    x 40.1 to 76.1       Ethernet MAC
+APB, apb_clk, apb_rst_n           South  M5      87     x 164.8 to 175.6     Register bus
+Scan ports, scan_clk              South  M5      51     x 165.1 to 177.9     Scan controller
+VDD, VSS                          Top    M9      2      whole block          Chip grid
+================================  =====  ======  =====  ===================  ===================
+
+The pin placer orders the pins of each edge by wire length, not by bit, and
+alternates the two layers of an edge, so the LEF is the only reference for a
+pin's position. Every ft_in pin stands at the same x and on the same layer
+as its ft_out pin. Signals inside the block use M1 to M7, M8 and M9 carry its
+power mesh, and the abstract obstructs M1 to M9 over the whole outline, so
+chip-level signals must not be routed across the block.
+
+=============
+2 Clocks
+=============
+
+The block takes four clocks, each on a port of its own. The table gives what
+each one must be at the block's pins.
 
 ==========  =========  ===========================================================
 Clock       Frequency  Requirement at the pins
@@ -23,40 +63,148 @@ scan_clk    100 MHz    Tester clock, used in shift mode only
 ==========  =========  ===========================================================
 
 core_clk and ilkn_clk are timed inside the block as one synchronous 2:1 pair
-with 40 ps setup and 10 ps hold uncertainty in each direction. The block
-builds its own trees, at most 350 ps of insertion delay in each domain, with
-the core and ilkn means within 50 ps of each other. Any offset between the
-two clocks at the pins adds directly to that difference, so the chip must
-deliver them aligned. The clock of a domain must run while its reset is
-asserted. scan_mode and scan_en are static and must be 0 in functional
-operation.
+with 40 ps setup and 10 ps hold uncertainty in each direction, so any offset
+between the two at the pins adds directly to the block's own difference
+between their trees and must be kept out by the chip. The clock of a domain
+must run while its reset is asserted. scan_mode and scan_en are static and
+must be 0 in functional operation.
 
-===========
-2 Resets
-===========
+Each domain has its own tree below its clock mux. The chip's tree must
+clock the registers that face the block's ports at the block's mean
+register arrival, because every port budget counts from it (section 3). The
+table gives the arrival of the registers' active clock edge from the
+block's clock pin, driven by an ideal edge: the mean and the earliest and
+latest register (run r14, from r09's extracted database, the mean of early
+and late arrival with the sign-off derates). In shift mode scan_clk reaches
+every register through the clock muxes. The sign-off figures are about
+27 ps larger, since sign-off drives each clock pin from a BUFx4.
+
+=========  =====  =========  ==========  ==========  ==========  ==========
+Clock      Mode   Registers  Corner      Mean (ps)   Min (ps)    Max (ps)
+=========  =====  =========  ==========  ==========  ==========  ==========
+core_clk   func   30,558     SS          482.1       418.8       645.3
+core_clk   func   30,558     TT          380.2       327.4       549.2
+core_clk   func   30,558     FF          326.7       278.7       501.4
+ilkn_clk   func   602        SS          504.7       494.5       513.8
+ilkn_clk   func   602        TT          390.2       379.8       398.2
+ilkn_clk   func   602        FF          327.6       316.8       336.1
+apb_clk    func   97         SS          288.7       249.8       432.1
+apb_clk    func   97         TT          227.3       192.0       369.3
+apb_clk    func   97         FF          193.8       160.2       335.0
+scan_clk   shift  31,257     SS          740.7       522.5       902.5
+scan_clk   shift  31,257     TT          538.2       360.3       706.1
+scan_clk   shift  31,257     FF          431.0       273.4       604.9
+=========  =====  =========  ==========  ==========  ==========  ==========
+
+These trees miss the specification's 350 ps insertion and 80 ps skew limits,
+and the core_clk port registers lie up to 63.8 ps from the mean at SS
+against 50 ps (sign-off, run r09). The trees are being rebuilt, and the
+chip's tree must take the figures of the final views, not these.
+
+==================
+3 Port budgets
+==================
+
+Every port is timed against the delay outside the block that the
+specification allows, counted from the mean register arrival of the port's
+clock (section 2). The table gives the budgets as the signed-off SDC sets
+them in ps.
+
+====================================  =========  =====  ========  ========
+Ports                                 Mode       Clock  Max (ps)  Min (ps)
+====================================  =========  =====  ========  ========
+ilkn_rx_*, ilkn_fc_xon                func       ilkn   800       40
+axi_*                                 func       core   450       30
+ft_in, ft_out                         func       core   550       30
+apb_p*                                func       apb    4,000     0
+scan_in, scan_out                     func       core   100       30
+Every signal port                     shift      scan   4,000     0
+====================================  =========  =====  ========  ========
+
+Every input is driven by a BUFx4_ASAP7_75t_L and every output loads 4 fF.
+Cell and net delays carry 5% of derate each way and the RAMs' own delays
+10%. scan_en is held at 0 in func mode and at 1 in shift mode. The
+asynchronous resets are bounded by one period of their own clock without
+clock latency (one scan_clk period in shift mode) and have no hold check.
+In func mode the scan ports' budgets exist only so that the flow repairs
+the shift paths; the chip may hold them static.
+
+The worst port slacks of a top that uses these budgets exactly, with a
+register at every port clocked at the mean arrival and timed flat with the
+block's netlist and SPEF, are given below in ps (run r14). The misses are
+r09's open timing: the feedthrough's stage 2 registers are clocked up to
+64 ps after the mean and drive the south pins over the RAM row, and the
+shift-mode tree spreads its registers over 380 ps at SS. Neither has been
+traced further.
+
+=================  ==============  ==============  ==============  ==============
+Ports              func setup SS   func hold FF    shift setup SS  shift hold FF
+=================  ==============  ==============  ==============  ==============
+ilkn_rx_* in       844.1           46.5            5,473.9         -69.7
+ilkn_fc_xon out    929.0           59.1            5,363.6         73.0
+axi_* in           33.2            69.5            5,198.1         32.9
+axi_* out          153.5           15.8            5,321.1         -22.4
+ft_in              -14.8           59.9            5,250.1         23.3
+ft_out             -184.1          86.7            5,083.5         48.4
+apb_p* in          5,116.7         54.2            4,921.4         171.3
+apb_p* out         5,436.3         33.1            5,599.6         -97.8
+scan_in            not timed       not timed       5,042.2         29.4
+scan_out           not timed       not timed       4,587.5         113.2
+=================  ==============  ==============  ==============  ==============
+
+=============
+4 Resets
+=============
 
 core_rst_n, ilkn_rst_n and apb_rst_n are asynchronous and active low. Each
-may be asserted and released at any time, because it is synchronised inside
-the block. What each reset alone does, how long the block takes to recover,
-and what the first access after it sees are given in the plan, section 6.
+may be asserted and released at any time, because each passes through a
+synchroniser of its own domain that asserts at once and releases after two
+flops. No minimum pulse width is needed. The table gives, for each reset
+alone, how soon the block is back after the release and what the first
+access after it sees (specification, section 6).
 
-core_rst_n must be the ARESETn of both AXI interfaces. The interconnect ports
-that face the block must reset with it, so that no transaction outstanding
-before the reset survives it. Any memory model that stands in for the host in
-a chip-level test must follow the same rule. After a core reset the host
-software sets up and enables its rings again, as after power-up.
+==========  ====================  =============================================================
+Reset       Back after release    First access after the release
+==========  ====================  =============================================================
+core_rst_n  135 core_clk cycles   STATUS.ready is 0 until the sweeps end. An APB access that
+            (STATUS.ready)        begins within 4 apb_clk cycles either completes normally or
+                                  ends with PSLVERR and has no effect; later accesses complete,
+                                  and per-channel registers hold PREADY low until the ring
+                                  context sweep ends. Every channel is disabled and holds no
+                                  descriptor, so an SOP is dropped and counted in DROP_NODESC
+                                  until the host sets the channel up again.
+ilkn_rst_n  70 ilkn_clk cycles,   Words captured while accept is 0 are dropped and counted in
+            140 ns (accept)       DROP_RESET. A non-SOP word of a packet that was open before
+                                  the reset is dropped and counted in DROP_PROTOCOL, since the
+                                  close sweep has ended that packet with status truncated.
+apb_rst_n   3 apb_clk cycles      The first access completes normally; it waits with PREADY low
+                                  for up to 3 more apb_clk cycles while the core closes a
+                                  handshake that the reset cut.
+==========  ====================  =============================================================
 
-apb_rst_n resets only the APB side and may follow the APB master's own reset.
-ilkn_rst_n may follow the Interlaken MAC's reset. Neither disturbs the rings.
+While a domain is in reset, ilkn_fc_xon shows XOFF (within 2 ilkn_clk
+cycles of core_rst_n falling), axi_awvalid, axi_wvalid, axi_arvalid,
+axi_bready and axi_rready are 0, and apb_pready, apb_pslverr and apb_prdata
+are 0. ft_out is not reset and follows ft_in two cycles later through every
+reset.
+
+core_rst_n must be the ARESETn of both AXI interfaces. The interconnect
+ports that face the block must reset with it, so that no transaction
+outstanding before the reset survives it, and a memory model that stands in
+for the host in a chip-level test must follow the same rule. After a core
+reset the host software sets up and enables its rings again, as after
+power-up. apb_rst_n resets only the APB side and may follow the APB
+master's own reset. ilkn_rst_n may follow the Interlaken MAC's reset.
+Neither disturbs the rings.
 
 ==================================
-3 Flow control and the far end
+5 Flow control and the far end
 ==================================
 
 ilkn_fc_xon carries one XON bit per calendar slot, 64 slots in parallel on
-ilkn_clk, and the chip maps it to the flow-control calendar of the Interlaken
-transmit MAC. CALENDAR[s] selects the channel shown in slot s and resets to
-s.
+ilkn_clk, and the chip maps it to the flow-control calendar of the
+Interlaken transmit MAC. CALENDAR[s] selects the channel shown in slot s and
+resets to s.
 
 The block guarantees its own response of at most 4 ilkn_clk cycles (3
 planned) from a word at its pins to ilkn_fc_xon. The far end's response F is
@@ -70,104 +218,261 @@ highest value of 7, which covers F = 3 (4 with the planned response).
 
 A higher threshold has a cost. Each step above 4 removes one beat from the
 longest write to an unaligned buffer, so the write-response latency at
-which line rate holds falls from 8 to 6, 4 and 2 ns x TRACKER_DEPTH. The
-plan, section 8.6, gives the table. A far end slower than the highest
-threshold covers cannot be absorbed in the block. Words are then dropped
-and their packets truncated, and each case is counted in DROP_NOLINE.
+which line rate holds falls from 8 to 6, 4 and 2 ns x TRACKER_DEPTH
+(specification, section 8.6). A far end slower than the highest threshold
+covers cannot be absorbed in the block. Words are then dropped and their
+packets truncated, and each case is counted in DROP_NOLINE.
 
-DESC_THRESHOLD must stay at 4 or below (plan, section 8.7). At 4 it covers F
-up to 4 for packets of 65 bytes and more. For one-word packets it covers only
-F = 0, and beyond that an SOP may find no descriptor, in which case the
-packet is dropped and counted in DROP_NODESC.
+DESC_THRESHOLD must stay at 4 or below (specification, section 8.7). At 4 it
+covers F up to 4 for packets of 65 bytes and more. For one-word packets it
+covers only F = 0, and beyond that an SOP may find no descriptor, in which
+case the packet is dropped and counted in DROP_NODESC.
 
 ========================
-4 AXI system side
+6 AXI system side
 ========================
 
 The AXI master uses 7-bit write IDs and 6-bit read IDs. The interconnect must
 accept up to TRACKER_DEPTH + TRACKER_TURNAROUND outstanding payload writes
 (24 at the default depth of 16), as many completion writes and 64 reads,
-with responses in order on each ID.
-Writes are non-bufferable (AWCACHE 0), so the B response must come from the
-final destination. Line rate holds for a write-response latency of up to
-8 ns x TRACKER_DEPTH, which is 128 ns at the default depth (plan, section
-8.5), and for a descriptor read latency of about 1 us when traffic is spread
-over all channels (plan, section 8.7). TRACKER_DEPTH is set when the block
-is built, from 16 to 48, and is fixed in the delivered views.
-
-=============
-5 Pin sides
-=============
-
-Each interface sits on one side of the block, with its clock and reset pins
-beside it. The layers and pin counts are in the plan, section 9.3.
-
-================================  ========================  ================================
-Interface                         Side                      Neighbour
-================================  ========================  ================================
-Interlaken, ilkn_clk, ilkn_rst_n  West, above the RAM row   Interlaken MAC
-AXI, core_clk, core_rst_n         East, whole edge          Host interconnect
-ft_in                             North, west half          Transmit DMA engine
-ft_out                            South, west half          Ethernet MAC
-APB, apb_clk, apb_rst_n           South, east half          Register bus
-Scan ports, scan_clk              South, east half          Scan controller
-================================  ========================  ================================
-
-Signals inside the block use M1 to M7, and M8 and M9 carry its power mesh.
-Chip-level signals must not be routed across the block.
+with responses in order on each ID. Writes are non-bufferable (AWCACHE 0),
+so the B response must come from the final destination. Line rate holds
+for a write-response latency of up to 8 ns x TRACKER_DEPTH, which is 128 ns
+at the default depth (specification, section 8.5), and for a descriptor read
+latency of about 1 us when traffic is spread over all channels
+(specification, section 8.7). TRACKER_DEPTH is set when the block is built,
+from 16 to 48, and is fixed in the delivered views.
 
 ================
-6 Feedthrough
+7 Feedthrough
 ================
 
 The 576-bit transmit stream enters on ft_in at the north edge and leaves on
-ft_out at the south edge exactly two core_clk cycles later, through two
-register stages with no reset and no logic. It keeps flowing during every
-reset of the block. Each ft_in pin stands at the same x as its ft_out pin, so
-the neighbours on both sides should place their matching pins in line. The
-port budgets are 550 ps maximum and 30 ps minimum, and the neighbour flops
-are taken to have 30 ps of minimum delay.
+ft_out at the south edge exactly two core_clk cycles later. The first
+register stage stands along the north edge and the second just above the
+RAM row, with no logic and no reset between them, and each bit routes
+straight on M5 or M7 over the RAMs. The stream keeps flowing during every
+reset of the block.
+
+Each ft_in pin stands at the same x as its ft_out pin, between x = 40.1 and
+76.1 um, so the neighbours on both sides should place their matching pins
+in line. Both sides are timed at 550 ps maximum and 30 ps minimum outside
+the block from core_clk's mean register arrival. On r09's database ft_out
+misses setup by up to 184.1 ps at SS on a top that uses the whole budget
+(section 3), an open item of that run.
 
 ==============
-7 Scan ports
+8 Scan
 ==============
 
 In shift mode (scan_mode = 1, scan_en = 1) every flop shifts on scan_clk at
-100 MHz through 24 chains on scan_in[23:0] and scan_out[23:0]. Chain lengths
-are within 5% of each other, and a lockup latch sits wherever a chain changes
-clock domain. The chains are stitched after global placement. Until then
-scan_out is tied low, and scan_in is unconnected. Shift is the only test mode
-that the block times.
+100 MHz through 24 chains, from scan_in[n] to scan_out[n]. The inputs and
+outputs are timed at 4,000 ps each way from scan_clk's mean arrival (section
+3). SDFH flops have only an inverting output, so the data inverts at every
+flop of a chain. The table gives the chains of run r09's final database
+(own scan chain check).
 
-==========
-8 Power
-==========
+==========  =====  ======  ====================================================
+Chains      Flops  Lockup  Domains
+==========  =====  ======  ====================================================
+0           1,302  1       Starts in the APB domain, one latch into core_clk
+1 to 22     1,302  0       core_clk
+23          1,303  1       Ends in the ilkn domain, one latch from core_clk
+==========  =====  ======  ====================================================
 
-The block has one supply and one ground, whose pins sit on the M8 and M9
-mesh. It is signed off at SS, 0.63 V and 100 C for setup, and at SS, TT and
-FF for hold. The static IR drop limit inside the block is 2% per rail,
-computed with 3 mW for each 256x128 RAM, 1.5 mW for the 64x256 and 0.4 mW
-for the 64x28. In a hierarchy the drops of the levels add, so the chip must
-budget its own drop at the block's supply pins on top of this share. The
-block's total power comes from the activity of the sustained workload run
-and has not been measured yet.
+The 31,249 scan flops and 2 DLLx1 lockup latches pass a shift simulation of
+the final netlist through every chain (run r09). scan_en reaches every scan
+flop and clock gate through the block's own buffer tree. Shift is the only
+test mode that the block times.
+
+=========================
+9 Supply and power
+=========================
+
+9.1 Supply pins and mesh
+========================
+
+The block has one supply, VDD (0.63 V at SS, 0.70 V typical), and one
+ground, VSS. Their
+pins are the M9 straps of the block's mesh, 15 on each net, vertical, 1.6 um
+wide at a 21.6 um pitch, from y = 2.151 to 228.699 um. The table gives their
+centre lines (run r09).
+
+=====  ===========================================================
+Net    Strap centres (um)
+=====  ===========================================================
+VDD    x = 8.16 + 21.6 k, k = 0 to 14 (8.16 to 310.56)
+VSS    x = 6.16 + 21.6 k, k = 0 to 14 (6.16 to 308.56)
+=====  ===========================================================
+
+M8 carries horizontal straps of the same width and pitch under them, and
+M7, M6 and M5 straps and M2 to M5 via stacks take the supply down to the
+cell rails and to the RAMs' M4 bars. M8 has no pins. The chip grid must feed
+the M9 straps from above: its flip-chip bumps sit on a 50 um pitch on each
+rail, the VSS rows 25 um from the VDD rows, and each bump lands on the
+nearest M9 strap of its net with a 16 um pad that feeds it at three points
+8 um apart. These are the sign-off feed points of run r09, 84 on VDD and 72
+on VSS.
+
+9.2 Static drop
+===============
+
+The specification limits the static drop to 2% per rail, 14.0 mV at the
+typical corner where sign-off computes it. In a hierarchy the drops of the
+levels add, so the chip and the block share the 2%, and the chip can take
+only what the block leaves. The block's own drop from its feed points
+leaves nothing: with the power of section 9.3 it is 6.13% on VDD (42.9 mV)
+and 6.11% on VSS (42.8 mV), worst at the ingress state RAM near the west
+edge, 9.5 um from the core edge (sign-off, run r09). A new grid with M8 and
+M9 straps of 2.0 um at 6.0 um is in the flow and gives 1.34% on VDD and
+1.18% on VSS on the flow's own check of r09's placed cells (run r12); it has
+not been routed or signed off.
+
+9.3 Power
+=========
+
+The power is that of the sign-off power check on run r09's final netlist at
+the signed-off periods (core_clk 1.0 ns, ilkn_clk 2.0 ns, apb_clk 10.03 ns
+in the bench), at the typical corner, with the extracted parasitics. Its
+activity comes from the bench's run test=workload simulated on the final
+netlist (gate level, cells from Liberty with no delay), counted over the
+whole run from 0 to 48,217.6 ns, reset, ring set-up and drain included. The
+bench's throughput window of that run lies from 25,637.5 to 33,637.5 ns
+(4,000 words at 256 Gb/s). Glitches are not counted. The table gives the
+power by part.
+
+=======================================================  ==========
+Part                                                     Power (mW)
+=======================================================  ==========
+Clock network                                            30.0
+Registers                                                18.6
+Combinational cells                                      17.1
+RAMs by their Liberty models (12, about 2.8 mW each)     34.5
+RAMs at the specification's figures                      31.9
+Total as signed off                                      132.1
+=======================================================  ==========
+
+Leakage is 2.6 mW of the total, 1.5 mW of it in the RAMs' models. The
+specification's RAM
+powers are 3 mW for each of the ten 256x128, 1.5 mW for the 64x256 and
+0.4 mW for the 64x28, 31.9 mW in all, and sign-off adds them to each RAM's
+Liberty power for the drop analysis, so the RAMs count twice in the total.
+With the specification's RAM powers alone the block draws 97.6 mW. Both
+RAM figures are estimates (section 11).
 
 ==================
-9 Delivered views
+10 Delivered views
 ==================
 
-The Makefile builds the hand-off views from a clean checkout. None of them
-has been produced yet. Figures that rest on the SRAM models, whose Liberty is
-typical only, will be estimates.
+make views builds every view from the final database into build/views, and
+make accept runs the acceptance at the top on them (section 10.2). None of
+the views is committed. The table gives each view.
 
-===============  ==========================================================
-View             Content
-===============  ==========================================================
-GDS              Layout of the block
-LEF              Abstract with pins, obstructions and the supply mesh
-Liberty          Timing model of the top, functional mode
-Netlist          Verilog netlist after routing
-SPEF             Extracted parasitics
-SDC              Constraints for the func and shift modes
-Hold report      Hold buffers by path class (port, macro, crossing, scan)
-===============  ==========================================================
+==========================================  ============================================================
+View                                        Content
+==========================================  ============================================================
+mainsheet_idb.gds                           Layout of the block, as the flow streams it
+mainsheet_idb.lef                           Abstract: pins by edge and layer, M9 supply pins, M1 to M9
+                                            obstructed over the outline
+mainsheet_idb.v                             Netlist without physical-only cells (fill, decap, taps)
+mainsheet_idb_physical.v                    Netlist with every cell and the supply connections
+mainsheet_idb.spef                          Extracted parasitics; the platform's rules hold one process
+                                            corner, which serves SS, TT and FF
+mainsheet_idb_MODE_CORNER.lib               Timing model, late delays, for func and shift at SS, TT, FF
+mainsheet_idb_MODE_CORNER_early.lib         Its twin with early delays
+mainsheet_idb_func.sdc, _shift.sdc          Signed-off constraints, resolved as sign-off reads them
+clocks_MODE_CORNER.txt                      Register clock arrival of each clock (section 2)
+hold_buffers.rpt                            Hold buffers by path class (section 10.3)
+==========================================  ============================================================
+
+10.1 Timing models
+==================
+
+Each model is written by OpenSTA in a session with its own corner alone,
+from the signed-off SDC without set_driving_cell, and is then timed again
+in the same session, because write_timing_model leaves set_timing_derate
+out, writes one delay per clock-to-output arc and counts the port's wire at
+the output a second time. The setup and hold arcs of every input are
+replaced by tables over the input slew (0 to 80 ps) timed with the derates,
+and the clock-to-output arcs and slews by values timed at the port with the
+extracted wire, the late ones in the model and the early ones in its twin,
+with no derate. The resets' recovery arcs stay as written, since their
+set_max_delay bound cannot be carried by a model.
+
+At the top, each corner reads the model with read_liberty -max and the twin
+with read_liberty -min, and the top's derates (5% each way) apply to the
+models' delays as to any cell. No driving cell may be set on the block's
+clock pins, because every arc counts from an ideal edge there. In shift
+mode the model is written, and must be timed, with scan_en left free,
+because OpenSTA passes no clock edge through a clock gate whose test enable
+is held at 1.
+
+10.2 Acceptance at the top
+==========================
+
+A test top stands in for the chip: a register at every signal port, a BUFx4
+between each launch register and its input pin, and each register clocked
+at the mean arrival of section 2 with its latency set so that the path takes
+exactly the budget of section 3 outside the block. It is timed in both modes
+at SS, TT and FF once around the block's LEF and models, and once flat with
+the block's netlist and SPEF, and every port's setup and hold slack must
+agree. The LEF's pins must equal the GDS's in name, layer and position.
+
+The margin follows from what the models leave out. Outputs are timed at the
+port with the real wire and agree within 0.7 ps (run r14). An input's
+checks are timed with the wire too, but the top's driver charges the
+model's pin capacitance as one lump at the pin, while the real wire hides
+part of it behind its resistance. At SS a BUFx4 gains 1.4 ps of delay and
+2.8 ps of slew per fF, and the first cell inside passes on a third of a ps
+per ps of slew, 2.4 ps per fF if the whole wire were hidden. The longest
+port wires have about 1.8 kohm against the BUFx4's 1.3 kohm, and a uniform
+line's pi model puts 5/6 of its capacitance behind 12/25 of its resistance,
+which hides about a third of it from the driver, 0.8 ps per fF. A port's
+slack therefore agrees within 2 ps plus 1 ps for each fF of its pin
+capacitance in the model, with 2 ps for the tables' interpolation. Ports of
+up to 5 fF, 1,447 of the 1,496 timed inputs in func mode, then fall within
+7 ps, and the longest, apb_pwdata[27] at 22.5 fF, within 24.5 ps. On the
+abstract the difference makes setup pessimistic and hold optimistic, so the
+chip must keep the margin on the hold of those inputs.
+
+On r09's views all 2,884 timed ports in func mode and 2,932 in shift mode
+agree within this margin at all three corners, the largest differences
+being -17.1 ps of setup and +15.4 ps of hold at apb_paddr[6] and
+apb_pwdata[1] (17.6 and 17.0 fF), and the LEF's 3,163 pins and 3,191 shapes
+match the GDS (run r14).
+
+10.3 Hold buffers
+=================
+
+Hold buffers are reported by the path class of their worst sink, with their
+area against the specification's 10% of standard-cell area and the worst
+hold slack of the paths through each class's cells. The table gives r09's
+final database in ps (run r14, on the extracted database, 28,724.9 um2 of
+standard cells).
+
+=========  ======  =========  ======  =======  =======  =======  ========  ========  ========
+Class      Cells   Area um2   Share   func SS  func TT  func FF  shift SS  shift TT  shift FF
+=========  ======  =========  ======  =======  =======  =======  ========  ========  ========
+Crossing   43      4.39       0.02%   186.7    112.2    60.9     259.3     179.2     124.9
+Macro      83      7.69       0.03%   98.2     38.5     4.0      96.2      36.5      2.0
+Scan       19,559  1,403.43   4.89%   31.8     15.4     -3.7     29.8      13.4      -5.7
+Port       585     59.73      0.21%   61.7     22.6     20.7     42.5      14.0      -3.5
+Other      5,312   542.09     1.89%   56.9     16.4     -13.2    -93.2     -84.1     -79.5
+Total      25,582  2,017.32   7.02%
+=========  ======  =========  ======  =======  =======  =======  ========  ========  ========
+
+Other holds the buffers on same-clock functional paths, which the skew of
+r09's trees makes the second largest class.
+
+=================
+11 Estimates
+=================
+
+The RAM macros are ASAP7 fakeram views whose Liberty is typical only, so
+sign-off derates their delays by 10% each way at every corner. Every figure
+that rests on them is an estimate: the timing of the RAM read and write
+paths inside the block, the RAMs' 34.5 mW of Liberty power and the
+specification's 31.9 mW in section 9.3, and the static drop of section 9.2.
+The port budgets, the port slacks and the timing models do not rest on them,
+because every port is registered inside the block and no RAM lies on a
+port's path.
