@@ -22,27 +22,29 @@ iteration, with the top cell's routing and power grid only: the RAM row at
 the south-east, the ring context RAM at the north edge, and the M8 and M9
 mesh over the whole core.
 
-The block is **not signed off**. Run r09 takes the frozen RTL through clock
-trees and global routing without overflow, then stops detailed routing
-after the router's second iteration (`ROUTE_ITERATIONS=1`), since a
-converged route of this netlist takes longer than a working session here.
-Its GDS therefore carries the router's violations, and the full sign-off
-run on it (configuration of commit a148211, figures in `runs/signoff.csv`,
-which `signoff run --record` writes) ends SIGNOFF FAIL: routing, ir and
-clocks fail, and rtl, drc, lvs, slack and electrical are open items; the
-other 20 checks pass. Every miss stands in `signoff/pending` and under
-Open items below. Run r10 adds post-route repair stages and runs them on
-r09's routed database: on the flow's own extraction, with the edited nets
-not yet routed, functional setup comes to -2.1 ps and hold to +5.6 ps,
-after the shift-mode round ended at +5.0 ps of hold over its 1,025 failing
-endpoints (shift mode was not timed again after the functional round).
-The route of the edits does not fit the machine's memory, so no sign-off
-figure comes from the repair yet.
+The block is **not signed off**. The last full sign-off run is that of run
+r09 (configuration of commit a148211, figures in `runs/signoff.csv`): SIGNOFF
+FAIL, with routing, ir and clocks failing and rtl, drc, lvs, slack and
+electrical open. Since then the tracker depth is 16, the power grid and its
+feed points are derived from the 2% drop target (run r12: 1.34% on VDD and
+1.18% on VSS on the flow's own check), and the clock trees are the flow's
+own, built by location (runs r13, r16, r17, still over the skew and
+insertion limits). Run r15 took that design from an empty build folder to
+detailed routing in 65 minutes; its route fits the memory target (29.2 GB
+peak, no swap, against 47.8 GB in r09) but stalls at about 110 to 150
+violations, nearly all Rect Only on the clock trunk's double-width M4 and
+M5 wires, which commit ae4f706 removes and no run has yet confirmed. So no
+routed database, GDS or sign-off figure comes from the current design yet.
+Every miss stands in `signoff/pending` and under Open items below.
 
 ## RTL freeze
 
 The RTL is frozen at commit 3b6d6eb. Later RTL changes need a reason from a
-report, a review or a failing test. Runs r05 to r07 were built from the RTL
+report, a review or a failing test. Two have been made: TRACKER_DEPTH's
+default is 16 (commit 30fec7b), the near end of the accepted range, since
+the block is three times the estimated size, and `u_desc_prefetch.busy`
+is a packed vector (commit fbab40d), so that its flops keep their
+channel's index in the netlist, which the sign-off rtl check pairs by name. Runs r05 to r07 were built from the RTL
 of commit 118cf9b; the frozen RTL adds only the `idb_apb_regs` fix that
 refuses APB accesses cut by a core reset pulse shorter than one APB cycle,
 which the bench found. Runs r08 and r09 are built from the frozen RTL.
@@ -54,21 +56,22 @@ The targets are the specification's. Figures come from the runs recorded in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
+| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 29.2 GB peak, no swap; 115 to 150 violations left after 3 h (stalled on the trunk rule) | r15, 3c39ba4 |
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
 | Hold after global route | no violation in any mode or corner | -7.7 ps worst over both corners | r09, bc9ad25 |
 | Setup and hold after routing | no violation in any mode or corner | sign-off: func setup -122.2 ps at SS (70 endpoints), output setup -199.5 ps, hold -13.2 ps at FF; shift hold -185.8 ps (614 endpoints); route stopped after two iterations | r09, a525599 |
-| Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench run workload) | sign-off bench, 3f9a1e5 |
+| Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench runs workload, workload_small, unaligned) at tracker depth 16, 128 ns of write-response latency | sign-off bench, r11, 6bf59f2 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
-| Skew, insertion delay | 80 ps, 350 ps | routed and extracted, func mode: core 246.3 ps and 727.8 ps, ilkn 20.9 and 579.4, apb 193.2 and 494.6; shift mode: core 292.1 and 1,023.3, ilkn 36.8 and 939.0, apb 204.1 and 760.4 | r09, 2b0e57e |
-| core and ilkn mean insertion | within 50 ps (15 planned) | 22.0 ps in func mode, 104.5 ps in shift mode, routed | r09, 2b0e57e |
-| Hold buffers | under 10% of standard-cell area, by class | 7.02% routed (scan 4.89%, other 1.89%, port 0.21%, macro 0.03%, crossing 0.02%) | r09, 2b0e57e |
+| Skew, insertion delay | 80 ps, 350 ps | tree stage, placement estimate, SS, depth 16: func core 79.8 and 465.4 ps, ilkn 25.2 and 416.0, apb 83.6 and 412.7; shift core 82.3 and 500.7, ilkn 23.0 and 460.3, apb 92.8 and 472.0; routed r09 (old tree): core 246.3 and 727.8 ps | r16 and r17 on r15's tree, 3c39ba4; r09, 2b0e57e |
+| core and ilkn mean insertion | within 50 ps (15 planned) | +31.0 ps func, +21.5 ps shift at the tree stage (r09's placement) | r13, e741f0d |
+| Hold buffers | under 10% of standard-cell area, by class | 4.7% at the tree stage with the own tree (11,541 scan-input delay cells and 5,265 hold buffers, r09's netlist); 7.02% routed in r09 (scan 4.89%, other 1.89%, port 0.21%, macro 0.03%, crossing 0.02%) | r13, e741f0d; r09, 2b0e57e |
 | SLVT cells | at most 32% | 12.96% routed | r09, 2b0e57e |
 | Starting utilization | 52% | 52% at floorplan, 62.04% routed (limit 70%) | r09, 2b0e57e |
 | Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,302 or 1,303 flops, 2 lockup latches; shift simulation of the final netlist passes through all 31,249 scan flops | r09, 2b0e57e |
-| Static IR drop | 2% per rail | 6.13% on VDD and 6.11% on VSS at SS, worst at the ingress state RAM, fed at the bump points of the chip grid | sign-off ir, r09, a148211 |
-| Standard cells | about 49,000 (estimate) | 151,676 synthesized; 138,349 without buffers and ties, within the size check's bound of 147,000 | sign-off size, 3f9a1e5 |
+| Static IR drop | 2% per rail | 1.34% on VDD and 1.18% on VSS on the flow's own check (r09's placed cells, new grid); sign-off 6.13% and 6.11% on r09's old grid | r12, 5730b6b; sign-off ir, r09, a148211 |
+| Standard cells | about 49,000 (estimate) | 147,719 synthesized at depth 16, 180,528 placed and routed in r15; the specification's section 9.8 gives the count by unit and kind | synthesis, 30fec7b; r15, 3c39ba4 |
 | Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
 
 The function checks (`signoff run --only function,logic,project`) pass on
@@ -78,49 +81,33 @@ modules and 20 of 20 in control logic caught.
 
 ## Open items
 
-- Detailed routing: a converged route of this netlist takes more than the
-  76 minutes of the router's first iteration and more memory than the
-  machine's 47 GB (47.8 GB peak with 23 GB of swap in use, run r09). The
-  routed database of r09 stops after the second iteration and carries its
-  violations into the GDS and the sign-off run.
-- Routed timing (sign-off, run r09): func setup -122.2 ps at SS and output
-  setup -199.5 ps, hold -13.2 ps at FF on RAM inputs, and shift hold
-  -185.8 ps on 614 endpoints; 289 pins over the slew limit. The worst
-  paths launch from late leaves of the core tree or run through long nets
-  left under-driven.
-- Post-route repair (run r10): the repair rounds reach the figures above
-  on the flow's own extraction, with the edited nets not yet routed, but
-  the detailed route of their edits does not fit the machine:
-  the router's first iteration walks the whole die and had 46 GB resident
-  and 33 GB swapped past a fifth of it. So no routed database, GDS or
-  sign-off figure comes from the repair yet.
-- The shift-mode hold misses are clock-tree skew in the main: in shift
-  mode the core tree runs through the delay buffers that balance it
-  against ilkn_clk in func mode: on the worst path the core register is
-  clocked 278 ps after its APB launch register, and the worst Interlaken
-  capture register 172 ps after scan_clk's mean arrival, from which the
-  ports' budgets count (SS, run r09's routed database).
-- The sign-off rtl check finds 128 registers whose next states differ from
-  the RTL (u_desc_prefetch.busy and eligible, 64 bits each), while
-  equivalence and gate-level simulation pass on the same netlist; not
+- Detailed routing (run r15): the route fits the memory target but has not
+  converged; 110 to 150 violations stay after iteration 35, Rect Only on
+  the clock trunk's double-width M4 and M5 wires. The trunk rule now
+  widens M6 and M7 only (commit ae4f706), not yet run.
+- Clock trees: three structures were tried (runs r13, r16, r17), and none
+  meets both 80 ps of skew and 350 ps of insertion. The flow keeps r13's
+  tree by location. Its insertion goes to 143 ps of port branch and clock
+  mux and five buffer stages, and its skew to the spread of leaf-driver
+  delays and of the root net (design review R16, R17). The tree still
+  needs 11,869 delay cells on scan inputs (r15).
+- Shift mode: the timer passes no rising edge through a clock gate whose
+  test enable is held at 1, and shift mode checks hold at the functional
+  data inputs (design review R19, R20); the flow frees scan_en for its own
+  shift timing, sign-off holds it.
+- Routed timing, electrical, drc, lvs and clocks (sign-off): only run r09's
+  figures exist (func setup -122.2 ps, shift hold -185.8 ps, 289 slew
+  pins, clock-pin slew 370 ps), on the old grid and tree.
+- Static IR drop: the new grid passes the flow's own check at 1.34%, but the
+  sign-off ir check has not run on it; design review R21 finds the first
+  VDD rail above the RAM row tapped only every 43.2 um, and R22 the grid's
+  via stacks cutting a third of M4's tracks every 10.8 um.
+- The sign-off rtl check's 128 differing registers were the names of
+  `busy`, fixed in the RTL (commit fbab40d) and not checked again; the 7
+  unmatched and 65 unpartnered registers of the write engine are not
   traced.
-- Static IR drop is 6.1% on each rail against 2% (sign-off, run r09), worst
-  at the ingress state RAM near the west edge of the core. Of the VDD
-  terminals over 2%, most lie within 41 um of the east edge, 54 um past
-  the last VDD bump column of power.sources; the grid near the edges has
-  not been studied further.
-- Clock-pin slew reaches 370 ps at TT on 58 register pins (worst
-  u_apb_regs.held_wdata[1]) against 60 ps, and core_clk's port registers
-  lie up to 63.8 ps from the mean against 50 ps (sign-off clocks, run
-  r09). The worst pin hangs on a leaf net behind an APB clock gate whose
-  13 sinks spread over 49 by 130 um from one buffer.
-- Clock trees miss the 80 ps skew and 350 ps insertion limits in both
-  modes, and the core and ilkn means are 79.5 ps apart in shift mode. The
-  tree builder balances gated and free branches with chains of delay
-  buffers, insertion grows from about 578 ps on the placement estimate to
-  763 ps on the global routes, and the ilkn delay buffers that balance func
-  mode add to one side in shift. This skew also makes the hold padding
-  that costs setup.
+- Post-route repair: its route of the edits (run r10) was not tried again
+  with the smaller design.
 - The cell count is about three times the planned 49,000; the sign-off
   size check passes (138,349 cells without buffers and ties, bound
   147,000).
@@ -196,9 +183,11 @@ stitched database. `.ci/run` installs what it needs and calls it.
 Each flow stage saves its database under `build/flow` and is rerun only when
 the content of its inputs changes. The flow runs at a fixed 12 threads, and
 detailed routing at 14, since the placer's and the router's results move
-with the thread count. Detailed routing needs about 40 GB of swap space on
-a 47 GB machine. `make route ROUTE_ITERATIONS=1` stops the router after its
-second iteration (iterations 0 and 1, about two and a half hours), which
+with the thread count. Detailed routing peaked at 29.2 GB with no swap in
+run r15, and every stage before it at under 6 GB; from an empty build
+folder the flow reaches the route in 65 minutes, and the route's first
+four iterations take about an hour. `make route ROUTE_ITERATIONS=1` stops the router after its
+second iteration (iterations 0 and 1, about 35 minutes), which
 gives a routed database with open violations for a first look; the default
 of 64 lets it converge. The same value must then be given to every later
 target, since it is part of the route stage's inputs.
