@@ -108,9 +108,10 @@ modules and 20 of 20 in control logic caught.
   traced.
 - Post-route repair: its route of the edits (run r10) was not tried again
   with the smaller design.
-- The cell count is about three times the planned 49,000; the sign-off
-  size check passes (138,349 cells without buffers and ties, bound
-  147,000).
+- The cell count is about three times the planned 49,000 (147,719
+  synthesized at depth 16, 134,813 without buffers and ties); the
+  specification's section 9.8 gives its cause, and the locked cell ceiling
+  of 98,000 still rests on the first estimate.
 - Known bench weaknesses: inputs that the bench drives on the clock edge
   meet the DUT's clock through the clock mux in the same time step, and
   3 of the 30 mutants over all modules survive (the check's bar of 85% is
@@ -209,10 +210,12 @@ untimed; sign-off holds scan_en at 1 and times them.
 The finish stage takes the repair's routed database. That route does not
 fit this machine's memory (run r10), so `POST_ROUTE_REPAIR=0` finishes from
 the route stage's database instead, and
-`make signoff ROUTE_ITERATIONS=1 POST_ROUTE_REPAIR=0` is the one command
-that rebuilds the recorded results of run r09 from a clean checkout: the
-flow through the router's second iteration, the finish stage, GDS,
-picture, the own checks and the full sign-off run.
+`make signoff ROUTE_ITERATIONS=1 POST_ROUTE_REPAIR=0` on commit a148211 is
+the one command that rebuilds the recorded results of run r09 from a clean
+checkout: the flow through the router's second iteration, the finish
+stage, GDS, picture, the own checks and the full sign-off run. On the
+current commit, `make signoff` runs the same chain on the depth-16 design;
+it has not been run to its end.
 
 The sign-off command measures everything but these targets, which the
 project's own scripts check: the hold-buffer share by class, the SLVT share,
