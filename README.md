@@ -177,6 +177,8 @@ stitched database. `.ci/run` installs what it needs and calls it.
 | `make eco-route`  | The post-route repair rounds and the route of their edits       |
 | `make gds`        | The whole flow to the final database and its GDS                |
 | `make picture`    | The routed layout picture, drawn from the GDS                   |
+| `make views`      | Builds the hand-off views, timing models and hold-buffer report from the final database (VIEWS_ODB, VIEWS_DIR) |
+| `make accept`     | Times a test top on the abstract and flat at SS, TT and FF in both modes, and checks the LEF's pins against the GDS |
 | `make own-checks` | The project's own target checks on the final database           |
 | `make signoff`    | Everything from a clean checkout to GDS, the sign-off command and the own checks |
 | `make ci`         | The CI checks                                                   |
