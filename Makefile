@@ -20,7 +20,7 @@ ORFS_NETLIST  := $(ORFS_WORK)/results/asap7/mainsheet_idb/base/1_2_yosys.v
 SYNTH_NETLIST := $(FLOW_BUILD)/1_synth.v
 OPENROAD      := openroad -no_init -exit -threads $(THREADS)
 
-# Detailed routing peaked at 29.2 GB with no swap at 14 threads (run r15),
+# Detailed routing peaked at 35.2 GB with no swap at 14 threads (run r15),
 # and its memory follows the share of the die walked, not the thread count.
 # Its first four iterations take about an hour; ROUTE_ITERATIONS=1 on the
 # command line stops after the second, for a first look at a routed

@@ -26,7 +26,7 @@ r11         6bf59f2   Bench, mutants     not timed    not timed   no tree   not 
 r12         5730b6b   Drop check         not timed    not timed   no tree   r09's          not run   r09's       2.9        5 min
 r13         e741f0d   Clock tree         0.0          0.0         +12.1     r09's          not run   25,574      3.0        7 min
 r14         e257798   Views of r09       r09's        r09's       r09's     r09's          r09's     r09's       3.5        75 min
-r15         3c39ba4   Route, stalled     -90.4        not kept    +10.0     not kept       115       not kept    29.2       over 3 h
+r15         3c39ba4   Route, stalled     -90.4        not kept    +10.0     not kept       96        25,228      35.2       4 h 26
 r16         23ff78e   Clock tree trials  not timed    not timed   not run   r15's          not run   r15's       n/r        n/r
 r17         737444d   Clock tree trials  not timed    not timed   not run   r15's          not run   r15's       n/r        n/r
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
@@ -53,7 +53,7 @@ level and tried two trunk fanouts, neither better, so the flow kept r13's
 tree. r14 adds the hand-off views and their acceptance at a test top, tried on
 r09's final database without a new layout. r15 is the first full flow from an empty build folder at tracker
 depth 16 (commit 3c39ba4 with e741f0d's tree script): WNS and hold are
-those of global routing, and its route stalled at 108 to 130 violations
+those of global routing, and its route stalled at 96 to 150 violations
 after iteration 35 of 64. r17 tried a third tree structure, which cut
 insertion but raised core skew, so the flow kept r13's tree again. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and

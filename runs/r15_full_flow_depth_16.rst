@@ -47,7 +47,7 @@ M5 shapes in region query           47,663       30,467
 Guides                              2,008,598    1,799,651
 Memory at a tenth of iteration 0    22.8 GB      13.2 GB
 Memory at a fifth of iteration 0    36.5 GB      20.4 GB
-Peak                                47.8 GB      29.2 GB
+Peak of iterations 0 and 1          47.8 GB      29.2 GB
 Iteration 0                         55 min       17 min
 Violations after iteration 0        79,933       67,695
 Violations after iteration 1        15,569       11,725
@@ -78,7 +78,7 @@ Scan stitching      37 s         0.7
 Detail placement    10.6 min     1.9
 Clock trees         5.2 min      3.1
 Global route        38 min       5.9
-Detailed route      over 3 h     29.2
+Detailed route      4 h 26 min   35.2
 ==================  ===========  ===========
 
 From an empty build folder the flow reached the detailed route in 65
@@ -113,6 +113,11 @@ the clock tree's non-default rule of twice the width and spacing on M4 to
 M7, and ASAP7's M4 and M5 take rectangles only, so every bend or via
 landing of a double-width wire there makes a shape the rule forbids.
 The fix is a rule that widens the trunk on M6 and M7 only, with the
-trunk kept to those layers; it was not run here. The route stage was
-left to end at its 64 iterations, so run r15 has no converged route, and
-no GDS or sign-off figure of it is recorded here.
+trunk kept to those layers; it was not run here. The route stage ended
+after its 64 iterations with 96 violations (Rect Only 84 on M5 and 6 on
+M4, metal spacing 6), no antenna violation and a design area of
+40,917 um2 (57%), so run r15 has no converged route, and no sign-off
+figure of it is recorded here. The stage's wall time of 4 h 26 min
+includes a router probe and a CI run beside it for part of the time, and
+its peak of 35.2 GB (34.4 GB by the router's own line) came in the late
+iterations, under the 40 GB target.

@@ -30,9 +30,9 @@ feed points are derived from the 2% drop target (run r12: 1.34% on VDD and
 1.18% on VSS on the flow's own check), and the clock trees are the flow's
 own, built by location (runs r13, r16, r17, still over the skew and
 insertion limits). Run r15 took that design from an empty build folder to
-detailed routing in 65 minutes; its route fits the memory target (29.2 GB
-peak, no swap, against 47.8 GB in r09) but stalls at about 110 to 150
-violations, nearly all Rect Only on the clock trunk's double-width M4 and
+detailed routing in 65 minutes; its route fits the memory target (35.2 GB
+peak, no swap, against 47.8 GB in r09) but ends its 64 iterations after
+4 h 26 min with 96 violations, nearly all Rect Only on the clock trunk's double-width M4 and
 M5 wires, which commit ae4f706 removes and no run has yet confirmed. So no
 routed database, GDS or sign-off figure comes from the current design yet.
 Every miss stands in `signoff/pending` and under Open items below.
@@ -56,7 +56,7 @@ The targets are the specification's. Figures come from the runs recorded in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 29.2 GB peak, no swap; 115 to 150 violations left after 3 h (stalled on the trunk rule) | r15, 3c39ba4 |
+| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 35.2 GB peak, no swap; 96 violations left after 64 iterations, 4 h 26 min (stalled on the trunk rule) | r15, 3c39ba4 |
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
 | Hold after global route | no violation in any mode or corner | -7.7 ps worst over both corners | r09, bc9ad25 |
@@ -82,7 +82,7 @@ modules and 20 of 20 in control logic caught.
 ## Open items
 
 - Detailed routing (run r15): the route fits the memory target but has not
-  converged; 110 to 150 violations stay after iteration 35, Rect Only on
+  converged; 96 violations stay after 64 iterations (4 h 26 min), Rect Only on
   the clock trunk's double-width M4 and M5 wires. The trunk rule now
   widens M6 and M7 only (commit ae4f706), not yet run.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
@@ -186,7 +186,7 @@ stitched database. `.ci/run` installs what it needs and calls it.
 Each flow stage saves its database under `build/flow` and is rerun only when
 the content of its inputs changes. The flow runs at a fixed 12 threads, and
 detailed routing at 14, since the placer's and the router's results move
-with the thread count. Detailed routing peaked at 29.2 GB with no swap in
+with the thread count. Detailed routing peaked at 35.2 GB with no swap in
 run r15, and every stage before it at under 6 GB; from an empty build
 folder the flow reaches the route in 65 minutes, and the route's first
 four iterations take about an hour. `make route ROUTE_ITERATIONS=1` stops the router after its
