@@ -17,10 +17,11 @@ row.
 
 ![Routed layout](runs/route.png)
 
-The routed picture is drawn from run r09's GDS after the router's second
-iteration, with the top cell's routing and power grid only: the RAM row at
-the south-east, the ring context RAM at the north edge, and the M8 and M9
-mesh over the whole core.
+The routed picture is drawn by the flow's picture script from run r15's GDS
+(finished from the route stage with its 96 violations), with the top cell's
+routing and power grid only: the RAM row along the south edge, the ring
+context RAM at the north edge, and the M8 and M9 mesh over the whole core.
+It shows wires, not the units' placement.
 
 The block is **not signed off**. The last full sign-off run is that of run
 r09 (configuration of commit a148211, figures in `runs/signoff.csv`): SIGNOFF
