@@ -79,6 +79,7 @@ Detail placement    10.6 min     1.9
 Clock trees         5.2 min      3.1
 Global route        38 min       5.9
 Detailed route      4 h 26 min   35.2
+Finish              25 s         1.3
 ==================  ===========  ===========
 
 From an empty build folder the flow reached the detailed route in 65
@@ -120,4 +121,6 @@ M4, metal spacing 6), no antenna violation and a design area of
 figure of it is recorded here. The stage's wall time of 4 h 26 min
 includes a router probe and a CI run beside it for part of the time, and
 its peak of 35.2 GB (34.4 GB by the router's own line) came in the late
-iterations, under the 40 GB target.
+iterations, under the 40 GB target. The finish stage (POST_ROUTE_REPAIR=0), the GDS
+and the routed picture followed in about two minutes; the sign-off command
+was not run on them.
