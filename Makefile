@@ -224,7 +224,15 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.gds
 	klayout -zz -r flow/route_picture.py > $(FLOW_BUILD)/logs/6_picture.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/6_picture.log; false; }
 
-.PHONY: synth floorplan pdn global-place stitch place cts global-route route eco-shift eco eco-groute eco-route finish gds picture check-floorplan ci-flow FORCE
+# The picture of the macros and the units' placement, from the final
+# database: each cell's unit comes from its name or its neighbours'.
+$(FLOW_BUILD)/6_units.tsv: $(FLOW_BUILD)/6_final.odb flow/unit_map.py
+	openroad -python -exit flow/unit_map.py $< $@ > $(FLOW_BUILD)/logs/6_units.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/6_units.log; false; }
+
+$(FLOW_BUILD)/6_units.png: $(FLOW_BUILD)/6_units.tsv flow/unit_picture.py
+	klayout -zz -rd tsv=$< -rd png=$@ -r flow/unit_picture.py >> $(FLOW_BUILD)/logs/6_units.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/6_units.log; false; }
+
+.PHONY: synth floorplan pdn global-place stitch place cts global-route route eco-shift eco eco-groute eco-route finish gds picture unit-picture check-floorplan ci-flow FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -243,6 +251,7 @@ eco-route: $(FLOW_BUILD)/5_5_eco_route.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 picture: $(FLOW_BUILD)/6_final.png
+unit-picture: $(FLOW_BUILD)/6_units.png
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -8,7 +8,7 @@ SIGNOFF_OUT := build/signoff/mainsheet_idb
 
 # The flow runs first and must reach the GDS. The sign-off command and the
 # project's own checks then all run, and the last line counts them.
-signoff: gds picture
+signoff: gds picture unit-picture
 	@passed=0; failed=0; \
 	step() { \
 	  name="$$1"; shift; \

@@ -9,11 +9,16 @@ XOFF to the Interlaken transmit MAC on a programmable 64-slot calendar, and a
 block is one flat level, `mainsheet_idb`, in ASAP7 at a 1.0 GHz core clock
 (SS, 0.63 V, 100 C) with 12 SRAM macros.
 
-![Placed layout](runs/place.png)
+![Macros and units](runs/units.png)
 
-The picture shows the legal placement of run r06: the RAM row along the south
-edge, the ring context RAM at the north edge and the logic band above the
-row.
+The picture shows run r15's final database (commit 3c39ba4), drawn by
+`make unit-picture`: each unit's cells in a colour of their own, the 12 RAM
+macros as outlined boxes (the row along the south edge, the ring context
+RAM at the north edge, the ingress state RAM at the west edge) and the
+unit cell counts at the right. Synthesis flattens the hierarchy, so a cell
+whose name carries no unit takes the unit that most of its neighbours on
+signal nets have (flow/unit_map.py); 2,180 cells (taps, ties, tree and
+port buffers) stay grey.
 
 ![Routed layout](runs/route.png)
 
