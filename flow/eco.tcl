@@ -35,6 +35,7 @@ eco_report "functional mode, before repair"
 # places for little gain here.
 set snapshot [eco_snapshot]
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
+eco_mend_slew BUFx12f_ASAP7_75t_R
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*]

@@ -35,6 +35,58 @@ proc eco_report {title} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew leftovers
+# ----------------------------------------------------------------------------
+
+# repair_design judges a net on its own wire estimate, so a routed net
+# that the router took far around its pins keeps its extracted slew. On
+# run r15 such nets (scan and port wires of 300 um between two buffers 140
+# um apart) made most of the 213 pins over the slew limit. Each load pin
+# still over the limit gets a buffer halfway between its driver and
+# itself, which splits the net and sends both halves back to the router.
+proc eco_mend_slew {cell} {
+  set pins {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  set pins [lsort -unique $pins]
+  if {[llength $pins] == 0 && [sta::max_slew_violation_count] > 0} {
+    error "eco_mend_slew: [sta::max_slew_violation_count] slew violations but none read from the report"
+  }
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set load [sta::sta_to_db_pin $pin]
+    set driver ""
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$load getAvgXY] found load_x load_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x [expr {($load_x + $driver_x) / 2.0 / $units}]
+    set y [expr {($load_y + $driver_y) / 2.0 / $units}]
+    insert_buffer -buffer_cell $cell -load_pins $name -location [list $x $y] \
+      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    incr count
+  }
+  puts "ECO: $count buffers on load pins over the slew limit"
+}
+
+# ----------------------------------------------------------------------------
 # Hold leftovers
 # ----------------------------------------------------------------------------
 
