@@ -174,6 +174,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after global placement"
 
+# The step's bits 10 to 3 are copies of its sign, which synthesis keeps in
+# one flop, and the plan queue's flops are named by their flattened index.
+# The queue's length bits then find no partner by proof and rest on the
+# random runs (tests/cases/plan_queue shows both, and that a wrong step
+# still fails there).
+[[retimed]]
+registers = ["u_write_engine.plan_store*", "u_write_engine.stage5_written_step*"]
+reason    = "synthesis merges the step's sign copies into one flop and names the plan queue's flops by flattened index"
+
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
