@@ -35,9 +35,12 @@ export ROUTE_ITERATIONS
 ECO_ITERATIONS ?= 64
 export ECO_ITERATIONS
 
-# The route of the repair's edits does not fit this machine's memory (run
-# r10), so POST_ROUTE_REPAIR=0 finishes from the route stage's database.
-POST_ROUTE_REPAIR ?= 1
+# The route of the repair's edits fails on a routed database: the router
+# reports millions of violations over the kept wires in its first
+# iteration and stops on a broken net (run r18). The flow finishes from the
+# route stage's database until that is solved; POST_ROUTE_REPAIR=1 runs the
+# repair stages.
+POST_ROUTE_REPAIR ?= 0
 ifeq ($(POST_ROUTE_REPAIR),1)
 FINISH_FROM := 5_5_eco_route
 FINISH_HASH := eco_route.sha
