@@ -11,7 +11,7 @@ block is one flat level, `mainsheet_idb`, in ASAP7 at a 1.0 GHz core clock
 
 ![Macros and units](runs/units.png)
 
-The picture shows run r15's final database (commit 3c39ba4), drawn by
+The picture shows run r18's final database (commit 29ab320), drawn by
 `make unit-picture`: each unit's cells in a colour of their own, the 12 RAM
 macros as outlined boxes (the row along the south edge, the ring context
 RAM at the north edge, the ingress state RAM at the west edge) and the
@@ -22,11 +22,10 @@ port buffers) stay grey.
 
 ![Routed layout](runs/route.png)
 
-The routed picture is drawn by the flow's picture script from run r15's GDS
-(finished from the route stage with its 96 violations), with the top cell's
+The routed picture is drawn by the flow's picture script from run r18's GDS
+(the route stage's database, 0 router violations), with the top cell's
 routing and power grid only: the RAM row along the south edge, the ring
 context RAM at the north edge, and the M8 and M9 mesh over the whole core.
-It shows wires, not the units' placement.
 
 The block is **not signed off**. The last full sign-off run is that of run
 r09 (configuration of commit a148211, figures in `runs/signoff.csv`): SIGNOFF
@@ -35,13 +34,12 @@ electrical open. Since then the tracker depth is 16, the power grid and its
 feed points are derived from the 2% drop target (run r12: 1.34% on VDD and
 1.18% on VSS on the flow's own check), and the clock trees are the flow's
 own, built by location (runs r13, r16, r17, still over the skew and
-insertion limits). Run r15 took that design from an empty build folder to
-detailed routing in 65 minutes; its route fits the memory target (35.2 GB
-peak, no swap, against 47.8 GB in r09) but ends its 64 iterations after
-4 h 26 min with 96 violations, nearly all Rect Only on the clock trunk's double-width M4 and
-M5 wires, which commit ae4f706 removes and no run has yet confirmed. So no
-routed database, GDS or sign-off figure comes from the current design yet.
-Every miss stands in `signoff/pending` and under Open items below.
+insertion limits). Run r18 (commit 29ab320) took that design from an empty build folder
+through a detailed route that converges to 0 violations in 8 iterations
+(79.5 min, 30.2 GB peak, no swap) to the GDS; its sign-off run is under
+Release 1.0 below. The post-route repair's own route still fails on the
+routed database (run r18), so the final database carries no post-route
+repair. Every miss stands in `signoff/pending` and under Open items below.
 
 ## RTL freeze
 
@@ -62,7 +60,8 @@ The targets are the specification's. Figures come from the runs recorded in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 35.2 GB peak, no swap; 96 violations left after 64 iterations, 4 h 26 min (stalled on the trunk rule) | r15, 3c39ba4 |
+| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 0 violations after 8 iterations, 79.5 min, 30.2 GB peak, no swap | r18, 29ab320 |
+| Post-route repair route | under 40 GB with no swap | fails: 7.5 million violations over the kept wires in its first iteration, 37.5 GB, stopped on a broken net | r18, c79acd7 |
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
 | Hold after global route | no violation in any mode or corner | -7.7 ps worst over both corners | r09, bc9ad25 |
@@ -77,7 +76,7 @@ The targets are the specification's. Figures come from the runs recorded in
 | Starting utilization | 52% | 52% at floorplan, 62.04% routed (limit 70%) | r09, 2b0e57e |
 | Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,302 or 1,303 flops, 2 lockup latches; shift simulation of the final netlist passes through all 31,249 scan flops | r09, 2b0e57e |
 | Static IR drop | 2% per rail | 1.34% on VDD and 1.18% on VSS on the flow's own check (r09's placed cells, new grid); sign-off 6.13% and 6.11% on r09's old grid | r12, 5730b6b; sign-off ir, r09, a148211 |
-| Standard cells | about 49,000 (estimate) | 147,719 synthesized at depth 16, 180,528 placed and routed in r15; the specification's section 9.8 gives the count by unit and kind | synthesis, 30fec7b; r15, 3c39ba4 |
+| Standard cells | about 49,000 (estimate) | 147,719 synthesized at depth 16, 180,586 placed and routed in r18; the specification's section 9.8 gives the count by unit and kind | synthesis, 30fec7b; r18, 29ab320 |
 | Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
 
 The function checks (`signoff run --only function,logic,project`) pass on
@@ -87,10 +86,16 @@ modules and 20 of 20 in control logic caught.
 
 ## Open items
 
-- Detailed routing (run r15): the route fits the memory target but has not
-  converged; 96 violations stay after 64 iterations (4 h 26 min), Rect Only on
-  the clock trunk's double-width M4 and M5 wires. The trunk rule now
-  widens M6 and M7 only (commit ae4f706), not yet run.
+- Post-route repair (run r18): the repair rounds close setup and slew on
+  the extracted database (core_clk -77.5 ps to 0.0 ps, shift hold -71.7 ps
+  to +5 ps, 75 long-wire slew pins buffered), but the route of their edits
+  counts millions of violations over the kept wires and stops on a broken
+  net, so the final database has no post-route repair. Only the nets
+  without wires get guides since commit c79acd7, which did not change it.
+- Scan chains run from pins clustered at the south edge to chain ends
+  across the die (5,412 and 5,580 um summed over the 24 pin nets in r15);
+  those nets cause most of the slew misses. An order by pin position
+  halves them at placement (run r19, branch scan-order), not yet routed.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
   meets both 80 ps of skew and 350 ps of insertion. The flow keeps r13's
   tree by location. Its insertion goes to 143 ps of port branch and clock
@@ -192,10 +197,10 @@ stitched database. `.ci/run` installs what it needs and calls it.
 Each flow stage saves its database under `build/flow` and is rerun only when
 the content of its inputs changes. The flow runs at a fixed 12 threads, and
 detailed routing at 14, since the placer's and the router's results move
-with the thread count. Detailed routing peaked at 35.2 GB with no swap in
-run r15, and every stage before it at under 6 GB; from an empty build
-folder the flow reaches the route in 65 minutes, and the route's first
-four iterations take about an hour. `make route ROUTE_ITERATIONS=1` stops the router after its
+with the thread count. In run r18 detailed routing converged in 79.5
+minutes at a 30.2 GB peak with no swap, and every stage before it stayed
+under 6 GB; from an empty build folder the flow reaches the route in 67
+minutes. `make route ROUTE_ITERATIONS=1` stops the router after its
 second iteration (iterations 0 and 1, about 35 minutes), which
 gives a routed database with open violations for a first look; the default
 of 64 lets it converge. The same value must then be given to every later
@@ -215,15 +220,14 @@ shift constraints, since OpenSTA passes no clock edge through a clock gate
 whose test enable is held at 1 and would leave every gated register
 untimed; sign-off holds scan_en at 1 and times them.
 
-The finish stage takes the repair's routed database. That route does not
-fit this machine's memory (run r10), so `POST_ROUTE_REPAIR=0` finishes from
-the route stage's database instead, and
-`make signoff ROUTE_ITERATIONS=1 POST_ROUTE_REPAIR=0` on commit a148211 is
-the one command that rebuilds the recorded results of run r09 from a clean
-checkout: the flow through the router's second iteration, the finish
-stage, GDS, picture, the own checks and the full sign-off run. On the
-current commit, `make signoff` runs the same chain on the depth-16 design;
-it has not been run to its end.
+The finish stage takes the route stage's database by default
+(`POST_ROUTE_REPAIR=0`), since the route of the repair's edits fails on a
+routed database (run r18); `POST_ROUTE_REPAIR=1` runs the four repair
+stages and finishes from their route. `make signoff ROUTE_ITERATIONS=1
+POST_ROUTE_REPAIR=0` on commit a148211 rebuilds the recorded results of run
+r09. On commit 29ab320, `make signoff` rebuilds run r18: the flow to the
+converged route, the finish stage, GDS, pictures, the own checks and the
+full sign-off run.
 
 The sign-off command measures everything but these targets, which the
 project's own scripts check: the hold-buffer share by class, the SLVT share,
