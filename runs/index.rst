@@ -29,6 +29,7 @@ r14         e257798   Views of r09       r09's        r09's       r09's     r09'
 r15         3c39ba4   Route, stalled     -90.4        not kept    +10.0     not kept       96        25,228      35.2       4 h 26
 r16         23ff78e   Clock tree trials  not timed    not timed   not run   r15's          not run   r15's       n/r        n/r
 r17         737444d   Clock tree trials  not timed    not timed   not run   r15's          not run   r15's       n/r        n/r
+r18         29ab320   Route, converged   -77.5        -0.215      +5.2      0.0983         0         25,241      30.2       1 h 20
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
@@ -55,7 +56,10 @@ r09's final database without a new layout. r15 is the first full flow from an em
 depth 16 (commit 3c39ba4 with e741f0d's tree script): WNS and hold are
 those of global routing, and its route stalled at 96 to 150 violations
 after iteration 35 of 64. r17 tried a third tree structure, which cut
-insertion but raised core skew, so the flow kept r13's tree again. r02 was placed only to check the clock gates. Its global placement,
+insertion but raised core skew, so the flow kept r13's tree again. r18 is the full flow from an empty build folder with the trunk rule on
+M6 and M7 only: its route converged to 0 violations in 8 iterations, and
+its WNS, TNS and hold are those of its own extraction of the routed
+database, before the post-route repair, whose route of the edits failed. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to
 0.213. The cause has not been traced; r03 converged at 0.0997.
