@@ -46,6 +46,17 @@ proc where {inst} {
   list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
+# Centre of a port's pin, in microns
+proc pin_where {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc manhattan {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops by clock domain
 # ----------------------------------------------------------------------------
@@ -71,44 +82,113 @@ dict for {root flops} $domains {
 }
 
 # ----------------------------------------------------------------------------
-# Order along a serpentine
+# Centre of the scan pins
 # ----------------------------------------------------------------------------
 
-# Each domain is walked along rows of stripes, left to right and back. The
-# domains follow each other with the stripes running alternately up and
-# down the core, so the step from one domain to the next stays short and a
-# lockup is needed only where a chain spans two domains.
+# The scan pins sit under the south RAM row, so every chain reaches its pins
+# past the top of the macro above them, and the chains fan out from there.
 set core [$block getCoreArea]
-set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_width [ord::dbu_to_microns [$core dx]]
-set core_height [ord::dbu_to_microns [$core dy]]
+set pin_x {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    lassign [pin_where $bterm] x centre_y
+    lappend pin_x $x
+  }
+}
+if {[llength $pin_x] != 2 * $chains} {
+  error "Found [llength $pin_x] scan_in and scan_out pins, not [expr {2 * $chains}]"
+}
+set centre_x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
 
-set order {}
-set upward 1
-foreach root [lsort -dictionary [dict keys $domains]] {
-  set flops [dict get $domains $root]
-  set stripes [expr {max(1, round(sqrt([llength $flops] * $core_height / $core_width)))}]
-  set stripe_height [expr {$core_height / $stripes}]
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] == [$core yMin] && [ord::dbu_to_microns [$box xMin]] <= $centre_x
+      && $centre_x <= [ord::dbu_to_microns [$box xMax]]} {
+    set centre_y [expr {max($centre_y, [ord::dbu_to_microns [$box yMax]])}]
+  }
+}
+puts [format "chains fan out from %.1f %.1f um" $centre_x $centre_y]
 
-  set keyed {}
+# ----------------------------------------------------------------------------
+# Order by angle around the centre
+# ----------------------------------------------------------------------------
+
+# Angles run from east over north to west and on below the centre, so that
+# the flops of the west band beside the RAM row follow the west side.
+set core_root ""
+dict for {root flops} $domains {
+  if {$core_root eq "" || [llength $flops] > [llength [dict get $domains $core_root]]} {
+    set core_root $root
+  }
+}
+set pi [expr {acos(-1)}]
+
+# The apb and ilkn flops are drawn together in the order, each cluster that
+# no gap of 20 degrees splits at its median angle. A chain then changes
+# domain only where it takes such a cluster, and a lockup stands there.
+set cluster_gap [expr {20 * $pi / 180}]
+set keyed {}
+dict for {root flops} $domains {
+  set members {}
   foreach flop $flops {
     lassign $flop x y inst
-    set stripe [expr {min($stripes - 1, int(($y - $core_bottom) / $stripe_height))}]
-    if {!$upward} {
-      set stripe [expr {$stripes - 1 - $stripe}]
+    set angle [expr {atan2($y - $centre_y, $x - $centre_x)}]
+    if {$angle < -$pi / 2} {
+      set angle [expr {$angle + 2 * $pi}]
     }
-    set along [expr {$stripe % 2 ? -$x : $x}]
-    lappend keyed [list $stripe $along $inst]
+    lappend members [list $angle [expr {hypot($x - $centre_x, $y - $centre_y)}] $inst $root]
   }
-  foreach flop [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend order [lindex $flop 2]
+  set members [lsort -real -index 0 $members]
+
+  if {$root eq $core_root} {
+    foreach member $members {
+      lappend keyed [list [lindex $member 0] {*}$member]
+    }
+    continue
   }
-  set upward [expr {!$upward}]
+  set clusters [dict create]
+  set cluster 0
+  set previous ""
+  foreach member $members {
+    if {$previous ne "" && [lindex $member 0] - $previous > $cluster_gap} {
+      incr cluster
+    }
+    dict lappend clusters $cluster $member
+    set previous [lindex $member 0]
+  }
+  dict for {cluster members} $clusters {
+    set median [lindex $members [expr {[llength $members] / 2}] 0]
+    foreach member $members {
+      lappend keyed [list $median {*}$member]
+    }
+    puts [format "cluster of %4d %s flops at %5.1f degrees" [llength $members] \
+      [[[[$block findInst $root] findITerm Y] getNet] getName] [expr {$median * 180 / $pi}]]
+  }
 }
+set order [lsort -real -index 0 $keyed]
 
 # ----------------------------------------------------------------------------
-# Cut into chains
+# Cut into petals
 # ----------------------------------------------------------------------------
+
+# Each chain takes an equal share of the angle order and walks it as a
+# petal: out from the centre along its eastern half and back along its
+# western half. A walk crosses rings one flop pitch deep, with the angle
+# running back and forth from ring to ring. The flops of a cluster are
+# walked inward at the petal's tip.
+set pitch [expr {sqrt([ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]] / [llength $order])}]
+
+proc ring_walk {members direction} {
+  global pitch
+  set keyed {}
+  foreach member $members {
+    lassign $member key angle radius inst
+    set ring [expr {int($radius / $pitch)}]
+    lappend keyed [list $ring [expr {$ring % 2 ? -$angle : $angle}] $inst]
+  }
+  lmap member [lsort -$direction -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $member 2}
+}
 
 # A chain must not end on the first stage of a synchroniser. Such a flop is
 # moved behind the next flop of its chain that is not one.
@@ -117,7 +197,23 @@ set chain_flops {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
-  set flops [lrange $order $first $last]
+
+  set core_members {}
+  set cluster_members [dict create]
+  foreach member [lrange $order $first $last] {
+    set root [lindex $member 4]
+    if {$root eq $core_root} {
+      lappend core_members $member
+    } else {
+      dict lappend cluster_members $root $member
+    }
+  }
+  set half [expr {[llength $core_members] / 2}]
+  set flops [ring_walk [lrange $core_members 0 $half-1] increasing]
+  dict for {root members} $cluster_members {
+    lappend flops {*}[ring_walk $members decreasing]
+  }
+  lappend flops {*}[ring_walk [lrange $core_members $half end] decreasing]
 
   set end [expr {[llength $flops] - 1}]
   set swap $end
@@ -142,9 +238,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # a cycle, so the skew between the domain trees cannot cause a hold miss.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set lockups 0
+set pin_in_total 0.0
+set pin_out_total 0.0
+set link_total 0.0
+set link_worst 0.0
 set chain 0
 foreach flops $chain_flops {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  set chain_lockups $lockups
   set launch ""
   set position 0
   foreach flop $flops {
@@ -161,6 +263,12 @@ foreach flops $chain_flops {
       incr lockups
     }
     [$flop findITerm SI] connect $previous
+
+    if {$launch ne ""} {
+      set link [manhattan [where $launch] [where $flop]]
+      set link_total [expr {$link_total + $link}]
+      set link_worst [expr {max($link_worst, $link)}]
+    }
 
     set output [[$flop findITerm QN] getNet]
     if {$output eq "NULL"} {
@@ -193,10 +301,17 @@ foreach flops $chain_flops {
   [$port_buffer findITerm A] disconnect
   [$port_buffer findITerm A] connect $previous
 
-  puts [format "chain %2d  %5d flops" $chain [llength $flops]]
+  set pin_in [manhattan [pin_where $scan_in] [where [lindex $flops 0]]]
+  set pin_out [manhattan [where [lindex $flops end]] [pin_where [$block findBTerm "scan_out\[$chain\]"]]]
+  set pin_in_total [expr {$pin_in_total + $pin_in}]
+  set pin_out_total [expr {$pin_out_total + $pin_out}]
+  puts [format "chain %2d  %5d flops  %d lockups  %6.1f um from scan_in  %6.1f um to scan_out" \
+    $chain [llength $flops] [expr {$lockups - $chain_lockups}] $pin_in $pin_out]
   incr chain
 }
 puts "lockup latches: $lockups"
+puts [format "scan wires: %.0f um from scan_in, %.0f um to scan_out, %.0f um between flops (longest %.1f um)" \
+  $pin_in_total $pin_out_total $link_total $link_worst]
 
 # ----------------------------------------------------------------------------
 # Tie cells
