@@ -29,6 +29,7 @@ r14         e257798   Views of r09       r09's        r09's       r09's     r09'
 r15         3c39ba4   Route, stalled     -90.4        not kept    +10.0     not kept       96        25,228      35.2       4 h 26
 r16         23ff78e   Clock tree trials  not timed    not timed   not run   r15's          not run   r15's       n/r        n/r
 r17         737444d   Clock tree trials  not timed    not timed   not run   r15's          not run   r15's       n/r        n/r
+r19         7217d15   Legal placement    +1.9         0.0         no tree   r18's          not run   23,504      1.9        12 min
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
@@ -55,7 +56,8 @@ r09's final database without a new layout. r15 is the first full flow from an em
 depth 16 (commit 3c39ba4 with e741f0d's tree script): WNS and hold are
 those of global routing, and its route stalled at 96 to 150 violations
 after iteration 35 of 64. r17 tried a third tree structure, which cut
-insertion but raised core skew, so the flow kept r13's tree again. r02 was placed only to check the clock gates. Its global placement,
+insertion but raised core skew, so the flow kept r13's tree again. r19 orders the scan chains by pin position on a copy of r18's global
+placement and runs the placement stage on it at two threads. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to
 0.213. The cause has not been traced; r03 converged at 0.0997.
