@@ -1117,10 +1117,14 @@ sized for equal delay, which was not adopted because core_clk skew rose.
 Flops are swapped for SDFH cells and stitched by location after global
 placement into 24 chains whose lengths are within 5% of each other. A DLLx1
 lockup latch is placed wherever a chain changes domain, and no chain ends on
-the first stage of a synchroniser. Each domain's flops are walked along
-stripes of the core, left to right and back, and the domains follow each
-other, so a chain changes domain only where it spans two of them. SDFH has
-only an inverting output, so the data inverts at every flop of a chain.
+the first stage of a synchroniser. The 48 scan pins lie together on the
+south edge, so every chain starts and ends there. The flops are ordered by
+angle around the top of the RAM above the pins, each chain takes an equal
+share of that order as a petal, out along one half and back along the
+other, and the apb and ilkn flops are taken as whole clusters at a
+petal's tip, where the lockup latches stand (10 on run r18's placement,
+run r19). SDFH has only an inverting output, so the data inverts at every
+flop of a chain.
 
 scan_en reaches every scan flop and clock gate through a two-level buffer
 tree by location, with leaves of about 12 um that drive up to 40 pins and

@@ -30,6 +30,7 @@ r15         3c39ba4   Route, stalled     -90.4        not kept    +10.0     not 
 r16         23ff78e   Clock tree trials  not timed    not timed   not run   r15's          not run   r15's       n/r        n/r
 r17         737444d   Clock tree trials  not timed    not timed   not run   r15's          not run   r15's       n/r        n/r
 r18         29ab320   Route, converged   -77.5        -0.215      +5.2      0.0983         0         25,241      30.2       1 h 20
+r19         7217d15   Legal placement    +1.9         0.0         no tree   r18's          not run   23,504      1.9        12 min
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
@@ -59,7 +60,9 @@ after iteration 35 of 64. r17 tried a third tree structure, which cut
 insertion but raised core skew, so the flow kept r13's tree again. r18 is the full flow from an empty build folder with the trunk rule on
 M6 and M7 only: its route converged to 0 violations in 8 iterations, and
 its WNS, TNS and hold are those of its own extraction of the routed
-database, before the post-route repair, whose route of the edits failed. r02 was placed only to check the clock gates. Its global placement,
+database, before the post-route repair, whose route of the edits failed.
+r19 orders the scan chains by pin position on a copy of r18's global
+placement and runs the placement stage on it at two threads. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to
 0.213. The cause has not been traced; r03 converged at 0.0997.
