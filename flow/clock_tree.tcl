@@ -148,7 +148,9 @@ proc repeat_wire {net load from_x from_y to_x to_y name first} {
 
 # M4 and M5 take rectangles only, and a double-width wire there made a Rect
 # Only violation at every bend (run r15), so only M6 and M7 are widened.
-create_ndr -name $trunk_rule -width {M6:M7 *2} -spacing {M4:M7 *2}
+# The kit's deck forbids even multiples of the minimum width on M6 (M6.W.3
+# on run r18's double-width trunk), so the trunk is three wide.
+create_ndr -name $trunk_rule -width {M6:M7 *3} -spacing {M4:M7 *2}
 set trunk_nets {}
 
 # Each clock port reaches the root point through repeaters at most 100 um
