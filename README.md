@@ -65,17 +65,17 @@ The targets are the specification's. Figures come from the runs recorded in
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
 | Hold after global route | no violation in any mode or corner | -7.7 ps worst over both corners | r09, bc9ad25 |
-| Setup and hold after routing | no violation in any mode or corner | sign-off: func setup -122.2 ps at SS (70 endpoints), output setup -199.5 ps, hold -13.2 ps at FF; shift hold -185.8 ps (614 endpoints); route stopped after two iterations | r09, a525599 |
+| Setup and hold after routing | no violation in any mode or corner | sign-off, no post-route repair: func setup -26.9 ps at SS (13 endpoints), output setup -89.1 ps (scan_out[17]), func hold met at every corner; shift hold -69.7 ps at SS, -52.2 ps at FF (up to 446 endpoints, ilkn_rx_data inputs); r09: -122.2, -199.5, -13.2 and -185.8 ps | r18, 29ab320; r09, a525599 |
 | Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench runs workload, workload_small, unaligned) at tracker depth 16, 128 ns of write-response latency | sign-off bench, r11, 6bf59f2 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
-| Skew, insertion delay | 80 ps, 350 ps | tree stage, placement estimate, SS, depth 16: func core 79.8 and 465.4 ps, ilkn 25.2 and 416.0, apb 83.6 and 412.7; shift core 82.3 and 500.7, ilkn 23.0 and 460.3, apb 92.8 and 472.0; routed r09 (old tree): core 246.3 and 727.8 ps | r16 and r17 on r15's tree, 3c39ba4; r09, 2b0e57e |
-| core and ilkn mean insertion | within 50 ps (15 planned) | +31.0 ps func, +21.5 ps shift at the tree stage (r09's placement) | r13, e741f0d |
-| Hold buffers | under 10% of standard-cell area, by class | 4.7% at the tree stage with the own tree (11,541 scan-input delay cells and 5,265 hold buffers, r09's netlist); 7.02% routed in r09 (scan 4.89%, other 1.89%, port 0.21%, macro 0.03%, crossing 0.02%) | r13, e741f0d; r09, 2b0e57e |
-| SLVT cells | at most 32% | 12.96% routed | r09, 2b0e57e |
+| Skew, insertion delay | 80 ps, 350 ps | routed, extracted, func SS: core 81.2 and 402.2 ps, ilkn 32.7 and 401.7, apb 59.1 and 353.6; clock-pin slew at TT 52.3 ps at most (limit 60); tree stage on the placement estimate, depth 16: func core 79.8 and 465.4 ps; routed r09 (old tree): core 246.3 and 727.8 ps | own check, r18, 29ab320; r16, r17, 3c39ba4; r09, 2b0e57e |
+| core and ilkn mean insertion | within 50 ps (15 planned) | -36.5 ps routed, func SS; core_clk port registers within 33.0 ps of the mean (limit 50) | own check, r18, 29ab320 |
+| Hold buffers | under 10% of standard-cell area, by class | 4.40% routed (scan 3.27%, other 0.93%, crossing 0.19%, port 0%); 7.02% in r09 | own check, r18, 29ab320; r09, 2b0e57e |
+| SLVT cells | at most 32% | 10.64% routed | own check, r18, 29ab320 |
 | Starting utilization | 52% | 52% at floorplan, 62.04% routed (limit 70%) | r09, 2b0e57e |
-| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,302 or 1,303 flops, 2 lockup latches; shift simulation of the final netlist passes through all 31,249 scan flops | r09, 2b0e57e |
-| Static IR drop | 2% per rail | 1.34% on VDD and 1.18% on VSS on the flow's own check (r09's placed cells, new grid); sign-off 6.13% and 6.11% on r09's old grid | r12, 5730b6b; sign-off ir, r09, a148211 |
+| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,273 or 1,274 flops, 2 lockup latches; shift simulation of the final netlist passes with 0 mismatches on every chain | own checks, r18, 29ab320 |
+| Static IR drop | 2% per rail | sign-off 1.42% on VDD and 1.23% on VSS at the workload's power; 6.13% and 6.11% on r09's old grid | sign-off ir, r18, 29ab320; r09, a148211 |
 | Standard cells | about 49,000 (estimate) | 147,719 synthesized at depth 16, 180,586 placed and routed in r18; the specification's section 9.8 gives the count by unit and kind | synthesis, 30fec7b; r18, 29ab320 |
 | Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
 
