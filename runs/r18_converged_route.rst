@@ -114,3 +114,63 @@ The finish stage (19 s, 1.3 GB), the GDS, the routed picture and the unit
 picture (runs/route.png and runs/units.png) followed from the route
 stage's database. The sign-off command then ran on it, beside the
 project's own checks (scan chains, scan shift simulation, own targets).
+
+The sign-off checks below had reported when this record was written:
+
+=============  =======  ================================================
+Check          Result   Figure
+=============  =======  ================================================
+size           pass     2 of 2
+structure      pass     7 of 7
+design         pass     14 of 14
+placement      pass     4 of 4
+bench          pass     18 of 18
+equiv          pass     6 of 6
+coverage       pass     4 of 4
+grid           pass     7 of 7
+crossings      pass     8 of 8
+gatesim        pass     24 of 24
+power          pass     5 of 5
+mutants        pass     2 of 2
+macros         pass     15 of 15
+parasitics     pass     3 of 3
+corners        pass     11 of 11
+ir             pass     1.42% on VDD, 1.23% on VSS (the pending row
+                        that expected a miss made the check fail; the
+                        row is gone from commit 538cb5d)
+drc            open     1 rule: M6.W.3, 2 markers on the clock trunk
+electrical     open     193 slew pins at SS, 65 at TT, 61 at FF
+slack          open     func setup -26.9 ps, output setup -89.1 ps,
+                        shift hold -69.7 ps at SS; func hold met
+=============  =======  ================================================
+
+The drc miss is the trunk's double width on M6, which the deck forbids as
+an even multiple of the minimum width; commit eed5a86 makes the trunk three
+wide, not yet run. The slew misses are mostly the long-wire buffers of the
+48 scan pin nets, which run from the pins clustered at the south edge to
+chain ends across the die, and the output setup miss is one of those nets
+(scan_out[17]); run r19 reorders the chains by pin position. The shift
+hold misses are Interlaken data inputs into u_ingress at the shift
+constraints' input delay, and the func setup miss is inside the
+reassembly buffer's read path; the post-route repair closes both on the
+extracted database but could not route its edits.
+
+The project's own checks on the final database: scan chains pass (24
+chains of 1,273 or 1,274 flops, 2 lockup latches), the shift simulation
+passes with 0 mismatches on every chain, hold cells are 4.40% of the
+standard-cell area (scan 3.27%, other 0.93%, crossing 0.19%, port 0%),
+SLVT is 10.64% of the cells, and clock-pin slew at TT is 52.3 ps at most.
+The clock check fails in func mode at SS:
+
+==========  =========  ========  ========  ========
+Domain      Registers  Skew      Insertion Mean
+==========  =========  ========  ========  ========
+core_clk    29,870     81.2 ps   402.2 ps  355.8 ps
+ilkn_clk    602        32.7 ps   401.7 ps  392.3 ps
+apb_clk     97         59.1 ps   353.6 ps  335.7 ps
+==========  =========  ========  ========  ========
+
+The core and ilkn means are 36.5 ps apart (limit 50) and the core_clk port
+registers lie within 33.0 ps of the mean (limit 50). Against r09's routed
+246 ps of skew and 728 ps of insertion the own tree is close to the skew
+target and 52 ps over the insertion target.
