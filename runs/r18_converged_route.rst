@@ -174,3 +174,7 @@ The core and ilkn means are 36.5 ps apart (limit 50) and the core_clk port
 registers lie within 33.0 ps of the mean (limit 50). Against r09's routed
 246 ps of skew and 728 ps of insertion the own tree is close to the skew
 target and 52 ps over the insertion target.
+
+In shift mode at SS the clock check reads core_clk 81.7 ps of skew and
+433.5 ps of insertion, ilkn_clk 30.0 and 444.6 ps and apb_clk 62.4 and
+406.2 ps, with the core and ilkn means 49.8 ps apart (limit 50).
