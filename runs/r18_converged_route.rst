@@ -159,7 +159,7 @@ The project's own checks on the final database: scan chains pass (24
 chains of 1,273 or 1,274 flops, 2 lockup latches), the shift simulation
 passes with 0 mismatches on every chain, hold cells are 4.40% of the
 standard-cell area (scan 3.27%, other 0.93%, crossing 0.19%, port 0%),
-SLVT is 10.64% of the cells, and clock-pin slew at TT is 52.3 ps at most.
+SLVT is 10.64% of the cells, utilization is 56.97% (52% at the start), the reset simulation passes, and clock-pin slew at TT is 52.3 ps at most.
 The clock check fails in func mode at SS:
 
 ==========  =========  ========  ========  ========
