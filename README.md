@@ -73,7 +73,7 @@ The targets are the specification's. Figures come from the runs recorded in
 | core and ilkn mean insertion | within 50 ps (15 planned) | -36.5 ps routed, func SS; core_clk port registers within 33.0 ps of the mean (limit 50) | own check, r18, 29ab320 |
 | Hold buffers | under 10% of standard-cell area, by class | 4.40% routed (scan 3.27%, other 0.93%, crossing 0.19%, port 0%); 7.02% in r09 | own check, r18, 29ab320; r09, 2b0e57e |
 | SLVT cells | at most 32% | 10.64% routed | own check, r18, 29ab320 |
-| Starting utilization | 52% | 52% at floorplan, 62.04% routed (limit 70%) | r09, 2b0e57e |
+| Starting utilization | 52% | 52% at floorplan, 56.97% routed (limit 70%) | own check, r18, 29ab320 |
 | Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,273 or 1,274 flops, 2 lockup latches; shift simulation of the final netlist passes with 0 mismatches on every chain | own checks, r18, 29ab320 |
 | Static IR drop | 2% per rail | sign-off 1.42% on VDD and 1.23% on VSS at the workload's power; 6.13% and 6.11% on r09's old grid | sign-off ir, r18, 29ab320; r09, a148211 |
 | Standard cells | about 49,000 (estimate) | 147,719 synthesized at depth 16, 180,586 placed and routed in r18; the specification's section 9.8 gives the count by unit and kind | synthesis, 30fec7b; r18, 29ab320 |
@@ -83,6 +83,33 @@ The function checks (`signoff run --only function,logic,project`) pass on
 commit 3f9a1e5 where they need no routed database: all twelve bench runs,
 99.6% of lines and 99.2% of branches covered, and 26 of 30 mutants over all
 modules and 20 of 20 in control logic caught.
+
+## Release 1.0
+
+Release 1.0 is commit 29ab320, built by run r18: `make signoff` from an
+empty build folder, with the route converged and the finish stage taking
+the route stage's database. It is **not signed off**. Its sign-off run
+(without `--release`) is recorded in runs/r18_converged_route.rst: 16
+checks pass (function, logic, grid, macros, power, ir, parasitics, corners,
+sdc among them), drc, electrical and slack are open, and the routing, lvs,
+rtl, clocks, constrained, exceptions and project checks had not reported
+when this was written. Every miss stands in `signoff/pending` with its
+figure and cause. `signoff run
+signoff/mainsheet_idb.toml --release` was not run on it: with rows open in
+`signoff/pending` the release bars fail by their definition, and a second
+whole run did not fit the time left.
+
+The flow stages took 2 h 31 min from the empty folder to the GDS, with
+detailed routing the largest at 79.5 min and 30.2 GB, and no stage used
+swap. The sign-off run, beside the project's own checks, held up to 21 GB
+of the machine's swap (its largest process at 24.7 GB resident and 10 GB
+swapped, part of the time beside a CI run), so the sign-off run does not
+yet fit a machine of 48 GB without swap, and the 7-hour target of `make
+signoff` is not yet measured to its end.
+
+Commits after 29ab320 are not part of the release: the scan order by pin
+position (run r19) and the three-wide clock trunk rule, both for the next
+run.
 
 ## Open items
 
