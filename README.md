@@ -27,19 +27,21 @@ The routed picture is drawn by the flow's picture script from run r18's GDS
 routing and power grid only: the RAM row along the south edge, the ring
 context RAM at the north edge, and the M8 and M9 mesh over the whole core.
 
-The block is **not signed off**. The last full sign-off run is that of run
-r09 (configuration of commit a148211, figures in `runs/signoff.csv`): SIGNOFF
-FAIL, with routing, ir and clocks failing and rtl, drc, lvs, slack and
-electrical open. Since then the tracker depth is 16, the power grid and its
-feed points are derived from the 2% drop target (run r12: 1.34% on VDD and
-1.18% on VSS on the flow's own check), and the clock trees are the flow's
-own, built by location (runs r13, r16, r17, still over the skew and
-insertion limits). Run r18 (commit 29ab320) took that design from an empty build folder
-through a detailed route that converges to 0 violations in 8 iterations
-(79.5 min, 30.2 GB peak, no swap) to the GDS; its sign-off run is under
-Release 1.0 below. The post-route repair's own route still fails on the
-routed database (run r18), so the final database carries no post-route
-repair. Every miss stands in `signoff/pending` and under Open items below.
+The block is **not signed off**. Since the last complete sign-off run (run
+r09, SIGNOFF FAIL, figures in `runs/signoff.csv`) the tracker depth is 16,
+the power grid and its feed points are derived from the 2% drop target,
+and the clock trees are the flow's own, built by location. Run r18
+(commit 29ab320) took that design from an empty build folder through a
+detailed route that converges to 0 violations in 8 iterations (79.5 min,
+30.2 GB peak, no swap) to the GDS. On it the sign-off ir check passes
+(1.42% on VDD, 1.23% on VSS), drc fails on one rule of the clock trunk,
+setup misses by 26.9 ps, output setup by 89.1 ps and shift hold by 69.7 ps,
+193 pins are over the slew limit, and the routed trees are 1.2 ps over the
+skew limit and 52 ps over the insertion limit; the rest is under Release
+1.0 below. The post-route repair closes setup, hold and slew on the
+extracted database, but its route of the edits fails (run r18), so the
+final database carries no post-route repair. Every miss stands in
+`signoff/pending` and under Open items below.
 
 ## RTL freeze
 
@@ -86,9 +88,11 @@ modules and 20 of 20 in control logic caught.
 
 ## Release 1.0
 
-Release 1.0 is commit 29ab320, built by run r18: `make signoff` from an
-empty build folder, with the route converged and the finish stage taking
-the route stage's database. It is **not signed off**. Its sign-off run
+Release 1.0 is commit 29ab320, built by run r18 from an empty build
+folder: the flow to the converged route, then the finish stage from the
+route stage's database, the GDS and pictures, and the own checks beside
+the sign-off run, the steps that `make signoff` chains, started by hand
+after the failed route of the post-route edits. It is **not signed off**. Its sign-off run
 (without `--release`) is recorded in runs/r18_converged_route.rst: 16
 checks pass (function, logic, grid, macros, power, ir, parasitics, corners,
 sdc among them), drc, electrical and slack are open, and the routing, lvs,
