@@ -126,30 +126,34 @@ run.
 - Scan chains run from pins clustered at the south edge to chain ends
   across the die (5,412 and 5,580 um summed over the 24 pin nets in r15);
   those nets cause most of the slew misses. An order by pin position
-  halves them at placement (run r19, branch scan-order), not yet routed.
+  halves them at placement (run r19, commit 33863b5, after the release),
+  not yet routed.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
   meets both 80 ps of skew and 350 ps of insertion. The flow keeps r13's
   tree by location. Its insertion goes to 143 ps of port branch and clock
   mux and five buffer stages, and its skew to the spread of leaf-driver
-  delays and of the root net (design review R16, R17). The tree still
-  needs 11,869 delay cells on scan inputs (r15).
+  delays and of the root net (design review R16, R17). Routed in r18 it
+  gives core_clk 81.2 ps of skew and 402.2 ps of insertion in func mode
+  at SS, 81.7 and 433.5 ps in shift. The tree still needs 11,869 delay
+  cells on scan inputs (r18).
+- Clock trunk: its double width on M6 breaks the deck's M6.W.3 (2
+  markers in r18's sampled windows); the trunk is three wide from commit
+  eed5a86, not yet run.
 - Shift mode: the timer passes no rising edge through a clock gate whose
   test enable is held at 1, and shift mode checks hold at the functional
   data inputs (design review R19, R20); the flow frees scan_en for its own
   shift timing, sign-off holds it.
-- Routed timing, electrical, drc, lvs and clocks (sign-off): only run r09's
-  figures exist (func setup -122.2 ps, shift hold -185.8 ps, 289 slew
-  pins, clock-pin slew 370 ps), on the old grid and tree.
-- Static IR drop: the new grid passes the flow's own check at 1.34%, but the
-  sign-off ir check has not run on it; design review R21 finds the first
-  VDD rail above the RAM row tapped only every 43.2 um, and R22 the grid's
-  via stacks cutting a third of M4's tracks every 10.8 um.
-- The sign-off rtl check's 128 differing registers were the names of
-  `busy`, fixed in the RTL (commit fbab40d) and not checked again; the 7
-  unmatched and 65 unpartnered registers of the write engine are not
-  traced.
-- Post-route repair: its route of the edits (run r10) was not tried again
-  with the smaller design.
+- Routed timing and electrical (sign-off, r18): func setup -26.9 ps at SS,
+  output setup -89.1 ps, shift hold -69.7 ps, 193 slew pins; the causes
+  are in signoff/pending.
+- Static IR drop: sign-off passes at 1.42% and 1.23% (r18); design review
+  R21 (first VDD rail over the RAM row tapped every 43.2 um) and R22 (via
+  stacks cutting a third of M4's tracks every 10.8 um) are not acted on.
+- The sign-off rtl check (r15): 7 write-engine registers left, which
+  tests/cases/plan_queue does not reproduce on a correct netlist; the plan
+  queue and the step's merged sign copies are listed as retimed, not yet
+  confirmed on the block.
+- The sign-off run holds up to 21 GB of swap beside the own checks (r18).
 - The cell count is about three times the planned 49,000 (147,719
   synthesized at depth 16, 134,813 without buffers and ties); the
   specification's section 9.8 gives its cause, and the locked cell ceiling
