@@ -10,11 +10,11 @@ about 196,000 placed cells, and it is signed off at 1.0 GHz on core_clk (SS,
 specification (cited as the specification) and the port rules in the
 Mainsheet-IDB interface specification.
 
-The figures below come from run r09's final database, the block's latest
-routed layout, whose route stopped after the router's second iteration and
-whose sign-off ends in SIGNOFF FAIL. The views, the timing models and the
-acceptance at the top that stand behind them are run r14, made on that
-database. Later runs of the flow will update every figure.
+The figures below come from run r18's final database (release 1.0, commit
+29ab320), whose route converged and which is not signed off. The views,
+the timing models and the acceptance at the top that stand behind them are
+run r20, made on that database. Figures still taken from run r09's older
+layout say so.
 
 ==========
 1 Pins
@@ -74,7 +74,7 @@ clock the registers that face the block's ports at the block's mean
 register arrival, because every port budget counts from it (section 3). The
 table gives the arrival of the registers' active clock edge from the
 block's clock pin, driven by an ideal edge: the mean and the earliest and
-latest register (run r14, from r09's extracted database, the mean of early
+latest register (run r20, from r18's extracted database, the mean of early
 and late arrival with the sign-off derates). In shift mode scan_clk reaches
 every register through the clock muxes. The sign-off figures are about
 27 ps larger, since sign-off drives each clock pin from a BUFx4.
@@ -82,24 +82,25 @@ every register through the clock muxes. The sign-off figures are about
 =========  =====  =========  ==========  ==========  ==========  ==========
 Clock      Mode   Registers  Corner      Mean (ps)   Min (ps)    Max (ps)
 =========  =====  =========  ==========  ==========  ==========  ==========
-core_clk   func   30,558     SS          482.1       418.8       645.3
-core_clk   func   30,558     TT          380.2       327.4       549.2
-core_clk   func   30,558     FF          326.7       278.7       501.4
-ilkn_clk   func   602        SS          504.7       494.5       513.8
-ilkn_clk   func   602        TT          390.2       379.8       398.2
-ilkn_clk   func   602        FF          327.6       316.8       336.1
-apb_clk    func   97         SS          288.7       249.8       432.1
-apb_clk    func   97         TT          227.3       192.0       369.3
-apb_clk    func   97         FF          193.8       160.2       335.0
-scan_clk   shift  31,257     SS          740.7       522.5       902.5
-scan_clk   shift  31,257     TT          538.2       360.3       706.1
-scan_clk   shift  31,257     FF          431.0       273.4       604.9
+core_clk   func   29,870     SS          322.3       290.4       365.9
+core_clk   func   29,870     TT          257.4       232.0       293.9
+core_clk   func   29,870     FF          223.1       201.1       256.4
+ilkn_clk   func   602        SS          359.8       339.0       368.5
+ilkn_clk   func   602        TT          287.3       271.8       294.7
+ilkn_clk   func   602        FF          248.4       236.0       255.2
+apb_clk    func   97         SS          296.2       257.4       331.0
+apb_clk    func   97         TT          240.3       205.5       267.9
+apb_clk    func   97         FF          210.7       177.8       234.4
+scan_clk   shift  30,569     SS          312.8       271.3       357.5
+scan_clk   shift  30,569     TT          246.8       215.0       283.5
+scan_clk   shift  30,569     FF          211.6       184.7       244.4
 =========  =====  =========  ==========  ==========  ==========  ==========
 
-These trees miss the specification's 350 ps insertion and 80 ps skew limits,
-and the core_clk port registers lie up to 63.8 ps from the mean at SS
-against 50 ps (sign-off, run r09). The trees are being rebuilt, and the
-chip's tree must take the figures of the final views, not these.
+With the sign-off driver on the clock pins, these trees miss the
+specification's 350 ps insertion limit by up to 52 ps and core_clk's 80 ps
+skew limit by 1.2 ps (own check, run r18), and the core_clk port
+registers lie within 33.0 ps of the mean at SS against 50 ps. The chip's
+tree must take the figures of the final views.
 
 ==================
 3 Port budgets
@@ -131,25 +132,24 @@ the shift paths; the chip may hold them static.
 
 The worst port slacks of a top that uses these budgets exactly, with a
 register at every port clocked at the mean arrival and timed flat with the
-block's netlist and SPEF, are given below in ps (run r14). The misses are
-r09's open timing: the feedthrough's stage 2 registers are clocked up to
-64 ps after the mean and drive the south pins over the RAM row, and the
-shift-mode tree spreads its registers over 380 ps at SS. Neither has been
-traced further.
+block's netlist and SPEF, are given below in ps (run r20, on run r18's
+final database). The misses are open timing of r18, which has no
+post-route repair: ft_out's setup at SS and the Interlaken inputs' hold in
+shift mode at FF.
 
 =================  ==============  ==============  ==============  ==============
 Ports              func setup SS   func hold FF    shift setup SS  shift hold FF
 =================  ==============  ==============  ==============  ==============
-ilkn_rx_* in       844.1           46.5            5,473.9         -69.7
-ilkn_fc_xon out    929.0           59.1            5,363.6         73.0
-axi_* in           33.2            69.5            5,198.1         32.9
-axi_* out          153.5           15.8            5,321.1         -22.4
-ft_in              -14.8           59.9            5,250.1         23.3
-ft_out             -184.1          86.7            5,083.5         48.4
-apb_p* in          5,116.7         54.2            4,921.4         171.3
-apb_p* out         5,436.3         33.1            5,599.6         -97.8
-scan_in            not timed       not timed       5,042.2         29.4
-scan_out           not timed       not timed       4,587.5         113.2
+ilkn_rx_* in       801.9           43.0            5,387.8         -22.5
+ilkn_fc_xon out    877.5           55.9            5,391.4         38.4
+axi_* in           26.6            44.3            5,205.7         13.1
+axi_* out          116.8           46.5            5,297.3         14.4
+ft_in              156.7           57.8            5,435.7         26.6
+ft_out             -42.4           58.1            5,238.1         26.0
+apb_p* in          5,088.9         49.5            5,084.6         42.6
+apb_p* out         5,372.1         78.6            5,373.3         83.7
+scan_in            not timed       not timed       5,200.6         7.1
+scan_out           not timed       not timed       4,726.8         119.9
 =================  ==============  ==============  ==============  ==============
 
 =============
@@ -257,9 +257,9 @@ reset of the block.
 Each ft_in pin stands at the same x as its ft_out pin, between x = 40.1 and
 76.1 um, so the neighbours on both sides should place their matching pins
 in line. Both sides are timed at 550 ps maximum and 30 ps minimum outside
-the block from core_clk's mean register arrival. On r09's database ft_out
-misses setup by up to 184.1 ps at SS on a top that uses the whole budget
-(section 3), an open item of that run.
+the block from core_clk's mean register arrival. On r18's database ft_out
+misses setup by up to 42.4 ps at SS on a top that uses the whole budget
+(section 3), an open item of that run (184.1 ps on r09's).
 
 ==============
 8 Scan
@@ -269,21 +269,15 @@ In shift mode (scan_mode = 1, scan_en = 1) every flop shifts on scan_clk at
 100 MHz through 24 chains, from scan_in[n] to scan_out[n]. The inputs and
 outputs are timed at 4,000 ps each way from scan_clk's mean arrival (section
 3). SDFH flops have only an inverting output, so the data inverts at every
-flop of a chain. The table gives the chains of run r09's final database
-(own scan chain check).
+flop of a chain. Each chain has 1,273 or 1,274 flops on run r18's final
+database (own scan chain check). Chain 0 starts in the APB domain and
+passes into core_clk through a lockup latch, chain 23 ends in the ilkn
+domain behind one, and chains 1 to 22 are core_clk only.
 
-==========  =====  ======  ====================================================
-Chains      Flops  Lockup  Domains
-==========  =====  ======  ====================================================
-0           1,302  1       Starts in the APB domain, one latch into core_clk
-1 to 22     1,302  0       core_clk
-23          1,303  1       Ends in the ilkn domain, one latch from core_clk
-==========  =====  ======  ====================================================
-
-The 31,249 scan flops and 2 DLLx1 lockup latches pass a shift simulation of
-the final netlist through every chain (run r09). scan_en reaches every scan
-flop and clock gate through the block's own buffer tree. Shift is the only
-test mode that the block times.
+The scan flops and 2 DLLx1 lockup latches pass a shift simulation of the
+final netlist through every chain with no mismatch (run r18). scan_en
+reaches every scan flop and clock gate through the block's own buffer
+tree. Shift is the only test mode that the block times.
 
 =========================
 9 Supply and power
@@ -294,25 +288,25 @@ test mode that the block times.
 
 The block has one supply, VDD (0.63 V at SS, 0.70 V typical), and one
 ground, VSS. Their
-pins are the M9 straps of the block's mesh, 15 on each net, vertical, 1.6 um
-wide at a 21.6 um pitch, from y = 2.151 to 228.699 um. The table gives their
-centre lines (run r09).
+pins are the M9 straps of the block's mesh, 53 on each net, vertical, 2.0 um
+wide at a 6.0 um pitch, from y = 2.151 to 228.699 um. The table gives their
+centre lines (LEF abstract, run r20).
 
 =====  ===========================================================
 Net    Strap centres (um)
 =====  ===========================================================
-VDD    x = 8.16 + 21.6 k, k = 0 to 14 (8.16 to 310.56)
-VSS    x = 6.16 + 21.6 k, k = 0 to 14 (6.16 to 308.56)
+VDD    x = 6.16 + 6.0 k, k = 0 to 52 (6.16 to 318.16)
+VSS    x = 3.16 + 6.0 k, k = 0 to 52 (3.16 to 315.16)
 =====  ===========================================================
 
 M8 carries horizontal straps of the same width and pitch under them, and
 M7, M6 and M5 straps and M2 to M5 via stacks take the supply down to the
 cell rails and to the RAMs' M4 bars. M8 has no pins. The chip grid must feed
 the M9 straps from above: its flip-chip bumps sit on a 50 um pitch on each
-rail, the VSS rows 25 um from the VDD rows, and each bump lands on the
-nearest M9 strap of its net with a 16 um pad that feeds it at three points
-8 um apart. These are the sign-off feed points of run r09, 84 on VDD and 72
-on VSS.
+rail, the VSS rows 25 um from the VDD rows, over the whole block with its
+edges, and each bump feeds the three M9 straps of its net nearest to it.
+These are the sign-off feed points of run r18, 247 on VDD and 252 on VSS,
+which scripts/power_sources.tcl derives from the grid.
 
 9.2 Static drop
 ===============
@@ -320,13 +314,10 @@ on VSS.
 The specification limits the static drop to 2% per rail, 14.0 mV at the
 typical corner where sign-off computes it. In a hierarchy the drops of the
 levels add, so the chip and the block share the 2%, and the chip can take
-only what the block leaves. The block's own drop from its feed points
-leaves nothing: with the power of section 9.3 it is 6.13% on VDD (42.9 mV)
-and 6.11% on VSS (42.8 mV), worst at the ingress state RAM near the west
-edge, 9.5 um from the core edge (sign-off, run r09). A new grid with M8 and
-M9 straps of 2.0 um at 6.0 um is in the flow and gives 1.34% on VDD and
-1.18% on VSS on the flow's own check of r09's placed cells (run r12); it has
-not been routed or signed off.
+only what the block leaves. The block's own drop from its feed points is
+1.42% on VDD (9.9 mV) and 1.23% on VSS (8.6 mV) with the sign-off power
+of the workload (sign-off ir, run r18), which leaves the chip 0.58% on
+VDD. The grid of run r09 gave 6.13% and 6.11%.
 
 9.3 Power
 =========
@@ -435,34 +426,37 @@ up to 5 fF, 1,447 of the 1,496 timed inputs in func mode, then fall within
 abstract the difference makes setup pessimistic and hold optimistic, so the
 chip must keep the margin on the hold of those inputs.
 
-On r09's views all 2,884 timed ports in func mode and 2,932 in shift mode
+On r18's views all 2,884 timed ports in func mode and 2,932 in shift mode
 agree within this margin at all three corners, the largest differences
-being -17.1 ps of setup and +15.4 ps of hold at apb_paddr[6] and
-apb_pwdata[1] (17.6 and 17.0 fF), and the LEF's 3,163 pins and 3,191 shapes
-match the GDS (run r14).
+being -0.6 ps of setup and +0.7 ps of hold at axi_wdata[208], and the LEF's
+3,163 pins and 3,267 shapes match the GDS (run r20). On r09's views the
+largest were -17.1 and +15.4 ps at apb_paddr[6] and apb_pwdata[1] (17.6
+and 17.0 fF, run r14).
 
 10.3 Hold buffers
 =================
 
 Hold buffers are reported by the path class of their worst sink, with their
 area against the specification's 10% of standard-cell area and the worst
-hold slack of the paths through each class's cells. The table gives r09's
-final database in ps (run r14, on the extracted database, 28,724.9 um2 of
+hold slack of the paths through each class's cells. The table gives r18's
+final database in ps (run r20, on the extracted database, 25,085.2 um2 of
 standard cells).
 
 =========  ======  =========  ======  =======  =======  =======  ========  ========  ========
 Class      Cells   Area um2   Share   func SS  func TT  func FF  shift SS  shift TT  shift FF
 =========  ======  =========  ======  =======  =======  =======  ========  ========  ========
-Crossing   43      4.39       0.02%   186.7    112.2    60.9     259.3     179.2     124.9
-Macro      83      7.69       0.03%   98.2     38.5     4.0      96.2      36.5      2.0
-Scan       19,559  1,403.43   4.89%   31.8     15.4     -3.7     29.8      13.4      -5.7
-Port       585     59.73      0.21%   61.7     22.6     20.7     42.5      14.0      -3.5
-Other      5,312   542.09     1.89%   56.9     16.4     -13.2    -93.2     -84.1     -79.5
-Total      25,582  2,017.32   7.02%
+Crossing   479     48.91      0.19%   174.3    106.1    63.5     183.4     113.7     70.0
+Macro      8       0.82       0.00%   219.5    123.0    69.9     217.5     121.0     67.9
+Scan       13,132  820.91     3.27%   32.5     16.3     3.3      30.4      14.3      1.3
+Port       0       0.00       0.00%   none     none     none     none      none      none
+Other      2,294   234.01     0.93%   57.7     40.0     25.6     -19.3     -22.5     -23.5
+Total      15,913  1,104.65   4.40%
 =========  ======  =========  ======  =======  =======  =======  ========  ========  ========
 
-Other holds the buffers on same-clock functional paths, which the skew of
-r09's trees makes the second largest class.
+Other holds the buffers on same-clock functional paths. Its shift-mode
+slack is that of the Interlaken inputs, which the post-route repair would
+pad (section 3). In r09 the class held 5,312 cells and the total was
+7.02%.
 
 =================
 11 Estimates

@@ -31,6 +31,7 @@ r16         23ff78e   Clock tree trials  not timed    not timed   not run   r15'
 r17         737444d   Clock tree trials  not timed    not timed   not run   r15's          not run   r15's       n/r        n/r
 r18         29ab320   Route, converged   -77.5        -0.215      +5.2      0.0983         0         25,241      30.2       1 h 20
 r19         7217d15   Legal placement    +1.9         0.0         no tree   r18's          not run   23,504      1.9        12 min
+r20         29ab320   Views of r18       r18's        r18's       r18's     r18's          r18's     r18's       4.2        24 min
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
@@ -62,7 +63,8 @@ M6 and M7 only: its route converged to 0 violations in 8 iterations, and
 its WNS, TNS and hold are those of its own extraction of the routed
 database, before the post-route repair, whose route of the edits failed.
 r19 orders the scan chains by pin position on a copy of r18's global
-placement and runs the placement stage on it at two threads. r02 was placed only to check the clock gates. Its global placement,
+placement and runs the placement stage on it at two threads. r20 builds the hand-off views and their acceptance on r18's final
+database. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to
 0.213. The cause has not been traced; r03 converged at 0.0997.
