@@ -99,7 +99,10 @@ $(HASHES)/place.sha: $(HASHES)/stitch.sha FORCE
 $(HASHES)/cts.sha: $(HASHES)/place.sha FORCE
 	$(call hash,$< flow/cts.tcl flow/clock_tree.tcl)
 
-$(HASHES)/global_route.sha: $(HASHES)/cts.sha FORCE
+$(HASHES)/cts_shift.sha: $(HASHES)/cts.sha FORCE
+	$(call hash,$< flow/cts_shift.tcl constraints/shift.sdc)
+
+$(HASHES)/global_route.sha: $(HASHES)/cts_shift.sha FORCE
 	$(call hash,$< flow/global_route.tcl)
 
 # The route stage's hash also takes its iteration limit.
@@ -179,7 +182,11 @@ $(FLOW_BUILD)/4_place.odb: $(HASHES)/place.sha | $(FLOW_BUILD)/4_3_stitch.odb
 $(FLOW_BUILD)/5_cts.odb: $(HASHES)/cts.sha | $(FLOW_BUILD)/4_place.odb
 	$(call stage,flow/cts.tcl,5_cts)
 
-$(FLOW_BUILD)/5_1_global_route.odb: $(HASHES)/global_route.sha | $(FLOW_BUILD)/5_cts.odb
+# Shift-mode repair on the placement estimate, before the global route.
+$(FLOW_BUILD)/5_cts_shift.odb: $(HASHES)/cts_shift.sha | $(FLOW_BUILD)/5_cts.odb
+	$(call stage,flow/cts_shift.tcl,5_0_cts_shift)
+
+$(FLOW_BUILD)/5_1_global_route.odb: $(HASHES)/global_route.sha | $(FLOW_BUILD)/5_cts_shift.odb
 	$(call stage,flow/global_route.tcl,5_1_global_route)
 
 $(FLOW_BUILD)/5_2_route.odb: $(HASHES)/route.sha | $(FLOW_BUILD)/5_1_global_route.odb
@@ -235,7 +242,7 @@ $(FLOW_BUILD)/6_units.tsv: $(FLOW_BUILD)/6_final.odb flow/unit_map.py
 $(FLOW_BUILD)/6_units.png: $(FLOW_BUILD)/6_units.tsv flow/unit_picture.py
 	klayout -zz -rd tsv=$< -rd png=$@ -r flow/unit_picture.py >> $(FLOW_BUILD)/logs/6_units.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/6_units.log; false; }
 
-.PHONY: synth floorplan pdn global-place stitch place cts global-route route eco-shift eco eco-groute eco-route finish gds picture unit-picture check-floorplan ci-flow FORCE
+.PHONY: synth floorplan pdn global-place stitch place cts cts-shift global-route route eco-shift eco eco-groute eco-route finish gds picture unit-picture check-floorplan ci-flow FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -245,6 +252,7 @@ global-place: $(FLOW_BUILD)/4_2_global_place.odb
 stitch: $(FLOW_BUILD)/4_3_stitch.odb
 place: $(FLOW_BUILD)/4_place.odb
 cts: $(FLOW_BUILD)/5_cts.odb
+cts-shift: $(FLOW_BUILD)/5_cts_shift.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco-shift: $(FLOW_BUILD)/5_3_eco_shift.odb

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 # scan_en stays free for hold repair of the shift paths (see func.sdc).
 set flow_scan_free 1
-read_db $build/5_cts.odb
+read_db $build/5_cts_shift.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -49,7 +49,11 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -max_utilization 75
+# Run r18 met setup here (0.0 ps) and missed it by 26.9 ps at sign-off on
+# the routed and extracted database (u_reasm_buffer.read_line into rd_tag),
+# so the margin covers that difference. Buffer removal is skipped so that
+# the shift-mode hold buffers of the stage before stay.
+repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -max_utilization 75
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -max_utilization 75
 global_route -start_incremental

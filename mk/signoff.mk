@@ -4,6 +4,11 @@
 
 SIGNOFF_OUT := build/signoff/mainsheet_idb
 
+# Cores for the sign-off command. At full width its checks ran side by
+# side past the machine's 48 GB (run r18: the routing check alone held
+# 24.7 GB), so it takes eight.
+SIGNOFF_JOBS ?= 8
+
 .PHONY: signoff
 
 # The flow runs first and must reach the GDS. The sign-off command and the
@@ -18,6 +23,6 @@ signoff: gds picture unit-picture
 	step "scan chains" $(MAKE) --no-print-directory scan-check CHECK_ODB=$(FLOW_BUILD)/6_final.odb; \
 	step "scan shift simulation" $(MAKE) --no-print-directory scan-sim NETLIST=$(FLOW_BUILD)/6_final.v; \
 	step "own targets" $(MAKE) --no-print-directory own-checks CHECK_ODB=$(FLOW_BUILD)/6_final.odb; \
-	step "signoff" signoff run signoff/mainsheet_idb.toml --out $(SIGNOFF_OUT); \
+	step "signoff" signoff run signoff/mainsheet_idb.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
