@@ -818,8 +818,9 @@ Scan      Shift paths between neighbouring flops             1.5%
 Total                                                        8.5%
 ========  =================================================  =====
 
-The total leaves 1.5% of margin. The report by class is made after the first
-clock tree and after routing. Neither has been produced yet.
+The total leaves 1.5% of margin. The report by class is made from the
+final database. Run r18 measured 4.40% in all (scan 3.27%, crossing 0.19%,
+macro and port none, and 0.93% on paths of no class).
 
 =================
 9 Physical plan
@@ -1104,6 +1105,14 @@ different leaves, whose arrivals can differ by up to the skew. The scan
 class's planned 1.5% of section 8.10 is therefore exceeded by the scan-input
 delay cells alone (2.63% at the tree stage of run r13), while the total of
 both hold-repair steps, 4.7%, stays under the 10% limit.
+
+Shift mode gets a repair round of its own after the trees, under the shift
+constraints and on the placement estimate, ahead of the global route. The
+functional rounds see neither the shift budgets of the ports nor the later
+shift arrivals, and run r18, which repaired shift mode only after routing,
+missed shift hold by 69.7 ps at sign-off on the ilkn_rx_data inputs. The
+global route stage keeps the round's buffers, since its setup repair
+removes none.
 
 The figures of the built trees are in the run record of run r13 and are
 measured by the project's clock tree check. Runs r16 and r17 measure this
