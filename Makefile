@@ -29,21 +29,19 @@ ROUTE_THREADS    := 14
 ROUTE_ITERATIONS ?= 64
 export ROUTE_ITERATIONS
 
-# The post-route repair stages route the nets that their edits touched, and
-# the router's iterations go on with the violations that the route stage
-# left. ECO_ITERATIONS bounds them as ROUTE_ITERATIONS bounds the route.
+# Each post-route repair round routes the nets that its edits touched, and
+# the router's iterations go on with the violations that the round left.
+# ECO_ITERATIONS bounds them as ROUTE_ITERATIONS bounds the route.
 ECO_ITERATIONS ?= 64
 export ECO_ITERATIONS
 
-# The route of the repair's edits fails on a routed database: the router
-# reports millions of violations over the kept wires in its first
-# iteration and stops on a broken net (run r18). The flow finishes from the
-# route stage's database until that is solved; POST_ROUTE_REPAIR=1 runs the
-# repair stages.
+# POST_ROUTE_REPAIR=1 runs the repair rounds and finishes from their
+# database; with 0 the flow finishes from the route stage's, as run r18 did
+# while the route of the edits failed (see flow/eco_extract.tcl).
 POST_ROUTE_REPAIR ?= 0
 ifeq ($(POST_ROUTE_REPAIR),1)
-FINISH_FROM := 5_5_eco_route
-FINISH_HASH := eco_route.sha
+FINISH_FROM := 5_4_eco
+FINISH_HASH := eco.sha
 else
 FINISH_FROM := 5_2_route
 FINISH_HASH := route.sha
@@ -112,18 +110,12 @@ $(HASHES)/route.sha: $(HASHES)/global_route.sha FORCE
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(HASHES)/eco_shift.sha: $(HASHES)/route.sha FORCE
-	$(call hash,$< flow/eco_shift.tcl flow/eco_lib.tcl constraints/shift.sdc)
+	@mkdir -p $(HASHES)
+	@{ sha256sum $< flow/eco_extract.tcl flow/eco_shift.tcl flow/eco_lib.tcl constraints/shift.sdc; echo "iterations $(ECO_ITERATIONS)"; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(HASHES)/eco.sha: $(HASHES)/eco_shift.sha FORCE
-	$(call hash,$< flow/eco.tcl flow/eco_lib.tcl)
-
-$(HASHES)/eco_groute.sha: $(HASHES)/eco.sha FORCE
-	$(call hash,$< flow/eco_groute.tcl)
-
-$(HASHES)/eco_route.sha: $(HASHES)/eco_groute.sha FORCE
-	@mkdir -p $(HASHES)
-	@{ sha256sum $< flow/eco_route.tcl; echo "iterations $(ECO_ITERATIONS)"; } | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	$(call hash,$< flow/eco.tcl)
 
 # The finish stage takes the post-route repair's database, or with
 # POST_ROUTE_REPAIR=0 the route stage's, as run r09 did. The choice is part
@@ -193,18 +185,18 @@ $(FLOW_BUILD)/5_2_route.odb: $(HASHES)/route.sha | $(FLOW_BUILD)/5_1_global_rout
 	$(call stage,flow/detail_route.tcl,5_2_detail_route,$(ROUTE_THREADS))
 
 # Post-route repair: hold in shift mode first, then slew, setup and hold in
-# functional mode, and the route of both rounds' edits.
+# functional mode. Each round takes the parasitics of the database before
+# it, extracted in a session of its own, and routes its own edits.
+eco_extract = ECO_DB=$(1) $(call timed,$(1)_extract) openroad -no_init -exit -threads $(THREADS) flow/eco_extract.tcl \
+	  > $(FLOW_BUILD)/logs/$(1)_extract.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$(1)_extract.log; false; }
+
 $(FLOW_BUILD)/5_3_eco_shift.odb: $(HASHES)/eco_shift.sha | $(FLOW_BUILD)/5_2_route.odb
-	$(call stage,flow/eco_shift.tcl,5_3_eco_shift)
+	$(call eco_extract,5_2_route)
+	$(call stage,flow/eco_shift.tcl,5_3_eco_shift,$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_4_eco.odb: $(HASHES)/eco.sha | $(FLOW_BUILD)/5_3_eco_shift.odb
-	$(call stage,flow/eco.tcl,5_4_eco)
-
-$(FLOW_BUILD)/5_5_eco_groute.odb: $(HASHES)/eco_groute.sha | $(FLOW_BUILD)/5_4_eco.odb
-	$(call stage,flow/eco_groute.tcl,5_5_eco_groute)
-
-$(FLOW_BUILD)/5_5_eco_route.odb: $(HASHES)/eco_route.sha | $(FLOW_BUILD)/5_5_eco_groute.odb
-	$(call stage,flow/eco_route.tcl,5_5_eco_route,$(ROUTE_THREADS))
+	$(call eco_extract,5_3_eco_shift)
+	$(call stage,flow/eco.tcl,5_4_eco,$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/$(FINISH_FROM).odb
 	$(call stage,flow/finish.tcl,6_finish)
@@ -242,7 +234,7 @@ $(FLOW_BUILD)/6_units.tsv: $(FLOW_BUILD)/6_final.odb flow/unit_map.py
 $(FLOW_BUILD)/6_units.png: $(FLOW_BUILD)/6_units.tsv flow/unit_picture.py
 	klayout -zz -rd tsv=$< -rd png=$@ -r flow/unit_picture.py >> $(FLOW_BUILD)/logs/6_units.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/6_units.log; false; }
 
-.PHONY: synth floorplan pdn global-place stitch place cts cts-shift global-route route eco-shift eco eco-groute eco-route finish gds picture unit-picture check-floorplan ci-flow FORCE
+.PHONY: synth floorplan pdn global-place stitch place cts cts-shift global-route route eco-shift eco finish gds picture unit-picture check-floorplan ci-flow FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -257,8 +249,6 @@ global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco-shift: $(FLOW_BUILD)/5_3_eco_shift.odb
 eco: $(FLOW_BUILD)/5_4_eco.odb
-eco-groute: $(FLOW_BUILD)/5_5_eco_groute.odb
-eco-route: $(FLOW_BUILD)/5_5_eco_route.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 picture: $(FLOW_BUILD)/6_final.png

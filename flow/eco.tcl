@@ -2,9 +2,9 @@
 # eco.tcl: post-route repair in functional mode
 # ============================================================================
 
-# Reads the database after the shift-mode hold round and repairs slew,
-# capacitance, setup and hold at both flow corners on extracted parasitics.
-# The nets that either round touched are routed by the next stage.
+# Reads the routed database of the shift-mode hold round and repairs slew,
+# capacitance, setup and hold at both flow corners on its extracted
+# parasitics, then routes the nets that the edits touched.
 
 set flow_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
@@ -19,11 +19,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_flow_rc
 set_flow_dont_use
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# The shift round's hold buffers have no wires yet, so their nets count
-# only their pins here.
-eco_extract $build/5_4_eco.spef
+eco_begin $build/5_3_eco_shift.spef
 eco_report "functional mode, before repair"
 
 # ----------------------------------------------------------------------------
@@ -44,5 +40,5 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 75 \
 eco_mend_hold HB4xp67_ASAP7_75t_R
 eco_legalise_and_release $snapshot
 eco_report "functional mode, after repair (edited nets unrouted)"
-file delete $build/5_4_eco.spef
+eco_route 5_4_eco
 write_db $build/5_4_eco.odb

@@ -9,19 +9,36 @@
 # and the detailed router routes them again. Wires of untouched nets stay.
 
 # ----------------------------------------------------------------------------
-# Parasitics
+# Round
 # ----------------------------------------------------------------------------
 
-# Extraction with the platform's rules, read into both flow corners. Nets
-# that a previous round left without wires have no parasitics until they
-# are routed.
-proc eco_extract {spef} {
-  global platform flow_corners
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
+# A round reads the SPEF that eco_extract.tcl wrote from the same database,
+# and holds the global route open around its edits, so that only the nets
+# whose wires were taken off get new guides and are routed again.
+proc eco_begin {spef} {
+  global flow_corners
   foreach corner $flow_corners {
     read_spef -corner $corner $spef
+  }
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -start_incremental
+}
+
+# The edits lie among the wires of crowded places, where the grid shows
+# overflow on almost no demand, so congestion is allowed and left to the
+# detailed router.
+proc eco_route {name} {
+  global build
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/${name}_congestion.rpt
+  detailed_route \
+    -output_drc           $build/reports/${name}_drc.rpt \
+    -droute_end_iter      $::env(ECO_ITERATIONS) \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  if {![grt::have_detailed_routes]} {
+    error "Detailed routing left nets unrouted"
   }
 }
 

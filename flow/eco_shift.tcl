@@ -6,8 +6,8 @@
 # core tree's insertion there exceeds the APB tree's by some 260 ps (run
 # r09), so paths from APB registers into core registers and RAM inputs miss
 # hold at FF. The flow's earlier stages time functional mode only. This
-# round adds hold buffers under the shift constraints; the functional round
-# that follows repairs setup with them in place.
+# round adds hold buffers under the shift constraints and routes them; the
+# functional round that follows repairs setup with them in place.
 
 set flow_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
@@ -28,10 +28,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_flow_rc
 set_flow_dont_use
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-
-eco_extract $build/5_3_eco_shift.spef
+eco_begin $build/5_2_route.spef
 eco_report "shift mode, before repair"
 
 # ----------------------------------------------------------------------------
@@ -44,5 +41,6 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 75 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 eco_mend_hold HB4xp67_ASAP7_75t_R
 eco_legalise_and_release $snapshot
-file delete $build/5_3_eco_shift.spef
+eco_report "shift mode, after repair (edited nets unrouted)"
+eco_route 5_3_eco_shift
 write_db $build/5_3_eco_shift.odb
