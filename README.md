@@ -220,7 +220,7 @@ stitched database. `.ci/run` installs what it needs and calls it.
 | `make model`      | Runs the Murphi models                                          |
 | `make place`      | Synthesis through scan stitching and legal placement            |
 | `make route`      | The flow through detailed routing                               |
-| `make eco-route`  | The post-route repair rounds and the route of their edits       |
+| `make eco`        | The post-route repair rounds, each with the route of its edits  |
 | `make gds`        | The whole flow to the final database and its GDS                |
 | `make picture`    | The routed layout picture, drawn from the GDS                   |
 | `make views`      | Builds the hand-off views, timing models and hold-buffer report from the final database (VIEWS_ODB, VIEWS_DIR) |
@@ -241,24 +241,28 @@ gives a routed database with open violations for a first look; the default
 of 64 lets it converge. The same value must then be given to every later
 target, since it is part of the route stage's inputs.
 
-Four post-route repair stages follow the route, each on the database
-before it: `make eco-shift` adds hold buffers under the shift-mode
-constraints, `make eco` repairs slew, capacitance, setup and hold in
-functional mode at both flow corners, `make eco-groute` gives the nets
-that the two rounds touched new guides, and `make eco-route` routes them,
-with the router's iterations (`ECO_ITERATIONS`, default 64) also working
-on the violations that the route stage left. The repair rounds time the routed database on
-its own extraction with the platform's rules, lock every cell that they
-did not add or reshape during legalisation, and take the wires off each
-net whose pins changed or moved. The shift round frees scan_en after the
-shift constraints, since OpenSTA passes no clock edge through a clock gate
-whose test enable is held at 1 and would leave every gated register
-untimed; sign-off holds scan_en at 1 and times them.
+Two post-route repair rounds can follow the route, each on the routed
+database before it: `make eco-shift` adds hold buffers under the
+shift-mode constraints, and `make eco` repairs slew, capacitance, setup
+and hold in functional mode at both flow corners. A round times the
+database on a SPEF that a session of its own extracts with the platform's
+rules, since extraction rewrites the wires in the database and the router
+then misreads untouched nets (run r22). It opens an incremental global
+route, locks every cell that it did not add or reshape during
+legalisation, takes the wires off each net whose pins changed or moved,
+and closes the global route and runs the detailed router in the same
+session, whose iterations (`ECO_ITERATIONS`, default 64) also work on the
+violations that the route stage left. The shift round frees scan_en after
+the shift constraints, since OpenSTA passes no clock edge through a clock
+gate whose test enable is held at 1 and would leave every gated register
+untimed; sign-off holds scan_en at 1 and times them. Shift mode is also
+repaired before the global route, on the placement estimate
+(`make cts-shift`).
 
 The finish stage takes the route stage's database by default
-(`POST_ROUTE_REPAIR=0`), since the route of the repair's edits fails on a
-routed database (run r18); `POST_ROUTE_REPAIR=1` runs the four repair
-stages and finishes from their route. `make signoff ROUTE_ITERATIONS=1
+(`POST_ROUTE_REPAIR=0`), as run r18 did while the route of the repair's
+edits failed; `POST_ROUTE_REPAIR=1` runs the two repair rounds and
+finishes from the second. `make signoff ROUTE_ITERATIONS=1
 POST_ROUTE_REPAIR=0` on commit a148211 rebuilds the recorded results of run
 r09. On commit 29ab320, `make signoff` rebuilds run r18: the flow to the
 converged route, the finish stage, GDS, pictures, the own checks and the
