@@ -32,6 +32,9 @@ r17         737444d   Clock tree trials  not timed    not timed   not run   r15'
 r18         29ab320   Route, converged   -77.5        -0.215      +5.2      0.0983         0         25,241      30.2       1 h 20
 r19         7217d15   Legal placement    +1.9         0.0         no tree   r18's          not run   23,504      1.9        12 min
 r20         29ab320   Views of r18       r18's        r18's       r18's     r18's          r18's     r18's       4.2        24 min
+r21         69f05a7   Route, 1 left      0.0          0.0         +10.2     0.0983         1         26,132      31.0       2 h 05
+r22         61903fb   Small-design ECO   not timed    not timed   not run   not run        n/a       not run     1.0        2 min
+r23         c9e3c04   ECO of r21, part   not timed    not timed   +5.2      r21's          not run   r21's       10.9       n/r
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
@@ -63,7 +66,17 @@ M6 and M7 only: its route converged to 0 violations in 8 iterations, and
 its WNS, TNS and hold are those of its own extraction of the routed
 database, before the post-route repair, whose route of the edits failed.
 r19 orders the scan chains by pin position on a copy of r18's global
-placement and runs the placement stage on it at two threads. r20 builds the hand-off views and their acceptance on r18's final
+placement and runs the placement stage on it at two threads. r21 is the
+full flow of the new shift-mode repair round and scan order from an empty
+build folder on a new machine: WNS, TNS and hold are those of its global
+route after repair, its route kept one violation at a clock port, and its
+area is the hold-buffer check's standard-cell area of the final database.
+r22 reproduced r18's failed route of the post-route edits on the flow
+scripts' small example design, found the cause and tried the procedures
+that replace it. r23 runs the restructured post-route repair on a copy of
+r21's routed database; its hold figure is the shift round's on the
+extracted database with the edits not yet routed, and its peak is the
+router's at the start of its first iteration. r20 builds the hand-off views and their acceptance on r18's final
 database. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to
