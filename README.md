@@ -11,19 +11,19 @@ block is one flat level, `mainsheet_idb`, in ASAP7 at a 1.0 GHz core clock
 
 ![Macros and units](runs/units.png)
 
-The picture shows run r18's final database (commit 29ab320), drawn by
+The picture shows run r21's final database (commit 69f05a7), drawn by
 `make unit-picture`: each unit's cells in a colour of their own, the 12 RAM
 macros as outlined boxes (the row along the south edge, the ring context
 RAM at the north edge, the ingress state RAM at the west edge) and the
 unit cell counts at the right. Synthesis flattens the hierarchy, so a cell
 whose name carries no unit takes the unit that most of its neighbours on
-signal nets have (flow/unit_map.py); 2,180 cells (taps, ties, tree and
+signal nets have (flow/unit_map.py); 2,187 cells (taps, ties, tree and
 port buffers) stay grey.
 
 ![Routed layout](runs/route.png)
 
-The routed picture is drawn by the flow's picture script from run r18's GDS
-(the route stage's database, 0 router violations), with the top cell's
+The routed picture is drawn by the flow's picture script from run r21's GDS
+(the route stage's database, one router violation left), with the top cell's
 routing and power grid only: the RAM row along the south edge, the ring
 context RAM at the north edge, and the M8 and M9 mesh over the whole core.
 
@@ -39,9 +39,18 @@ setup misses by 26.9 ps, output setup by 89.1 ps and shift hold by 69.7 ps,
 193 pins are over the slew limit, and the routed trees are 1.2 ps over the
 skew limit and 52 ps over the insertion limit; the rest is under Release
 1.0 below. The post-route repair closes setup, hold and slew on the
-extracted database, but its route of the edits fails (run r18), so the
-final database carries no post-route repair. Every miss stands in
-`signoff/pending` and under Open items below.
+extracted database, but its route of the edits failed on r18, so that
+final database carries no post-route repair. Run r22 found why on a small
+design (extraction in the editing session rewrites the wires, which the
+router then misreads), and the repair rounds are restructured from commit
+61903fb. Run r21 (commit 69f05a7) adds a shift-mode repair round before the
+global route and the scan order by pin position: at sign-off its output
+setup and shift hold at SS are met, but func setup misses by 80.6 ps,
+shift hold by 18.4 ps at FF, 313 pins are over the slew limit, the route
+kept one violation at a clock port, and its whole sign-off run ran out of
+memory beside the post-route repair of its database (run r23), which had
+not ended at this writing. Every miss stands in `signoff/pending` and
+under Open items below.
 
 ## RTL freeze
 
@@ -62,21 +71,21 @@ The targets are the specification's. Figures come from the runs recorded in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 0 violations after 8 iterations, 79.5 min, 30.2 GB peak, no swap | r18, 29ab320 |
-| Post-route repair route | under 40 GB with no swap | fails: 7.5 million violations over the kept wires in its first iteration, 37.5 GB, stopped on a broken net | r18, c79acd7 |
+| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 0 violations after 8 iterations, 79.5 min, 30.2 GB peak, no swap (r18); one violation left at a clock port after 64 iterations, 125.2 min, 31.0 GB (r21) | r18, 29ab320; r21, 69f05a7 |
+| Post-route repair route | under 40 GB with no swap | failed on r18 (7.5 million violations over the kept wires, 37.5 GB, broken net); cause found on a small design (r22); restructured route on r21's database reached its first iteration at 10.9 GB with no violation at 10%, not yet through | r18, c79acd7; r22, 61903fb; r23, c9e3c04 |
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
 | Hold after global route | no violation in any mode or corner | -7.7 ps worst over both corners | r09, bc9ad25 |
-| Setup and hold after routing | no violation in any mode or corner | sign-off, no post-route repair: func setup -26.9 ps at SS (13 endpoints), output setup -89.1 ps (scan_out[17]), func hold met at every corner; shift hold -69.7 ps at SS, -52.2 ps at FF (up to 446 endpoints, ilkn_rx_data inputs); r09: -122.2, -199.5, -13.2 and -185.8 ps | r18, 29ab320; r09, a525599 |
+| Setup and hold after routing | no violation in any mode or corner | sign-off, no post-route repair: r21 func setup -80.6 ps at SS (5 endpoints, u_ingress.rx_data into align_data), output setup met, func hold met, shift hold met at SS, -6.6 ps at TT and -18.4 ps at FF (39 endpoints); r18 func setup -26.9 ps, output setup -89.1 ps, shift hold -69.7 ps at SS | r21, 69f05a7; r18, 29ab320 |
 | Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench runs workload, workload_small, unaligned) at tracker depth 16, 128 ns of write-response latency | sign-off bench, r11, 6bf59f2 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
-| Skew, insertion delay | 80 ps, 350 ps | routed, extracted, func SS: core 81.2 and 402.2 ps, ilkn 32.7 and 401.7, apb 59.1 and 353.6; clock-pin slew at TT 52.3 ps at most (limit 60); tree stage on the placement estimate, depth 16: func core 79.8 and 465.4 ps; routed r09 (old tree): core 246.3 and 727.8 ps | own check, r18, 29ab320; r16, r17, 3c39ba4; r09, 2b0e57e |
-| core and ilkn mean insertion | within 50 ps (15 planned) | -36.5 ps routed, func SS; core_clk port registers within 33.0 ps of the mean (limit 50) | own check, r18, 29ab320 |
-| Hold buffers | under 10% of standard-cell area, by class | 4.40% routed (scan 3.27%, other 0.93%, crossing 0.19%, port 0%); 7.02% in r09 | own check, r18, 29ab320; r09, 2b0e57e |
-| SLVT cells | at most 32% | 10.64% routed | own check, r18, 29ab320 |
+| Skew, insertion delay | 80 ps, 350 ps | routed, extracted, func SS: r21 core 93.7 and 414.4 ps, ilkn 55.6 and 401.4, apb 147.4 and 463.4; r18 core 81.2 and 402.2, ilkn 32.7 and 401.7, apb 59.1 and 353.6; routed r09 (old tree): core 246.3 and 727.8 ps | own check, r21, 69f05a7; r18, 29ab320; r09, 2b0e57e |
+| core and ilkn mean insertion | within 50 ps (15 planned) | -13.7 ps routed, func SS, core_clk port registers within 42.2 ps of the mean (limit 50) in r21; -36.5 and 33.0 ps in r18 | own check, r21, 69f05a7; r18, 29ab320 |
+| Hold buffers | under 10% of standard-cell area, by class | 8.36% routed in r21 with the shift-mode round (scan 6.69%, other 1.46%, crossing 0.20%, macro 0.01%, port 0%); 4.40% in r18, 7.02% in r09 | own check, r21, 69f05a7; r18, 29ab320; r09, 2b0e57e |
+| SLVT cells | at most 32% | 10.09% routed (r21), 10.64% (r18) | own check, r21, 69f05a7; r18, 29ab320 |
 | Starting utilization | 52% | 52% at floorplan, 56.97% routed (limit 70%) | own check, r18, 29ab320 |
-| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,273 or 1,274 flops, 2 lockup latches; shift simulation of the final netlist passes with 0 mismatches on every chain | own checks, r18, 29ab320 |
+| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,273 or 1,274 flops, 10 lockup latches, chain ends beside their pins (scan pin wires 2,346 and 2,342 um); shift simulation of the final netlist passes with 0 mismatches on every chain | own checks, r21, 69f05a7 |
 | Static IR drop | 2% per rail | sign-off 1.42% on VDD and 1.23% on VSS at the workload's power; 6.13% and 6.11% on r09's old grid | sign-off ir, r18, 29ab320; r09, a148211 |
 | Standard cells | about 49,000 (estimate) | 147,719 synthesized at depth 16, 180,586 placed and routed in r18; the specification's section 9.8 gives the count by unit and kind | synthesis, 30fec7b; r18, 29ab320 |
 | Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
@@ -111,40 +120,52 @@ swapped, part of the time beside a CI run), so the sign-off run does not
 yet fit a machine of 48 GB without swap, and the 7-hour target of `make
 signoff` is not yet measured to its end.
 
-Commits after 29ab320 are not part of the release: the scan order by pin
-position (run r19) and the three-wide clock trunk rule, both for the next
-run.
+Commits after 29ab320 are not part of the release. Run r21 built commit
+69f05a7 (scan order by pin position, three-wide trunk, shift-mode repair
+before the global route) with `make signoff` from an empty build folder
+on a new machine: the flow reached the GDS in 4 h 8 min, the route kept
+one violation, and the sign-off step was replaced by a hand-started
+sign-off run beside the own checks, which ran out of memory when a route
+of post-route edits was started beside it. Its timing group and own
+checks are in runs/r21_shift_repair_scan_order.rst. It does not replace
+29ab320 as the release candidate, since its func setup and slew misses
+are larger and its route is not clean.
 
 ## Open items
 
-- Post-route repair (run r18): the repair rounds close setup and slew on
-  the extracted database (core_clk -77.5 ps to 0.0 ps, shift hold -71.7 ps
-  to +5 ps, 75 long-wire slew pins buffered), but the route of their edits
-  counts millions of violations over the kept wires and stops on a broken
-  net, so the final database has no post-route repair. Only the nets
-  without wires get guides since commit c79acd7, which did not change it.
-- Scan chains run from pins clustered at the south edge to chain ends
-  across the die (5,412 and 5,580 um summed over the 24 pin nets in r15);
-  those nets cause most of the slew misses. An order by pin position
-  halves them at placement (run r19, commit 33863b5, after the release),
-  not yet routed.
+- Post-route repair: the rounds close setup and slew on the extracted
+  database (r18: core_clk -77.5 ps to 0.0 ps, shift hold -71.7 ps to +5
+  ps), but their route failed on r18, since extraction in the editing
+  session rewrote the wires (run r22). The restructured rounds (commit
+  61903fb) reached the router's first iteration on r21's database at 10.9
+  GB with no violation at 10% (run r23); no final database carries them
+  yet.
+- Scan order by pin position (routed in r21): chain ends lie beside their
+  pins and output setup on scan_out is met, but 313 pins are over the slew
+  limit, now on long-wire buffers, the shift round's hold buffers, input
+  buffers and the write engine's clock-gate scan enables.
+- Route (r21): one M6 spacing violation between the ilkn_clk port's wire
+  and the neighbouring pin, where the clock rule's spacing does not fit
+  the pin pitch.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
   meets both 80 ps of skew and 350 ps of insertion. The flow keeps r13's
   tree by location. Its insertion goes to 143 ps of port branch and clock
   mux and five buffer stages, and its skew to the spread of leaf-driver
   delays and of the root net (design review R16, R17). Routed in r18 it
   gives core_clk 81.2 ps of skew and 402.2 ps of insertion in func mode
-  at SS, 81.7 and 433.5 ps in shift. The tree still needs 11,869 delay
-  cells on scan inputs (r18).
-- Clock trunk: its double width on M6 breaks the deck's M6.W.3 (2
-  markers in r18's sampled windows); the trunk is three wide from commit
-  eed5a86, not yet run.
+  at SS, 81.7 and 433.5 ps in shift; in r21 core_clk 93.7 and 414.4 ps
+  and apb_clk 147.4 and 463.4 ps, a rise not traced. The tree still needs
+  11,799 delay cells on scan inputs (r21).
+- Clock trunk: its double width on M6 broke the deck's M6.W.3 (2 markers
+  in r18's sampled windows); it is three wide from commit eed5a86, routed
+  in r21, whose drc check had not reported at this writing.
 - Shift mode: the timer passes no rising edge through a clock gate whose
   test enable is held at 1, and shift mode checks hold at the functional
   data inputs (design review R19, R20); the flow frees scan_en for its own
   shift timing, sign-off holds it.
-- Routed timing and electrical (sign-off, r18): func setup -26.9 ps at SS,
-  output setup -89.1 ps, shift hold -69.7 ps, 193 slew pins; the causes
+- Routed timing and electrical (sign-off, r21): func setup -80.6 ps at SS
+  (the shift round's padding of the Interlaken inputs), shift hold -18.4
+  ps at FF, 313 slew pins; r18: -26.9, -69.7 ps and 193 pins; the causes
   are in signoff/pending.
 - Static IR drop: sign-off passes at 1.42% and 1.23% (r18); design review
   R21 (first VDD rail over the RAM row tapped every 43.2 um) and R22 (via
@@ -153,7 +174,9 @@ run.
   tests/cases/plan_queue does not reproduce on a correct netlist; the plan
   queue and the step's merged sign copies are listed as retimed, not yet
   confirmed on the block.
-- The sign-off run holds up to 21 GB of swap beside the own checks (r18).
+- The sign-off run at 8 cores holds about 40 GB (r21), so nothing else
+  of size may run beside it on a 48 GB machine; in r21 the kernel stopped
+  its routing check when a route was started beside it.
 - The cell count is about three times the planned 49,000 (147,719
   synthesized at depth 16, 134,813 without buffers and ties); the
   specification's section 9.8 gives its cause, and the locked cell ceiling
