@@ -34,7 +34,7 @@ r19         7217d15   Legal placement    +1.9         0.0         no tree   r18'
 r20         29ab320   Views of r18       r18's        r18's       r18's     r18's          r18's     r18's       4.2        24 min
 r21         69f05a7   Route, 1 left      0.0          0.0         +10.2     0.0983         1         26,132      31.0       2 h 05
 r22         61903fb   Small-design ECO   not timed    not timed   not run   not run        n/a       not run     1.0        2 min
-r23         c9e3c04   ECO of r21, part   not timed    not timed   +5.2      r21's          not run   r21's       10.9       n/r
+r23         c9e3c04   ECO of r21, part   not timed    not timed   +5.2      r21's          955       r21's       32.1       stopped
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
@@ -75,8 +75,8 @@ r22 reproduced r18's failed route of the post-route edits on the flow
 scripts' small example design, found the cause and tried the procedures
 that replace it. r23 runs the restructured post-route repair on a copy of
 r21's routed database; its hold figure is the shift round's on the
-extracted database with the edits not yet routed, and its peak is the
-router's at the start of its first iteration. r20 builds the hand-off views and their acceptance on r18's final
+extracted database with the edits not yet routed, and its DRC count and
+peak are the router's at 30% of its first iteration, where it was stopped. r20 builds the hand-off views and their acceptance on r18's final
 database. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to

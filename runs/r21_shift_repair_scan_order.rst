@@ -207,8 +207,27 @@ threads, and its first iteration began at 10.9 GB with no violation at
       Completing 10% with 0 violations.
 
 where r18's route of the edits had counted millions at the same point.
-The run had not ended when this record was written; the functional round
-and the finish from its database are not run.
+The violations stayed few, but the memory grew with the share of the die
+walked, as in r10:
+
+::
+
+      Completing 10% with 0 violations.
+      elapsed time = 00:03:01, memory = 21179.96 (MB).
+      Completing 20% with 0 violations.
+      elapsed time = 00:05:27, memory = 30848.27 (MB).
+      Completing 30% with 955 violations.
+      elapsed time = 00:08:28, memory = 32098.35 (MB).
+
+With the timing and drc checks beside it the machine had 4 GB left, and
+the run was stopped there, so the functional round and the finish from
+its database are not run. The restructure removes the misread wires of
+r18, but not the memory: in the same session every net has a guide (the
+global route's guides of the whole die are in the database), and the
+router's first iteration walks the whole die at a size close to the full
+route's (27.0 GB at the end of r21's first iteration). Routing the edits
+within 40 GB needs the router to see guides for the touched nets only, or
+a router run limited to their region; neither was tried.
 
 Next
 ====

@@ -48,8 +48,8 @@ global route and the scan order by pin position: at sign-off its output
 setup and shift hold at SS are met, but func setup misses by 80.6 ps,
 shift hold by 18.4 ps at FF, 313 pins are over the slew limit, the route
 kept one violation at a clock port, and its whole sign-off run ran out of
-memory beside the post-route repair of its database (run r23), which had
-not ended at this writing. Every miss stands in `signoff/pending` and
+memory beside the post-route repair of its database (run r23), whose
+route counted few violations but grew past 32 GB and was stopped. Every miss stands in `signoff/pending` and
 under Open items below.
 
 ## RTL freeze
@@ -72,7 +72,7 @@ The targets are the specification's. Figures come from the runs recorded in
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 0 violations after 8 iterations, 79.5 min, 30.2 GB peak, no swap (r18); one violation left at a clock port after 64 iterations, 125.2 min, 31.0 GB (r21) | r18, 29ab320; r21, 69f05a7 |
-| Post-route repair route | under 40 GB with no swap | failed on r18 (7.5 million violations over the kept wires, 37.5 GB, broken net); cause found on a small design (r22); restructured route on r21's database reached its first iteration at 10.9 GB with no violation at 10%, not yet through | r18, c79acd7; r22, 61903fb; r23, c9e3c04 |
+| Post-route repair route | under 40 GB with no swap | failed on r18 (7.5 million violations over the kept wires, 37.5 GB, broken net); cause found on a small design (r22); restructured route on r21's database: 955 violations at 30% of its first iteration, but 32.1 GB there and growing with the share of the die walked, stopped | r18, c79acd7; r22, 61903fb; r23, c9e3c04 |
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
 | Hold after global route | no violation in any mode or corner | -7.7 ps worst over both corners | r09, bc9ad25 |
@@ -137,9 +137,10 @@ are larger and its route is not clean.
   database (r18: core_clk -77.5 ps to 0.0 ps, shift hold -71.7 ps to +5
   ps), but their route failed on r18, since extraction in the editing
   session rewrote the wires (run r22). The restructured rounds (commit
-  61903fb) reached the router's first iteration on r21's database at 10.9
-  GB with no violation at 10% (run r23); no final database carries them
-  yet.
+  61903fb) no longer break untouched nets, but on r21's database the
+  router's first iteration held 32.1 GB at 30% of the die and grew with
+  it, as the full route does, so it was stopped (run r23); no final
+  database carries the repair yet.
 - Scan order by pin position (routed in r21): chain ends lie beside their
   pins and output setup on scan_out is met, but 313 pins are over the slew
   limit, now on long-wire buffers, the shift round's hold buffers, input
