@@ -183,7 +183,12 @@ The core and ilkn means are 13.7 ps apart (36.5 in r18), and the core_clk
 port registers lie within 42.2 ps of the mean (limit 50). Skew is worse
 than r18's in every domain, most in apb_clk, whose latest register
 (u_apb_regs.held_addr[4]) is 96.4 ps after the mean; the cause was not
-traced.
+traced. In shift mode at SS the check reads core_clk 103.6 ps of skew and
+448.7 ps of insertion, ilkn_clk 54.3 and 446.0 ps and apb_clk 172.8 and
+531.5 ps, with the means 31.9 ps apart. Clock-pin slew at TT is 58.9 ps at
+most (limit 60, ilkn_clk). Utilization is 58.43% (52% at the start, limit
+70%). The reset simulation had not reported when this record was
+written.
 
 Post-route repair on r21's database (run r23)
 =============================================

@@ -84,7 +84,7 @@ The targets are the specification's. Figures come from the runs recorded in
 | core and ilkn mean insertion | within 50 ps (15 planned) | -13.7 ps routed, func SS, core_clk port registers within 42.2 ps of the mean (limit 50) in r21; -36.5 and 33.0 ps in r18 | own check, r21, 69f05a7; r18, 29ab320 |
 | Hold buffers | under 10% of standard-cell area, by class | 8.36% routed in r21 with the shift-mode round (scan 6.69%, other 1.46%, crossing 0.20%, macro 0.01%, port 0%); 4.40% in r18, 7.02% in r09 | own check, r21, 69f05a7; r18, 29ab320; r09, 2b0e57e |
 | SLVT cells | at most 32% | 10.09% routed (r21), 10.64% (r18) | own check, r21, 69f05a7; r18, 29ab320 |
-| Starting utilization | 52% | 52% at floorplan, 56.97% routed (limit 70%) | own check, r18, 29ab320 |
+| Starting utilization | 52% | 52% at floorplan, 58.43% routed in r21 (56.97% in r18; limit 70%) | own check, r21, 69f05a7; r18, 29ab320 |
 | Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,273 or 1,274 flops, 10 lockup latches, chain ends beside their pins (scan pin wires 2,346 and 2,342 um); shift simulation of the final netlist passes with 0 mismatches on every chain | own checks, r21, 69f05a7 |
 | Static IR drop | 2% per rail | sign-off 1.42% on VDD and 1.23% on VSS at the workload's power; 6.13% and 6.11% on r09's old grid | sign-off ir, r18, 29ab320; r09, a148211 |
 | Standard cells | about 49,000 (estimate) | 147,719 synthesized at depth 16, 180,586 placed and routed in r18; the specification's section 9.8 gives the count by unit and kind | synthesis, 30fec7b; r18, 29ab320 |
