@@ -187,8 +187,17 @@ traced. In shift mode at SS the check reads core_clk 103.6 ps of skew and
 448.7 ps of insertion, ilkn_clk 54.3 and 446.0 ps and apb_clk 172.8 and
 531.5 ps, with the means 31.9 ps apart. Clock-pin slew at TT is 58.9 ps at
 most (limit 60, ilkn_clk). Utilization is 58.43% (52% at the start, limit
-70%). The reset simulation had not reported when this record was
-written.
+70%), and the reset simulation passes. `make signoff` ended after 5 h 26
+min with its own sign-off step stopped by hand (the separate runs above
+stood in for it), at a peak of 31.0 GB (the route):
+
+::
+
+  4 passed, 1 failed
+  FAILED: own targets
+  === signoff
+  FAILED: signoff
+  2 passed, 2 failed
 
 Post-route repair on r21's database (run r23)
 =============================================
