@@ -122,28 +122,129 @@ set die_top [expr {$core_top + $margin}]
 set die_right [expr {$core_right + $margin}]
 set ilkn_bottom [expr {$core_bottom + $ram_height + 8.0}]
 
-set ilkn_pins [lmap port [get_ports ilkn_*] {get_name $port}]
-set_io_pin_constraint -pin_names $ilkn_pins -region left:$ilkn_bottom-$die_top
+# The pin constraints, for every port but those in leave_out (the clock
+# ports once they are fixed, below).
+proc constrain_pins {leave_out} {
+  global ilkn_bottom die_top core_left core_middle core_right row_left
+  set names {}
+  foreach pattern {ilkn_* {axi_* core_clk core_rst_n} ft_in* {apb_* scan_*}} {
+    lappend names [lmap port [get_ports $pattern] {
+      set name [get_name $port]
+      if {$name in $leave_out} continue
+      set name
+    }]
+  }
+  lassign $names ilkn_pins axi_pins ft_pins south_pins
+  set_io_pin_constraint -pin_names $ilkn_pins -region left:$ilkn_bottom-$die_top
+  set_io_pin_constraint -pin_names $axi_pins -region right:*
 
-set axi_pins [lmap port [get_ports {axi_* core_clk core_rst_n}] {get_name $port}]
-set_io_pin_constraint -pin_names $axi_pins -region right:*
+  # Each ft_out bit leaves the south edge below its ft_in bit, in the west
+  # band beside the RAM row, so the bit runs straight down without crossing
+  # a RAM. Over the RAM row no buffer can stand next to the stage-2 wires,
+  # which missed the output budget by 318 ps at placement (run r03).
+  set feedthrough_right [expr {$row_left - 1.0}]
+  set mirrored {}
+  for {set bit 0} {$bit < 576} {incr bit} {
+    lappend mirrored "ft_in\[$bit\]" "ft_out\[$bit\]"
+  }
+  set_io_pin_constraint -mirrored_pins $mirrored
+  set_io_pin_constraint -pin_names $ft_pins -region top:$core_left-$feedthrough_right
 
-# Each ft_out bit leaves the south edge below its ft_in bit, in the west band
-# beside the RAM row, so the bit runs straight down without crossing a RAM.
-# Over the RAM row no buffer can stand next to the stage-2 wires, which
-# missed the output budget by 318 ps at placement (run r03).
-set feedthrough_right [expr {$row_left - 1.0}]
-set mirrored {}
-for {set bit 0} {$bit < 576} {incr bit} {
-  lappend mirrored "ft_in\[$bit\]" "ft_out\[$bit\]"
+  set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$core_middle + 4.0}]-$core_right
 }
-set_io_pin_constraint -mirrored_pins $mirrored
-set_io_pin_constraint -pin_names [lmap port [get_ports ft_in*] {get_name $port}] -region top:$core_left-$feedthrough_right
+constrain_pins {}
 
-set south_pins [lmap port [get_ports {apb_* scan_*}] {get_name $port}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$core_middle + 4.0}]-$core_right
+set pin_args {-hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks}
+place_pins {*}$pin_args
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# The clock ports' wires take the trunk's non-default rule, whose spacing
+# the pin pitch does not leave: run r21's route kept one M6 spacing
+# violation between the ilkn_clk port's wire and the ilkn_fc_xon[0] pin
+# beside it from its seventh iteration to its last. Each clock port keeps
+# the place that the first placement gave it, and the other pins are placed
+# again with a clear span of clock_pin_gap on either side of it.
+set clock_pin_gap 1.5
+set die [[ord::get_db_block] getDieArea]
+set clock_pins {}
+set excluded {}
+array unset spans
+foreach name {core_clk ilkn_clk apb_clk scan_clk} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+  if {$x0 == [$die xMin]} {
+    set edge left
+  } elseif {$x1 == [$die xMax]} {
+    set edge right
+  } elseif {$y0 == [$die yMin]} {
+    set edge bottom
+  } elseif {$y1 == [$die yMax]} {
+    set edge top
+  } else {
+    error "clock port $name is not on the die edge"
+  }
+  if {$edge in {left right}} {
+    set along [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]
+  } else {
+    set along [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]]
+  }
+  lappend clock_pins [list $name $layer \
+    [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]] \
+    [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
+  lappend spans($edge) [list [expr {$along - $clock_pin_gap}] [expr {$along + $clock_pin_gap}]]
+}
+# Spans that overlap on one edge are joined, since the pin placer takes
+# each as its own interval.
+foreach edge [array names spans] {
+  set joined {}
+  foreach span [lsort -real -index 0 $spans($edge)] {
+    lassign $span lo hi
+    if {[llength $joined] > 0 && $lo <= [lindex $joined end 1]} {
+      lset joined end 1 [expr {max($hi, [lindex $joined end 1])}]
+    } else {
+      lappend joined [list $lo $hi]
+    }
+  }
+  foreach span $joined {
+    lappend excluded -exclude $edge:[lindex $span 0]-[lindex $span 1]
+  }
+}
+clear_io_pin_constraints
+constrain_pins {core_clk ilkn_clk apb_clk scan_clk}
+foreach pin $clock_pins {
+  lassign $pin name layer x y w h
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $w $h]
+}
+place_pins {*}$pin_args {*}$excluded
+
+# The second placement must keep each clock port where it was and leave its
+# span free of other pins on every layer.
+foreach pin $clock_pins {
+  lassign $pin name layer x y
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  set cx [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set cy [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {abs($cx - $x) > 0.001 || abs($cy - $y) > 0.001} {
+    error "clock port $name moved from ($x, $y) to ($cx, $cy)"
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    # The clock ports themselves stand apart by more than the rule's
+    # spacing (apb_clk and scan_clk 0.864 um in run r24).
+    if {[$bterm getName] in {core_clk ilkn_clk apb_clk scan_clk}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach other [$bpin getBoxes] {
+        set ox [ord::dbu_to_microns [expr {([$other xMin] + [$other xMax]) / 2}]]
+        set oy [ord::dbu_to_microns [expr {([$other yMin] + [$other yMax]) / 2}]]
+        if {abs($ox - $x) < $clock_pin_gap && abs($oy - $y) < $clock_pin_gap} {
+          error "pin [$bterm getName] at ($ox, $oy) lies within $clock_pin_gap um of clock port $name"
+        }
+      }
+    }
+  }
+  puts "clock port $name on $layer at ($x, $y), clear for $clock_pin_gap um each side"
+}
 
 # ----------------------------------------------------------------------------
 # Rows and taps
