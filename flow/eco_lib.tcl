@@ -28,10 +28,33 @@ proc eco_begin {spef} {
 # The edits lie among the wires of crowded places, where the grid shows
 # overflow on almost no demand, so congestion is allowed and left to the
 # detailed router.
+#
+# The incremental global route leaves a guide on every net of the die, and
+# the detailed router takes each net with a guide as its own to route: on
+# run r21's database the route of 156 hold buffers grew with the share of
+# the die walked, to 32.1 GB at 30% of its first iteration, as a full route
+# does (run r23). The guides of the nets that kept their wires are cleared
+# before the route, so that the router routes the released nets alone and
+# reads the others' wires as fixed (run r22: a net with wires and no guide
+# is never ripped up).
 proc eco_route {name} {
   global build
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/${name}_congestion.rpt
+  set kept 0
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr kept
+    } else {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "ECO: guides kept on $kept nets without wires, cleared on $cleared routed nets"
   detailed_route \
     -output_drc           $build/reports/${name}_drc.rpt \
     -droute_end_iter      $::env(ECO_ITERATIONS) \
@@ -61,7 +84,9 @@ proc eco_report {title} {
 # um apart) made most of the 213 pins over the slew limit. Each load pin
 # still over the limit gets a buffer halfway between its driver and
 # itself, which splits the net and sends both halves back to the router.
-proc eco_mend_slew {cell} {
+# The global route stage uses it on its own parasitics, with another
+# prefix for the names.
+proc eco_mend_slew {cell {prefix eco}} {
   set pins {}
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -97,10 +122,10 @@ proc eco_mend_slew {cell} {
     set x [expr {($load_x + $driver_x) / 2.0 / $units}]
     set y [expr {($load_y + $driver_y) / 2.0 / $units}]
     insert_buffer -buffer_cell $cell -load_pins $name -location [list $x $y] \
-      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+      -buffer_name ${prefix}_slew_$count -net_name ${prefix}_slew_net_$count
     incr count
   }
-  puts "ECO: $count buffers on load pins over the slew limit"
+  puts "$prefix: $count buffers on load pins over the slew limit"
 }
 
 # ----------------------------------------------------------------------------

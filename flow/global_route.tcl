@@ -4,6 +4,7 @@
 
 set flow_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_lib.tcl]
 
 # scan_en stays free for hold repair of the shift paths (see func.sdc).
 set flow_scan_free 1
@@ -38,17 +39,37 @@ global_route \
 # Repair on global route parasitics
 # ----------------------------------------------------------------------------
 
+# Cells that the repairs add or move are legalised, and their nets routed
+# again, inside an incremental global route.
+proc reroute_edits {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# Slew and capacitance. Run r21 met the slew limit here and missed it on
+# 313 pins at sign-off (worst 722 ps against 320 at SS): 101 inputs of
+# long-wire buffers, whose wires repair_design judges on its own estimate
+# rather than on the global route, and 57 pins of the weak hold buffers of
+# the shift-mode round. The margin is raised from 10 to 20%, and each load
+# pin still over the limit on the global route's parasitics gets a buffer
+# halfway to its driver.
+proc repair_electrical {prefix} {
+  repair_design -slew_margin 20 -cap_margin 20 -max_utilization 75
+  reroute_edits
+  eco_mend_slew BUFx12f_ASAP7_75t_R $prefix
+  reroute_edits
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
 estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -min
 
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+repair_electrical gr_design
 
-estimate_parasitics -global_routing
 # Run r18 met setup here (0.0 ps) and missed it by 26.9 ps at sign-off on
 # the routed and extracted database (u_reasm_buffer.read_line into rd_tag),
 # so the margin covers that difference. Buffer removal is skipped so that
@@ -56,13 +77,17 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -max_utilization 75
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -max_utilization 75
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+reroute_edits
 
-estimate_parasitics -global_routing
+# The hold buffers may drive long nets; the slew pass runs again after
+# them, and setup is repaired once more with everything in place.
+repair_electrical gr_hold
+repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -max_utilization 75
+reroute_edits
+
 report_tns
 report_wns
+report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
 write_guides $build/5_1_route.guide
