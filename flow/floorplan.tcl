@@ -190,9 +190,14 @@ foreach name {core_clk ilkn_clk apb_clk scan_clk} {
   } else {
     set along [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]]
   }
+  # Centres in whole database units would move a pin of odd width half a
+  # unit, and place_pin then rounds its box across the die edge (run r24:
+  # ilkn_clk at x = -1).
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
   lappend clock_pins [list $name $layer \
-    [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]] \
-    [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
+    [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}] \
+    [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}] \
+    [list $x0 $y0 $x1 $y1]]
   lappend spans($edge) [list [expr {$along - $clock_pin_gap}] [expr {$along + $clock_pin_gap}]]
 }
 # Spans that overlap on one edge are joined, since the pin placer takes
@@ -222,12 +227,19 @@ place_pins {*}$pin_args {*}$excluded
 # The second placement must keep each clock port where it was and leave its
 # span free of other pins on every layer.
 foreach pin $clock_pins {
-  lassign $pin name layer x y
+  lassign $pin name layer x y w h first
   set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
-  set cx [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set cy [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {abs($cx - $x) > 0.001 || abs($cy - $y) > 0.001} {
-    error "clock port $name moved from ($x, $y) to ($cx, $cy)"
+  # place_pin may round an edge by one database unit (ilkn_clk's box of 69
+  # units wide became 70), but the box must stay inside the die.
+  set now [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach a $first b $now {
+    if {abs($a - $b) > 1} {
+      error "clock port $name moved from box $first to $now (database units)"
+    }
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+      || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "clock port $name box $now reaches outside the die"
   }
   foreach bterm [[ord::get_db_block] getBTerms] {
     # The clock ports themselves stand apart by more than the rule's
