@@ -40,11 +40,19 @@ global_route \
 # ----------------------------------------------------------------------------
 
 # Cells that the repairs add or move are legalised, and their nets routed
-# again, inside an incremental global route.
+# again, inside an incremental global route. Its overflow passes on the
+# dirty nets alone can go on without end where a repair put cells in a
+# crowded place (run r24: 35 minutes in the maze router after 131 slew
+# buffers, and run r10 likewise after the post-route edits), so they are
+# bounded at ten, and the overflow that they leave is allowed, reported in
+# the log and left to the detailed router. The first global route above
+# still stops on any overflow.
 proc reroute_edits {} {
+  global build
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file $build/reports/5_1_incremental_congestion.rpt
   estimate_parasitics -global_routing
 }
 
