@@ -101,7 +101,7 @@ $(HASHES)/cts_shift.sha: $(HASHES)/cts.sha FORCE
 	$(call hash,$< flow/cts_shift.tcl constraints/shift.sdc)
 
 $(HASHES)/global_route.sha: $(HASHES)/cts_shift.sha FORCE
-	$(call hash,$< flow/global_route.tcl flow/eco_lib.tcl)
+	$(call hash,$< flow/global_route.tcl)
 
 # The route stage's hash also takes its iteration limit.
 $(HASHES)/route.sha: $(HASHES)/global_route.sha FORCE

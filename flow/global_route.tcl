@@ -4,7 +4,6 @@
 
 set flow_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] eco_lib.tcl]
 
 # scan_en stays free for hold repair of the shift paths (see func.sdc).
 set flow_scan_free 1
@@ -40,35 +39,19 @@ global_route \
 # ----------------------------------------------------------------------------
 
 # Cells that the repairs add or move are legalised, and their nets routed
-# again, inside an incremental global route. Its overflow passes on the
-# dirty nets alone can go on without end where a repair put cells in a
-# crowded place (run r24: 35 minutes in the maze router after 131 slew
-# buffers, and run r10 likewise after the post-route edits), so they are
-# bounded at ten, and the overflow that they leave is allowed, reported in
-# the log and left to the detailed router. The first global route above
-# still stops on any overflow.
+# again, inside an incremental global route, twice in the stage as in run
+# r21. Run r24 put a buffer halfway along each net still over the slew
+# limit on the global route's parasitics (131 of them) and rerouted after
+# each step: the incremental route then spent 77 minutes in its maze
+# router, and with its overflow passes bounded it left 155 gcells over
+# capacity and sent the Interlaken capture nets far around (slew 1,345 ps
+# at u_ingress.align_data[337], setup -937 ps, hold -76 ps after repair).
+# Those buffers and the extra reroutes are gone; the slew margin stays.
 proc reroute_edits {} {
-  global build
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-    -congestion_report_file $build/reports/5_1_incremental_congestion.rpt
+  global_route -end_incremental
   estimate_parasitics -global_routing
-}
-
-# Slew and capacitance. Run r21 met the slew limit here and missed it on
-# 313 pins at sign-off (worst 722 ps against 320 at SS): 101 inputs of
-# long-wire buffers, whose wires repair_design judges on its own estimate
-# rather than on the global route, and 57 pins of the weak hold buffers of
-# the shift-mode round. The margin is raised from 10 to 20%, and each load
-# pin still over the limit on the global route's parasitics gets a buffer
-# halfway to its driver.
-proc repair_electrical {prefix} {
-  repair_design -slew_margin 20 -cap_margin 20 -max_utilization 75
-  reroute_edits
-  eco_mend_slew BUFx12f_ASAP7_75t_R $prefix
-  reroute_edits
-  report_check_types -max_slew -max_capacitance -max_fanout
 }
 
 estimate_parasitics -global_routing
@@ -76,7 +59,14 @@ report_tns
 report_wns
 report_worst_slack -min
 
-repair_electrical gr_design
+# Slew and capacitance. Run r21 met the slew limit here and missed it on
+# 313 pins at sign-off (worst 722 ps against 320 at SS): 101 inputs of
+# long-wire buffers, whose wires repair_design judges on its own estimate
+# rather than on the global route, and 57 pins of the weak hold buffers of
+# the shift-mode round. The margin is 20% (10% in r21), and the pass runs
+# again after hold repair, for the hold buffers' nets.
+repair_design -slew_margin 20 -cap_margin 20 -max_utilization 75
+reroute_edits
 
 # Run r18 met setup here (0.0 ps) and missed it by 26.9 ps at sign-off on
 # the routed and extracted database (u_reasm_buffer.read_line into rd_tag),
@@ -85,11 +75,7 @@ repair_electrical gr_design
 repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -max_utilization 75
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -max_utilization 75
-reroute_edits
-
-# The hold buffers may drive long nets; the slew pass runs again after
-# them, and setup is repaired once more with everything in place.
-repair_electrical gr_hold
+repair_design -slew_margin 20 -cap_margin 20 -max_utilization 75
 repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -max_utilization 75
 reroute_edits
 
