@@ -93,7 +93,10 @@ The targets are the specification's. Figures come from the runs recorded in
 The function checks (`signoff run --only function,logic,project`) pass on
 commit 3f9a1e5 where they need no routed database: all twelve bench runs,
 99.6% of lines and 99.2% of branches covered, and 26 of 30 mutants over all
-modules and 20 of 20 in control logic caught.
+modules and 20 of 20 in control logic caught. On commit dcf9b87 (run r24)
+`signoff run --only bench,coverage,mutants` passed again: 18 bench items
+(256 Gb/s on the line-rate runs, 81.79 Gb/s short), coverage, and 27 of
+30 mutants over all modules and 20 of 20 in control logic.
 
 ## Release 1.0
 
@@ -147,7 +150,14 @@ are larger and its route is not clean.
   buffers and the write engine's clock-gate scan enables.
 - Route (r21): one M6 spacing violation between the ilkn_clk port's wire
   and the neighbouring pin, where the clock rule's spacing does not fit
-  the pin pitch.
+  the pin pitch. From commit dcf9b87 (box fixed in 9527933) each clock
+  port keeps 1.5 um free of other pins on either side (run r24); no route
+  of it exists yet.
+- Global route (r24): mid-net buffers on the nets still over the slew
+  limit after repair_design made the incremental reroutes run without end
+  (77 minutes once), or, bounded, leave overflow and send the Interlaken
+  capture nets far round; commit ea541bf keeps only the 20% slew margin
+  and a second slew pass after hold repair.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
   meets both 80 ps of skew and 350 ps of insertion. The flow keeps r13's
   tree by location. Its insertion goes to 143 ps of port branch and clock
@@ -233,10 +243,12 @@ Rumur, which `.ci/run` does not install because the models run outside CI.
 ## Use
 
 The test command is `make ci`. It runs the sign-off checks of the lock, the
-design description, the testbench, coverage and the mutants, the flow from
-synthesis through global placement and scan stitching, the scan chain check
-and the floorplan check on that database, and the early sign-off run on the
-stitched database. `.ci/run` installs what it needs and calls it.
+design description, the testbench, coverage and the mutants, and beside
+them the flow from synthesis through global placement and scan stitching,
+the scan chain check and the floorplan check on that database, and the
+early sign-off run on the stitched database. `.ci/run` installs what it
+needs and calls it. A CI run from a clean clone at the lowest priority,
+beside a global route, took 18 minutes (run r24).
 
 | Command           | Does                                                            |
 |-------------------|-----------------------------------------------------------------|
