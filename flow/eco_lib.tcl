@@ -25,36 +25,84 @@ proc eco_begin {spef} {
   global_route -start_incremental
 }
 
-# The edits lie among the wires of crowded places, where the grid shows
-# overflow on almost no demand, so congestion is allowed and left to the
-# detailed router.
-#
 # The incremental global route leaves a guide on every net of the die, and
 # the detailed router takes each net with a guide as its own to route: on
 # run r21's database the route of 156 hold buffers grew with the share of
 # the die walked, to 32.1 GB at 30% of its first iteration, as a full route
-# does (run r23). The guides of the nets that kept their wires are cleared
-# before the route, so that the router routes the released nets alone and
-# reads the others' wires as fixed (run r22: a net with wires and no guide
-# is never ripped up).
-proc eco_route {name} {
-  global build
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build/reports/${name}_congestion.rpt
-  set kept 0
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+# does (run r23). The router reads its guides from the database, so the
+# guides of routed nets far from the edits are cleared before the route:
+# it then routes the released nets and their neighbours and reads the
+# other nets' wires as fixed. With every routed net's guide cleared, the
+# small design of run r26 kept 4 violations to its tenth iteration, where
+# the full set of guides reached 0 at the third, since the router cannot
+# move a net without a guide; a routed net keeps its guide where one of its
+# guide boxes comes within eco_guide_reach of a released net's guide.
+set eco_guide_reach 2.0
+proc eco_keep_guides_near_edits {} {
+  global eco_guide_reach
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set tile [expr {int(2.0 * $eco_guide_reach * $units)}]
+  set reach [expr {int($eco_guide_reach * $units)}]
+  set tiles [dict create]
+  set released 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
       continue
     }
-    if {[$net getWire] eq "NULL"} {
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      continue
+    }
+    incr released
+    foreach guide $guides {
+      set box [$guide getBox]
+      for {set x [expr {([$box xMin] - $reach) / $tile}]} {$x <= ([$box xMax] + $reach) / $tile} {incr x} {
+        for {set y [expr {([$box yMin] - $reach) / $tile}]} {$y <= ([$box yMax] + $reach) / $tile} {incr y} {
+          dict set tiles $x,$y 1
+        }
+      }
+    }
+  }
+  set kept 0
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set near 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $tile}]} {!$near && $x <= [$box xMax] / $tile} {incr x} {
+        for {set y [expr {[$box yMin] / $tile}]} {$y <= [$box yMax] / $tile} {incr y} {
+          if {[dict exists $tiles $x,$y]} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {$near} {
       incr kept
     } else {
       $net clearGuides
       incr cleared
     }
   }
-  puts "ECO: guides kept on $kept nets without wires, cleared on $cleared routed nets"
+  puts "ECO: $released released nets to route, guides kept on $kept routed nets near them, cleared on $cleared"
+}
+
+# The edits lie among the wires of crowded places, where the grid shows
+# overflow on almost no demand, so congestion is allowed and left to the
+# detailed router.
+proc eco_route {name} {
+  global build
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/${name}_congestion.rpt
+  eco_keep_guides_near_edits
   detailed_route \
     -output_drc           $build/reports/${name}_drc.rpt \
     -droute_end_iter      $::env(ECO_ITERATIONS) \

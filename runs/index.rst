@@ -36,6 +36,7 @@ r21         69f05a7   Route, 1 left      0.0          0.0         +10.2     0.09
 r22         61903fb   Small-design ECO   not timed    not timed   not run   not run        n/a       not run     1.0        2 min
 r23         c9e3c04   ECO of r21, part   not timed    not timed   +5.2      r21's          955       r21's       32.1       stopped
 r24         e38ff4d   GR, stopped        +25.1        0.0         +10.0     0.0982         not run   not run     6.0        stopped
+r26         7d0b006   Small-design ECO   not timed    not timed   not run   not run        0         not run     1.9        1 min
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
 The WNS and TNS are core_clk setup at SS with placement parasitics and ideal
@@ -80,7 +81,11 @@ extracted database with the edits not yet routed, and its DRC count and
 peak are the router's at 30% of its first iteration, where it was stopped. r24 is the flow from an empty build folder with clock ports kept clear of
 other pins and a slew pass with mid-net buffers at the global route: its
 WNS and hold are the global route's after setup and hold repair in the
-first of two attempts, both stopped in the stage's reroutes. r20 builds the hand-off views and their acceptance on r18's final
+first of two attempts, both stopped in the stage's reroutes. r26 routes
+four buffers on the flow scripts' gcd example with the guides of routed
+nets cleared, all or far from the edits; its DRC count is the router's
+with the neighbours' guides kept, its peak that of the case without
+them. r20 builds the hand-off views and their acceptance on r18's final
 database. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to
