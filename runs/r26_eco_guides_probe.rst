@@ -13,8 +13,9 @@ commit 7d0b006's eco_route and then on the procedure that replaces it.
 Set-up
 ======
 
-gcd was built by the flow scripts' own make to its routed database
-(5_2_route.odb, 3 threads). A probe script then read that database with
+`tests/cases/eco_guides.sh FOLDER` builds gcd by the flow scripts' own
+make to its routed database (5_2_route.odb, 3 threads) and runs the four
+cases. Its script, tests/cases/eco_guides.tcl, read that database with
 the SS libraries, opened an incremental global route, put a BUFx2 in
 front of one input pin of each of four NAND2 or NOR2 cells, legalised,
 ended the incremental route with congestion allowed, changed the guides
@@ -55,4 +56,6 @@ released net's guide boxes, on a 4 um tile grid) and clears the rest. On
 gcd at 2.0 um every routed net lies near an edit, so the run kept all of
 them and converged as the first case did. Whether the router's memory
 then follows the edits instead of the die on the block is not measured:
-no routed database of the current flow exists on this machine yet.
+no routed database of the current flow exists on this machine yet. The
+cases were run again from the committed scripts into an empty folder and
+gave the same guide counts and violations.
