@@ -47,6 +47,11 @@ global_route \
 # capacity and sent the Interlaken capture nets far around (slew 1,345 ps
 # at u_ingress.align_data[337], setup -937 ps, hold -76 ps after repair).
 # Those buffers and the extra reroutes are gone; the slew margin stays.
+# Run r25 then ran repair_design a second time after hold repair (305
+# buffers in 188 nets) before the last reroute, which came out at -184.6
+# ps setup and -163.9 ps hold, with the ilkn_clk leaf net of the
+# u_ingress.rx_data registers routed far round (491.5 ps clock-pin slew at
+# TT); that pass is gone too.
 proc reroute_edits {} {
   global_route -start_incremental
   detailed_placement
@@ -63,8 +68,7 @@ report_worst_slack -min
 # 313 pins at sign-off (worst 722 ps against 320 at SS): 101 inputs of
 # long-wire buffers, whose wires repair_design judges on its own estimate
 # rather than on the global route, and 57 pins of the weak hold buffers of
-# the shift-mode round. The margin is 20% (10% in r21), and the pass runs
-# again after hold repair, for the hold buffers' nets.
+# the shift-mode round. The margin is 20% (10% in r21).
 repair_design -slew_margin 20 -cap_margin 20 -max_utilization 75
 reroute_edits
 
@@ -75,8 +79,6 @@ reroute_edits
 repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -max_utilization 75
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -max_utilization 75
-repair_design -slew_margin 20 -cap_margin 20 -max_utilization 75
-repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -max_utilization 75
 reroute_edits
 
 report_tns
