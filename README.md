@@ -49,7 +49,13 @@ setup and shift hold at SS are met, but func setup misses by 80.6 ps,
 shift hold by 18.4 ps at FF, 313 pins are over the slew limit, the route
 kept one violation at a clock port, and its whole sign-off run ran out of
 memory beside the post-route repair of its database (run r23), whose
-route counted few violations but grew past 32 GB and was stopped. Every miss stands in `signoff/pending` and
+route counted few violations but grew past 32 GB and was stopped. Runs
+r24 to r27 (commits dcf9b87 to 4f9f658) keep the clock ports clear of
+other pins, try slew passes at the global route, and show there that the
+clock leaves of the Interlaken capture and APB registers are routed far
+round in the reroutes after repair; the post-route route now keeps the
+guides of routed nets only near the edits (run r26, small design). None
+of them reached a detailed route. Every miss stands in `signoff/pending` and
 under Open items below.
 
 ## RTL freeze
@@ -156,8 +162,14 @@ are larger and its route is not clean.
 - Global route (r24): mid-net buffers on the nets still over the slew
   limit after repair_design made the incremental reroutes run without end
   (77 minutes once), or, bounded, leave overflow and send the Interlaken
-  capture nets far round; commit ea541bf keeps only the 20% slew margin
-  and a second slew pass after hold repair.
+  capture nets far round. A second slew pass after hold repair (run r25,
+  commit ea541bf) left the clock leaf nets of the Interlaken capture and
+  APB registers routed far round after the last reroute (ilkn_clk 210.5
+  ps skew and 491.5 ps clock-pin slew at TT, apb_clk 212.6 ps skew, func
+  setup -184.6 ps and hold -163.9 ps on u_ingress.rx_data), the likely
+  cause of r21's u_ingress misses and apb_clk skew. Commit 4f9f658 keeps
+  only the 20% margin (run r27); keeping clock leaves from detours in
+  the reroutes is not yet done.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
   meets both 80 ps of skew and 350 ps of insertion. The flow keeps r13's
   tree by location. Its insertion goes to 143 ps of port branch and clock
