@@ -72,11 +72,20 @@ ps at sign-off, up from 59.1 in r18, fits the same pattern; neither r21
 figure was traced to its nets, so this is the likely cause, not a shown
 one.
 
-Change
-======
+Change and run r27
+==================
 
 Commit 4f9f658 drops the second repair_design, so that the stage ends
-with the reroute after setup and hold repair as in r21, where that reroute
-moved little. Run r27 runs that stage on the same database. Still open:
-keeping the clock leaf nets from detours in the reroutes (routing them
-before the signal nets, or a density limit in the west band).
+with the reroute after setup and hold repair as in r21. Run r27 ran that
+stage (the script alone, 12 threads) on the same database. Up to its
+hold repair it repeated r25 exactly (+25.1 ps setup, +3.49 ps hold, no
+hold buffer), but after its last reroute, with only setup repair's 204
+resizes to legalise, the stage's report read -276.55 ps setup (TNS -0.59
+ns) and -199.96 ps hold. So the damage comes from the last reroute itself,
+not from the second slew pass, and commit 4f9f658 does not cure it; r21's
+stage, with the same last step, ended at 0.0 and +10.2 ps. The
+reroute's legalisation after repair moves cells (up to 44 um in r25), and
+the incremental global route then sends the touched clock leaves far
+round. Not yet done: keep clock nets and their sinks fixed through that
+legalisation and reroute, or route the clock leaves before the signal
+nets.

@@ -167,9 +167,10 @@ are larger and its route is not clean.
   APB registers routed far round after the last reroute (ilkn_clk 210.5
   ps skew and 491.5 ps clock-pin slew at TT, apb_clk 212.6 ps skew, func
   setup -184.6 ps and hold -163.9 ps on u_ingress.rx_data), the likely
-  cause of r21's u_ingress misses and apb_clk skew. Commit 4f9f658 keeps
-  only the 20% margin (run r27); keeping clock leaves from detours in
-  the reroutes is not yet done.
+  cause of r21's u_ingress misses and apb_clk skew. Without that pass
+  (commit 4f9f658, run r27) the last reroute still ended at -276.6 ps
+  setup and -200.0 ps hold, so the reroute's detours are the cause;
+  keeping clock leaves from them is not yet done.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
   meets both 80 ps of skew and 350 ps of insertion. The flow keeps r13's
   tree by location. Its insertion goes to 143 ps of port branch and clock
