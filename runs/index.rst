@@ -37,7 +37,7 @@ r22         61903fb   Small-design ECO   not timed    not timed   not run   not 
 r23         c9e3c04   ECO of r21, part   not timed    not timed   +5.2      r21's          955       r21's       32.1       stopped
 r24         e38ff4d   GR, stopped        +25.1        0.0         +10.0     0.0982         not run   not run     6.0        stopped
 r25         ea541bf   Global route       -184.6       -0.311      -163.9    0.0982         not run   not run     6.1        55 min
-r27         4f9f658   Global route       -276.6       -0.590      -200.0    0.0982         not run   not run     6.1        about 80 min
+r27         4f9f658   Global route       -276.6       -0.590      -200.0    0.0982         not run   not run     6.0        49 min
 r26         7d0b006   Small-design ECO   not timed    not timed   not run   not run        0         not run     1.9        1 min
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 

@@ -77,7 +77,7 @@ Change and run r27
 
 Commit 4f9f658 drops the second repair_design, so that the stage ends
 with the reroute after setup and hold repair as in r21. Run r27 ran that
-stage (the script alone, 12 threads) on the same database. Up to its
+stage (the script alone, 12 threads, 49.4 min, 6.05 GB) on the same database. Up to its
 hold repair it repeated r25 exactly (+25.1 ps setup, +3.49 ps hold, no
 hold buffer), but after its last reroute, with only setup repair's 204
 resizes to legalise, the stage's report read -276.55 ps setup (TNS -0.59
