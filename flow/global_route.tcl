@@ -19,8 +19,17 @@ set_flow_dont_use
 # ----------------------------------------------------------------------------
 
 # Signals and clocks stay on M1 to M7 below the M8 and M9 power mesh.
+# M2 to M4 keep a quarter of their tracks back for the detailed router.
+# M5 to M7 keep 5%: the first route of run r24 used 26.8%, 21.9% and 10.3%
+# of them, and with a quarter held back there as well the route's overflow
+# passes sent 1,092 nets more than 20 um round (their guides' box against
+# their pins' box) on the RAM row and the west Interlaken band. With 5% on
+# the upper three (run r28, same database) 476 nets went round, the wire
+# length fell from 1,978,061 to 1,908,621 um and the worst setup slack of
+# the first route rose from -199.9 to -87.4 ps.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.05
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -29,33 +38,35 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Overflow stops the stage, with its congestion report, before any repair.
 file mkdir $build/reports
 pin_access
-global_route \
-  -congestion_iterations 30 \
-  -congestion_report_file $build/reports/5_1_congestion.rpt \
-  -verbose
+proc route_all {} {
+  global build
+  global_route \
+    -congestion_iterations 30 \
+    -congestion_report_file $build/reports/5_1_congestion.rpt \
+    -verbose
+}
+route_all
 
 # ----------------------------------------------------------------------------
 # Repair on global route parasitics
 # ----------------------------------------------------------------------------
 
-# Cells that the repairs add or move are legalised, and their nets routed
-# again, inside an incremental global route, twice in the stage as in run
-# r21. Run r24 put a buffer halfway along each net still over the slew
-# limit on the global route's parasitics (131 of them) and rerouted after
-# each step: the incremental route then spent 77 minutes in its maze
-# router, and with its overflow passes bounded it left 155 gcells over
-# capacity and sent the Interlaken capture nets far around (slew 1,345 ps
-# at u_ingress.align_data[337], setup -937 ps, hold -76 ps after repair).
-# Those buffers and the extra reroutes are gone; the slew margin stays.
-# Run r25 then ran repair_design a second time after hold repair (305
-# buffers in 188 nets) before the last reroute, which came out at -184.6
-# ps setup and -163.9 ps hold, with the ilkn_clk leaf net of the
-# u_ingress.rx_data registers routed far round (491.5 ps clock-pin slew at
-# TT); that pass is gone too.
+# Cells that the repairs add or move are legalised, and then every net is
+# routed again from scratch, so that the nets of the edits take their share
+# of the tracks in the same negotiation as the rest. Run r24 rerouted the
+# edits alone inside an incremental global route: with 131 mid-net slew
+# buffers that spent 77 minutes in its maze router, and bounded it left 155
+# gcells over capacity. Without those buffers (runs r25 and r27) the stage
+# met setup and hold before its last incremental reroute (+25.1 and +3.5
+# ps) and ended at -276.6 and -200.0 ps after it: setup repair had resized
+# 54 scan flops, 14 of them u_ingress.rx_data registers, which put their
+# clock leaf nets among the edits, and clock_leaf_ilkn_12_net (25 pins in a
+# 29.3 um half-perimeter box) came back with 208.6 um of guides, while the
+# first full route had kept it inside its box. A full route of the 187,000
+# nets takes about 5 minutes here.
 proc reroute_edits {} {
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
+  route_all
   estimate_parasitics -global_routing
 }
 
