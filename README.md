@@ -20,56 +20,6 @@ whose name carries no unit takes the unit that most of its neighbours on
 signal nets have (flow/unit_map.py); 2,187 cells (taps, ties, tree and
 port buffers) stay grey.
 
-![Routed layout](runs/route.png)
-
-The routed picture is drawn by the flow's picture script from run r21's GDS
-(the route stage's database, one router violation left), with the top cell's
-routing and power grid only: the RAM row along the south edge, the ring
-context RAM at the north edge, and the M8 and M9 mesh over the whole core.
-
-The block is **not signed off**. Since the last complete sign-off run (run
-r09, SIGNOFF FAIL, figures in `runs/signoff.csv`) the tracker depth is 16,
-the power grid and its feed points are derived from the 2% drop target,
-and the clock trees are the flow's own, built by location. Run r18
-(commit 29ab320) took that design from an empty build folder through a
-detailed route that converges to 0 violations in 8 iterations (79.5 min,
-30.2 GB peak, no swap) to the GDS. On it the sign-off ir check passes
-(1.42% on VDD, 1.23% on VSS), drc fails on one rule of the clock trunk,
-setup misses by 26.9 ps, output setup by 89.1 ps and shift hold by 69.7 ps,
-193 pins are over the slew limit, and the routed trees are 1.2 ps over the
-skew limit and 52 ps over the insertion limit; the rest is under Release
-1.0 below. The post-route repair closes setup, hold and slew on the
-extracted database, but its route of the edits failed on r18, so that
-final database carries no post-route repair. Run r22 found why on a small
-design (extraction in the editing session rewrites the wires, which the
-router then misreads), and the repair rounds are restructured from commit
-61903fb. Run r21 (commit 69f05a7) adds a shift-mode repair round before the
-global route and the scan order by pin position: at sign-off its output
-setup and shift hold at SS are met, but func setup misses by 80.6 ps,
-shift hold by 18.4 ps at FF, 313 pins are over the slew limit, the route
-kept one violation at a clock port, and its whole sign-off run ran out of
-memory beside the post-route repair of its database (run r23), whose
-route counted few violations but grew past 32 GB and was stopped. Runs
-r24 to r27 (commits dcf9b87 to 4f9f658) keep the clock ports clear of
-other pins, try slew passes at the global route, and show there that the
-clock leaves of the Interlaken capture and APB registers are routed far
-round in the reroutes after repair; the post-route route now keeps the
-guides of routed nets only near the edits (run r26, small design). None
-of them reached a detailed route. Every miss stands in `signoff/pending` and
-under Open items below.
-
-## RTL freeze
-
-The RTL is frozen at commit 3b6d6eb. Later RTL changes need a reason from a
-report, a review or a failing test. Two have been made: TRACKER_DEPTH's
-default is 16 (commit 30fec7b), the near end of the accepted range, since
-the block is three times the estimated size, and `u_desc_prefetch.busy`
-is a packed vector (commit fbab40d), so that its flops keep their
-channel's index in the netlist, which the sign-off rtl check pairs by name. Runs r05 to r07 were built from the RTL
-of commit 118cf9b; the frozen RTL adds only the `idb_apb_regs` fix that
-refuses APB accesses cut by a core reset pulse shorter than one APB cycle,
-which the bench found. Runs r08 and r09 are built from the frozen RTL.
-
 ## Targets and results
 
 The targets are the specification's. Figures come from the runs recorded in
@@ -103,6 +53,39 @@ modules and 20 of 20 in control logic caught. On commit dcf9b87 (run r24)
 `signoff run --only bench,coverage,mutants` passed again: 18 bench items
 (256 Gb/s on the line-rate runs, 81.79 Gb/s short), coverage, and 27 of
 30 mutants over all modules and 20 of 20 in control logic.
+
+## Status
+
+The block is **not signed off**. Since the last complete sign-off run (run
+r09, SIGNOFF FAIL, figures in `runs/signoff.csv`) the tracker depth is 16,
+the power grid and its feed points are derived from the 2% drop target,
+and the clock trees are the flow's own, built by location. Run r18
+(commit 29ab320) took that design from an empty build folder through a
+detailed route that converges to 0 violations in 8 iterations (79.5 min,
+30.2 GB peak, no swap) to the GDS. On it the sign-off ir check passes
+(1.42% on VDD, 1.23% on VSS), drc fails on one rule of the clock trunk,
+setup misses by 26.9 ps, output setup by 89.1 ps and shift hold by 69.7 ps,
+193 pins are over the slew limit, and the routed trees are 1.2 ps over the
+skew limit and 52 ps over the insertion limit; the rest is under Release
+1.0 below. The post-route repair closes setup, hold and slew on the
+extracted database, but its route of the edits failed on r18, so that
+final database carries no post-route repair. Run r22 found why on a small
+design (extraction in the editing session rewrites the wires, which the
+router then misreads), and the repair rounds are restructured from commit
+61903fb. Run r21 (commit 69f05a7) adds a shift-mode repair round before the
+global route and the scan order by pin position: at sign-off its output
+setup and shift hold at SS are met, but func setup misses by 80.6 ps,
+shift hold by 18.4 ps at FF, 313 pins are over the slew limit, the route
+kept one violation at a clock port, and its whole sign-off run ran out of
+memory beside the post-route repair of its database (run r23), whose
+route counted few violations but grew past 32 GB and was stopped. Runs
+r24 to r27 (commits dcf9b87 to 4f9f658) keep the clock ports clear of
+other pins, try slew passes at the global route, and show there that the
+clock leaves of the Interlaken capture and APB registers are routed far
+round in the reroutes after repair; the post-route route now keeps the
+guides of routed nets only near the edits (run r26, small design). None
+of them reached a detailed route. Every miss stands in `signoff/pending` and
+under Open items below.
 
 ## Release 1.0
 
@@ -139,6 +122,13 @@ of post-route edits was started beside it. Its timing group and own
 checks are in runs/r21_shift_repair_scan_order.rst. It does not replace
 29ab320 as the release candidate, since its func setup and slew misses
 are larger and its route is not clean.
+
+![Routed layout](runs/route.png)
+
+The routed picture is drawn by the flow's picture script from run r21's GDS
+(the route stage's database, one router violation left), with the top cell's
+routing and power grid only: the RAM row along the south edge, the ring
+context RAM at the north edge, and the M8 and M9 mesh over the whole core.
 
 ## Open items
 
@@ -230,20 +220,17 @@ engine's channel order as the interface document states it.
 | 25 | `remaining_after[c] > 4` stuck at 1 | Only the clear of a count that the next issued read overwrites is lost; a difference needs an R beat the block never asked for, which the AXI interface does not define. |
 | 31 | Reset write of the lane mask goes to row 61 instead of 53 | Row 53 keeps an old value after a core reset, but is always loaded when channel 53's next read is issued and read only for that read's beats. |
 
-## Layout of the repository
+## RTL freeze
 
-| Folder          | Contents                                                         |
-|-----------------|------------------------------------------------------------------|
-| `rtl/`          | SystemVerilog, one module per file, top `mainsheet_idb`          |
-| `macros/`       | Behavioural models of the three RAM macros                       |
-| `tb/`, `model/` | Self-checking testbench, reference model, scan and reset benches |
-| `formal/`       | Murphi models of the write-ordering protocol                     |
-| `constraints/`  | SDC for the `func` and `shift` modes                             |
-| `flow/`         | Synthesis settings and the Tcl stages of the physical flow       |
-| `scripts/`      | The project's own checks                                         |
-| `signoff/`      | Sign-off configuration, the specification's limits, open items   |
-| `doc/`          | Specification, interface, design review, integration notes      |
-| `runs/`         | Table of runs, run records, layout pictures                      |
+The RTL is frozen at commit 3b6d6eb. Later RTL changes need a reason from a
+report, a review or a failing test. Two have been made: TRACKER_DEPTH's
+default is 16 (commit 30fec7b), the near end of the accepted range, since
+the block is three times the estimated size, and `u_desc_prefetch.busy`
+is a packed vector (commit fbab40d), so that its flops keep their
+channel's index in the netlist, which the sign-off rtl check pairs by name. Runs r05 to r07 were built from the RTL
+of commit 118cf9b; the frozen RTL adds only the `idb_apb_regs` fix that
+refuses APB accesses cut by a core reset pulse shorter than one APB cycle,
+which the bench found. Runs r08 and r09 are built from the frozen RTL.
 
 ## Tools
 
@@ -327,3 +314,18 @@ Icarus simulation in which no control output is unknown after each reset
 
 Flat timing across a hierarchy does not apply, because the block is hardened
 as one flat level.
+
+## Layout of the repository
+
+| Folder          | Contents                                                         |
+|-----------------|------------------------------------------------------------------|
+| `rtl/`          | SystemVerilog, one module per file, top `mainsheet_idb`          |
+| `macros/`       | Behavioural models of the three RAM macros                       |
+| `tb/`, `model/` | Self-checking testbench, reference model, scan and reset benches |
+| `formal/`       | Murphi models of the write-ordering protocol                     |
+| `constraints/`  | SDC for the `func` and `shift` modes                             |
+| `flow/`         | Synthesis settings and the Tcl stages of the physical flow       |
+| `scripts/`      | The project's own checks                                         |
+| `signoff/`      | Sign-off configuration, the specification's limits, open items   |
+| `doc/`          | Specification, interface, design review, integration notes      |
+| `runs/`         | Table of runs, run records, layout pictures                      |
