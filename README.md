@@ -27,11 +27,11 @@ The targets are the specification's. Figures come from the runs recorded in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 0 violations after 8 iterations, 79.5 min, 30.2 GB peak, no swap (r18); one violation left at a clock port after 64 iterations, 125.2 min, 31.0 GB (r21) | r18, 29ab320; r21, 69f05a7 |
+| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 0 violations after 8 iterations, 79.5 min, 30.2 GB peak, no swap (r18); one violation left at a clock port after 64 iterations, 125.2 min, 31.0 GB (r21); 65,353 violations after the first iteration, 1 from the 35th, 29.3 GB peak, still in its stubborn-tile iterations after 110 min (r30) | r18, 29ab320; r21, 69f05a7; r30, 1e5ca43 |
 | Post-route repair route | under 40 GB with no swap | failed on r18 (7.5 million violations over the kept wires, 37.5 GB, broken net); cause found on a small design (r22); restructured route on r21's database: 955 violations at 30% of its first iteration, but 32.1 GB there and growing with the share of the die walked, stopped | r18, c79acd7; r22, 61903fb; r23, c9e3c04 |
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
-| Hold after global route | no violation in any mode or corner | -7.7 ps worst over both corners | r09, bc9ad25 |
+| Setup and hold after global route | no violation in any mode or corner | -12.45 ps setup at SS (11 endpoints, ft_in into u_feedthrough.stage1), +7.27 ps hold at FF, after repair with full reroutes (r29, r30); -276.6 and -200.0 ps with incremental reroutes (r27) | r30, 1e5ca43; r27, 4f9f658 |
 | Setup and hold after routing | no violation in any mode or corner | sign-off, no post-route repair: r21 func setup -80.6 ps at SS (5 endpoints, u_ingress.rx_data into align_data), output setup met, func hold met, shift hold met at SS, -6.6 ps at TT and -18.4 ps at FF (39 endpoints); r18 func setup -26.9 ps, output setup -89.1 ps, shift hold -69.7 ps at SS | r21, 69f05a7; r18, 29ab320 |
 | Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench runs workload, workload_small, unaligned) at tracker depth 16, 128 ns of write-response latency | sign-off bench, r11, 6bf59f2 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
@@ -83,8 +83,17 @@ r24 to r27 (commits dcf9b87 to 4f9f658) keep the clock ports clear of
 other pins, try slew passes at the global route, and show there that the
 clock leaves of the Interlaken capture and APB registers are routed far
 round in the reroutes after repair; the post-route route now keeps the
-guides of routed nets only near the edits (run r26, small design). None
-of them reached a detailed route. Every miss stands in `signoff/pending` and
+guides of routed nets only near the edits (run r26, small design). Run
+r28 traced the detours to the first route's overflow passes and to the
+incremental reroute after setup repair, which routed the clock leaf of
+resized u_ingress.rx_data registers on top of the rest. From commit
+1e5ca43 the global route holds back 5% of M5 to M7 instead of a quarter
+and routes every net again after each repair: the stage ends at -12.45 ps
+setup and +7.27 ps hold (r27: -276.6 and -200.0), with ilkn_clk skew
+32.3 ps (r25: 210.5). Run r30, `make signoff` of that commit from an
+empty build folder, reached the detailed route, whose count fell to one
+violation by its 35th iteration at a 29.3 GB peak; it had not finished
+its iterations when this was written, so it has no sign-off figures yet. Every miss stands in `signoff/pending` and
 under Open items below.
 
 ## Release 1.0
@@ -159,8 +168,11 @@ context RAM at the north edge, and the M8 and M9 mesh over the whole core.
   setup -184.6 ps and hold -163.9 ps on u_ingress.rx_data), the likely
   cause of r21's u_ingress misses and apb_clk skew. Without that pass
   (commit 4f9f658, run r27) the last reroute still ended at -276.6 ps
-  setup and -200.0 ps hold, so the reroute's detours are the cause;
-  keeping clock leaves from them is not yet done.
+  setup and -200.0 ps hold. Full reroutes and 5% held back on M5 to M7
+  (commit 1e5ca43, runs r28 to r30) end the stage at -12.45 and +7.27 ps
+  with no clock net routed round, but 91 lines of the slew report stay
+  over the limit on the global route's parasitics; a second slew pass
+  with a full route (run r31) left 69 and cost 36 ps of setup.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
   meets both 80 ps of skew and 350 ps of insertion. The flow keeps r13's
   tree by location. Its insertion goes to 143 ps of port branch and clock
