@@ -41,7 +41,7 @@ r27         4f9f658   Global route       -276.6       -0.590      -200.0    0.09
 r28         a4522c9   First route (4)    -87.4        -3.62       -10.0     0.0982         not run   not run     5.4        37 min
 r29         1e5ca43   Global route       -12.5        -0.080      +7.3      0.0982         not run   not run     6.1        42 min
 r31         1e5ca43*  Global route       -48.7        -0.158      +4.8      0.0982         not run   not run     6.2        71 min
-r30         1e5ca43   Route, running     -12.5        -0.080      +7.3      0.0982         1         not run     29.3       running
+r30         1e5ca43   Route, killed      -12.5        -0.080      +7.3      0.0982         1         not run     29.3       3 h 27
 r26         7d0b006   Small-design ECO   not timed    not timed   not run   not run        0         not run     1.9        1 min
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
@@ -99,7 +99,8 @@ the global route stage of commit 1e5ca43 alone on the same database. r31 (1e5ca4
 of its stage script with a second slew pass and full route after hold
 repair) ran the same way at 4 threads. r30 is the full flow of commit 1e5ca43 from an
 empty build folder; its WNS, TNS and hold are its global route's after
-repair, and its DRC count the router's at iteration 46, while it ran. r20 builds the hand-off views and their acceptance on r18's final
+repair, and its DRC count the router's at iteration 53, where the kernel stopped
+it for memory when a CI run was started beside it. r20 builds the hand-off views and their acceptance on r18's final
 database. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to

@@ -82,5 +82,28 @@ Iteration   Violations
 From iteration 16 two M3 spacing violations stayed, between signal nets
 (_027175_ and net9222) and the M3 pads of the grid's M2 to M5 via stacks
 at (48.08, 217.33) and (47.65, 221.92) um, north-west of the core; one
-of them was still open at iteration 46. Later iterations of the
+of them was still open at iteration 53. Later iterations of the
 router's stubborn-tile kind took up to 15.8 min each.
+
+Failure
+=======
+
+The route did not finish. In its 53rd iteration, 2 h 8 min after it
+started, with one violation left, a CI run from a clean clone of the
+main (`.ci/run`, nice 10) was started beside it, and the kernel stopped
+the router within about four minutes:
+
+::
+
+  Out of memory: Killed process 634 (openroad.bin) total-vm:28546512kB, anon-rss:27908968kB
+  make: *** [Makefile:185: build/flow/5_2_route.odb] Error 1
+  make signoff 12444.81 s 30008124 KB
+
+The router held 27.9 GB, so the CI run's synthesis and its function
+checks beside it took more than the 19 GB left. The CI run itself passed
+(4 of 4 steps, 853 s). No routed database, GDS or sign-off figure came
+out of this run. Its build folder keeps every database up to the global
+route, so `make signoff` on the same commit starts again at the detailed
+route. Nothing of size may run beside the route; that rule was known
+from run r21 and was broken here.
+

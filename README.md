@@ -27,7 +27,7 @@ The targets are the specification's. Figures come from the runs recorded in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 0 violations after 8 iterations, 79.5 min, 30.2 GB peak, no swap (r18); one violation left at a clock port after 64 iterations, 125.2 min, 31.0 GB (r21); 65,353 violations after the first iteration, 1 from the 35th, 29.3 GB peak, still in its stubborn-tile iterations after 110 min (r30) | r18, 29ab320; r21, 69f05a7; r30, 1e5ca43 |
+| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 0 violations after 8 iterations, 79.5 min, 30.2 GB peak, no swap (r18); one violation left at a clock port after 64 iterations, 125.2 min, 31.0 GB (r21); 65,353 violations after the first iteration, 1 from the 35th, 29.3 GB peak, stopped by the kernel for memory in its 53rd iteration (2 h 8 min) when a CI run was started beside it (r30) | r18, 29ab320; r21, 69f05a7; r30, 1e5ca43 |
 | Post-route repair route | under 40 GB with no swap | failed on r18 (7.5 million violations over the kept wires, 37.5 GB, broken net); cause found on a small design (r22); restructured route on r21's database: 955 violations at 30% of its first iteration, but 32.1 GB there and growing with the share of the die walked, stopped | r18, c79acd7; r22, 61903fb; r23, c9e3c04 |
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
@@ -92,8 +92,9 @@ and routes every net again after each repair: the stage ends at -12.45 ps
 setup and +7.27 ps hold (r27: -276.6 and -200.0), with ilkn_clk skew
 32.3 ps (r25: 210.5). Run r30, `make signoff` of that commit from an
 empty build folder, reached the detailed route, whose count fell to one
-violation by its 35th iteration at a 29.3 GB peak; it had not finished
-its iterations when this was written, so it has no sign-off figures yet. Every miss stands in `signoff/pending` and
+violation by its 35th iteration at a 29.3 GB peak, and was stopped by
+the kernel for memory in its 53rd iteration, when a CI run was started
+beside it, so it has no routed database and no sign-off figures. Every miss stands in `signoff/pending` and
 under Open items below.
 
 ## Release 1.0
@@ -259,8 +260,9 @@ design description, the testbench, coverage and the mutants, and beside
 them the flow from synthesis through global placement and scan stitching,
 the scan chain check and the floorplan check on that database, and the
 early sign-off run on the stitched database. `.ci/run` installs what it
-needs and calls it. A CI run from a clean clone at the lowest priority,
-beside a global route, took 18 minutes (run r24).
+needs and calls it. A CI run from a clean clone at nice 10 took 14.2
+minutes on commit 788fdc3 (beside run r30's route, which it pushed out of
+memory).
 
 | Command           | Does                                                            |
 |-------------------|-----------------------------------------------------------------|
