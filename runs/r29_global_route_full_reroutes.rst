@@ -44,6 +44,10 @@ apb_clk skew / insertion (ps)      212.6 / 530.6    74.4 / 418.0     80.5 / 466.
 Nets over 20 um beyond their box   n/r              519 signal, 0 clock
 =================================  ===============  ===============  ===============
 
+At TT in func mode the worst clock pin is 60.9 ps (u_ingress.rx_data[454],
+11 ilkn_clk pins over the 60 ps limit), core_clk 51.1 ps and apb_clk
+39.6 ps, against 491.5 ps on the rx_data pins in run r25.
+
 The worst setup path left is the feedthrough input ft_in[247] into
 u_feedthrough.stage1[247] (-12.4 ps), behind two HB4 delay cells that the
 shift-mode round put on it for port hold; 11 endpoints are below zero, no
