@@ -22,12 +22,15 @@ OPENROAD      := openroad -no_init -exit -threads $(THREADS)
 
 # Detailed routing peaked at 35.2 GB with no swap at 14 threads (run r15),
 # and its memory follows the share of the die walked, not the thread count.
-# Its first four iterations take about an hour; ROUTE_ITERATIONS=1 on the
-# command line stops after the second, for a first look at a routed
-# database.
+# Run r30 came down to 2 violations by iteration 16 and kept 1 to iteration
+# 53, in stubborn-tile iterations of up to 16 minutes each, so the route
+# stops after ROUTE_ITERATIONS and the route-fix stage clears what is left
+# (flow/route_fix.tcl). ROUTE_ITERATIONS=1 on the command line stops after
+# the second iteration, for a first look at a routed database.
 ROUTE_THREADS    := 14
-ROUTE_ITERATIONS ?= 64
-export ROUTE_ITERATIONS
+ROUTE_ITERATIONS ?= 20
+ROUTE_FIX_ITERATIONS ?= 20
+export ROUTE_ITERATIONS ROUTE_FIX_ITERATIONS
 
 # Each post-route repair round routes the nets that its edits touched, and
 # the router's iterations go on with the violations that the round left.
@@ -36,15 +39,16 @@ ECO_ITERATIONS ?= 64
 export ECO_ITERATIONS
 
 # POST_ROUTE_REPAIR=1 runs the repair rounds and finishes from their
-# database; with 0 the flow finishes from the route stage's, as run r18 did
-# while the route of the edits failed (see flow/eco_extract.tcl).
+# database; with 0 the flow finishes from the route-fix stage's, since the
+# route of the repair's edits has not yet been shown to fit the machine on
+# this block (see flow/eco_extract.tcl).
 POST_ROUTE_REPAIR ?= 0
 ifeq ($(POST_ROUTE_REPAIR),1)
 FINISH_FROM := 5_4_eco
 FINISH_HASH := eco.sha
 else
-FINISH_FROM := 5_2_route
-FINISH_HASH := route.sha
+FINISH_FROM := 5_2_route_fix
+FINISH_HASH := route_fix.sha
 endif
 export FINISH_FROM
 
@@ -109,6 +113,11 @@ $(HASHES)/route.sha: $(HASHES)/global_route.sha FORCE
 	@{ sha256sum $< flow/detail_route.tcl; echo "iterations $(ROUTE_ITERATIONS)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
+$(HASHES)/route_fix.sha: $(HASHES)/route.sha FORCE
+	@mkdir -p $(HASHES)
+	@{ sha256sum $< flow/route_fix.tcl flow/route_fix_lib.tcl flow/eco_lib.tcl; echo "iterations $(ROUTE_FIX_ITERATIONS)"; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
 $(HASHES)/eco_shift.sha: $(HASHES)/route.sha FORCE
 	@mkdir -p $(HASHES)
 	@{ sha256sum $< flow/eco_extract.tcl flow/eco_shift.tcl flow/eco_lib.tcl constraints/shift.sdc; echo "iterations $(ECO_ITERATIONS)"; } | sha256sum > $@.new
@@ -118,8 +127,8 @@ $(HASHES)/eco.sha: $(HASHES)/eco_shift.sha FORCE
 	$(call hash,$< flow/eco.tcl)
 
 # The finish stage takes the post-route repair's database, or with
-# POST_ROUTE_REPAIR=0 the route stage's, as run r09 did. The choice is part
-# of the finish stage's inputs.
+# POST_ROUTE_REPAIR=0 the route-fix stage's. The choice is part of the
+# finish stage's inputs.
 $(HASHES)/finish.sha: $(HASHES)/$(FINISH_HASH) FORCE
 	$(call hash,$< flow/finish.tcl)
 
@@ -184,6 +193,10 @@ $(FLOW_BUILD)/5_1_global_route.odb: $(HASHES)/global_route.sha | $(FLOW_BUILD)/5
 $(FLOW_BUILD)/5_2_route.odb: $(HASHES)/route.sha | $(FLOW_BUILD)/5_1_global_route.odb
 	$(call stage,flow/detail_route.tcl,5_2_detail_route,$(ROUTE_THREADS))
 
+# The violations that the route left, cleared on its database.
+$(FLOW_BUILD)/5_2_route_fix.odb: $(HASHES)/route_fix.sha | $(FLOW_BUILD)/5_2_route.odb
+	$(call stage,flow/route_fix.tcl,5_2_route_fix,$(ROUTE_THREADS))
+
 # Post-route repair: hold in shift mode first, then slew, setup and hold in
 # functional mode. Each round takes the parasitics of the database before
 # it, extracted in a session of its own, and routes its own edits.
@@ -234,7 +247,7 @@ $(FLOW_BUILD)/6_units.tsv: $(FLOW_BUILD)/6_final.odb flow/unit_map.py
 $(FLOW_BUILD)/6_units.png: $(FLOW_BUILD)/6_units.tsv flow/unit_picture.py
 	klayout -zz -rd tsv=$< -rd png=$@ -r flow/unit_picture.py >> $(FLOW_BUILD)/logs/6_units.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/6_units.log; false; }
 
-.PHONY: synth floorplan pdn global-place stitch place cts cts-shift global-route route eco-shift eco finish gds picture unit-picture check-floorplan ci-flow FORCE
+.PHONY: synth floorplan pdn global-place stitch place cts cts-shift global-route route route-fix eco-shift eco finish gds picture unit-picture check-floorplan ci-flow FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -247,6 +260,7 @@ cts: $(FLOW_BUILD)/5_cts.odb
 cts-shift: $(FLOW_BUILD)/5_cts_shift.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+route-fix: $(FLOW_BUILD)/5_2_route_fix.odb
 eco-shift: $(FLOW_BUILD)/5_3_eco_shift.odb
 eco: $(FLOW_BUILD)/5_4_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb

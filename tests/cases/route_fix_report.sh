@@ -1,0 +1,48 @@
+#!/bin/bash
+# ============================================================================
+# route_fix_report.sh: the route-fix stage's reader of the router's report
+# ============================================================================
+
+# Usage, from the project's root: tests/cases/route_fix_report.sh FOLDER
+# A report in the router's form gives its markers; a line of another form, a
+# marker without a box and a missing report each stop the reader. Prints
+# one line a case and exits non-zero if any case comes out otherwise.
+set -uo pipefail
+
+if [ $# -ne 1 ]; then
+  echo "usage: tests/cases/route_fix_report.sh FOLDER" >&2
+  exit 1
+fi
+dir=$(realpath -m "$1")
+mkdir -p "$dir"
+
+printf 'violation type: Metal Spacing\n\tsrcs: net:_027175_ net:VDD\n\tbbox = (48.0780, 217.3330) - (48.0930, 217.3670) on Layer M3\nviolation type: Lef58EolKeepOut\n\tsrcs: net:net984 net:net9008\n\tbbox = (47.2610, 218.5440) - (47.2930, 218.5440) on Layer M4\n' > "$dir/good.rpt"
+printf 'violation type: Metal Spacing\n\tsrcs: net:VSS net:net9222\n\tbox (47.6460, 221.9230) on M3\n' > "$dir/bad_line.rpt"
+printf 'violation type: Metal Spacing\n\tsrcs: net:VSS net:net9222\n' > "$dir/no_box.rpt"
+
+failed=0
+expect() {
+  local name=$1 want=$2 report=$3
+  local got
+  got=$(tclsh <<TCL 2>&1
+source flow/route_fix_lib.tcl
+if {[catch {route_fix_read_markers $report} markers]} {
+  puts "error: \$markers"
+} else {
+  puts "markers [llength \$markers]"
+  foreach m \$markers { puts "  [dict get \$m layer] [dict get \$m box] [dict get \$m nets]" }
+}
+TCL
+)
+  if [[ "$got" == $want* ]]; then
+    echo "pass: $name (${got%%$'\n'*})"
+  else
+    echo "FAIL: $name, wanted '$want', got: $got"
+    failed=1
+  fi
+}
+expect "two markers read" "markers 2" "$dir/good.rpt"
+expect "unread line stops" "error: route_fix: $dir/bad_line.rpt line 3: unread line" "$dir/bad_line.rpt"
+expect "marker without a box stops" "error: route_fix: $dir/no_box.rpt: last marker without a box" "$dir/no_box.rpt"
+expect "missing report stops" "error: route_fix: violation report $dir/missing.rpt not found" "$dir/missing.rpt"
+exit $failed
