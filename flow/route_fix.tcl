@@ -36,7 +36,14 @@ if {[llength $markers] > 0} {
     -congestion_report_file $build/reports/5_2_route_fix_congestion.rpt
   route_fix_release_nets $markers
   eco_keep_guides_near_edits
+  # The router's own pin access, run again on the routed database, found no
+  # access point for a scan-enable pin far from the edits, whose
+  # neighbours' wires now stood around it, and stopped in its first
+  # iteration (DRT-1231, run r32). The access points that the global route
+  # stage computed before any wire are in the database and are used as
+  # they are.
   detailed_route \
+    -no_pin_access \
     -output_drc           $build/reports/5_2_route_fix_drc.rpt \
     -droute_end_iter      $::env(ROUTE_FIX_ITERATIONS) \
     -drc_report_iter_step 5 \
