@@ -24,8 +24,8 @@ OPENROAD      := openroad -no_init -exit -threads $(THREADS)
 # and its memory follows the share of the die walked, not the thread count.
 # Run r30 came down to 2 violations by iteration 16 and kept 1 to iteration
 # 53, in stubborn-tile iterations of up to 16 minutes each, so the route
-# stops after ROUTE_ITERATIONS and the route-fix stage clears what is left
-# (flow/route_fix.tcl). ROUTE_ITERATIONS=1 on the command line stops after
+# stops after ROUTE_ITERATIONS; the route-fix stage (flow/route_fix.tcl)
+# is meant to clear what is left, but does not yet run on the block. ROUTE_ITERATIONS=1 on the command line stops after
 # the second iteration, for a first look at a routed database.
 ROUTE_THREADS    := 14
 ROUTE_ITERATIONS ?= 20
@@ -39,16 +39,18 @@ ECO_ITERATIONS ?= 64
 export ECO_ITERATIONS
 
 # POST_ROUTE_REPAIR=1 runs the repair rounds and finishes from their
-# database; with 0 the flow finishes from the route-fix stage's, since the
-# route of the repair's edits has not yet been shown to fit the machine on
-# this block (see flow/eco_extract.tcl).
+# database; with 0 the flow finishes from the route stage's. The route-fix
+# stage (make route-fix) is not in the default path: on run r32's routed
+# database its route stopped in the first iteration on a pin without an
+# access point far from its edits (DRT-1231), as the repair rounds' routes
+# may too.
 POST_ROUTE_REPAIR ?= 0
 ifeq ($(POST_ROUTE_REPAIR),1)
 FINISH_FROM := 5_4_eco
 FINISH_HASH := eco.sha
 else
-FINISH_FROM := 5_2_route_fix
-FINISH_HASH := route_fix.sha
+FINISH_FROM := 5_2_route
+FINISH_HASH := route.sha
 endif
 export FINISH_FROM
 
@@ -127,8 +129,8 @@ $(HASHES)/eco.sha: $(HASHES)/eco_shift.sha FORCE
 	$(call hash,$< flow/eco.tcl)
 
 # The finish stage takes the post-route repair's database, or with
-# POST_ROUTE_REPAIR=0 the route-fix stage's. The choice is part of the
-# finish stage's inputs.
+# POST_ROUTE_REPAIR=0 the route stage's. The choice is part of the finish
+# stage's inputs.
 $(HASHES)/finish.sha: $(HASHES)/$(FINISH_HASH) FORCE
 	$(call hash,$< flow/finish.tcl)
 

@@ -270,7 +270,7 @@ memory).
 | `make model`      | Runs the Murphi models                                          |
 | `make place`      | Synthesis through scan stitching and legal placement            |
 | `make route`      | The flow through detailed routing                               |
-| `make route-fix`  | Clears the violations that the detailed route left              |
+| `make route-fix`  | Meant to clear the route's last violations; fails on the block (run r32) |
 | `make eco`        | The post-route repair rounds, each with the route of its edits  |
 | `make gds`        | The whole flow to the final database and its GDS                |
 | `make picture`    | The routed layout picture, drawn from the GDS                   |
@@ -288,14 +288,20 @@ minutes at a 30.2 GB peak with no swap, and every stage before it stayed
 under 6 GB; from an empty build folder the flow reaches the route in 67
 minutes. The router stops after `ROUTE_ITERATIONS` (default 20): run r30
 came down to 2 violations by iteration 16 and kept 1 to iteration 53, in
-stubborn-tile iterations of up to 16 minutes. `make route-fix` then
-clears what the route left (flow/route_fix.tcl): it reads the router's
+stubborn-tile iterations of up to 16 minutes. `make route-fix` is meant
+to clear what the route left (flow/route_fix.tcl): it reads the router's
 last report, moves each cell whose pin stands beside a supply shape named
 in a violation 8 sites away from it, takes the wires off the nets named
 in the violations and off every net with a guide within 1 um of one, and
-routes them again with the guides of far nets cleared, so that the rest
-of the die's wires stay as they are (`ROUTE_FIX_ITERATIONS`, default 20).
-With no violation left it passes the database on unchanged.
+routes them again with the guides of far nets cleared
+(`ROUTE_FIX_ITERATIONS`, default 20). It clears a made violation on the
+flow scripts' gcd example (tests/cases/route_fix_gcd.sh), but on run
+r32's routed database its route stopped in the first iteration, at 30.7
+GB, on a scan-enable pin far from the edits that it found without an
+access point (DRT-1231), with the router's pin access, with the access
+points kept in the database, and it was stopped during a third try with
+the standalone pin access; so it is not in the default path, and the two
+violations that the route leaves stand open.
 `make route ROUTE_ITERATIONS=1` stops the router after its second
 iteration (iterations 0 and 1, about 35 minutes), for a first look at a
 routed database with open violations. The same value must then be given
@@ -319,9 +325,9 @@ untimed; sign-off holds scan_en at 1 and times them. Shift mode is also
 repaired before the global route, on the placement estimate
 (`make cts-shift`).
 
-The finish stage takes the route-fix stage's database by default
-(`POST_ROUTE_REPAIR=0`), since the route of the repair's edits has not
-been shown to fit the machine on this block; `POST_ROUTE_REPAIR=1` runs
+The finish stage takes the route stage's database by default
+(`POST_ROUTE_REPAIR=0`), since neither the route-fix stage nor the route
+of the repair's edits has yet been shown to run on this block; `POST_ROUTE_REPAIR=1` runs
 the two repair rounds and finishes from the second. `make signoff ROUTE_ITERATIONS=1
 POST_ROUTE_REPAIR=0` on commit a148211 rebuilds the recorded results of run
 r09. On commit 29ab320, `make signoff` rebuilds run r18: the flow to the
