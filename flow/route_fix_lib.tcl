@@ -8,9 +8,12 @@
 # wire or pin access and the M3 pad of a grid via stack (M2 to M5, one at
 # every rail under each M5 strap), beside a dense cluster of inverters. The
 # route stage therefore stops after ROUTE_ITERATIONS, and the route-fix
-# stage clears what is left: it moves the cells whose pins sit beside such
-# a pad away from it, takes the wires off the nets named in the violations
-# and off their neighbours, and routes them again.
+# stage is meant to clear what is left: it moves the cells whose pins sit
+# beside such a pad away from it, takes the wires off the nets named in the
+# violations and off their neighbours, and routes them again. It does so
+# on the gcd example (tests/cases/route_fix_gcd.sh); on the block's routed
+# database of run r32 its route stopped on a pin without an access point
+# far from the edits (DRT-1231), so the stage is not in the default flow.
 
 # ----------------------------------------------------------------------------
 # Violation report
