@@ -27,23 +27,23 @@ The targets are the specification's. Figures come from the runs recorded in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 0 violations after 8 iterations, 79.5 min, 30.2 GB peak, no swap (r18); one violation left at a clock port after 64 iterations, 125.2 min, 31.0 GB (r21); 65,353 violations after the first iteration, 1 from the 35th, 29.3 GB peak, stopped by the kernel for memory in its 53rd iteration (2 h 8 min) when a CI run was started beside it (r30) | r18, 29ab320; r21, 69f05a7; r30, 1e5ca43 |
-| Post-route repair route | under 40 GB with no swap | failed on r18 (7.5 million violations over the kept wires, 37.5 GB, broken net); cause found on a small design (r22); restructured route on r21's database: 955 violations at 30% of its first iteration, but 32.1 GB there and growing with the share of the die walked, stopped | r18, c79acd7; r22, 61903fb; r23, c9e3c04 |
+| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 2 violations left after the 20 iterations that the route stage now runs (M3 spacing to grid via-stack pads), 83.4 min, 29.9 GB peak, no swap (r32); 0 violations after 8 iterations, 79.5 min, 30.2 GB (r18); r30's route, the same as r32's to iteration 20, kept one violation to its 53rd | r32, 07072a8; r18, 29ab320; r30, 1e5ca43 |
+| Post-route repair and route-fix routes | under 40 GB with no swap | the route-fix stage's route on r32's database stopped in its first iteration on a pin without an access point far from its edits (DRT-1231), at 30.8 GB; the repair round's route on r21's database reached 32.1 GB at 30% of its first iteration and was stopped (r23); on r18 it failed on wires that extraction had rewritten (r22) | r32, 561ec4e; r23, c9e3c04; r22, 61903fb |
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
 | Setup and hold after global route | no violation in any mode or corner | -12.45 ps setup at SS (11 endpoints, ft_in into u_feedthrough.stage1), +7.27 ps hold at FF, after repair with full reroutes (r29, r30); -276.6 and -200.0 ps with incremental reroutes (r27) | r30, 1e5ca43; r27, 4f9f658 |
-| Setup and hold after routing | no violation in any mode or corner | sign-off, no post-route repair: r21 func setup -80.6 ps at SS (5 endpoints, u_ingress.rx_data into align_data), output setup met, func hold met, shift hold met at SS, -6.6 ps at TT and -18.4 ps at FF (39 endpoints); r18 func setup -26.9 ps, output setup -89.1 ps, shift hold -69.7 ps at SS | r21, 69f05a7; r18, 29ab320 |
+| Setup and hold after routing | no violation in any mode or corner | sign-off, no post-route repair: func setup -160.1 ps at SS (24 endpoints, u_ingress.rx_data into align_data), func hold -2.0 ps at FF (1 endpoint, a prefetch RAM address), shift hold -8.1 ps at FF (11 endpoints, ilkn_rx_data into u_ingress.rx_data), output setup and the rest met (r32); r21 func setup -80.6 ps; r18 func setup -26.9 ps, output setup -89.1 ps, shift hold -69.7 ps | r32, 07072a8; r21, 69f05a7; r18, 29ab320 |
 | Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench runs workload, workload_small, unaligned) at tracker depth 16, 128 ns of write-response latency | sign-off bench, r11, 6bf59f2 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
-| Skew, insertion delay | 80 ps, 350 ps | routed, extracted, func SS: r21 core 93.7 and 414.4 ps, ilkn 55.6 and 401.4, apb 147.4 and 463.4; r18 core 81.2 and 402.2, ilkn 32.7 and 401.7, apb 59.1 and 353.6; routed r09 (old tree): core 246.3 and 727.8 ps | own check, r21, 69f05a7; r18, 29ab320; r09, 2b0e57e |
-| core and ilkn mean insertion | within 50 ps (15 planned) | -13.7 ps routed, func SS, core_clk port registers within 42.2 ps of the mean (limit 50) in r21; -36.5 and 33.0 ps in r18 | own check, r21, 69f05a7; r18, 29ab320 |
-| Hold buffers | under 10% of standard-cell area, by class | 8.36% routed in r21 with the shift-mode round (scan 6.69%, other 1.46%, crossing 0.20%, macro 0.01%, port 0%); 4.40% in r18, 7.02% in r09 | own check, r21, 69f05a7; r18, 29ab320; r09, 2b0e57e |
-| SLVT cells | at most 32% | 10.09% routed (r21), 10.64% (r18) | own check, r21, 69f05a7; r18, 29ab320 |
-| Starting utilization | 52% | 52% at floorplan, 58.43% routed in r21 (56.97% in r18; limit 70%) | own check, r21, 69f05a7; r18, 29ab320 |
-| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,273 or 1,274 flops, 10 lockup latches, chain ends beside their pins (scan pin wires 2,346 and 2,342 um); shift simulation of the final netlist passes with 0 mismatches on every chain | own checks, r21, 69f05a7 |
+| Skew, insertion delay | 80 ps, 350 ps | routed, extracted, SS: func core 77.2 and 397.3 ps, ilkn 32.7 and 385.8, apb 65.6 and 380.9; shift core 78.0 and 430.6, ilkn 30.5 and 432.2, apb 69.2 and 434.4 (r32): skew met everywhere, insertion over in every domain and mode; r21 func core 93.7 and 414.4, apb 147.4 and 463.4 | own check, r32, 07072a8; r21, 69f05a7 |
+| core and ilkn mean insertion | within 50 ps (15 planned) | -11.2 ps func and -26.0 ps shift routed at SS, core_clk port registers within 35.5 ps of the mean (limit 50), clock-pin slew at TT 58.0 ps worst (limit 60) in r32; -13.7 ps and 42.2 ps in r21 | own check, r32, 07072a8; r21, 69f05a7 |
+| Hold buffers | under 10% of standard-cell area, by class | 8.25% routed in r32 (scan 6.62%, other 1.20%, port 0.22%, crossing 0.20%, macro 0.00%); worst hold slack by class in build/views/hold_buffers.rpt, other class -10.1 ps in shift mode at FF; 8.36% in r21, 4.40% in r18 | own check and `make views`, r32, 07072a8; r21, 69f05a7 |
+| SLVT cells | at most 32% | 10.11% routed (r32), 10.09% (r21) | own check, r32, 07072a8; r21, 69f05a7 |
+| Starting utilization | 52% | 52% at floorplan, 58.29% routed in r32 (58.43% in r21; limit 70%) | own check, r32, 07072a8 |
+| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,273 or 1,274 flops (30,561 scan flops), 11 lockup latches; shift simulation of the final netlist passes with 0 mismatches on every chain | own checks, r32, 07072a8 |
 | Static IR drop | 2% per rail | sign-off 1.42% on VDD and 1.23% on VSS at the workload's power; 6.13% and 6.11% on r09's old grid | sign-off ir, r18, 29ab320; r09, a148211 |
-| Standard cells | about 49,000 (estimate) | 147,719 synthesized at depth 16, 180,586 placed and routed in r18; the specification's section 9.8 gives the count by unit and kind | synthesis, 30fec7b; r18, 29ab320 |
+| Standard cells | about 49,000 (estimate) | 147,719 synthesized at depth 16, 185,058 placed and routed in r32 (180,586 in r18); the specification's section 9.8 gives the count by unit and kind | synthesis, 30fec7b; r32, 07072a8 |
 | Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
 
 The function checks (`signoff run --only function,logic,project`) pass on
