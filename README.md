@@ -11,13 +11,13 @@ block is one flat level, `mainsheet_idb`, in ASAP7 at a 1.0 GHz core clock
 
 ![Macros and units](runs/units.png)
 
-The picture shows run r21's final database (commit 69f05a7), drawn by
+The picture shows run r32's final database (commit 07072a8), drawn by
 `make unit-picture`: each unit's cells in a colour of their own, the 12 RAM
 macros as outlined boxes (the row along the south edge, the ring context
 RAM at the north edge, the ingress state RAM at the west edge) and the
 unit cell counts at the right. Synthesis flattens the hierarchy, so a cell
 whose name carries no unit takes the unit that most of its neighbours on
-signal nets have (flow/unit_map.py); 2,187 cells (taps, ties, tree and
+signal nets have (flow/unit_map.py); 2,182 cells (taps, ties, tree and
 port buffers) stay grey.
 
 ## Targets and results
@@ -135,8 +135,8 @@ are larger and its route is not clean.
 
 ![Routed layout](runs/route.png)
 
-The routed picture is drawn by the flow's picture script from run r21's GDS
-(the route stage's database, one router violation left), with the top cell's
+The routed picture is drawn by the flow's picture script from run r32's GDS
+(the route stage's database, two router violations left), with the top cell's
 routing and power grid only: the RAM row along the south edge, the ring
 context RAM at the north edge, and the M8 and M9 mesh over the whole core.
 
