@@ -56,82 +56,52 @@ modules and 20 of 20 in control logic caught. On commit dcf9b87 (run r24)
 
 ## Status
 
-The block is **not signed off**. Since the last complete sign-off run (run
-r09, SIGNOFF FAIL, figures in `runs/signoff.csv`) the tracker depth is 16,
-the power grid and its feed points are derived from the 2% drop target,
-and the clock trees are the flow's own, built by location. Run r18
-(commit 29ab320) took that design from an empty build folder through a
-detailed route that converges to 0 violations in 8 iterations (79.5 min,
-30.2 GB peak, no swap) to the GDS. On it the sign-off ir check passes
-(1.42% on VDD, 1.23% on VSS), drc fails on one rule of the clock trunk,
-setup misses by 26.9 ps, output setup by 89.1 ps and shift hold by 69.7 ps,
-193 pins are over the slew limit, and the routed trees are 1.2 ps over the
-skew limit and 52 ps over the insertion limit; the rest is under Release
-1.0 below. The post-route repair closes setup, hold and slew on the
-extracted database, but its route of the edits failed on r18, so that
-final database carries no post-route repair. Run r22 found why on a small
-design (extraction in the editing session rewrites the wires, which the
-router then misreads), and the repair rounds are restructured from commit
-61903fb. Run r21 (commit 69f05a7) adds a shift-mode repair round before the
-global route and the scan order by pin position: at sign-off its output
-setup and shift hold at SS are met, but func setup misses by 80.6 ps,
-shift hold by 18.4 ps at FF, 313 pins are over the slew limit, the route
-kept one violation at a clock port, and its whole sign-off run ran out of
-memory beside the post-route repair of its database (run r23), whose
-route counted few violations but grew past 32 GB and was stopped. Runs
-r24 to r27 (commits dcf9b87 to 4f9f658) keep the clock ports clear of
-other pins, try slew passes at the global route, and show there that the
-clock leaves of the Interlaken capture and APB registers are routed far
-round in the reroutes after repair; the post-route route now keeps the
-guides of routed nets only near the edits (run r26, small design). Run
-r28 traced the detours to the first route's overflow passes and to the
-incremental reroute after setup repair, which routed the clock leaf of
-resized u_ingress.rx_data registers on top of the rest. From commit
-1e5ca43 the global route holds back 5% of M5 to M7 instead of a quarter
-and routes every net again after each repair: the stage ends at -12.45 ps
-setup and +7.27 ps hold (r27: -276.6 and -200.0), with ilkn_clk skew
-32.3 ps (r25: 210.5). Run r30, `make signoff` of that commit from an
-empty build folder, reached the detailed route, whose count fell to one
-violation by its 35th iteration at a 29.3 GB peak, and was stopped by
-the kernel for memory in its 53rd iteration, when a CI run was started
-beside it, so it has no routed database and no sign-off figures. Every miss stands in `signoff/pending` and
-under Open items below.
+The block is **not signed off**. Run r32 is the current flow's first
+complete pass: commit 1e5ca43's stages to the global route from an empty
+build folder (run r30), then, on the same folder, the detailed route
+bounded at 20 iterations, the finish stage, GDS, pictures, the own checks,
+the hand-off views and their acceptance, and the full sign-off run; the
+flow of commit 07072a8 is the same, so `make signoff` there rebuilds it.
+On r32 sign-off passes lock, size, structure, design, placement, equiv,
+bench, grid, coverage, crossings, gatesim, parasitics, corners and
+mutants; rtl and drc find nothing under their pending rows, which are
+removed. Open: slack (func setup -160.1 ps at SS on 24 endpoints, the
+u_ingress.rx_data to align_data path; func hold -2.0 ps and shift hold
+-8.1 ps at FF), electrical (197 pins over the slew limit at SS, one over
+capacitance), the route's two M3 spacing violations at grid via stacks,
+and clock insertion over 350 ps in every domain (skew within 80 ps
+everywhere). The post-route repair that would close setup, hold and slew
+and the route-fix stage that would clear the last two violations both
+stop on the block in their routes (memory in run r23, a pin without an
+access point in run r32), so the final database has neither. Every miss
+stands in `signoff/pending` and under Open items below, and each run is
+in `runs/`.
 
 ## Release 1.0
 
-Release 1.0 is commit 29ab320, built by run r18 from an empty build
-folder: the flow to the converged route, then the finish stage from the
-route stage's database, the GDS and pictures, and the own checks beside
-the sign-off run, the steps that `make signoff` chains, started by hand
-after the failed route of the post-route edits. It is **not signed off**. Its sign-off run
-(without `--release`) is recorded in runs/r18_converged_route.rst: 16
-checks pass (function, logic, grid, macros, power, ir, parasitics, corners,
-sdc among them), drc, electrical and slack are open, and the routing, lvs,
-rtl, clocks, constrained, exceptions and project checks had not reported
-when this was written. Every miss stands in `signoff/pending` with its
-figure and cause. `signoff run
-signoff/mainsheet_idb.toml --release` was not run on it: with rows open in
-`signoff/pending` the release bars fail by their definition, and a second
-whole run did not fit the time left.
+The release candidate is commit 07072a8, built by runs r30 and r32: `make
+signoff` from an empty build folder on commit 1e5ca43 (identical stages)
+to the global route, stopped by the kernel in its route when a CI run was
+started beside it, then resumed on the same build folder with the stages
+of 07072a8. It is **not signed off**: slack, electrical, the route's two
+violations and clock insertion are open as above, and the sign-off run's
+remaining checks are in runs/r32_bounded_route_signoff.rst as they
+reported. `signoff run signoff/mainsheet_idb.toml --release` was not run:
+with rows open in `signoff/pending` its release bars fail by their
+definition. The previous candidate, commit 29ab320 (run r18), routed to
+0 violations but missed setup by 26.9 ps, output setup by 89.1 ps, shift
+hold by 69.7 ps and failed one drc rule; it is no longer the candidate,
+since its flow is not the one on main.
 
-The flow stages took 2 h 31 min from the empty folder to the GDS, with
-detailed routing the largest at 79.5 min and 30.2 GB, and no stage used
-swap. The sign-off run, beside the project's own checks, held up to 21 GB
-of the machine's swap (its largest process at 24.7 GB resident and 10 GB
-swapped, part of the time beside a CI run), so the sign-off run does not
-yet fit a machine of 48 GB without swap, and the 7-hour target of `make
-signoff` is not yet measured to its end.
-
-Commits after 29ab320 are not part of the release. Run r21 built commit
-69f05a7 (scan order by pin position, three-wide trunk, shift-mode repair
-before the global route) with `make signoff` from an empty build folder
-on a new machine: the flow reached the GDS in 4 h 8 min, the route kept
-one violation, and the sign-off step was replaced by a hand-started
-sign-off run beside the own checks, which ran out of memory when a route
-of post-route edits was started beside it. Its timing group and own
-checks are in runs/r21_shift_repair_scan_order.rst. It does not replace
-29ab320 as the release candidate, since its func setup and slew misses
-are larger and its route is not clean.
+Stage wall times and peaks of the candidate (12 threads, route at 14; no
+stage used swap): synthesis 3.6 min / 1.1 GB, floorplan 22 s, power grid
+2.6 min / 2.7 GB, scan 17 s, global placement 2.3 min, stitching 38 s,
+detail placement 10.6 min / 2.0 GB, clock trees 6.6 min / 3.2 GB,
+shift-mode repair 5.6 min / 3.1 GB, global route 38.9 min / 6.1 GB,
+detailed route 83.4 min / 29.9 GB, finish 20 s / 1.3 GB: 2 h 35 min to
+the routed database. The own checks and sign-off run are measured in run
+r32's record. `make signoff` has still not been measured in one piece
+from an empty build folder to its end, so its 7-hour target is open.
 
 ![Routed layout](runs/route.png)
 
@@ -142,68 +112,48 @@ context RAM at the north edge, and the M8 and M9 mesh over the whole core.
 
 ## Open items
 
+- Route (r32): two M3 spacing violations between signal wires and the M3
+  pads of the grid's M2 to M5 via stacks under the M5 straps, beside
+  about a hundred inverters next to the feedthrough's output registers in
+  the north-west. The router does not clear them in 40 more iterations
+  (run r30); the route-fix stage, which moves the pin's cell and routes
+  the nets around each violation again, stops on the block on a pin
+  without an access point far from its edits (DRT-1231). Not yet tried:
+  keeping pins off the pads before the route, or fewer stacked vias
+  (design review R22).
 - Post-route repair: the rounds close setup and slew on the extracted
   database (r18: core_clk -77.5 ps to 0.0 ps, shift hold -71.7 ps to +5
-  ps), but their route failed on r18, since extraction in the editing
-  session rewrote the wires (run r22). The restructured rounds (commit
-  61903fb) no longer break untouched nets, but on r21's database the
-  router's first iteration held 32.1 GB at 30% of the die and grew with
-  it, as the full route does, so it was stopped (run r23); no final
-  database carries the repair yet.
-- Scan order by pin position (routed in r21): chain ends lie beside their
-  pins and output setup on scan_out is met, but 313 pins are over the slew
-  limit, now on long-wire buffers, the shift round's hold buffers, input
-  buffers and the write engine's clock-gate scan enables.
-- Route (r21): one M6 spacing violation between the ilkn_clk port's wire
-  and the neighbouring pin, where the clock rule's spacing does not fit
-  the pin pitch. From commit dcf9b87 (box fixed in 9527933) each clock
-  port keeps 1.5 um free of other pins on either side (run r24); no route
-  of it exists yet.
-- Global route (r24): mid-net buffers on the nets still over the slew
-  limit after repair_design made the incremental reroutes run without end
-  (77 minutes once), or, bounded, leave overflow and send the Interlaken
-  capture nets far round. A second slew pass after hold repair (run r25,
-  commit ea541bf) left the clock leaf nets of the Interlaken capture and
-  APB registers routed far round after the last reroute (ilkn_clk 210.5
-  ps skew and 491.5 ps clock-pin slew at TT, apb_clk 212.6 ps skew, func
-  setup -184.6 ps and hold -163.9 ps on u_ingress.rx_data), the likely
-  cause of r21's u_ingress misses and apb_clk skew. Without that pass
-  (commit 4f9f658, run r27) the last reroute still ended at -276.6 ps
-  setup and -200.0 ps hold. Full reroutes and 5% held back on M5 to M7
-  (commit 1e5ca43, runs r28 to r30) end the stage at -12.45 and +7.27 ps
-  with no clock net routed round, but 91 lines of the slew report stay
-  over the limit on the global route's parasitics; a second slew pass
-  with a full route (run r31) left 69 and cost 36 ps of setup.
+  ps), but their route failed on r18 (extraction rewrote the wires, run
+  r22) and on r21's database held 32.1 GB at 30% of its first iteration
+  and was stopped (run r23). The router's memory grows with the share of
+  the die walked whatever the number of nets to route, and the same with
+  jemalloc (run r32), so it is the router's own data; no final database
+  carries the repair yet.
+- Routed timing and electrical (sign-off, r32): func setup -160.1 ps at
+  SS on the u_ingress.rx_data to align_data path (-12.45 ps worst at the
+  global route), func hold -2.0 ps and shift hold -8.1 ps at FF, 197 slew
+  pins at SS (91 lines over at the global route; a second slew pass there,
+  run r31, cost setup).
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
-  meets both 80 ps of skew and 350 ps of insertion. The flow keeps r13's
-  tree by location. Its insertion goes to 143 ps of port branch and clock
-  mux and five buffer stages, and its skew to the spread of leaf-driver
-  delays and of the root net (design review R16, R17). Routed in r18 it
-  gives core_clk 81.2 ps of skew and 402.2 ps of insertion in func mode
-  at SS, 81.7 and 433.5 ps in shift; in r21 core_clk 93.7 and 414.4 ps
-  and apb_clk 147.4 and 463.4 ps, a rise not traced. The tree still needs
-  11,799 delay cells on scan inputs (r21).
-- Clock trunk: its double width on M6 broke the deck's M6.W.3 (2 markers
-  in r18's sampled windows); it is three wide from commit eed5a86, routed
-  in r21, whose drc check had not reported at this writing.
+  meets 350 ps of insertion. The flow keeps r13's tree by location. Its
+  insertion goes to 143 ps of port branch and clock mux and five buffer
+  stages (design review R16, R17). Routed in r32 every skew is within 80
+  ps (core_clk 77.2 ps func, 78.0 ps shift at SS) and insertion is 381 to
+  434 ps; the tree still needs about 22,000 delay cells on scan inputs
+  (6.62% of cell area).
+- Clock trunk: three wide from commit eed5a86; sign-off drc on r32's
+  drawn windows finds nothing beyond a stock block's rules.
 - Shift mode: the timer passes no rising edge through a clock gate whose
   test enable is held at 1, and shift mode checks hold at the functional
   data inputs (design review R19, R20); the flow frees scan_en for its own
   shift timing, sign-off holds it.
-- Routed timing and electrical (sign-off, r21): func setup -80.6 ps at SS
-  (the shift round's padding of the Interlaken inputs), shift hold -18.4
-  ps at FF, 313 slew pins; r18: -26.9, -69.7 ps and 193 pins; the causes
-  are in signoff/pending.
 - Static IR drop: sign-off passes at 1.42% and 1.23% (r18); design review
   R21 (first VDD rail over the RAM row tapped every 43.2 um) and R22 (via
   stacks cutting a third of M4's tracks every 10.8 um) are not acted on.
-- The sign-off rtl check (r15): 7 write-engine registers left, which
-  tests/cases/plan_queue does not reproduce on a correct netlist; the plan
-  queue and the step's merged sign copies are listed as retimed, not yet
-  confirmed on the block.
-- The sign-off run at 8 cores holds about 40 GB (r21), so nothing else
-  of size may run beside it on a 48 GB machine; in r21 the kernel stopped
-  its routing check when a route was started beside it.
+- The sign-off rtl check passes on r32, with the plan queue and the
+  step's merged sign copies listed as retimed.
+- The sign-off run at 8 cores holds about 40 GB (its own process 32.8 GB
+  in r32), so nothing else of size may run beside it on a 48 GB machine.
 - The cell count is about three times the planned 49,000 (147,719
   synthesized at depth 16, 134,813 without buffers and ties); the
   specification's section 9.8 gives its cause, and the locked cell ceiling
