@@ -10,11 +10,12 @@ about 196,000 placed cells, and it is signed off at 1.0 GHz on core_clk (SS,
 specification (cited as the specification) and the port rules in the
 Mainsheet-IDB interface specification.
 
-The figures below come from run r18's final database (release 1.0, commit
-29ab320), whose route converged and which is not signed off. The views,
-the timing models and the acceptance at the top that stand behind them are
-run r20, made on that database. Figures still taken from run r09's older
-layout say so.
+The figures below come from run r32's final database (release candidate,
+commit 07072a8), which is not signed off and whose route left two
+violations. The clock arrivals, the acceptance at the top and the
+hold-buffer table are run r32's own `make views` and `make accept` on that
+database; figures still taken from run r18's or run r09's older layouts
+say so.
 
 ==========
 1 Pins
@@ -74,32 +75,33 @@ clock the registers that face the block's ports at the block's mean
 register arrival, because every port budget counts from it (section 3). The
 table gives the arrival of the registers' active clock edge from the
 block's clock pin, driven by an ideal edge: the mean and the earliest and
-latest register (run r20, from r18's extracted database, the mean of early
+latest register (run r32, from its extracted database, the mean of early
 and late arrival with the sign-off derates). In shift mode scan_clk reaches
-every register through the clock muxes. The sign-off figures are about
-27 ps larger, since sign-off drives each clock pin from a BUFx4.
+every register through the clock muxes. The project's clock check drives
+each clock pin from a BUFx4 as sign-off does, which adds about 30 ps.
 
 =========  =====  =========  ==========  ==========  ==========  ==========
 Clock      Mode   Registers  Corner      Mean (ps)   Min (ps)    Max (ps)
 =========  =====  =========  ==========  ==========  ==========  ==========
-core_clk   func   29,870     SS          322.3       290.4       365.9
-core_clk   func   29,870     TT          257.4       232.0       293.9
-core_clk   func   29,870     FF          223.1       201.1       256.4
-ilkn_clk   func   602        SS          359.8       339.0       368.5
-ilkn_clk   func   602        TT          287.3       271.8       294.7
-ilkn_clk   func   602        FF          248.4       236.0       255.2
-apb_clk    func   97         SS          296.2       257.4       331.0
-apb_clk    func   97         TT          240.3       205.5       267.9
-apb_clk    func   97         FF          210.7       177.8       234.4
-scan_clk   shift  30,569     SS          312.8       271.3       357.5
-scan_clk   shift  30,569     TT          246.8       215.0       283.5
-scan_clk   shift  30,569     FF          211.6       184.7       244.4
+core_clk   func   29,874     SS          324.1       290.0       368.8
+core_clk   func   29,874     TT          259.0       231.6       299.8
+core_clk   func   29,874     FF          224.6       200.6       262.5
+ilkn_clk   func   604        SS          337.7       323.6       363.2
+ilkn_clk   func   604        TT          267.0       255.9       281.1
+ilkn_clk   func   604        FF          229.3       219.8       242.0
+apb_clk    func   100        SS          321.4       277.7       360.8
+apb_clk    func   100        TT          256.3       221.6       291.0
+apb_clk    func   100        FF          221.6       192.0       253.9
+scan_clk   shift  30,578     SS          315.9       281.4       372.3
+scan_clk   shift  30,578     TT          249.4       221.7       297.4
+scan_clk   shift  30,578     FF          214.1       189.9       257.4
 =========  =====  =========  ==========  ==========  ==========  ==========
 
-With the sign-off driver on the clock pins, these trees miss the
-specification's 350 ps insertion limit by up to 52 ps and core_clk's 80 ps
-skew limit by 1.2 ps (own check, run r18), and the core_clk port
-registers lie within 33.0 ps of the mean at SS against 50 ps. The chip's
+With that driver on the clock pins (own check, run r32), every domain's
+skew is within the specification's 80 ps in both modes (core_clk 77.2 ps
+func and 78.0 ps shift at SS), insertion is 381 to 434 ps against 350 ps,
+and the core_clk port registers lie within 35.5 ps of the mean at SS
+against 50 ps. The chip's
 tree must take the figures of the final views.
 
 ==================
@@ -426,10 +428,11 @@ up to 5 fF, 1,447 of the 1,496 timed inputs in func mode, then fall within
 abstract the difference makes setup pessimistic and hold optimistic, so the
 chip must keep the margin on the hold of those inputs.
 
-On r18's views all 2,884 timed ports in func mode and 2,932 in shift mode
+On r32's views all 2,884 timed ports in func mode and 2,932 in shift mode
 agree within this margin at all three corners, the largest differences
-being -0.6 ps of setup and +0.7 ps of hold at axi_wdata[208], and the LEF's
-3,163 pins and 3,267 shapes match the GDS (run r20). On r09's views the
+being -0.5 ps of setup at axi_wdata[235] and +0.6 ps of hold at
+axi_wdata[154] and [158], and the LEF's 3,163 pins and 3,267 shapes match
+the GDS (run r32; run r20 gave -0.6 and +0.7 ps on r18's views). On r09's views the
 largest were -17.1 and +15.4 ps at apb_paddr[6] and apb_pwdata[1] (17.6
 and 17.0 fF, run r14).
 
@@ -438,25 +441,27 @@ and 17.0 fF, run r14).
 
 Hold buffers are reported by the path class of their worst sink, with their
 area against the specification's 10% of standard-cell area and the worst
-hold slack of the paths through each class's cells. The table gives r18's
-final database in ps (run r20, on the extracted database, 25,085.2 um2 of
-standard cells).
+hold slack of the paths through each class's cells. The table gives r32's
+final database in ps (`make views`, on the extracted database, 26,034.7 um2
+of standard cells).
 
 =========  ======  =========  ======  =======  =======  =======  ========  ========  ========
 Class      Cells   Area um2   Share   func SS  func TT  func FF  shift SS  shift TT  shift FF
 =========  ======  =========  ======  =======  =======  =======  ========  ========  ========
-Crossing   479     48.91      0.19%   174.3    106.1    63.5     183.4     113.7     70.0
-Macro      8       0.82       0.00%   219.5    123.0    69.9     217.5     121.0     67.9
-Scan       13,132  820.91     3.27%   32.5     16.3     3.3      30.4      14.3      1.3
-Port       0       0.00       0.00%   none     none     none     none      none      none
-Other      2,294   234.01     0.93%   57.7     40.0     25.6     -19.3     -22.5     -23.5
-Total      15,913  1,104.65   4.40%
+Crossing   503     51.36      0.20%   158.1    90.7     48.1     170.6     101.5     57.8
+Macro      11      0.95       0.00%   107.4    51.6     19.6     105.4     49.6      17.6
+Scan       21,968  1,724.56   6.62%   37.9     22.5     9.8      35.9      20.5      7.8
+Port       554     56.51      0.22%   119.0    79.5     44.3     79.3      45.7      20.0
+Other      3,078   313.33     1.20%   65.0     41.9     25.5     4.8       -0.9      -10.1
+Total      26,114  2,146.70   8.25%
 =========  ======  =========  ======  =======  =======  =======  ========  ========  ========
 
 Other holds the buffers on same-clock functional paths. Its shift-mode
-slack is that of the Interlaken inputs, which the post-route repair would
-pad (section 3). In r09 the class held 5,312 cells and the total was
-7.02%.
+slack is that of the Interlaken inputs (sign-off: -8.1 ps at FF on 11
+ilkn_rx_data inputs), which the post-route repair would pad (section 3).
+The shift-mode repair before the global route put most of the scan
+class's delay cells in (r18, without that round: 13,132 scan cells,
+4.40% in all); in r09 the total was 7.02%.
 
 =================
 11 Estimates
