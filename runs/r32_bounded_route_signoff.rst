@@ -186,3 +186,51 @@ both modes at SS, TT and FF (2,884 ports in func, 2,932 in shift). The
 test top's own worst func setup at SS is -77.3 ps on the abstract and
 -63.5 ps flat, its worst hold +9.0 ps flat in shift mode
 at FF.
+
+Sign-off
+========
+
+`make signoff`'s sign-off step (`signoff run signoff/mainsheet_idb.toml -j
+8`) on the final database, in the order in which its checks reported:
+
+=============  ======  ===============================================================
+Check          Result  Figures
+=============  ======  ===============================================================
+lock           PASS    2 of 2
+size           PASS    2 of 2
+structure      PASS    7 of 7
+design         PASS    14 of 14
+placement      PASS    4 of 4
+equiv          PASS    6 of 6
+bench          PASS    18 of 18
+grid           PASS    7 of 7
+coverage       PASS    4 of 4
+crossings      PASS    8 of 8
+gatesim        PASS    24 of 24
+rtl            FAIL    6 of 7: nothing fails under the pending row, which is removed
+electrical     OPEN    1 of 13: 197 slew pins at SS, 84 at TT, 73 at FF; 1 capacitance pin
+parasitics     PASS
+slack          OPEN    39 of 42: func setup SS -160.1 ps, func hold FF -2.0 ps, shift hold FF -8.1 ps
+corners        PASS    11 of 11
+drc            FAIL    3 of 4: nothing fails under the pending row, which is removed
+mutants        PASS    2 of 2
+=============  ======  ===============================================================
+
+The drc check drew 159 of the die's 792 windows; its 153,834 markers lie
+in 15 rules that stock blocks break too. The worst setup path is read in
+signoff/pending (slack row). The sign-off process itself held 32.8 GB
+while its timing audit ran; routing, lvs, clocks, sdc, constrained,
+exceptions, macros, power, ir and the project checks had not reported
+when this was written (2 h 20 min into the step).
+
+CI beside the sign-off run
+==========================
+
+A CI run from a clean clone of commit 19ecef3 (`.ci/run`, empty HOME, nice
+10, its processes at the lowest priority for the kernel's memory killer)
+was started beside the sign-off step and failed: its flow, scan and early
+sign-off steps passed, but the kernel stopped two Yosys processes of the
+mutant check's proofs for memory (5.9 GB), so the check counted 24 of 30
+mutants caught with no survivor tried for equivalence, under its 85% bar.
+The sign-off run was not touched. CI has to run alone on this machine
+while a sign-off run holds 33 GB.
