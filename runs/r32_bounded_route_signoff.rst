@@ -219,9 +219,12 @@ mutants        PASS    2 of 2
 The drc check drew 159 of the die's 792 windows; its 153,834 markers lie
 in 15 rules that stock blocks break too. The worst setup path is read in
 signoff/pending (slack row). The sign-off process itself held 32.8 GB
-while its timing audit ran; routing, lvs, clocks, sdc, constrained,
-exceptions, macros, power, ir and the project checks had not reported
-when this was written (2 h 20 min into the step).
+while its timing audit ran. The audit of func mode at SS took 64 minutes
+on one thread; when that of shift mode began, 1 h 36 min into the step,
+the run was stopped, so that CI could run alone before the session's end.
+routing, lvs, clocks, sdc, constrained, exceptions, macros, power, ir and
+the project checks therefore did not report and count as not run on r32;
+the routing check's tiles had been written (its net DEF at 146 MB).
 
 CI beside the sign-off run
 ==========================

@@ -65,7 +65,9 @@ flow of commit 07072a8 is the same, so `make signoff` there rebuilds it.
 On r32 sign-off passes lock, size, structure, design, placement, equiv,
 bench, grid, coverage, crossings, gatesim, parasitics, corners and
 mutants; rtl and drc find nothing under their pending rows, which are
-removed. Open: slack (func setup -160.1 ps at SS on 24 endpoints, the
+removed; routing, lvs, clocks, sdc, constrained, exceptions, macros,
+power, ir and the project checks did not report before the run was
+stopped. Open: slack (func setup -160.1 ps at SS on 24 endpoints, the
 u_ingress.rx_data to align_data path; func hold -2.0 ps and shift hold
 -8.1 ps at FF), electrical (197 pins over the slew limit at SS, one over
 capacitance), the route's two M3 spacing violations at grid via stacks,
@@ -84,9 +86,12 @@ signoff` from an empty build folder on commit 1e5ca43 (identical stages)
 to the global route, stopped by the kernel in its route when a CI run was
 started beside it, then resumed on the same build folder with the stages
 of 07072a8. It is **not signed off**: slack, electrical, the route's two
-violations and clock insertion are open as above, and the sign-off run's
-remaining checks are in runs/r32_bounded_route_signoff.rst as they
-reported. `signoff run signoff/mainsheet_idb.toml --release` was not run:
+violations and clock insertion are open as above. Its sign-off run was
+stopped 1 h 36 min in, during the timing audit of shift mode, so that CI
+could run alone before the session's end: routing, lvs, clocks, sdc,
+constrained, exceptions, macros, power, ir and the project checks did not
+report on it (runs/r32_bounded_route_signoff.rst); their last figures are
+r18's and r21's in `signoff/pending` and the records. `signoff run signoff/mainsheet_idb.toml --release` was not run:
 with rows open in `signoff/pending` its release bars fail by their
 definition. The previous candidate, commit 29ab320 (run r18), routed to
 0 violations but missed setup by 26.9 ps, output setup by 89.1 ps, shift
