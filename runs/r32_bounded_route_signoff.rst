@@ -237,3 +237,7 @@ mutant check's proofs for memory (5.9 GB), so the check counted 24 of 30
 mutants caught with no survivor tried for equivalence, under its 85% bar.
 The sign-off run was not touched. CI has to run alone on this machine
 while a sign-off run holds 33 GB.
+
+Run alone after the sign-off run was stopped, from a clean clone of
+commit 6f62c84 (empty HOME), CI passed: 4 of 4 steps in 853 s at an
+8.8 GB peak, the mutant check at 2 of 2.
