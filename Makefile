@@ -30,6 +30,7 @@ OPENROAD      := openroad -no_init -exit -threads $(THREADS)
 ROUTE_THREADS    := 14
 ROUTE_ITERATIONS ?= 20
 ROUTE_FIX_ITERATIONS ?= 20
+ROUTE_FIX_ATTEMPTS ?= 4
 export ROUTE_ITERATIONS ROUTE_FIX_ITERATIONS
 
 # Each post-route repair round routes the nets that its edits touched, and
@@ -117,10 +118,11 @@ $(HASHES)/route.sha: $(HASHES)/global_route.sha FORCE
 
 $(HASHES)/route_fix.sha: $(HASHES)/route.sha FORCE
 	@mkdir -p $(HASHES)
-	@{ sha256sum $< flow/route_fix.tcl flow/route_fix_lib.tcl flow/eco_lib.tcl; echo "iterations $(ROUTE_FIX_ITERATIONS)"; } | sha256sum > $@.new
+	@{ sha256sum $< flow/route_fix.tcl flow/route_fix_lib.tcl flow/route_fix_attempts.sh flow/route_fix_unreached.sh flow/eco_lib.tcl; \
+	   echo "iterations $(ROUTE_FIX_ITERATIONS) attempts $(ROUTE_FIX_ATTEMPTS)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
-$(HASHES)/eco_shift.sha: $(HASHES)/route.sha FORCE
+$(HASHES)/eco_shift.sha: $(HASHES)/route_fix.sha FORCE
 	@mkdir -p $(HASHES)
 	@{ sha256sum $< flow/eco_extract.tcl flow/eco_shift.tcl flow/eco_lib.tcl constraints/shift.sdc; echo "iterations $(ECO_ITERATIONS)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
@@ -196,8 +198,12 @@ $(FLOW_BUILD)/5_2_route.odb: $(HASHES)/route.sha | $(FLOW_BUILD)/5_1_global_rout
 	$(call stage,flow/detail_route.tcl,5_2_detail_route,$(ROUTE_THREADS))
 
 # The violations that the route left, cleared on its database.
+# Each attempt that the router stops on a pin without an access point is
+# followed by one that releases that pin's net too (route_fix_attempts.sh).
 $(FLOW_BUILD)/5_2_route_fix.odb: $(HASHES)/route_fix.sha | $(FLOW_BUILD)/5_2_route.odb
-	$(call stage,flow/route_fix.tcl,5_2_route_fix,$(ROUTE_THREADS))
+	flow/route_fix_attempts.sh $(ROUTE_FIX_ATTEMPTS) $(ROUTE_THREADS) $(FLOW_BUILD)
+	@! grep -v "STA-1111" $(FLOW_BUILD)/logs/5_2_route_fix.log | \
+	  grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)|unconstrained endpoint|no clock|combinational loop"
 
 # Post-route repair: hold in shift mode first, then slew, setup and hold in
 # functional mode. Each round takes the parasitics of the database before
@@ -205,8 +211,8 @@ $(FLOW_BUILD)/5_2_route_fix.odb: $(HASHES)/route_fix.sha | $(FLOW_BUILD)/5_2_rou
 eco_extract = ECO_DB=$(1) $(call timed,$(1)_extract) openroad -no_init -exit -threads $(THREADS) flow/eco_extract.tcl \
 	  > $(FLOW_BUILD)/logs/$(1)_extract.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$(1)_extract.log; false; }
 
-$(FLOW_BUILD)/5_3_eco_shift.odb: $(HASHES)/eco_shift.sha | $(FLOW_BUILD)/5_2_route.odb
-	$(call eco_extract,5_2_route)
+$(FLOW_BUILD)/5_3_eco_shift.odb: $(HASHES)/eco_shift.sha | $(FLOW_BUILD)/5_2_route_fix.odb
+	$(call eco_extract,5_2_route_fix)
 	$(call stage,flow/eco_shift.tcl,5_3_eco_shift,$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_4_eco.odb: $(HASHES)/eco.sha | $(FLOW_BUILD)/5_3_eco_shift.odb

@@ -37,6 +37,11 @@ proc eco_begin {spef} {
 # the full set of guides reached 0 at the third, since the router cannot
 # move a net without a guide; a routed net keeps its guide where one of its
 # guide boxes comes within eco_guide_reach of a released net's guide.
+# On the block this saved no memory: the route-fix route of run r32 held
+# 30.8 GB at 30% of its first iteration with the far guides cleared, as
+# r23's did with all of them, and it stopped on a pin of an unguided net
+# far from the edits (DRT-1231). No stage calls the procedure any more;
+# tests/cases/eco_guides.sh keeps run r26's cases.
 set eco_guide_reach 2.0
 proc eco_keep_guides_near_edits {} {
   global eco_guide_reach
@@ -102,7 +107,9 @@ proc eco_route {name} {
   global build
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/${name}_congestion.rpt
-  eco_keep_guides_near_edits
+  # Every net keeps its guide, as in the route-fix stage (see route_fix.tcl):
+  # clearing the guides of far nets saved no memory on the block and left
+  # the router nets that it could not route again.
   detailed_route \
     -output_drc           $build/reports/${name}_drc.rpt \
     -droute_end_iter      $::env(ECO_ITERATIONS) \

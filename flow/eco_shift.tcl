@@ -13,7 +13,7 @@ set flow_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
 
-read_db $build/5_2_route.odb
+read_db $build/5_2_route_fix.odb
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
@@ -28,7 +28,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_flow_rc
 set_flow_dont_use
-eco_begin $build/5_2_route.spef
+eco_begin $build/5_2_route_fix.spef
 eco_report "shift mode, before repair"
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@
 # pins stand beside a supply shape named in a violation move away from it,
 # the nets named in or near the violations lose their wires, and the router
 # routes them again with the rest of the die's wires held (see
-# route_fix_lib.tcl and eco_keep_guides_near_edits in eco_lib.tcl).
+# route_fix_lib.tcl).
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
@@ -35,15 +35,15 @@ if {[llength $markers] > 0} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/5_2_route_fix_congestion.rpt
   route_fix_release_nets $markers
-  eco_keep_guides_near_edits
-  # The router's own pin access, run again on the routed database, found no
-  # access point for a scan-enable pin far from the edits, whose
-  # neighbours' wires now stood around it, and stopped in its first
-  # iteration (DRT-1231, run r32). The access points that the global route
-  # stage computed before any wire are in the database and are used as
-  # they are.
+  route_fix_release_unreached $build/reports/5_2_route_fix_unreached.txt
+  # Every net keeps the guide of the incremental global route: clearing
+  # the guides of routed nets far from the edits saved no memory (30.8 GB
+  # at 30% of the first iteration in run r32, 31.0 GB with every guide in
+  # run r33). In both runs the router stopped on the same scan-enable pin
+  # far from the edits (DRT-1231); route_fix_attempts.sh runs the stage
+  # again with that pin's net released as well.
+  # The router computes its access points again, for the moved cells.
   detailed_route \
-    -no_pin_access \
     -output_drc           $build/reports/5_2_route_fix_drc.rpt \
     -droute_end_iter      $::env(ROUTE_FIX_ITERATIONS) \
     -drc_report_iter_step 5 \

@@ -255,3 +255,45 @@ proc route_fix_release_nets {markers} {
   puts "route_fix: wires taken off $released nets named in or near the violations"
   return $released
 }
+
+# ----------------------------------------------------------------------------
+# Pins without an access point
+# ----------------------------------------------------------------------------
+
+# Reads the pins that earlier attempts' routers stopped on (DRT-1231; see
+# route_fix_attempts.sh), one instance/pin a line as the router names them,
+# and takes the wires off their nets. A missing list is an empty one; a pin
+# that is not in the design stops the stage. Returns the count of nets.
+proc route_fix_release_unreached {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set f [open $path]
+  set released 0
+  while {[gets $f line] >= 0} {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    set slash [string last / $line]
+    set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+    if {$slash < 1 || $inst eq "NULL"} {
+      close $f
+      error "route_fix: pin '$line' of $path not in the design"
+    }
+    set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      close $f
+      error "route_fix: pin '$line' of $path not in the design or on no net"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+    puts "route_fix: [$net getName] of $line loses its wires (no access point in an earlier attempt)"
+  }
+  close $f
+  return $released
+}
