@@ -36,7 +36,8 @@ export ROUTE_ITERATIONS ROUTE_FIX_ITERATIONS
 # Each post-route repair round routes the nets that its edits touched, and
 # the router's iterations go on with the violations that the round left.
 # ECO_ITERATIONS bounds them as ROUTE_ITERATIONS bounds the route.
-ECO_ITERATIONS ?= 64
+ECO_ITERATIONS ?= 20
+ECO_ATTEMPTS ?= 4
 export ECO_ITERATIONS
 
 # POST_ROUTE_REPAIR=1 runs the repair rounds and finishes from their
@@ -118,13 +119,14 @@ $(HASHES)/route.sha: $(HASHES)/global_route.sha FORCE
 
 $(HASHES)/route_fix.sha: $(HASHES)/route.sha FORCE
 	@mkdir -p $(HASHES)
-	@{ sha256sum $< flow/route_fix.tcl flow/route_fix_lib.tcl flow/route_fix_attempts.sh flow/route_fix_unreached.sh flow/eco_lib.tcl; \
+	@{ sha256sum $< flow/route_fix.tcl flow/route_fix_lib.tcl flow/route_attempts.sh flow/route_unreached.sh flow/eco_lib.tcl; \
 	   echo "iterations $(ROUTE_FIX_ITERATIONS) attempts $(ROUTE_FIX_ATTEMPTS)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(HASHES)/eco_shift.sha: $(HASHES)/route_fix.sha FORCE
 	@mkdir -p $(HASHES)
-	@{ sha256sum $< flow/eco_extract.tcl flow/eco_shift.tcl flow/eco_lib.tcl constraints/shift.sdc; echo "iterations $(ECO_ITERATIONS)"; } | sha256sum > $@.new
+	@{ sha256sum $< flow/eco_extract.tcl flow/eco_shift.tcl flow/eco_lib.tcl flow/route_attempts.sh flow/route_unreached.sh constraints/shift.sdc; \
+	   echo "iterations $(ECO_ITERATIONS) attempts $(ECO_ATTEMPTS)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(HASHES)/eco.sha: $(HASHES)/eco_shift.sha FORCE
@@ -199,9 +201,9 @@ $(FLOW_BUILD)/5_2_route.odb: $(HASHES)/route.sha | $(FLOW_BUILD)/5_1_global_rout
 
 # The violations that the route left, cleared on its database.
 # Each attempt that the router stops on a pin without an access point is
-# followed by one that releases that pin's net too (route_fix_attempts.sh).
+# followed by one that releases that pin's net too (route_attempts.sh).
 $(FLOW_BUILD)/5_2_route_fix.odb: $(HASHES)/route_fix.sha | $(FLOW_BUILD)/5_2_route.odb
-	flow/route_fix_attempts.sh $(ROUTE_FIX_ATTEMPTS) $(ROUTE_THREADS) $(FLOW_BUILD)
+	flow/route_attempts.sh $(ROUTE_FIX_ATTEMPTS) $(ROUTE_THREADS) $(FLOW_BUILD) 5_2_route_fix flow/route_fix.tcl
 	@! grep -v "STA-1111" $(FLOW_BUILD)/logs/5_2_route_fix.log | \
 	  grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)|unconstrained endpoint|no clock|combinational loop"
 
@@ -211,13 +213,21 @@ $(FLOW_BUILD)/5_2_route_fix.odb: $(HASHES)/route_fix.sha | $(FLOW_BUILD)/5_2_rou
 eco_extract = ECO_DB=$(1) $(call timed,$(1)_extract) openroad -no_init -exit -threads $(THREADS) flow/eco_extract.tcl \
 	  > $(FLOW_BUILD)/logs/$(1)_extract.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$(1)_extract.log; false; }
 
+# A repair round routes its edits as the route-fix stage does, in attempts
+# (route_attempts.sh).
+define eco_stage
+	flow/route_attempts.sh $(ECO_ATTEMPTS) $(ROUTE_THREADS) $(FLOW_BUILD) $(2) $(1)
+	@! grep -v "STA-1111" $(FLOW_BUILD)/logs/$(2).log | \
+	  grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)|unconstrained endpoint|no clock|combinational loop"
+endef
+
 $(FLOW_BUILD)/5_3_eco_shift.odb: $(HASHES)/eco_shift.sha | $(FLOW_BUILD)/5_2_route_fix.odb
 	$(call eco_extract,5_2_route_fix)
-	$(call stage,flow/eco_shift.tcl,5_3_eco_shift,$(ROUTE_THREADS))
+	$(call eco_stage,flow/eco_shift.tcl,5_3_eco_shift)
 
 $(FLOW_BUILD)/5_4_eco.odb: $(HASHES)/eco.sha | $(FLOW_BUILD)/5_3_eco_shift.odb
 	$(call eco_extract,5_3_eco_shift)
-	$(call stage,flow/eco.tcl,5_4_eco,$(ROUTE_THREADS))
+	$(call eco_stage,flow/eco.tcl,5_4_eco)
 
 $(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/$(FINISH_FROM).odb
 	$(call stage,flow/finish.tcl,6_finish)

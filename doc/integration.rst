@@ -317,41 +317,45 @@ The specification limits the static drop to 2% per rail, 14.0 mV at the
 typical corner where sign-off computes it. In a hierarchy the drops of the
 levels add, so the chip and the block share the 2%, and the chip can take
 only what the block leaves. The block's own drop from its feed points is
-1.42% on VDD (9.9 mV) and 1.23% on VSS (8.6 mV) with the sign-off power
-of the workload (sign-off ir, run r18), which leaves the chip 0.58% on
-VDD. The grid of run r09 gave 6.13% and 6.11%.
+1.21% on VDD (8.45 mV, worst at wire4802, 122.0 um, 86.7 um) and 1.27% on
+VSS (8.90 mV, worst at clock_leaf_core_9, 17.7 um, 91.8 um) with the
+sign-off power of the workload (sign-off ir on run r32's final database,
+run on its own in run r33), which leaves the chip 0.73% on VSS and 0.79%
+on VDD. Run r18 gave 1.42% and 1.23% on the same grid; the grid of run r09
+gave 6.13% and 6.11%.
 
 9.3 Power
 =========
 
-The power is that of the sign-off power check on run r09's final netlist at
-the signed-off periods (core_clk 1.0 ns, ilkn_clk 2.0 ns, apb_clk 10.03 ns
-in the bench), at the typical corner, with the extracted parasitics. Its
+The power is that of the sign-off power check on run r32's final netlist
+(run on its own in run r33), at the signed-off periods (core_clk 1.0 ns,
+ilkn_clk 2.0 ns; apb_clk runs at 10.03 ns in the bench against the 10 ns
+signed off), at the typical corner, with the extracted parasitics. Its
 activity comes from the bench's run test=workload simulated on the final
-netlist (gate level, cells from Liberty with no delay), counted over the
-whole run from 0 to 48,217.6 ns, reset, ring set-up and drain included. The
-bench's throughput window of that run lies from 25,637.5 to 33,637.5 ns
-(4,000 words at 256 Gb/s). Glitches are not counted. The table gives the
-power by part.
+netlist (gate level, cells from Liberty with no delay, so glitches are not
+counted), counted over the whole run from 0 to 47,996.9 ns, reset, ring
+set-up and drain included; every one of the 624,838 pins is annotated.
+The bench's throughput window of that run lies from 25,637.5 to 33,637.5
+ns (4,000 words at 256 Gb/s). The table gives sign-off's figures by part.
 
 =======================================================  ==========
 Part                                                     Power (mW)
 =======================================================  ==========
-Clock network                                            30.0
-Registers                                                18.6
-Combinational cells                                      17.1
-RAMs by their Liberty models (12, about 2.8 mW each)     34.5
-RAMs at the specification's figures                      31.9
-Total as signed off                                      132.1
+Clock network                                            14.7
+Registers                                                19.2
+Combinational cells                                      16.7
+RAMs (Liberty models 34.5, specification's figures 31.9) 66.4
+Total as signed off                                      117.0
 =======================================================  ==========
 
-Leakage is 2.6 mW of the total, 1.5 mW of it in the RAMs' models. The
-specification's RAM
-powers are 3 mW for each of the ten 256x128, 1.5 mW for the 64x256 and
-0.4 mW for the 64x28, 31.9 mW in all, and sign-off adds them to each RAM's
-Liberty power for the drop analysis, so the RAMs count twice in the total.
-With the specification's RAM powers alone the block draws 97.6 mW. Both
-RAM figures are estimates (section 11).
+Internal power is 61.3 mW, switching 21.9 mW and leakage 1.9 mW (1.5 mW
+of it in the RAMs' models). The specification's RAM powers are 3 mW for
+each of the ten 256x128, 1.5 mW for the 64x256 and 0.4 mW for the 64x28,
+31.9 mW in all, and sign-off adds them to each RAM's Liberty power, so the
+RAMs count twice in the total. With the specification's RAM powers alone
+the block draws about 82.5 mW (117.0 less the RAMs' Liberty 34.5). Both
+RAM figures are estimates (section 11). Run r09's netlist gave 132.1 mW,
+with 30.0 mW in the stock clock tree of that run.
 
 ==================
 10 Delivered views

@@ -107,9 +107,8 @@ proc eco_route {name} {
   global build
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/${name}_congestion.rpt
-  # Every net keeps its guide, as in the route-fix stage (see route_fix.tcl):
-  # clearing the guides of far nets saved no memory on the block and left
-  # the router nets that it could not route again.
+  # Every net keeps its guide, as in the route-fix stage (see route_fix.tcl).
+  eco_release_unreached $build/reports/${name}_unreached.txt
   detailed_route \
     -output_drc           $build/reports/${name}_drc.rpt \
     -droute_end_iter      $::env(ECO_ITERATIONS) \
@@ -118,6 +117,48 @@ proc eco_route {name} {
   if {![grt::have_detailed_routes]} {
     error "Detailed routing left nets unrouted"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Pins without an access point
+# ----------------------------------------------------------------------------
+
+# Reads the pins that earlier attempts' routers stopped on (DRT-1231; see
+# route_attempts.sh), one instance/pin a line as the router names them,
+# and takes the wires off their nets. A missing list is an empty one; a pin
+# that is not in the design stops the stage. Returns the count of nets.
+proc eco_release_unreached {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set f [open $path]
+  set released 0
+  while {[gets $f line] >= 0} {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    set slash [string last / $line]
+    set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+    if {$slash < 1 || $inst eq "NULL"} {
+      close $f
+      error "eco_release_unreached: pin '$line' of $path not in the design"
+    }
+    set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      close $f
+      error "eco_release_unreached: pin '$line' of $path not in the design or on no net"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+    puts "ECO: [$net getName] of $line loses its wires (no access point in an earlier attempt)"
+  }
+  close $f
+  return $released
 }
 
 proc eco_report {title} {

@@ -35,12 +35,12 @@ if {[llength $markers] > 0} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/5_2_route_fix_congestion.rpt
   route_fix_release_nets $markers
-  route_fix_release_unreached $build/reports/5_2_route_fix_unreached.txt
+  eco_release_unreached $build/reports/5_2_route_fix_unreached.txt
   # Every net keeps the guide of the incremental global route: clearing
   # the guides of routed nets far from the edits saved no memory (30.8 GB
   # at 30% of the first iteration in run r32, 31.0 GB with every guide in
   # run r33). In both runs the router stopped on the same scan-enable pin
-  # far from the edits (DRT-1231); route_fix_attempts.sh runs the stage
+  # far from the edits (DRT-1231); route_attempts.sh runs the stage
   # again with that pin's net released as well.
   # The router computes its access points again, for the moved cells.
   detailed_route \

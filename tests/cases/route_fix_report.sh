@@ -6,7 +6,7 @@
 # Usage, from the project's root: tests/cases/route_fix_report.sh FOLDER
 # A report in the router's form gives its markers; a line of another form, a
 # marker without a box and a missing report each stop the reader. A log
-# with DRT-1231 lines gives their pins (flow/route_fix_unreached.sh); a log
+# with DRT-1231 lines gives their pins (flow/route_unreached.sh); a log
 # without one, a DRT-1231 line of another form and a missing log each give
 # a failing exit. Prints one line a case and exits non-zero if any case
 # comes out otherwise.
@@ -56,7 +56,7 @@ printf '[ERROR DRT-1231] Pin without a name\n' > "$dir/odd.log"
 unreached() {
   local name=$1 want_rc=$2 want_out=$3 log=$4
   local out rc
-  out=$(flow/route_fix_unreached.sh "$log" 2>&1)
+  out=$(flow/route_unreached.sh "$log" 2>&1)
   rc=$?
   # A wanted text with a * is a pattern, any other is taken as it stands.
   local match=0
@@ -74,6 +74,6 @@ unreached() {
 }
 unreached "DRT-1231 pins read once each" 0 $'hold9222/A\nu_ingress.align_data\\[114\\]$_DFF_P_/SE' "$dir/unreached.log"
 unreached "log without DRT-1231 fails" 1 "" "$dir/other.log"
-unreached "unread DRT-1231 line stops" 3 "route_fix_unreached: unread line: *" "$dir/odd.log"
-unreached "missing log stops" 2 "route_fix_unreached: log * not readable" "$dir/missing.log"
+unreached "unread DRT-1231 line stops" 3 "route_unreached: unread line: *" "$dir/odd.log"
+unreached "missing log stops" 2 "route_unreached: log * not readable" "$dir/missing.log"
 exit $failed

@@ -1,16 +1,16 @@
 #!/bin/bash
 # ============================================================================
-# route_fix_unreached.sh: pins that the router found without access point
+# route_unreached.sh: pins that the router found without an access point
 # ============================================================================
 
-# Usage: flow/route_fix_unreached.sh LOG
+# Usage: flow/route_unreached.sh LOG
 # Prints each pin that a DRT-1231 line of the router's LOG names, once, as
 # the router writes it (instance/pin). Exits non-zero when LOG is missing,
 # has no such line, or has one that does not read as expected.
 set -uo pipefail
 
 if [ $# -ne 1 ] || [ ! -r "$1" ]; then
-  echo "route_fix_unreached: log '${1:-}' not readable" >&2
+  echo "route_unreached: log '${1:-}' not readable" >&2
   exit 2
 fi
 lines=$(grep -F 'DRT-1231' "$1")
@@ -26,7 +26,7 @@ while IFS= read -r line; do
   if [[ $line =~ $pattern ]]; then
     pins+=("${BASH_REMATCH[1]}")
   else
-    echo "route_fix_unreached: unread line: $line" >&2
+    echo "route_unreached: unread line: $line" >&2
     exit 3
   fi
 done <<< "$lines"
