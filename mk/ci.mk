@@ -26,6 +26,8 @@ ci:
 	  $(MAKE) --no-print-directory scan-check CHECK_ODB=$(FLOW_BUILD)/4_3_stitch.odb; \
 	step "signoff early on the placed database" \
 	  signoff run signoff/mainsheet_idb.toml --early $(FLOW_BUILD)/4_3_stitch.odb --out $(CI_OUT)/early; \
+	step "route-fix and repair readers of the router's report and log" \
+	  tests/cases/route_fix_report.sh $(CI_OUT)/route_fix_report; \
 	wait $$function_pid; \
 	step "signoff lock, design, bench, coverage and mutants" \
 	  sh -c 'cat $(CI_OUT)/function.log; test "$$(cat $(CI_OUT)/function.rc 2>/dev/null)" = 0'; \

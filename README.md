@@ -213,8 +213,10 @@ Rumur, which `.ci/run` does not install because the models run outside CI.
 The test command is `make ci`. It runs the sign-off checks of the lock, the
 design description, the testbench, coverage and the mutants, and beside
 them the flow from synthesis through global placement and scan stitching,
-the scan chain check and the floorplan check on that database, and the
-early sign-off run on the stitched database. `.ci/run` installs what it
+the scan chain check and the floorplan check on that database, the
+early sign-off run on the stitched database, and the cases of the
+route-fix and repair stages' readers of the router's report and log
+(tests/cases/route_fix_report.sh). `.ci/run` installs what it
 needs and calls it. A CI run from a clean clone at nice 10 took 14.2
 minutes on commit 788fdc3 (beside run r30's route, which it pushed out of
 memory).
