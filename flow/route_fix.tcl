@@ -5,7 +5,7 @@
 # Reads the route stage's database and its last violation report. With no
 # violation the database passes on unchanged. Otherwise the cells whose
 # pins stand beside a supply shape named in a violation move away from it,
-# the nets named in or near the violations lose their wires, and the router
+# the nets named in the violations lose their wires, and the router
 # routes them again with the rest of the die's wires held (see
 # route_fix_lib.tcl).
 

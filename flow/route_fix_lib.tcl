@@ -10,10 +10,11 @@
 # route stage therefore stops after ROUTE_ITERATIONS, and the route-fix
 # stage is meant to clear what is left: it moves the cells whose pins sit
 # beside such a pad away from it, takes the wires off the nets named in the
-# violations and off their neighbours, and routes them again. It does so
-# on the gcd example (tests/cases/route_fix_gcd.sh); on the block's routed
-# database of run r32 its route stopped on a pin without an access point
-# far from the edits (DRT-1231), so the stage is not in the default flow.
+# violations, and routes them again. It does so on the gcd example
+# (tests/cases/route_fix_gcd.sh). On the block's routed database (runs r32
+# and r33) its route stopped on a pin without an access point far from the
+# edits (DRT-1231), which route_attempts.sh now handles by a further
+# attempt.
 
 # ----------------------------------------------------------------------------
 # Violation report
@@ -210,48 +211,30 @@ proc route_fix_legalise {snapshot moved} {
   eco_release_changed_nets $snapshot
 }
 
-# Takes the wires off the signal nets named in the markers and off every
-# signal net with a guide within route_fix_net_reach of a marker, so that
-# the router places them again around the violation. Returns the count.
-set route_fix_net_reach 1.0
-
+# Takes the wires off the signal nets named in the markers, so that the
+# router places them again around the violation. Every other net keeps its
+# wire and its guide, and the router's later iterations may rip up and
+# reroute those near a violation as well. Run r33 first released every
+# net with a guide within 1.0 um of a marker as well (471 nets): their
+# route in the crowded north-west fell only from 2,719 violations to 355 in
+# twelve iterations, all of them within x 40 to 60 um and y 200 to 240 um.
+# Returns the count.
 proc route_fix_release_nets {markers} {
-  global route_fix_net_reach
   set block [ord::get_db_block]
-  set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  set boxes {}
-  set named [dict create]
-  foreach marker $markers {
-    lappend boxes [route_fix_grow [dict get $marker box] $route_fix_net_reach]
-    foreach name [dict get $marker nets] {
-      dict set named $name 1
-    }
-  }
   set released 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set take [dict exists $named [$net getName]]
-    if {!$take} {
-      foreach guide [$net getGuides] {
-        set shape [route_fix_box_um [$guide getBox] $units]
-        foreach box $boxes {
-          if {[route_fix_overlap $shape $box]} {
-            set take 1
-            break
-          }
-        }
-        if {$take} {
-          break
-        }
+  foreach marker $markers {
+    foreach name [dict get $marker nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "route_fix: marker net $name not in the design"
       }
-    }
-    if {$take} {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
       odb::dbWire_destroy [$net getWire]
       incr released
     }
   }
-  puts "route_fix: wires taken off $released nets named in or near the violations"
+  puts "route_fix: wires taken off $released nets named in the violations"
   return $released
 }
