@@ -25,7 +25,7 @@ OPENROAD      := openroad -no_init -exit -threads $(THREADS)
 # Run r30 came down to 2 violations by iteration 16 and kept 1 to iteration
 # 53, in stubborn-tile iterations of up to 16 minutes each, so the route
 # stops after ROUTE_ITERATIONS; the route-fix stage (flow/route_fix.tcl)
-# is meant to clear what is left, but does not yet run on the block. ROUTE_ITERATIONS=1 on the command line stops after
+# clears what is left. ROUTE_ITERATIONS=1 on the command line stops after
 # the second iteration, for a first look at a routed database.
 ROUTE_THREADS    := 14
 ROUTE_ITERATIONS ?= 20
@@ -41,18 +41,16 @@ ECO_ATTEMPTS ?= 4
 export ECO_ITERATIONS
 
 # POST_ROUTE_REPAIR=1 runs the repair rounds and finishes from their
-# database; with 0 the flow finishes from the route stage's. The route-fix
-# stage (make route-fix) is not in the default path: on run r32's routed
-# database its route stopped in the first iteration on a pin without an
-# access point far from its edits (DRT-1231), as the repair rounds' routes
-# may too.
+# database; with 0 the flow finishes from the route-fix stage's, which
+# clears what the route left (run r33: the route's 2 violations to 0 in 8
+# iterations, 26.9 min, 32.0 GB, in its third attempt).
 POST_ROUTE_REPAIR ?= 0
 ifeq ($(POST_ROUTE_REPAIR),1)
 FINISH_FROM := 5_4_eco
 FINISH_HASH := eco.sha
 else
-FINISH_FROM := 5_2_route
-FINISH_HASH := route.sha
+FINISH_FROM := 5_2_route_fix
+FINISH_HASH := route_fix.sha
 endif
 export FINISH_FROM
 
