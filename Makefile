@@ -131,8 +131,8 @@ $(HASHES)/eco.sha: $(HASHES)/eco_shift.sha FORCE
 	$(call hash,$< flow/eco.tcl)
 
 # The finish stage takes the post-route repair's database, or with
-# POST_ROUTE_REPAIR=0 the route stage's. The choice is part of the finish
-# stage's inputs.
+# POST_ROUTE_REPAIR=0 the route-fix stage's. The choice is part of the
+# finish stage's inputs.
 $(HASHES)/finish.sha: $(HASHES)/$(FINISH_HASH) FORCE
 	$(call hash,$< flow/finish.tcl)
 

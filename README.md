@@ -11,7 +11,7 @@ block is one flat level, `mainsheet_idb`, in ASAP7 at a 1.0 GHz core clock
 
 ![Macros and units](runs/units.png)
 
-The picture shows run r32's final database (commit 07072a8), drawn by
+The picture shows run r33's final database (commit e7c12bb's flow), drawn by
 `make unit-picture`: each unit's cells in a colour of their own, the 12 RAM
 macros as outlined boxes (the row along the south edge, the ring context
 RAM at the north edge, the ingress state RAM at the west edge) and the
@@ -110,8 +110,8 @@ from an empty build folder to its end, so its 7-hour target is open.
 
 ![Routed layout](runs/route.png)
 
-The routed picture is drawn by the flow's picture script from run r32's GDS
-(the route stage's database, two router violations left), with the top cell's
+The routed picture is drawn by the flow's picture script from run r33's GDS
+(the route-fix stage's database, no router violation left), with the top cell's
 routing and power grid only: the RAM row along the south edge, the ring
 context RAM at the north edge, and the M8 and M9 mesh over the whole core.
 
