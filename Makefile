@@ -117,7 +117,7 @@ $(HASHES)/route.sha: $(HASHES)/global_route.sha FORCE
 
 $(HASHES)/route_fix.sha: $(HASHES)/route.sha FORCE
 	@mkdir -p $(HASHES)
-	@{ sha256sum $< flow/route_fix.tcl flow/route_fix_lib.tcl flow/route_attempts.sh flow/route_unreached.sh flow/eco_lib.tcl; \
+	@{ sha256sum $< flow/route_fix.tcl flow/route_fix_lib.tcl flow/route_attempts.sh flow/route_unreached.sh flow/restore_wires.py flow/eco_lib.tcl; \
 	   echo "iterations $(ROUTE_FIX_ITERATIONS) attempts $(ROUTE_FIX_ATTEMPTS)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
@@ -200,8 +200,13 @@ $(FLOW_BUILD)/5_2_route.odb: $(HASHES)/route.sha | $(FLOW_BUILD)/5_1_global_rout
 # The violations that the route left, cleared on its database.
 # Each attempt that the router stops on a pin without an access point is
 # followed by one that releases that pin's net too (route_attempts.sh).
+# A wire that the router only cut short, far from the edits, then gets its
+# route stage's shape back (restore_wires.py; run r33 lost the M6 segment
+# of the ilkn_clk port net).
 $(FLOW_BUILD)/5_2_route_fix.odb: $(HASHES)/route_fix.sha | $(FLOW_BUILD)/5_2_route.odb
 	flow/route_attempts.sh $(ROUTE_FIX_ATTEMPTS) $(ROUTE_THREADS) $(FLOW_BUILD) 5_2_route_fix flow/route_fix.tcl
+	$(call timed,5_2_route_fix_restore) openroad -python -exit flow/restore_wires.py $(FLOW_BUILD)/5_2_route.odb $@ \
+	  > $(FLOW_BUILD)/logs/5_2_route_fix_restore.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/5_2_route_fix_restore.log; false; }
 	@! grep -v "STA-1111" $(FLOW_BUILD)/logs/5_2_route_fix.log | \
 	  grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)|unconstrained endpoint|no clock|combinational loop"
 
