@@ -167,4 +167,5 @@ def main():
         odb.write_db(after_db, sys.argv[2])
 
 
-main()
+if __name__ == "__main__":
+    main()
