@@ -130,3 +130,38 @@ attempt 3 and failed: its flow, scan check, early sign-off and the new
 route-fix reader cases passed, but the kernel stopped a Yosys process of
 the mutant check's proofs for memory, so the mutant check failed (4 of 5
 steps in 1,645 s). CI has to run alone on this machine beside any route.
+
+Sign-off on the route-fix database
+==================================
+
+The full sign-off run (-j 8) on r33's final database was stopped 32
+minutes in. By then lock, size, structure, design, placement, grid, equiv,
+bench, coverage and gatesim had passed, but lvs failed on one open net,
+and power and ir could not read the extracted parasitics:
+
+::
+
+  FAIL  lvs          6 of 7 items passed, 432 s
+          fail opens: 1 of 188906 nets open: ilkn_clk (clock_port_ilkn_clk_0/A on M1 at 2.727 127.630 um does not reach port ilkn_clk)
+  ERROR power        0 of 1 items passed, 1729 s
+          error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/TT.spef line 8253842, syntax error
+
+The extraction had written ilkn_clk with no connection, which OpenSTA
+does not read, so every timing check would have stopped the same way. A
+comparison of every net's wire between the route stage's and the
+route-fix's databases (segments and vias, independent of path order)
+found 43 nets changed: 42 lie within the route-fix's edits (x 37 to 53
+um, y 146 to 231 um, and round scan_en_leaf_74_out at x 8 to 17 um, y
+84 to 96 um), and each lost and gained shapes; ilkn_clk alone lost a
+shape and gained none, the M6 segment from (0.016, 127.440) to (0.540,
+127.440) um between the port pin and the first via, 127 um from the
+nearest edit. The router had cut the wire short on writing it back, not
+routed it again. flow/restore_wires.py (commit 20fe9f8) now follows the
+route-fix's route: a net whose wire only lost shapes gets the route
+stage's wire back, and the copy is checked against it. On r33's route-fix
+database it restored ilkn_clk alone in 38.8 s at 1.0 GB, and the
+comparison then found only the 42 nets of the edits changed. Run r34
+takes that database through the finish and sign-off. The own checks
+beside the stopped run passed where they ran (scan chains 10.6 s,
+shift simulation 14.2 min at 3.3 GB); the kernel stopped the rest for
+memory.
