@@ -154,7 +154,7 @@ found 43 nets changed: 42 lie within the route-fix's edits (x 37 to 53
 um, y 146 to 231 um, and round scan_en_leaf_74_out at x 8 to 17 um, y
 84 to 96 um), and each lost and gained shapes; ilkn_clk alone lost a
 shape and gained none, the M6 segment from (0.016, 127.440) to (0.540,
-127.440) um between the port pin and the first via, 127 um from the
+127.440) um between the port pin and the first via, about 32 um from the
 nearest edit. The router had cut the wire short on writing it back, not
 routed it again. flow/restore_wires.py (commit 20fe9f8) now follows the
 route-fix's route: a net whose wire only lost shapes gets the route
