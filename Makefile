@@ -200,7 +200,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(HASHES)/route.sha | $(FLOW_BUILD)/5_1_global_rout
 # The violations that the route left, cleared on its database.
 # Each attempt that the router stops on a pin without an access point is
 # followed by one that releases that pin's net too (route_attempts.sh).
-# A wire that the router only cut short, far from the edits, then gets its
+# A wire that the router only cut short, away from the edits, then gets its
 # route stage's shape back (restore_wires.py; run r33 lost the M6 segment
 # of the ilkn_clk port net).
 $(FLOW_BUILD)/5_2_route_fix.odb: $(HASHES)/route_fix.sha | $(FLOW_BUILD)/5_2_route.odb

@@ -8,9 +8,9 @@
 # database again; the detailed router reads every other net's wire and
 # writes it back. On run r33 it wrote the clock port net ilkn_clk back
 # without its M6 segment from the port pin to the first via (x = 0.016 to
-# 0.540 um, far from every edit), so the port no longer reached its buffer
-# (sign-off lvs: 1 of 188,906 nets open; the extraction wrote the net with
-# no connection). Every other net that the router changed had lost and
+# 0.540 um, about 32 um from the nearest edit), so the port no longer
+# reached its buffer (sign-off lvs: 1 of 188,906 nets open; the extraction
+# wrote the net with no connection). Every other net that the router changed had lost and
 # gained shapes near the edits.
 #
 # This script compares each signal net's wire in AFTER with its wire in
