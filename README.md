@@ -227,7 +227,7 @@ memory).
 | `make model`      | Runs the Murphi models                                          |
 | `make place`      | Synthesis through scan stitching and legal placement            |
 | `make route`      | The flow through detailed routing                               |
-| `make route-fix`  | Meant to clear the route's last violations; fails on the block (run r32) |
+| `make route-fix`  | Clears the route's last violations, in attempts, and restores wires cut short (run r33) |
 | `make eco`        | The post-route repair rounds, each with the route of its edits  |
 | `make gds`        | The whole flow to the final database and its GDS                |
 | `make picture`    | The routed layout picture, drawn from the GDS                   |
@@ -245,20 +245,25 @@ minutes at a 30.2 GB peak with no swap, and every stage before it stayed
 under 6 GB; from an empty build folder the flow reaches the route in 67
 minutes. The router stops after `ROUTE_ITERATIONS` (default 20): run r30
 came down to 2 violations by iteration 16 and kept 1 to iteration 53, in
-stubborn-tile iterations of up to 16 minutes. `make route-fix` is meant
-to clear what the route left (flow/route_fix.tcl): it reads the router's
-last report, moves each cell whose pin stands beside a supply shape named
-in a violation 8 sites away from it, takes the wires off the nets named
-in the violations and off every net with a guide within 1 um of one, and
-routes them again with the guides of far nets cleared
-(`ROUTE_FIX_ITERATIONS`, default 20). It clears a made violation on the
-flow scripts' gcd example (tests/cases/route_fix_gcd.sh), but on run
-r32's routed database its route stopped in the first iteration, at 30.7
-GB, on a scan-enable pin far from the edits that it found without an
-access point (DRT-1231), with the router's pin access, with the access
-points kept in the database, and it was stopped during a third try with
-the standalone pin access; so it is not in the default path, and the two
-violations that the route leaves stand open.
+stubborn-tile iterations of up to 16 minutes. `make route-fix` clears what
+the route left (flow/route_fix.tcl): it reads the router's last report,
+moves each cell whose pin stands beside a supply shape named in a
+violation 8 sites away from it, takes the wires off the nets named in the
+violations, and routes them again with every other net's wire and guide
+kept, so that the router may move their neighbours too
+(`ROUTE_FIX_ITERATIONS`, default 20). The router can stop in its first
+iteration on a pin without an access point, on a net that the stage did
+not touch (DRT-1231); flow/route_attempts.sh then runs the stage again
+with that pin's net released as well, up to `ROUTE_FIX_ATTEMPTS` (default
+4) times. On run r32's routed database the first attempt stopped so;
+with that pin's net released and only the named nets routed again, a
+later attempt cleared both violations in 8 iterations (26.9 min, 32.0 GB;
+run r33). A wire that the router only cut short while writing the database
+back, with no shape added, then gets the route stage's wire back
+(flow/restore_wires.py): run r33's router had dropped the M6 segment of
+the ilkn_clk port net. The stage clears a made violation on the flow
+scripts' gcd example (tests/cases/route_fix_gcd.sh), and the restore is
+shown on the same example (tests/cases/restore_wires.sh).
 `make route ROUTE_ITERATIONS=1` stops the router after its second
 iteration (iterations 0 and 1, about 35 minutes), for a first look at a
 routed database with open violations. The same value must then be given
@@ -274,18 +279,20 @@ then misreads untouched nets (run r22). It opens an incremental global
 route, locks every cell that it did not add or reshape during
 legalisation, takes the wires off each net whose pins changed or moved,
 and closes the global route and runs the detailed router in the same
-session, whose iterations (`ECO_ITERATIONS`, default 64) also work on the
-violations that the route stage left. The shift round frees scan_en after
+session, whose iterations (`ECO_ITERATIONS`, default 20) also work on the
+violations left, in attempts as the route-fix stage does (`ECO_ATTEMPTS`,
+default 4). The rounds read the route-fix stage's database; their routes
+have not yet run through on the block, and the wire restore does not yet
+follow them. The shift round frees scan_en after
 the shift constraints, since OpenSTA passes no clock edge through a clock
 gate whose test enable is held at 1 and would leave every gated register
 untimed; sign-off holds scan_en at 1 and times them. Shift mode is also
 repaired before the global route, on the placement estimate
 (`make cts-shift`).
 
-The finish stage takes the route stage's database by default
-(`POST_ROUTE_REPAIR=0`), since neither the route-fix stage nor the route
-of the repair's edits has yet been shown to run on this block; `POST_ROUTE_REPAIR=1` runs
-the two repair rounds and finishes from the second. `make signoff ROUTE_ITERATIONS=1
+The finish stage takes the route-fix stage's database by default
+(`POST_ROUTE_REPAIR=0`); `POST_ROUTE_REPAIR=1` runs the two repair rounds
+after it and finishes from the second. `make signoff ROUTE_ITERATIONS=1
 POST_ROUTE_REPAIR=0` on commit a148211 rebuilds the recorded results of run
 r09. On commit 29ab320, `make signoff` rebuilds run r18: the flow to the
 converged route, the finish stage, GDS, pictures, the own checks and the
