@@ -43,6 +43,8 @@ r29         1e5ca43   Global route       -12.5        -0.080      +7.3      0.09
 r31         1e5ca43*  Global route       -48.7        -0.158      +4.8      0.0982         not run   not run     6.2        71 min
 r30         1e5ca43   Route, killed      -12.5        -0.080      +7.3      0.0982         1         not run     29.3       3 h 27
 r32         07072a8   Sign-off           -160.1       -0.611      -8.1      0.0982         2         26,035      29.9       see rec.
+r33         b8908f5   Route fix          not timed    not timed   not run   r30's          0         r32's       32.5       see rec.
+r34         20fe9f8   Sign-off           -160.1       -0.612      -8.1      r30's          0         26,035      see rec.   see rec.
 r26         7d0b006   Small-design ECO   not timed    not timed   not run   not run        0         not run     1.9        1 min
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
@@ -104,7 +106,14 @@ repair, and its DRC count the router's at iteration 53, where the kernel stopped
 it for memory when a CI run was started beside it. r32 resumes r30's build folder at the detailed
 route (20 iterations), tries the route-fix stage, and runs the finish, own checks,
 views and sign-off; its WNS, TNS and hold are sign-off's (func setup at SS, shift hold at FF),
-its DRC count the router's, its peak the route's, and its wall times are in its record. r20 builds the hand-off views and their acceptance on r18's final
+its DRC count the router's, its peak the route's, and its wall times are in its record.
+r33 runs the sign-off checks that had not reported on r32 and the
+route-fix stage on r32's routed database in three attempts; its DRC count
+and peak are the route-fix router's (the third attempt's count, the first
+attempt's peak). r34 restores the ilkn_clk port net that r33's router cut
+short, finishes, and runs the full sign-off; its WNS, TNS and hold are
+sign-off's (func setup at SS, shift hold at FF), its DRC count r33's
+router's, and its area r32's (one cell moved). r20 builds the hand-off views and their acceptance on r18's final
 database. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to

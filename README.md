@@ -27,8 +27,8 @@ The targets are the specification's. Figures come from the runs recorded in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 2 violations left after the 20 iterations that the route stage now runs (M3 spacing to grid via-stack pads), 83.4 min, 29.9 GB peak, no swap (r32); 0 violations after 8 iterations, 79.5 min, 30.2 GB (r18); r30's route, the same as r32's to iteration 20, kept one violation to its 53rd | r32, 07072a8; r18, 29ab320; r30, 1e5ca43 |
-| Post-route repair and route-fix routes | under 40 GB with no swap | the route-fix stage's route on r32's database stopped in its first iteration on a pin without an access point far from its edits (DRT-1231), at 30.8 GB; the repair round's route on r21's database reached 32.1 GB at 30% of its first iteration and was stopped (r23); on r18 it failed on wires that extraction had rewritten (r22) | r32, 561ec4e; r23, c9e3c04; r22, 61903fb |
+| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 0 violations: the route stage's 20 iterations leave 2 (M3 spacing to grid via-stack pads; 83.4 min, 29.9 GB, r32), and the route-fix stage clears them in 8 iterations (26.9 min, 32.0 GB, r33), after a first attempt that stops on a pin without an access point (14.0 min, 32.5 GB); no swap; about 2 h 5 min of routing in all from the global route | r32, 07072a8; r33, b8908f5 |
+| Post-route repair and route-fix routes | under 40 GB with no swap | route-fix: 32.5 GB at most over its attempts (r33); the repair rounds now route as the route-fix does, but no round has yet been routed on the block (r23's route of r21's edits reached 32.1 GB at 30% of its first iteration and was stopped) | r33, b8908f5; r23, c9e3c04 |
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
 | Setup and hold after global route | no violation in any mode or corner | -12.45 ps setup at SS (11 endpoints, ft_in into u_feedthrough.stage1), +7.27 ps hold at FF, after repair with full reroutes (r29, r30); -276.6 and -200.0 ps with incremental reroutes (r27) | r30, 1e5ca43; r27, 4f9f658 |
@@ -56,57 +56,40 @@ modules and 20 of 20 in control logic caught. On commit dcf9b87 (run r24)
 
 ## Status
 
-The block is **not signed off**. Run r32 is the current flow's first
-complete pass: commit 1e5ca43's stages to the global route from an empty
-build folder (run r30), then, on the same folder, the detailed route
-bounded at 20 iterations, the finish stage, GDS, pictures, the own checks,
-the hand-off views and their acceptance, and the full sign-off run; the
-flow of commit 07072a8 is the same, so `make signoff` there rebuilds it.
-On r32 sign-off passes lock, size, structure, design, placement, equiv,
-bench, grid, coverage, crossings, gatesim, parasitics, corners and
-mutants; rtl and drc find nothing under their pending rows, which are
-removed; routing, lvs, clocks, sdc, constrained, exceptions, macros,
-power, ir and the project checks did not report before the run was
-stopped. Open: slack (func setup -160.1 ps at SS on 24 endpoints, the
-u_ingress.rx_data to align_data path; func hold -2.0 ps and shift hold
--8.1 ps at FF), electrical (197 pins over the slew limit at SS, one over
-capacitance), the route's two M3 spacing violations at grid via stacks,
-and clock insertion over 350 ps in every domain (skew within 80 ps
-everywhere). The post-route repair that would close setup, hold and slew
-and the route-fix stage that would clear the last two violations both
-stop on the block in their routes (memory in run r23, a pin without an
-access point in run r32), so the final database has neither. Every miss
-stands in `signoff/pending` and under Open items below, and each run is
-in `runs/`.
+The block is **not signed off**. The current release candidate's
+database is run r34's: the stages of commit 1e5ca43 to the global route
+from an empty build folder (run r30, identical in the flow of commit
+20fe9f8), the detailed route bounded at 20 iterations (run r32), the
+route-fix stage, which cleared the route's last two violations (run r33),
+the restore of the ilkn_clk port wire that the route-fix router had cut
+short, the finish stage, GDS, pictures, the own checks and the full
+sign-off run (run r34). SIGNOFF_RESULTS_PLACEHOLDER
 
 ## Release 1.0
 
-The release candidate is commit 07072a8, built by runs r30 and r32: `make
-signoff` from an empty build folder on commit 1e5ca43 (identical stages)
-to the global route, stopped by the kernel in its route when a CI run was
-started beside it, then resumed on the same build folder with the stages
-of 07072a8. It is **not signed off**: slack, electrical, the route's two
-violations and clock insertion are open as above. Its sign-off run was
-stopped 1 h 36 min in, during the timing audit of shift mode, so that CI
-could run alone before the session's end: routing, lvs, clocks, sdc,
-constrained, exceptions, macros, power, ir and the project checks did not
-report on it (runs/r32_bounded_route_signoff.rst); their last figures are
-r18's and r21's in `signoff/pending` and the records. `signoff run signoff/mainsheet_idb.toml --release` was not run:
-with rows open in `signoff/pending` its release bars fail by their
-definition. The previous candidate, commit 29ab320 (run r18), routed to
-0 violations but missed setup by 26.9 ps, output setup by 89.1 ps, shift
-hold by 69.7 ps and failed one drc rule; it is no longer the candidate,
-since its flow is not the one on main.
+The release candidate is commit 20fe9f8, whose flow builds run r34's
+database; r34 itself was built in steps on kept build folders (runs r30,
+r32, r33, r34), not by one `make signoff` from an empty build folder, and
+the route-fix there takes two attempts where r33 took three. It is **not
+signed off**: the misses above stand in `signoff/pending`. `signoff run
+signoff/mainsheet_idb.toml --release` was not run: with rows open in
+`signoff/pending` its release bars fail by their definition. The
+previous candidates, commits 07072a8 (run r32: two router violations
+left) and 29ab320 (run r18), are superseded.
 
 Stage wall times and peaks of the candidate (12 threads, route at 14; no
 stage used swap): synthesis 3.6 min / 1.1 GB, floorplan 22 s, power grid
 2.6 min / 2.7 GB, scan 17 s, global placement 2.3 min, stitching 38 s,
 detail placement 10.6 min / 2.0 GB, clock trees 6.6 min / 3.2 GB,
 shift-mode repair 5.6 min / 3.1 GB, global route 38.9 min / 6.1 GB,
-detailed route 83.4 min / 29.9 GB, finish 20 s / 1.3 GB: 2 h 35 min to
-the routed database. The own checks and sign-off run are measured in run
-r32's record. `make signoff` has still not been measured in one piece
-from an empty build folder to its end, so its 7-hour target is open.
+detailed route 83.4 min / 29.9 GB, route fix 14.0 min / 32.5 GB (first
+attempt, stopped on DRT-1231) and 26.9 min / 32.0 GB, wire restore 39 s /
+1.0 GB, finish 28 s / 1.3 GB: about 3 h 16 min to the final database.
+SIGNOFF_TIME_PLACEHOLDER `make signoff` has still not been measured in
+one piece from an empty build folder to its end, so its 7-hour target is
+open; on these figures it would take about 3 h 16 min of flow, the own
+checks and the sign-off run, about 6 h in all with nothing else on the
+machine.
 
 ![Routed layout](runs/route.png)
 
@@ -117,28 +100,26 @@ context RAM at the north edge, and the M8 and M9 mesh over the whole core.
 
 ## Open items
 
-- Route (r32): two M3 spacing violations between signal wires and the M3
-  pads of the grid's M2 to M5 via stacks under the M5 straps, beside
-  about a hundred inverters next to the feedthrough's output registers in
-  the north-west. The router does not clear them in 40 more iterations
-  (run r30); the route-fix stage, which moves the pin's cell and routes
-  the nets around each violation again, stops on the block on a pin
-  without an access point far from its edits (DRT-1231). Not yet tried:
-  keeping pins off the pads before the route, or fewer stacked vias
-  (design review R22).
+- Route: the route stage leaves two M3 spacing violations at grid via
+  stacks beside about a hundred inverters next to the feedthrough's
+  output registers in the north-west (r32), which the route-fix stage
+  clears (r33). Its router also cut one untouched wire short (ilkn_clk's
+  M6 segment), which the restore step gives back; why the router finds
+  no access point on u_ingress.align_data[114]/SE in a route of edits
+  (DRT-1231) is not known, and the stage works round it by a further
+  attempt. Keeping pins off the via stacks' pads before the route, or
+  fewer stacked vias (design review R22), is not tried.
 - Post-route repair: the rounds close setup and slew on the extracted
   database (r18: core_clk -77.5 ps to 0.0 ps, shift hold -71.7 ps to +5
-  ps), but their route failed on r18 (extraction rewrote the wires, run
-  r22) and on r21's database held 32.1 GB at 30% of its first iteration
-  and was stopped (run r23). The router's memory grows with the share of
-  the die walked whatever the number of nets to route, and the same with
-  jemalloc (run r32), so it is the router's own data; no final database
-  carries the repair yet.
-- Routed timing and electrical (sign-off, r32): func setup -160.1 ps at
-  SS on the u_ingress.rx_data to align_data path (-12.45 ps worst at the
-  global route), func hold -2.0 ps and shift hold -8.1 ps at FF, 197 slew
-  pins at SS (91 lines over at the global route; a second slew pass there,
-  run r31, cost setup).
+  ps), and on r34's database the shift round put in 42 hold buffers for
+  -12.02 to +5.06 ps (probe without its route), but no round has yet been
+  routed on the block; they now read the route-fix database and route in
+  attempts, and the wire restore does not yet follow them.
+- Routed timing and electrical (sign-off, r34, as r32): func setup -160.1
+  ps at SS on the u_ingress.rx_data to align_data path, whose cells
+  zig-zag round the ingress state RAM at the west edge behind two
+  shift-round hold cells; func hold -2.0 ps and shift hold -8.1 ps at FF;
+  197 slew pins at SS, the worst an INVx1 driving wd_in of two RAMs.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
   meets 350 ps of insertion. The flow keeps r13's tree by location. Its
   insertion goes to 143 ps of port branch and clock mux and five buffer
@@ -146,19 +127,22 @@ context RAM at the north edge, and the M8 and M9 mesh over the whole core.
   ps (core_clk 77.2 ps func, 78.0 ps shift at SS) and insertion is 381 to
   434 ps; the tree still needs about 22,000 delay cells on scan inputs
   (6.62% of cell area).
-- Clock trunk: three wide from commit eed5a86; sign-off drc on r32's
+- Clock trunk: three wide from commit eed5a86; sign-off drc on r32's and r34's
   drawn windows finds nothing beyond a stock block's rules.
 - Shift mode: the timer passes no rising edge through a clock gate whose
   test enable is held at 1, and shift mode checks hold at the functional
   data inputs (design review R19, R20); the flow frees scan_en for its own
   shift timing, sign-off holds it.
-- Static IR drop: sign-off passes at 1.42% and 1.23% (r18); design review
+- Static IR drop: sign-off passes at 1.21% and 1.27% (r32's database, run
+  r33); design review
   R21 (first VDD rail over the RAM row tapped every 43.2 um) and R22 (via
   stacks cutting a third of M4's tracks every 10.8 um) are not acted on.
-- The sign-off rtl check passes on r32, with the plan queue and the
-  step's merged sign copies listed as retimed.
-- The sign-off run at 8 cores holds about 40 GB (its own process 32.8 GB
-  in r32), so nothing else of size may run beside it on a 48 GB machine.
+- The sign-off rtl check passes on r32 and r34, with the plan queue and
+  the step's merged sign copies listed as retimed.
+- The sign-off run holds up to 43.5 GB at 6 cores (its own process 34.8
+  GB during the timing audit, three Yosys proofs 28 GB early on; run r34),
+  and the kernel stopped a first run at 8 cores beside a probe, so nothing
+  else of size may run beside it on a 48 GB machine.
 - The cell count is about three times the planned 49,000 (147,719
   synthesized at depth 16, 134,813 without buffers and ties); the
   specification's section 9.8 gives its cause, and the locked cell ceiling
