@@ -21,6 +21,59 @@ simulation ran beside it: its own process held 14.3 GB and three Yosys
 processes of its logic and mutant checks 28 GB between them. The run
 was started again at 6 cores with nothing of size beside it.
 
+The second run (6 cores, the pending rows of commit 20fe9f8) was stopped
+2 h 55 min in, with only the routing and lvs checks left, so that CI
+could run alone before the session's end. Its own process held 34.8 GB
+from the timing audits on, and the machine's use peaked at 43.5 GB (the
+memory log, every 30 s) while three Yosys processes of the rtl and
+mutant checks ran early on.
+
+=============  ======  ========================================================
+Check          Result  Figure
+=============  ======  ========================================================
+lock, size,    PASS    as on r32; rtl 6 of 6 with no pending row
+structure,
+design,
+crossings,
+placement,
+equiv,
+coverage,
+bench, rtl,
+gatesim,
+corners,
+mutants
+parasitics     PASS    3 of 3; the ilkn_clk port net has its connection again
+drc            PASS    3 of 3 (159 of 792 windows drawn; 153,836 markers in 15
+                       rules that stock blocks break too)
+power          PASS    117.0 mW at TT on the workload run
+ir             PASS    1.21% on VDD (8.45 mV), 1.27% on VSS (8.90 mV)
+macros, grid   PASS    15 of 15, 7 of 7
+exceptions,    PASS    3 of 3, 19 of 19, 23 of 23
+constrained,
+sdc
+clocks         FAIL    16 of 17: every item passes; the pending row, with
+                       nothing under it, fails (removed, commit d9f569e)
+slack          OPEN    func setup -160.1 ps at SS (24 endpoints, 0.612 ns),
+                       func hold -2.0 ps at FF (1), shift hold -8.1 ps at FF
+                       (11); as r32
+electrical     OPEN    197 slew pins at SS, 84 at TT, 73 at FF, 1
+                       capacitance pin; as r32
+routing        n/r     stopped while the technology-rule tiles were split
+lvs            PASS    7 of 7, run on its own after the stop (3.5 min, 9.6
+                       GB): 0 shorts, 0 of 188,906 nets open
+=============  ======  ========================================================
+
+The routing check had written 17 rule reports for its seven x strips and
+their splits when it was stopped. Together they hold 320 distinct
+markers that the router's own final count (0) does not: end-of-line
+keep-out (74 on M3, 43 on M2, 22 on M4), corner spacing (30 on M3), metal
+spacing (24 on M3, 19 on M2), end-of-line spacing, minimum width on M3,
+and Rect Only at the ilkn_clk port pin's M6 wire end (the route stage's
+shape, which the restore copied back). Most lie at x 40 to 60 um, the
+feedthrough's column, and along the west edge. They are not a check
+result; the pending routing row carries them, and the gap between the
+router's count and the check's is not traced.
+
 Repair rounds, probed before their route
 ========================================
 

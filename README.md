@@ -32,17 +32,17 @@ The targets are the specification's. Figures come from the runs recorded in
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
 | Setup and hold after global route | no violation in any mode or corner | -12.45 ps setup at SS (11 endpoints, ft_in into u_feedthrough.stage1), +7.27 ps hold at FF, after repair with full reroutes (r29, r30); -276.6 and -200.0 ps with incremental reroutes (r27) | r30, 1e5ca43; r27, 4f9f658 |
-| Setup and hold after routing | no violation in any mode or corner | sign-off, no post-route repair: func setup -160.1 ps at SS (24 endpoints, u_ingress.rx_data into align_data), func hold -2.0 ps at FF (1 endpoint, a prefetch RAM address), shift hold -8.1 ps at FF (11 endpoints, ilkn_rx_data into u_ingress.rx_data), output setup and the rest met (r32); r21 func setup -80.6 ps; r18 func setup -26.9 ps, output setup -89.1 ps, shift hold -69.7 ps | r32, 07072a8; r21, 69f05a7; r18, 29ab320 |
+| Setup and hold after routing | no violation in any mode or corner | sign-off, no post-route repair, equal on r34 and r32: func setup -160.1 ps at SS (24 endpoints, u_ingress.rx_data into align_data), func hold -2.0 ps at FF (1 endpoint, a prefetch RAM address), shift hold -8.1 ps at FF (11 endpoints, ilkn_rx_data into u_ingress.rx_data), output setup and the rest met (r32); r21 func setup -80.6 ps; r18 func setup -26.9 ps, output setup -89.1 ps, shift hold -69.7 ps | r34, 20fe9f8; r32, 07072a8; r21, 69f05a7; r18, 29ab320 |
 | Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench runs workload, workload_small, unaligned) at tracker depth 16, 128 ns of write-response latency | sign-off bench, r11, 6bf59f2 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
-| Skew, insertion delay | 80 ps, 350 ps | routed, extracted, SS: func core 77.2 and 397.3 ps, ilkn 32.7 and 385.8, apb 65.6 and 380.9; shift core 78.0 and 430.6, ilkn 30.5 and 432.2, apb 69.2 and 434.4 (r32): skew met everywhere, insertion over in every domain and mode; r21 func core 93.7 and 414.4, apb 147.4 and 463.4 | own check, r32, 07072a8; r21, 69f05a7 |
-| core and ilkn mean insertion | within 50 ps (15 planned) | -11.2 ps func and -26.0 ps shift routed at SS, core_clk port registers within 35.5 ps of the mean (limit 50), clock-pin slew at TT 58.0 ps worst (limit 60) in r32; -13.7 ps and 42.2 ps in r21 | own check, r32, 07072a8; r21, 69f05a7 |
-| Hold buffers | under 10% of standard-cell area, by class | 8.25% routed in r32 (scan 6.62%, other 1.20%, port 0.22%, crossing 0.20%, macro 0.00%); worst hold slack by class in build/views/hold_buffers.rpt, other class -10.1 ps in shift mode at FF; 8.36% in r21, 4.40% in r18 | own check and `make views`, r32, 07072a8; r21, 69f05a7 |
-| SLVT cells | at most 32% | 10.11% routed (r32), 10.09% (r21) | own check, r32, 07072a8; r21, 69f05a7 |
-| Starting utilization | 52% | 52% at floorplan, 58.29% routed in r32 (58.43% in r21; limit 70%) | own check, r32, 07072a8 |
-| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,273 or 1,274 flops (30,561 scan flops), 11 lockup latches; shift simulation of the final netlist passes with 0 mismatches on every chain | own checks, r32, 07072a8 |
-| Static IR drop | 2% per rail | sign-off 1.42% on VDD and 1.23% on VSS at the workload's power; 6.13% and 6.11% on r09's old grid | sign-off ir, r18, 29ab320; r09, a148211 |
+| Skew, insertion delay | 80 ps, 350 ps | routed, extracted, SS: func core 77.2 and 397.3 ps, ilkn 32.7 and 385.8, apb 65.6 and 380.9; shift core 78.0 and 430.6, ilkn 30.5 and 432.2, apb 69.2 and 434.4 (r32; equal on r34): skew met everywhere, insertion over in every domain and mode; r21 func core 93.7 and 414.4, apb 147.4 and 463.4 | own check, r32, 07072a8, and r34, 20fe9f8; r21, 69f05a7 |
+| core and ilkn mean insertion | within 50 ps (15 planned) | -11.2 ps func and -26.0 ps shift routed at SS, core_clk port registers within 35.5 ps of the mean (limit 50), clock-pin slew at TT 58.0 ps worst (limit 60) in r32; -13.7 ps and 42.2 ps in r21 | own check, r32, 07072a8, and r34, 20fe9f8; r21, 69f05a7 |
+| Hold buffers | under 10% of standard-cell area, by class | 8.25% routed in r32 (scan 6.62%, other 1.20%, port 0.22%, crossing 0.20%, macro 0.00%); worst hold slack by class in build/views/hold_buffers.rpt, other class -10.1 ps in shift mode at FF; 8.36% in r21, 4.40% in r18 | own check and `make views`, r32, 07072a8; own check, r34, 20fe9f8; r21, 69f05a7 |
+| SLVT cells | at most 32% | 10.11% routed (r32; equal on r34), 10.09% (r21) | own check, r32, 07072a8, and r34, 20fe9f8; r21, 69f05a7 |
+| Starting utilization | 52% | 52% at floorplan, 58.29% routed in r32 (58.43% in r21; limit 70%) | own check, r32, 07072a8, and r34, 20fe9f8 |
+| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,273 or 1,274 flops (30,561 scan flops), 11 lockup latches; shift simulation of the final netlist passes with 0 mismatches on every chain | own checks, r32, 07072a8, and r34, 20fe9f8 |
+| Static IR drop | 2% per rail | sign-off 1.21% on VDD and 1.27% on VSS at the workload's power (117.0 mW at TT), on r34 and on r32's database (run r33); 1.42% and 1.23% in r18; 6.13% and 6.11% on r09's old grid | sign-off ir, r34, 20fe9f8; r33 on r32; r18, 29ab320; r09, a148211 |
 | Standard cells | about 49,000 (estimate) | 147,719 synthesized at depth 16, 185,058 placed and routed in r32 (180,586 in r18); the specification's section 9.8 gives the count by unit and kind | synthesis, 30fec7b; r32, 07072a8 |
 | Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
 
@@ -63,7 +63,25 @@ from an empty build folder (run r30, identical in the flow of commit
 route-fix stage, which cleared the route's last two violations (run r33),
 the restore of the ilkn_clk port wire that the route-fix router had cut
 short, the finish stage, GDS, pictures, the own checks and the full
-sign-off run (run r34). SIGNOFF_RESULTS_PLACEHOLDER
+sign-off run (run r34). On r34 sign-off passes lock, size, structure,
+design, crossings, placement, equiv, coverage, bench, rtl, gatesim,
+parasitics, drc, corners, mutants, power (117.0 mW at TT), exceptions,
+constrained, sdc, grid, ir (1.21% on VDD, 1.27% on VSS) and macros, and
+clocks passes every item (its pending row, with nothing under it, is
+removed). Open: slack (func setup -160.1 ps at SS on 24 endpoints, the
+u_ingress.rx_data to align_data path; func hold -2.0 ps and shift hold
+-8.1 ps at FF) and electrical (197 pins over the slew limit at SS, one
+over capacitance), as on r32, and the project's own clock check on
+insertion over 350 ps in every domain (skew within 80 ps everywhere).
+The routing check had not reported when the run was stopped, 2 h 55 min
+in, so that CI could run alone before the session's end: its technology
+rule reports, written for its seven x strips, already held 320 distinct
+markers that the router's own count (0) does not (end-of-line keep-out,
+corner and metal spacing on M2 to M4 above all, most at x 40 to 60 um),
+so routing is open too. lvs, run on its own after the stop, passes 7 of
+7 (0 shorts, 0 of 188,906 nets open, the ilkn_clk port wire restored).
+Every miss stands in `signoff/pending` and under Open items below, and
+each run is in `runs/`.
 
 ## Release 1.0
 
@@ -85,7 +103,9 @@ shift-mode repair 5.6 min / 3.1 GB, global route 38.9 min / 6.1 GB,
 detailed route 83.4 min / 29.9 GB, route fix 14.0 min / 32.5 GB (first
 attempt, stopped on DRT-1231) and 26.9 min / 32.0 GB, wire restore 39 s /
 1.0 GB, finish 28 s / 1.3 GB: about 3 h 16 min to the final database.
-SIGNOFF_TIME_PLACEHOLDER `make signoff` has still not been measured in
+The own checks took 53 min at 3.5 GB beside the sign-off run, which ran
+2 h 55 min at 6 cores without finishing its routing check, with 43.5 GB
+used on the machine at its peak (run r34). `make signoff` has still not been measured in
 one piece from an empty build folder to its end, so its 7-hour target is
 open; on these figures it would take about 3 h 16 min of flow, the own
 checks and the sign-off run, about 6 h in all with nothing else on the
@@ -100,6 +120,9 @@ context RAM at the north edge, and the M8 and M9 mesh over the whole core.
 
 ## Open items
 
+- Routing rules: sign-off's routing check on r34, stopped before its end,
+  reported 320 rule markers in its strips where the router counts 0; the
+  gap is not traced (pending routing row).
 - Route: the route stage leaves two M3 spacing violations at grid via
   stacks beside about a hundred inverters next to the feedthrough's
   output registers in the north-west (r32), which the route-fix stage
