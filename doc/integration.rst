@@ -10,12 +10,16 @@ about 196,000 placed cells, and it is signed off at 1.0 GHz on core_clk (SS,
 specification (cited as the specification) and the port rules in the
 Mainsheet-IDB interface specification.
 
-The figures below come from run r32's final database (release candidate,
-commit 07072a8), which is not signed off and whose route left two
-violations. The clock arrivals, the acceptance at the top and the
-hold-buffer table are run r32's own `make views` and `make accept` on that
-database; figures still taken from run r18's or run r09's older layouts
-say so.
+The figures below come from run r32's final database (commit 07072a8),
+whose route left two violations. The release candidate is now run r34's
+database (commit 20fe9f8), which the route-fix stage made from r32's by
+moving one hold cell 0.43 um and routing 43 nets again in the north-west;
+it is not signed off either. The clock arrivals, the acceptance at the
+top and the hold-buffer table are run r32's own `make views` and `make
+accept`, not built again on r34; r34's own checks give the same clock
+and hold-buffer figures, and its sign-off the same power and static
+drop (section 9). Figures still taken from run r18's or run r09's older
+layouts say so.
 
 ==========
 1 Pins
