@@ -104,3 +104,12 @@ ps, ilkn_clk 32.7 and 385.8, apb_clk 65.6 and 380.9; shift SS 78.0 and
 ps of the mean; clock-pin slew at TT 58.0 ps at most (limit 60). The
 hand-off views and their acceptance were not built again on r34: r32's (integration notes) differ from r34's database by
 one hold cell moved 0.43 um and 43 nets rerouted in the north-west.
+
+CI
+==
+
+Run alone after the sign-off run was stopped, from a clean clone of
+commit d9f569e (`.ci/run`, empty HOME, nice 10), CI passed 5 of 5 steps
+in 717 s at an 8.8 GB peak, the route-fix reader cases and the mutant
+check (2 of 2) among them. The commits after d9f569e change only records,
+the README, the integration notes and signoff/pending.

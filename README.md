@@ -224,9 +224,10 @@ the scan chain check and the floorplan check on that database, the
 early sign-off run on the stitched database, and the cases of the
 route-fix and repair stages' readers of the router's report and log
 (tests/cases/route_fix_report.sh). `.ci/run` installs what it
-needs and calls it. A CI run from a clean clone at nice 10 took 14.2
-minutes on commit 788fdc3 (beside run r30's route, which it pushed out of
-memory).
+needs and calls it. A CI run alone from a clean clone at nice 10 passed
+5 of 5 steps in 12.0 minutes at an 8.8 GB peak on commit d9f569e (run
+r34's record); beside a route or a sign-off run the kernel stops its
+mutant proofs for memory.
 
 | Command           | Does                                                            |
 |-------------------|-----------------------------------------------------------------|
