@@ -102,8 +102,9 @@ ps, ilkn_clk 32.7 and 385.8, apb_clk 65.6 and 380.9; shift SS 78.0 and
 430.6, 30.5 and 432.2, 69.2 and 434.4; core and ilkn means -11.1 ps
 (func) and -26.0 ps (shift) apart; core_clk port registers within 35.5
 ps of the mean; clock-pin slew at TT 58.0 ps at most (limit 60). The
-hand-off views and their acceptance were not built again on r34: r32's (integration notes) differ from r34's database by
-one hold cell moved 0.43 um and 43 nets rerouted in the north-west.
+hand-off views and their acceptance were not built again on r34: r32's
+(integration notes) differ from r34's database by one hold cell moved
+0.43 um and 43 nets rerouted in the north-west.
 
 CI
 ==
