@@ -123,7 +123,7 @@ $(HASHES)/route_fix.sha: $(HASHES)/route.sha FORCE
 
 $(HASHES)/eco_shift.sha: $(HASHES)/route_fix.sha FORCE
 	@mkdir -p $(HASHES)
-	@{ sha256sum $< flow/eco_extract.tcl flow/eco_shift.tcl flow/eco_lib.tcl flow/route_attempts.sh flow/route_unreached.sh constraints/shift.sdc; \
+	@{ sha256sum $< flow/eco_extract.tcl flow/eco_shift.tcl flow/eco_lib.tcl flow/route_attempts.sh flow/route_unreached.sh flow/restore_wires.py constraints/shift.sdc; \
 	   echo "iterations $(ECO_ITERATIONS) attempts $(ECO_ATTEMPTS)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
@@ -217,20 +217,24 @@ eco_extract = ECO_DB=$(1) $(call timed,$(1)_extract) openroad -no_init -exit -th
 	  > $(FLOW_BUILD)/logs/$(1)_extract.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$(1)_extract.log; false; }
 
 # A repair round routes its edits as the route-fix stage does, in attempts
-# (route_attempts.sh).
+# (route_attempts.sh), and gives back the wires that its router only cut
+# short on nets whose pins it did not change (restore_wires.py; $(3) is the
+# round's input database).
 define eco_stage
 	flow/route_attempts.sh $(ECO_ATTEMPTS) $(ROUTE_THREADS) $(FLOW_BUILD) $(2) $(1)
+	$(call timed,$(2)_restore) openroad -python -exit flow/restore_wires.py $(FLOW_BUILD)/$(3).odb $(FLOW_BUILD)/$(2).odb \
+	  > $(FLOW_BUILD)/logs/$(2)_restore.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$(2)_restore.log; false; }
 	@! grep -v "STA-1111" $(FLOW_BUILD)/logs/$(2).log | \
 	  grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)|unconstrained endpoint|no clock|combinational loop"
 endef
 
 $(FLOW_BUILD)/5_3_eco_shift.odb: $(HASHES)/eco_shift.sha | $(FLOW_BUILD)/5_2_route_fix.odb
 	$(call eco_extract,5_2_route_fix)
-	$(call eco_stage,flow/eco_shift.tcl,5_3_eco_shift)
+	$(call eco_stage,flow/eco_shift.tcl,5_3_eco_shift,5_2_route_fix)
 
 $(FLOW_BUILD)/5_4_eco.odb: $(HASHES)/eco.sha | $(FLOW_BUILD)/5_3_eco_shift.odb
 	$(call eco_extract,5_3_eco_shift)
-	$(call eco_stage,flow/eco.tcl,5_4_eco)
+	$(call eco_stage,flow/eco.tcl,5_4_eco,5_3_eco_shift)
 
 $(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/$(FINISH_FROM).odb
 	$(call stage,flow/finish.tcl,6_finish)

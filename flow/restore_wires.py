@@ -14,10 +14,12 @@
 # gained shapes near the edits.
 #
 # This script compares each signal net's wire in AFTER with its wire in
-# BEFORE. A net whose wire in AFTER only lost shapes (segments or vias) and
-# gained none was cut short, not routed again, and gets BEFORE's wire back,
-# copied path by path. Nets whose wires gained shapes, lost their wire or
-# have none in BEFORE are left as the router wrote them. AFTER is written
+# BEFORE. A net with the same pins in both whose wire in AFTER only lost
+# shapes (segments or vias) and gained none was cut short, not routed
+# again, and gets BEFORE's wire back, copied path by path. Nets whose wires
+# gained shapes, lost their wire or have none in BEFORE are left as the
+# router wrote them, and so are nets whose pins changed: a repair round
+# that splits a net with a buffer leaves it a shorter wire on purpose. AFTER is written
 # back in place when a wire was restored. The script prints one line a
 # restored net and a count, and stops on any opcode or object that it
 # cannot copy.
@@ -41,9 +43,31 @@ POINTS = (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT)
 VIAS = (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA)
 
 
+# The wire's stored opcodes: a patch rectangle (opcode 14) keeps its four
+# offsets in its own data word and the three operand words after it. The
+# Python binding cannot return them from the decoder, so they are read from
+# the stored words, in the order in which the decoder meets them.
+RAW_MASK = 0x1F
+RAW_RECT = 14
+RAW_OPERAND = 11
+
+
+def rects(wire):
+    """The wire's patch rectangles' offsets, in the decoder's order."""
+    found = []
+    for i in range(wire.length()):
+        if wire.getOpcode(i) & RAW_MASK != RAW_RECT:
+            continue
+        if i + 3 >= wire.length() or any(wire.getOpcode(i + k) & RAW_MASK != RAW_OPERAND for k in (1, 2, 3)):
+            raise SystemExit(f"restore_wires: patch rectangle of {wire.getNet().getName()} not followed by its offsets")
+        found.append(tuple(wire.getData(i + k) for k in range(4)))
+    return found
+
+
 def shapes(wire):
-    """The wire's segments and vias as a set, independent of path order."""
+    """The wire's segments, vias and patches as a set, independent of path order."""
     found = set()
+    patches = iter(rects(wire))
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     layer = None
@@ -63,6 +87,14 @@ def shapes(wire):
         elif op in VIAS:
             via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
             found.add(("via", via.getName(), last))
+        elif op == odb.dbWireDecoder.RECT:
+            found.add(("rect", layer, last, next(patches)))
+
+
+def terminals(net):
+    """The net's pins, by instance and pin name or port name."""
+    pins = {(i.getInst().getName(), i.getMTerm().getName()) for i in net.getITerms()}
+    return pins | {("port", b.getName()) for b in net.getBTerms()}
 
 
 def copy_wire(source, net, block, tech):
@@ -73,6 +105,7 @@ def copy_wire(source, net, block, tech):
     wire = odb.dbWire.create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
+    patches = iter(rects(source))
     decoder = odb.dbWireDecoder()
     decoder.begin(source)
     pending = None  # a path waits for its RULE opcode, if any
@@ -124,7 +157,7 @@ def copy_wire(source, net, block, tech):
                 raise SystemExit(f"restore_wires: via {decoder.getVia().getName()} missing")
             encoder.addVia(via)
         elif op == odb.dbWireDecoder.RECT:
-            encoder.addRect(*decoder.getRect())
+            encoder.addRect(*next(patches))
         elif op == odb.dbWireDecoder.ITERM:
             iterm = decoder.getITerm()
             inst = block.findInst(iterm.getInst().getName())
@@ -153,7 +186,7 @@ def main():
         compared += 1
         was = shapes(old.getWire())
         now = shapes(net.getWire())
-        if now == was or not now < was:
+        if now == was or not now < was or terminals(net) != terminals(old):
             continue
         lost = sorted(was - now, key=str)
         copy_wire(old.getWire(), net, after, tech)

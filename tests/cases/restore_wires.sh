@@ -6,9 +6,10 @@
 # Usage, from the project's root: tests/cases/restore_wires.sh FOLDER
 # Takes the gcd example's routed database (routed by
 # tests/cases/route_fix_gcd.sh into FOLDER, or routed here the same way),
-# cuts the last path off one net's wire and adds a segment to another's
-# (restore_wires_edit.py), and runs flow/restore_wires.py. Passes when the
-# cut net, and only it, gets its wire back; a missing database must stop
+# cuts the last path off one net's wire, adds a segment to another's, and
+# cuts a third net's wire and takes one pin off it (restore_wires_edit.py),
+# and runs flow/restore_wires.py. Passes when the cut net, and only it, gets
+# its wire back; a missing database must stop
 # the script. Prints one line a case and exits non-zero if any case comes
 # out otherwise.
 set -uo pipefail
@@ -29,7 +30,8 @@ failed=0
 edits=$(openroad -python -exit tests/cases/restore_wires_edit.py "$base/5_2_route.odb" "$dir/restore/after.odb" 2>&1)
 cut=$(sed -n 's/^CUT //p' <<< "$edits")
 grown=$(sed -n 's/^GROWN //p' <<< "$edits")
-if [ -z "$cut" ] || [ -z "$grown" ]; then
+split=$(sed -n 's/^SPLIT //p' <<< "$edits")
+if [ -z "$cut" ] || [ -z "$grown" ] || [ -z "$split" ]; then
   echo "FAIL: edits not made: $edits"
   exit 1
 fi
@@ -38,10 +40,11 @@ out=$(openroad -python -exit flow/restore_wires.py "$base/5_2_route.odb" "$dir/r
 rc=$?
 if [ $rc -eq 0 ] && grep -q "^restore_wires: $cut had lost" <<< "$out" \
    && ! grep -q "^restore_wires: $grown had lost" <<< "$out" \
+   && ! grep -q "^restore_wires: $split had lost" <<< "$out" \
    && grep -q "nets compared, 1 wires restored" <<< "$out"; then
-  echo "pass: $cut cut short and restored, $grown grown and left"
+  echo "pass: $cut cut short and restored, $grown grown and $split split and left"
 else
-  echo "FAIL: restore of $cut ($grown left), exit $rc: $(grep '^restore_wires' <<< "$out")"
+  echo "FAIL: restore of $cut ($grown and $split left), exit $rc: $(grep '^restore_wires' <<< "$out")"
   failed=1
 fi
 

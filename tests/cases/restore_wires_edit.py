@@ -3,10 +3,12 @@
 # ============================================================================
 
 # Usage: openroad -python -exit tests/cases/restore_wires_edit.py IN.odb OUT.odb
-# Writes OUT with two edits of IN's wires: the first net with three paths
+# Writes OUT with three edits of IN's wires: the first net with three paths
 # or more loses its last path (a wire cut short, as the route-fix router
-# left ilkn_clk in run r33), and the next such net gets one segment more
-# (a wire routed again). Prints the two nets' names.
+# left ilkn_clk in run r33), the next such net gets one segment more (a
+# wire routed again), and the third loses its last path and one of its
+# pins (a net that a repair round split with a buffer, whose far part is
+# now another net's). Prints the three nets' names.
 
 import sys
 
@@ -28,29 +30,13 @@ def paths(wire):
             count += 1
 
 
-def main():
-    db, block = restore_wires.read_block(sys.argv[1])
-    tech = db.getTech()
-    cut = grown = None
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None or net.getNonDefaultRule() is not None:
-            continue
-        if paths(net.getWire()) < 3:
-            continue
-        if cut is None:
-            cut = net
-        elif grown is None:
-            grown = net
-            break
-    if grown is None:
-        raise SystemExit("restore_wires_edit: no two nets with three paths")
-
-    # The cut net: its wire again without the last path.
-    keep = paths(cut.getWire()) - 1
+def cut_last_path(net, block, tech):
+    """Writes net's wire again without its last path."""
+    keep = paths(net.getWire()) - 1
     scratch = odb.dbNet.create(block, "restore_wires_scratch")
-    restore_wires.copy_wire(cut.getWire(), scratch, block, tech)
-    odb.dbWire.destroy(cut.getWire())
-    wire = odb.dbWire.create(cut)
+    restore_wires.copy_wire(net.getWire(), scratch, block, tech)
+    odb.dbWire.destroy(net.getWire())
+    wire = odb.dbWire.create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
     decoder = odb.dbWireDecoder()
@@ -78,6 +64,30 @@ def main():
     encoder.end()
     odb.dbNet.destroy(scratch)
 
+
+def main():
+    db, block = restore_wires.read_block(sys.argv[1])
+    tech = db.getTech()
+    cut = grown = split = None
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None or net.getNonDefaultRule() is not None:
+            continue
+        if paths(net.getWire()) < 3:
+            continue
+        if cut is None:
+            cut = net
+        elif grown is None:
+            grown = net
+        elif len(net.getITerms()) >= 2:
+            split = net
+            break
+    if split is None:
+        raise SystemExit("restore_wires_edit: no three nets with three paths")
+
+    cut_last_path(cut, block, tech)
+    cut_last_path(split, block, tech)
+    split.getITerms()[-1].disconnect()
+
     # The grown net: one more M2 segment beside its first point.
     decoder = odb.dbWireDecoder()
     decoder.begin(grown.getWire())
@@ -99,6 +109,7 @@ def main():
     odb.write_db(db, sys.argv[2])
     print(f"CUT {cut.getName()}")
     print(f"GROWN {grown.getName()}")
+    print(f"SPLIT {split.getName()}")
 
 
 if __name__ == "__main__":
