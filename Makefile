@@ -128,7 +128,7 @@ $(HASHES)/eco_shift.sha: $(HASHES)/route_fix.sha FORCE
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(HASHES)/eco.sha: $(HASHES)/eco_shift.sha FORCE
-	$(call hash,$< flow/eco.tcl)
+	$(call hash,$< flow/eco.tcl flow/eco_clearance.tcl flow/rule_clearance.py)
 
 # The finish stage takes the post-route repair's database, or with
 # POST_ROUTE_REPAIR=0 the route-fix stage's. The choice is part of the
@@ -232,8 +232,15 @@ $(FLOW_BUILD)/5_3_eco_shift.odb: $(HASHES)/eco_shift.sha | $(FLOW_BUILD)/5_2_rou
 	$(call eco_extract,5_2_route_fix)
 	$(call eco_stage,flow/eco_shift.tcl,5_3_eco_shift,5_2_route_fix)
 
+# The functional round also routes again the nets that the clock trunk
+# rule leaves closer to its wires than the LEF allows, and the port stubs
+# under it (flow/rule_clearance.py).
 $(FLOW_BUILD)/5_4_eco.odb: $(HASHES)/eco.sha | $(FLOW_BUILD)/5_3_eco_shift.odb
 	$(call eco_extract,5_3_eco_shift)
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(call timed,5_4_eco_clearance) openroad -python -exit flow/rule_clearance.py $(FLOW_BUILD)/5_3_eco_shift.odb \
+	  $(FLOW_BUILD)/reports/5_4_eco_clearance.txt > $(FLOW_BUILD)/logs/5_4_eco_clearance.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/5_4_eco_clearance.log; false; }
 	$(call eco_stage,flow/eco.tcl,5_4_eco,5_3_eco_shift)
 
 $(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/$(FINISH_FROM).odb

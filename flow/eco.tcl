@@ -4,11 +4,13 @@
 
 # Reads the routed database of the shift-mode hold round and repairs slew,
 # capacitance, setup and hold at both flow corners on its extracted
-# parasitics, then routes the nets that the edits touched.
+# parasitics, then routes the nets that the edits touched and those that
+# the clock trunk rule left too close to its wires.
 
 set flow_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] eco_clearance.tcl]
 
 # scan_en stays free, as in every stage from the clock tree on (see
 # func.sdc).
@@ -40,5 +42,9 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 75 \
 eco_mend_hold HB4xp67_ASAP7_75t_R
 eco_legalise_and_release $snapshot
 eco_report "functional mode, after repair (edited nets unrouted)"
+# The wide-wire rule's clearance (flow/rule_clearance.py, run by make on
+# the round's input database before the round): the released nets keep
+# their guides, and the detailed router routes them with the edits.
+eco_apply_clearance $build/reports/5_4_eco_clearance.txt
 eco_route 5_4_eco
 write_db $build/5_4_eco.odb

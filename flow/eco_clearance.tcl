@@ -1,0 +1,56 @@
+# ============================================================================
+# eco_clearance.tcl: applies the wide-wire rule's clearance list
+# ============================================================================
+
+# Sourced by the functional repair round (flow/eco.tcl); the list comes
+# from flow/rule_clearance.py, which make runs on the round's input
+# database.
+
+# Applies the list of flow/rule_clearance.py: raises a rule's spacing on a
+# layer to the table's, puts a port's net on the default rule, and takes
+# the wires off each listed net, so that the router routes those nets
+# again under the raised spacing. Any other line, or a name that is not in
+# the design, stops the stage. Returns the count of nets released.
+proc eco_apply_clearance {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set f [open $path]
+  set lines [split [string trim [read $f]] \n]
+  close $f
+  set released 0
+  foreach line $lines {
+    set kind [lindex $line 0]
+    if {$kind eq ""} {
+      continue
+    }
+    if {$kind eq "spacing" && [llength $line] == 4} {
+      lassign $line - name layer_name value
+      set rule [$block findNonDefaultRule $name]
+      set layer [$tech findLayer $layer_name]
+      if {$rule eq "NULL" || $layer eq "NULL" || [$rule getLayerRule $layer] eq "NULL"} {
+        error "eco_apply_clearance: no rule $name on $layer_name ($path)"
+      }
+      set layer_rule [$rule getLayerRule $layer]
+      puts "ECO: rule $name on $layer_name spaced [$layer_rule getSpacing] -> $value"
+      $layer_rule setSpacing $value
+      continue
+    }
+    if {$kind ni {port net} || [llength $line] != 2} {
+      error "eco_apply_clearance: line '$line' of $path not read"
+    }
+    set net [$block findNet [lindex $line 1]]
+    if {$net eq "NULL"} {
+      error "eco_apply_clearance: net [lindex $line 1] of $path not in the design"
+    }
+    if {$kind eq "port"} {
+      $net setNonDefaultRule NULL
+      puts "ECO: port net [$net getName] on the default rule"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+    puts "ECO: [$net getName] loses its wires ($kind clearance)"
+  }
+  return $released
+}
