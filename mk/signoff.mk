@@ -6,8 +6,10 @@ SIGNOFF_OUT := build/signoff/mainsheet_idb
 
 # Cores for the sign-off command. At full width its checks ran side by
 # side past the machine's 48 GB (run r18: the routing check alone held
-# 24.7 GB), so it takes eight.
-SIGNOFF_JOBS ?= 8
+# 24.7 GB). At eight the kernel stopped it beside a 2 GB probe, its own
+# process at 14.3 GB and three Yosys proofs at 28 GB; at six the machine's
+# use peaked at 43.5 GB (run r34), so it takes six.
+SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff
 
