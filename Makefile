@@ -40,14 +40,15 @@ ECO_ITERATIONS ?= 20
 ECO_ATTEMPTS ?= 4
 export ECO_ITERATIONS
 
-# POST_ROUTE_REPAIR=1 runs the repair rounds and finishes from their
-# database; with 0 the flow finishes from the route-fix stage's, which
-# clears what the route left (run r33: the route's 2 violations to 0 in 8
-# iterations, 26.9 min, 32.0 GB, in its third attempt).
-POST_ROUTE_REPAIR ?= 0
+# POST_ROUTE_REPAIR=1 runs the repair rounds (one in shift mode, two in
+# functional mode) and finishes from their database; with 0 the flow
+# finishes from the route-fix stage's, which clears what the route left
+# (run r33: the route's 2 violations to 0 in 8 iterations, 26.9 min, 32.0
+# GB, in its third attempt) but leaves its slack and slew misses (run r34).
+POST_ROUTE_REPAIR ?= 1
 ifeq ($(POST_ROUTE_REPAIR),1)
-FINISH_FROM := 5_4_eco
-FINISH_HASH := eco.sha
+FINISH_FROM := 5_5_eco
+FINISH_HASH := eco2.sha
 else
 FINISH_FROM := 5_2_route_fix
 FINISH_HASH := route_fix.sha
@@ -129,6 +130,9 @@ $(HASHES)/eco_shift.sha: $(HASHES)/route_fix.sha FORCE
 
 $(HASHES)/eco.sha: $(HASHES)/eco_shift.sha FORCE
 	$(call hash,$< flow/eco.tcl flow/eco_clearance.tcl flow/rule_clearance.py)
+
+$(HASHES)/eco2.sha: $(HASHES)/eco.sha FORCE
+	$(call hash,$<)
 
 # The finish stage takes the post-route repair's database, or with
 # POST_ROUTE_REPAIR=0 the route-fix stage's. The choice is part of the
@@ -232,16 +236,26 @@ $(FLOW_BUILD)/5_3_eco_shift.odb: $(HASHES)/eco_shift.sha | $(FLOW_BUILD)/5_2_rou
 	$(call eco_extract,5_2_route_fix)
 	$(call eco_stage,flow/eco_shift.tcl,5_3_eco_shift,5_2_route_fix)
 
-# The functional round also routes again the nets that the clock trunk
-# rule leaves closer to its wires than the LEF allows, and the port stubs
-# under it (flow/rule_clearance.py).
-$(FLOW_BUILD)/5_4_eco.odb: $(HASHES)/eco.sha | $(FLOW_BUILD)/5_3_eco_shift.odb
-	$(call eco_extract,5_3_eco_shift)
+# A functional round (flow/eco.tcl) reads the database $(1) and writes
+# $(2). It also routes again the nets that the clock trunk rule leaves
+# closer to its wires than the LEF allows, and the port stubs under it
+# (flow/rule_clearance.py).
+define eco_round
+	$(call eco_extract,$(1))
 	@mkdir -p $(FLOW_BUILD)/reports
-	$(call timed,5_4_eco_clearance) openroad -python -exit flow/rule_clearance.py $(FLOW_BUILD)/5_3_eco_shift.odb \
-	  $(FLOW_BUILD)/reports/5_4_eco_clearance.txt > $(FLOW_BUILD)/logs/5_4_eco_clearance.log 2>&1 \
-	  || { tail -n 30 $(FLOW_BUILD)/logs/5_4_eco_clearance.log; false; }
-	$(call eco_stage,flow/eco.tcl,5_4_eco,5_3_eco_shift)
+	$(call timed,$(2)_clearance) openroad -python -exit flow/rule_clearance.py $(FLOW_BUILD)/$(1).odb \
+	  $(FLOW_BUILD)/reports/$(2)_clearance.txt > $(FLOW_BUILD)/logs/$(2)_clearance.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/$(2)_clearance.log; false; }
+	ECO_IN=$(1) ECO_OUT=$(2) $(call eco_stage,flow/eco.tcl,$(2),$(1))
+endef
+
+# Two functional rounds: the second repairs, on extracted parasitics, what
+# the first one's routes left (run r35).
+$(FLOW_BUILD)/5_4_eco.odb: $(HASHES)/eco.sha | $(FLOW_BUILD)/5_3_eco_shift.odb
+	$(call eco_round,5_3_eco_shift,5_4_eco)
+
+$(FLOW_BUILD)/5_5_eco.odb: $(HASHES)/eco2.sha | $(FLOW_BUILD)/5_4_eco.odb
+	$(call eco_round,5_4_eco,5_5_eco)
 
 $(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/$(FINISH_FROM).odb
 	$(call stage,flow/finish.tcl,6_finish)
@@ -294,7 +308,7 @@ global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 route-fix: $(FLOW_BUILD)/5_2_route_fix.odb
 eco-shift: $(FLOW_BUILD)/5_3_eco_shift.odb
-eco: $(FLOW_BUILD)/5_4_eco.odb
+eco: $(FLOW_BUILD)/5_5_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 picture: $(FLOW_BUILD)/6_final.png

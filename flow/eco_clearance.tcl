@@ -1,10 +1,49 @@
 # ============================================================================
-# eco_clearance.tcl: applies the wide-wire rule's clearance list
+# eco_clearance.tcl: the functional repair rounds' clock nets and the
+# wide-wire rule's clearance list
 # ============================================================================
 
-# Sourced by the functional repair round (flow/eco.tcl); the list comes
+# Sourced by the functional repair rounds (flow/eco.tcl); the list comes
 # from flow/rule_clearance.py, which make runs on the round's input
 # database.
+
+# Marks every clock net and every cell with a pin on one as not to be
+# touched, so that the repair neither resizes nor buffers them and no
+# clock net loses its wires. Returns the nets and cells marked.
+proc eco_keep_clock_nets {} {
+  set nets {}
+  set insts [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      dict set insts [$iterm getInst] 1
+    }
+  }
+  set insts [dict keys $insts]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  foreach inst $insts {
+    $inst setDoNotTouch 1
+  }
+  puts "ECO: [llength $nets] clock nets and [llength $insts] cells on them kept as they are"
+  return [list $nets $insts]
+}
+
+# Clears the marks of eco_keep_clock_nets, so that the database is written
+# without them.
+proc eco_free_clock_nets {kept} {
+  lassign $kept nets insts
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst $insts {
+    $inst setDoNotTouch 0
+  }
+}
 
 # Applies the list of flow/rule_clearance.py: raises a rule's spacing on a
 # layer to the table's, puts a port's net on the default rule, and takes
