@@ -42,10 +42,10 @@ eco_report "functional mode, before repair"
 # Pin swaps and buffer removal would change a locked cell's connections
 # under its wires, so neither is used; gate cloning adds cells in crowded
 # places for little gain here.
-# The clock nets and every cell on them (tree buffers, clock gates,
-# registers, latches, RAMs) keep their masters and their wires. A register
-# that the first round of run r35 resized to another footprint released all
-# of its nets, and the router took clock_leaf_ilkn_12_net (24 registers of
+# The clock nets keep their wires, and every cell on them (tree buffers,
+# clock gates, registers, latches, RAMs) its footprint. A register that the
+# first round of run r35 resized to another footprint released all of its
+# nets, and the router took clock_leaf_ilkn_12_net (24 registers of
 # u_ingress.rx_data) from 33.1 um to 180.9 um: rx_data[85]'s clock came 95
 # ps late through the wire, and its hold slack fell to -73.6 ps (func) and
 # -129.5 ps (shift) at the slow corner.
@@ -59,8 +59,8 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 75 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 eco_mend_hold HB4xp67_ASAP7_75t_R
-eco_legalise_and_release $snapshot
 eco_free_clock_nets $kept_clock
+eco_legalise_and_release $snapshot
 eco_report "functional mode, after repair (edited nets unrouted)"
 # The wide-wire rule's clearance (flow/rule_clearance.py, run by make on
 # the round's input database before the round): the released nets keep

@@ -7,42 +7,67 @@
 # from flow/rule_clearance.py, which make runs on the round's input
 # database.
 
-# Marks every clock net and every cell with a pin on one as not to be
-# touched, so that the repair neither resizes nor buffers them and no
-# clock net loses its wires. Returns the nets and cells marked.
+# Marks every clock net as not to be touched, so that the repair neither
+# buffers nor rewires one, and records the master of every cell with a pin
+# on one (tree buffers, clock gates, registers, latches, RAMs). The cells
+# themselves stay free: a register marked so takes no hold buffer before
+# its data pin either (RSZ-3006). Returns the nets and the masters.
 proc eco_keep_clock_nets {} {
   set nets {}
-  set insts [dict create]
+  set masters [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
     lappend nets $net
+    $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
-      dict set insts [$iterm getInst] 1
+      set inst [$iterm getInst]
+      dict set masters [$inst getName] [[$inst getMaster] getName]
     }
   }
-  set insts [dict keys $insts]
-  foreach net $nets {
-    $net setDoNotTouch 1
+  # Sequential cells of another size are barred for the round, so that
+  # the repair does not count on resizing a register that would then be
+  # given its master back.
+  set families [dict create]
+  dict for {name master} $masters {
+    set lib_master [[ord::get_db] findMaster $master]
+    if {[$lib_master isSequential] && [regexp {^([A-Za-z0-9]+?)x[0-9p]+(f?)_ASAP7} $master - family]} {
+      dict set families $family 1
+    }
   }
-  foreach inst $insts {
-    $inst setDoNotTouch 1
+  foreach family [dict keys $families] {
+    set_dont_use [get_lib_cells */${family}x*]
   }
-  puts "ECO: [llength $nets] clock nets and [llength $insts] cells on them kept as they are"
-  return [list $nets $insts]
+  puts "ECO: [llength $nets] clock nets kept as they are, [dict size $masters] cells on them;\
+    other sizes of [lsort [dict keys $families]] barred"
+  return [list $nets $masters]
 }
 
-# Clears the marks of eco_keep_clock_nets, so that the database is written
-# without them.
+# Gives each cell on a clock net that the repair resized to another
+# footprint its master back (a swap between threshold flavours stays), so
+# that no clock net loses its wires, and clears the nets' marks, so that
+# the database is written without them. Returns the count of cells.
 proc eco_free_clock_nets {kept} {
-  lassign $kept nets insts
+  lassign $kept nets masters
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_free_clock_nets: $name is no longer in the design"
+    }
+    set now [[$inst getMaster] getName]
+    if {$now ne $master && ![eco_same_footprint $master $now]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
   foreach net $nets {
     $net setDoNotTouch 0
   }
-  foreach inst $insts {
-    $inst setDoNotTouch 0
-  }
+  puts "ECO: $restored cells on clock nets given their masters back"
+  return $restored
 }
 
 # Applies the list of flow/rule_clearance.py: raises a rule's spacing on a
