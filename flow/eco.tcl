@@ -9,12 +9,11 @@
 # those that the clock trunk rule left too close to its wires, and writes
 # ECO_OUT.
 #
-# The repair times the nets that it adds or splits without parasitics
-# until they are routed: in run r35 the first round saw +5.16 ps of setup
-# slack, and the routed result -93.7 ps at the slow corner, on a path
-# through a new long-wire buffer whose net the router took 236.7 um. The
-# second round repairs what the first round's routes left, on their
-# extracted parasitics.
+# The repair times the nets that it adds or splits on the placement
+# estimate until they are routed, and the router may take them longer (run
+# r35: a new long-wire buffer's net routed 236.7 um), so the second round
+# repairs what the first round's routes left, on their extracted
+# parasitics.
 
 set flow_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
@@ -32,6 +31,14 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_flow_rc
 set_flow_dont_use
+# The placement estimate first and the SPEF over it: every routed net then
+# keeps its extracted parasitics, and the repair's new and split nets get
+# the placement estimate instead of none. With the SPEF alone, the gcd
+# example's repair_design left 22 drivers unannotated and 6 partly so,
+# where this order left the 13 of its unrouted ports (tests/cases/
+# eco_estimate.sh); run r35's first round timed its new nets without
+# wires (EST-0027) and saw +5.16 ps where the routed result gave -93.7 ps.
+estimate_parasitics -placement
 eco_begin $build/$eco_in.spef
 eco_report "functional mode, before repair"
 
