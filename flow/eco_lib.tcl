@@ -385,10 +385,14 @@ proc eco_release_changed_nets {snapshot} {
 }
 
 # Legalises the new and reshaped cells, then releases the nets that they
-# touch.
+# touch. A slew buffer goes in at the middle of its net, which may lie
+# over a RAM: with the default reach (500 sites, 100 rows) the legaliser
+# found no site for eco_slew_3423352 in run r35 (DPL-0036), so it may go
+# up to 1,000 sites and 400 rows; it takes the nearest free site all the
+# same.
 proc eco_legalise_and_release {snapshot} {
   set locked [eco_lock_unchanged $snapshot]
-  detailed_placement
+  detailed_placement -max_displacement {1000 400}
   eco_unlock $locked
   check_placement
   eco_release_changed_nets $snapshot
