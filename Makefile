@@ -129,7 +129,7 @@ $(HASHES)/eco_shift.sha: $(HASHES)/route_fix.sha FORCE
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(HASHES)/eco.sha: $(HASHES)/eco_shift.sha FORCE
-	$(call hash,$< flow/eco.tcl flow/eco_clearance.tcl flow/rule_clearance.py)
+	$(call hash,$< flow/eco.tcl flow/eco_clearance.tcl flow/rule_clearance.py flow/rule_patches.py)
 
 $(HASHES)/eco2.sha: $(HASHES)/eco.sha FORCE
 	$(call hash,$<)
@@ -239,14 +239,23 @@ $(FLOW_BUILD)/5_3_eco_shift.odb: $(HASHES)/eco_shift.sha | $(FLOW_BUILD)/5_2_rou
 # A functional round (flow/eco.tcl) reads the database $(1) and writes
 # $(2). It also routes again the nets that the clock trunk rule leaves
 # closer to its wires than the LEF allows, and the port stubs under it
-# (flow/rule_clearance.py).
+# (flow/rule_clearance.py), with the rule's wide segments shown to the
+# router as patches during its route (flow/rule_patches.py, which gives
+# those nets their wires from $(1) back after it).
 define eco_round
 	$(call eco_extract,$(1))
 	@mkdir -p $(FLOW_BUILD)/reports
 	$(call timed,$(2)_clearance) openroad -python -exit flow/rule_clearance.py $(FLOW_BUILD)/$(1).odb \
 	  $(FLOW_BUILD)/reports/$(2)_clearance.txt > $(FLOW_BUILD)/logs/$(2)_clearance.log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/logs/$(2)_clearance.log; false; }
+	$(call timed,$(2)_patches) openroad -python -exit flow/rule_patches.py add $(FLOW_BUILD)/$(1).odb \
+	  $(FLOW_BUILD)/$(2)_in.odb > $(FLOW_BUILD)/logs/$(2)_patches.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/$(2)_patches.log; false; }
 	ECO_IN=$(1) ECO_OUT=$(2) $(call eco_stage,flow/eco.tcl,$(2),$(1))
+	$(call timed,$(2)_strip) openroad -python -exit flow/rule_patches.py strip $(FLOW_BUILD)/$(1).odb \
+	  $(FLOW_BUILD)/$(2).odb >> $(FLOW_BUILD)/logs/$(2)_patches.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/$(2)_patches.log; false; }
+	rm -f $(FLOW_BUILD)/$(2)_in.odb
 endef
 
 # Two functional rounds: the second repairs, on extracted parasitics, what

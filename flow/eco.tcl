@@ -23,9 +23,11 @@ source [file join [file dirname [info script]] eco_clearance.tcl]
 # scan_en stays free, as in every stage from the clock tree on (see
 # func.sdc).
 set flow_scan_free 1
+# The database read is ECO_IN's with the wide-wire rule's patches
+# (flow/rule_patches.py, run by make), and the parasitics are ECO_IN's.
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
-read_db $build/$eco_in.odb
+read_db $build/${eco_out}_in.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -19,8 +19,11 @@ proc eco_keep_clock_nets {} {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    lappend nets $net
-    $net setDoNotTouch 1
+    # A net that is marked already (flow/rule_patches.py) keeps its mark.
+    if {![$net isDoNotTouch]} {
+      lappend nets $net
+      $net setDoNotTouch 1
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       dict set masters [$inst getName] [[$inst getMaster] getName]
