@@ -40,15 +40,15 @@ ECO_ITERATIONS ?= 20
 ECO_ATTEMPTS ?= 4
 export ECO_ITERATIONS
 
-# POST_ROUTE_REPAIR=1 runs the repair rounds (one in shift mode, two in
-# functional mode) and finishes from their database; with 0 the flow
+# POST_ROUTE_REPAIR=1 runs the repair rounds (two in functional mode, then
+# one in shift mode) and finishes from their database; with 0 the flow
 # finishes from the route-fix stage's, which clears what the route left
 # (run r33: the route's 2 violations to 0 in 8 iterations, 26.9 min, 32.0
 # GB, in its third attempt) but leaves its slack and slew misses (run r34).
 POST_ROUTE_REPAIR ?= 1
 ifeq ($(POST_ROUTE_REPAIR),1)
-FINISH_FROM := 5_5_eco
-FINISH_HASH := eco2.sha
+FINISH_FROM := 5_5_eco_shift
+FINISH_HASH := eco_shift.sha
 else
 FINISH_FROM := 5_2_route_fix
 FINISH_HASH := route_fix.sha
@@ -122,17 +122,19 @@ $(HASHES)/route_fix.sha: $(HASHES)/route.sha FORCE
 	   echo "iterations $(ROUTE_FIX_ITERATIONS) attempts $(ROUTE_FIX_ATTEMPTS)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
-$(HASHES)/eco_shift.sha: $(HASHES)/route_fix.sha FORCE
+# The repair rounds' hashes also take their iteration and attempt limits.
+$(HASHES)/eco.sha: $(HASHES)/route_fix.sha FORCE
 	@mkdir -p $(HASHES)
-	@{ sha256sum $< flow/eco_extract.tcl flow/eco_shift.tcl flow/eco_lib.tcl flow/route_attempts.sh flow/route_unreached.sh flow/restore_wires.py constraints/shift.sdc; \
+	@{ sha256sum $< flow/eco_extract.tcl flow/eco.tcl flow/eco_lib.tcl flow/eco_clearance.tcl flow/rule_clearance.py \
+	     flow/rule_patches.py flow/route_attempts.sh flow/route_unreached.sh flow/restore_wires.py; \
 	   echo "iterations $(ECO_ITERATIONS) attempts $(ECO_ATTEMPTS)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
-$(HASHES)/eco.sha: $(HASHES)/eco_shift.sha FORCE
-	$(call hash,$< flow/eco.tcl flow/eco_clearance.tcl flow/rule_clearance.py flow/rule_patches.py)
-
 $(HASHES)/eco2.sha: $(HASHES)/eco.sha FORCE
 	$(call hash,$<)
+
+$(HASHES)/eco_shift.sha: $(HASHES)/eco2.sha FORCE
+	$(call hash,$< flow/eco_shift.tcl constraints/shift.sdc)
 
 # The finish stage takes the post-route repair's database, or with
 # POST_ROUTE_REPAIR=0 the route-fix stage's. The choice is part of the
@@ -214,57 +216,56 @@ $(FLOW_BUILD)/5_2_route_fix.odb: $(HASHES)/route_fix.sha | $(FLOW_BUILD)/5_2_rou
 	@! grep -v "STA-1111" $(FLOW_BUILD)/logs/5_2_route_fix.log | \
 	  grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)|unconstrained endpoint|no clock|combinational loop"
 
-# Post-route repair: hold in shift mode first, then slew, setup and hold in
-# functional mode. Each round takes the parasitics of the database before
-# it, extracted in a session of its own, and routes its own edits.
+# Post-route repair: two rounds of slew, setup and hold in functional
+# mode, then hold in shift mode. Each round takes the parasitics of the
+# database before it, extracted in a session of its own, and routes its own
+# edits. In run r35 the shift round ran first, and the functional rounds'
+# edits then took shift hold from +5.06 to -21.99 ps on an input port's
+# path (flow corners), since they time the functional mode only; the shift
+# round now comes last and adds hold delay alone.
 eco_extract = ECO_DB=$(1) $(call timed,$(1)_extract) openroad -no_init -exit -threads $(THREADS) flow/eco_extract.tcl \
 	  > $(FLOW_BUILD)/logs/$(1)_extract.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$(1)_extract.log; false; }
 
-# A repair round routes its edits as the route-fix stage does, in attempts
-# (route_attempts.sh), and gives back the wires that its router only cut
-# short on nets whose pins it did not change (restore_wires.py; $(3) is the
-# round's input database).
-define eco_stage
-	flow/route_attempts.sh $(ECO_ATTEMPTS) $(ROUTE_THREADS) $(FLOW_BUILD) $(2) $(1)
-	$(call timed,$(2)_restore) openroad -python -exit flow/restore_wires.py $(FLOW_BUILD)/$(3).odb $(FLOW_BUILD)/$(2).odb \
-	  > $(FLOW_BUILD)/logs/$(2)_restore.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$(2)_restore.log; false; }
-	@! grep -v "STA-1111" $(FLOW_BUILD)/logs/$(2).log | \
+# A repair round (script $(1)) reads the database $(2) and writes $(3).
+# Before it, the nets that the clock trunk rule leaves closer to its wires
+# than the LEF allows, and the port stubs under it, are listed
+# (flow/rule_clearance.py) for the round to route again, and the rule's wide
+# segments are added as patches (flow/rule_patches.py), so that the router
+# sees their full width. The round routes its edits as the route-fix stage
+# does, in attempts (route_attempts.sh). After it, the wires that its
+# router only cut short on nets whose pins it did not change come back
+# (restore_wires.py), and the rule's nets get their wires from $(2) back.
+define eco_round
+	$(call eco_extract,$(2))
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(call timed,$(3)_clearance) openroad -python -exit flow/rule_clearance.py $(FLOW_BUILD)/$(2).odb \
+	  $(FLOW_BUILD)/reports/$(3)_clearance.txt > $(FLOW_BUILD)/logs/$(3)_clearance.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/$(3)_clearance.log; false; }
+	$(call timed,$(3)_patches) openroad -python -exit flow/rule_patches.py add $(FLOW_BUILD)/$(2).odb \
+	  $(FLOW_BUILD)/$(3)_in.odb > $(FLOW_BUILD)/logs/$(3)_patches.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/$(3)_patches.log; false; }
+	ECO_IN=$(2) ECO_OUT=$(3) flow/route_attempts.sh $(ECO_ATTEMPTS) $(ROUTE_THREADS) $(FLOW_BUILD) $(3) $(1)
+	$(call timed,$(3)_restore) openroad -python -exit flow/restore_wires.py $(FLOW_BUILD)/$(2).odb $(FLOW_BUILD)/$(3).odb \
+	  > $(FLOW_BUILD)/logs/$(3)_restore.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$(3)_restore.log; false; }
+	$(call timed,$(3)_strip) openroad -python -exit flow/rule_patches.py strip $(FLOW_BUILD)/$(2).odb \
+	  $(FLOW_BUILD)/$(3).odb >> $(FLOW_BUILD)/logs/$(3)_patches.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/$(3)_patches.log; false; }
+	rm -f $(FLOW_BUILD)/$(3)_in.odb
+	@! grep -v "STA-1111" $(FLOW_BUILD)/logs/$(3).log | \
 	  grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)|unconstrained endpoint|no clock|combinational loop"
 endef
 
-$(FLOW_BUILD)/5_3_eco_shift.odb: $(HASHES)/eco_shift.sha | $(FLOW_BUILD)/5_2_route_fix.odb
-	$(call eco_extract,5_2_route_fix)
-	$(call eco_stage,flow/eco_shift.tcl,5_3_eco_shift,5_2_route_fix)
-
-# A functional round (flow/eco.tcl) reads the database $(1) and writes
-# $(2). It also routes again the nets that the clock trunk rule leaves
-# closer to its wires than the LEF allows, and the port stubs under it
-# (flow/rule_clearance.py), with the rule's wide segments shown to the
-# router as patches during its route (flow/rule_patches.py, which gives
-# those nets their wires from $(1) back after it).
-define eco_round
-	$(call eco_extract,$(1))
-	@mkdir -p $(FLOW_BUILD)/reports
-	$(call timed,$(2)_clearance) openroad -python -exit flow/rule_clearance.py $(FLOW_BUILD)/$(1).odb \
-	  $(FLOW_BUILD)/reports/$(2)_clearance.txt > $(FLOW_BUILD)/logs/$(2)_clearance.log 2>&1 \
-	  || { tail -n 30 $(FLOW_BUILD)/logs/$(2)_clearance.log; false; }
-	$(call timed,$(2)_patches) openroad -python -exit flow/rule_patches.py add $(FLOW_BUILD)/$(1).odb \
-	  $(FLOW_BUILD)/$(2)_in.odb > $(FLOW_BUILD)/logs/$(2)_patches.log 2>&1 \
-	  || { tail -n 30 $(FLOW_BUILD)/logs/$(2)_patches.log; false; }
-	ECO_IN=$(1) ECO_OUT=$(2) $(call eco_stage,flow/eco.tcl,$(2),$(1))
-	$(call timed,$(2)_strip) openroad -python -exit flow/rule_patches.py strip $(FLOW_BUILD)/$(1).odb \
-	  $(FLOW_BUILD)/$(2).odb >> $(FLOW_BUILD)/logs/$(2)_patches.log 2>&1 \
-	  || { tail -n 30 $(FLOW_BUILD)/logs/$(2)_patches.log; false; }
-	rm -f $(FLOW_BUILD)/$(2)_in.odb
-endef
-
 # Two functional rounds: the second repairs, on extracted parasitics, what
-# the first one's routes left (run r35).
-$(FLOW_BUILD)/5_4_eco.odb: $(HASHES)/eco.sha | $(FLOW_BUILD)/5_3_eco_shift.odb
-	$(call eco_round,5_3_eco_shift,5_4_eco)
+# the first one's routes left (run r35: -164.5 ps to -84.4 ps to -34.2 ps
+# of setup on the flow's corners).
+$(FLOW_BUILD)/5_3_eco.odb: $(HASHES)/eco.sha | $(FLOW_BUILD)/5_2_route_fix.odb
+	$(call eco_round,flow/eco.tcl,5_2_route_fix,5_3_eco)
 
-$(FLOW_BUILD)/5_5_eco.odb: $(HASHES)/eco2.sha | $(FLOW_BUILD)/5_4_eco.odb
-	$(call eco_round,5_4_eco,5_5_eco)
+$(FLOW_BUILD)/5_4_eco.odb: $(HASHES)/eco2.sha | $(FLOW_BUILD)/5_3_eco.odb
+	$(call eco_round,flow/eco.tcl,5_3_eco,5_4_eco)
+
+$(FLOW_BUILD)/5_5_eco_shift.odb: $(HASHES)/eco_shift.sha | $(FLOW_BUILD)/5_4_eco.odb
+	$(call eco_round,flow/eco_shift.tcl,5_4_eco,5_5_eco_shift)
 
 $(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/$(FINISH_FROM).odb
 	$(call stage,flow/finish.tcl,6_finish)
@@ -316,8 +317,8 @@ cts-shift: $(FLOW_BUILD)/5_cts_shift.odb
 global-route: $(FLOW_BUILD)/5_1_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 route-fix: $(FLOW_BUILD)/5_2_route_fix.odb
-eco-shift: $(FLOW_BUILD)/5_3_eco_shift.odb
-eco: $(FLOW_BUILD)/5_5_eco.odb
+eco: $(FLOW_BUILD)/5_4_eco.odb
+eco-shift: $(FLOW_BUILD)/5_5_eco_shift.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 picture: $(FLOW_BUILD)/6_final.png

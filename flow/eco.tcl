@@ -2,8 +2,8 @@
 # eco.tcl: post-route repair in functional mode
 # ============================================================================
 
-# Reads a routed database (ECO_IN: the shift-mode hold round's for the
-# first functional round, the first functional round's for the second)
+# Reads a routed database (ECO_IN: the route-fix stage's for the first
+# functional round, the first functional round's for the second)
 # and repairs slew, capacitance, setup and hold at both flow corners on its
 # extracted parasitics, then routes the nets that the edits touched and
 # those that the clock trunk rule left too close to its wires, and writes

@@ -109,6 +109,9 @@ proc eco_apply_clearance {path} {
     if {$net eq "NULL"} {
       error "eco_apply_clearance: net [lindex $line 1] of $path not in the design"
     }
+    # A net that flow/rule_patches.py marked (a port net under the rule) is
+    # to be routed again here, so it loses the mark with its wires.
+    $net setDoNotTouch 0
     if {$kind eq "port"} {
       $net setNonDefaultRule NULL
       puts "ECO: port net [$net getName] on the default rule"

@@ -6,14 +6,19 @@
 # core tree's insertion there exceeds the APB tree's by some 260 ps (run
 # r09), so paths from APB registers into core registers and RAM inputs miss
 # hold at FF. The flow's earlier stages time functional mode only. This
-# round adds hold buffers under the shift constraints and routes them; the
-# functional round that follows repairs setup with them in place.
+# round, the last of the post-route repair, adds hold buffers under the
+# shift constraints and routes them. It reads ECO_IN (the second
+# functional round's database, with the clock trunk rule's patches; see
+# the Makefile) and writes ECO_OUT.
 
 set flow_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
+source [file join [file dirname [info script]] eco_clearance.tcl]
 
-read_db $build/5_2_route_fix.odb
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+read_db $build/${eco_out}_in.odb
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
@@ -28,7 +33,10 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_flow_rc
 set_flow_dont_use
-eco_begin $build/5_2_route_fix.spef
+# As in flow/eco.tcl: the placement estimate for the new nets, the SPEF
+# for the routed ones.
+estimate_parasitics -placement
+eco_begin $build/$eco_in.spef
 eco_report "shift mode, before repair"
 
 # ----------------------------------------------------------------------------
@@ -42,5 +50,6 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 75 \
 eco_mend_hold HB4xp67_ASAP7_75t_R
 eco_legalise_and_release $snapshot
 eco_report "shift mode, after repair (edited nets unrouted)"
-eco_route 5_3_eco_shift
-write_db $build/5_3_eco_shift.odb
+eco_apply_clearance $build/reports/${eco_out}_clearance.txt
+eco_route $eco_out
+write_db $build/$eco_out.odb
