@@ -236,7 +236,8 @@ mutant proofs for memory.
 | `make place`      | Synthesis through scan stitching and legal placement            |
 | `make route`      | The flow through detailed routing                               |
 | `make route-fix`  | Clears the route's last violations, in attempts, and restores wires cut short (run r33) |
-| `make eco`        | The post-route repair rounds, each with the route of its edits  |
+| `make eco`        | The two functional post-route repair rounds, each with the route of its edits |
+| `make eco-shift`  | The shift-mode hold round after them, whose database the finish stage takes |
 | `make gds`        | The whole flow to the final database and its GDS                |
 | `make picture`    | The routed layout picture, drawn from the GDS                   |
 | `make views`      | Builds the hand-off views, timing models and hold-buffer report from the final database (VIEWS_ODB, VIEWS_DIR) |
@@ -277,34 +278,44 @@ iteration (iterations 0 and 1, about 35 minutes), for a first look at a
 routed database with open violations. The same value must then be given
 to every later target, since it is part of the route stage's inputs.
 
-Two post-route repair rounds can follow the route, each on the routed
-database before it: `make eco-shift` adds hold buffers under the
-shift-mode constraints, and `make eco` repairs slew, capacitance, setup
-and hold in functional mode at both flow corners. A round times the
-database on a SPEF that a session of its own extracts with the platform's
-rules, since extraction rewrites the wires in the database and the router
-then misreads untouched nets (run r22). It opens an incremental global
-route, locks every cell that it did not add or reshape during
-legalisation, takes the wires off each net whose pins changed or moved,
-and closes the global route and runs the detailed router in the same
-session, whose iterations (`ECO_ITERATIONS`, default 20) also work on the
-violations left, in attempts as the route-fix stage does (`ECO_ATTEMPTS`,
-default 4). The rounds read the route-fix stage's database; their routes
-have not yet run through on the block, and the wire restore does not yet
-follow them. The shift round frees scan_en after
-the shift constraints, since OpenSTA passes no clock edge through a clock
-gate whose test enable is held at 1 and would leave every gated register
+Three post-route repair rounds follow the route-fix stage, each on the
+routed database before it: `make eco` runs two functional rounds, which
+repair slew, capacitance, setup and hold at both flow corners, the second
+on what the first one's routes left, and `make eco-shift` then adds hold
+buffers under the shift-mode constraints. A round times the database on
+a SPEF that a session of its own extracts with the platform's rules, since
+extraction rewrites the wires in the database and the router then misreads
+untouched nets (run r22); it takes the placement estimate before the SPEF,
+so that the nets it adds or splits are timed with wires
+(tests/cases/eco_estimate.sh). It opens an incremental global route,
+locks every cell that it did not add or reshape during legalisation, keeps
+clock nets and the footprints of the cells on them, takes the wires off
+each net whose pins changed or moved, and closes the global route and runs
+the detailed router in the same session, whose iterations
+(`ECO_ITERATIONS`, default 20) also work on the violations left, in
+attempts as the route-fix stage does (`ECO_ATTEMPTS`, default 4). Before
+each round, flow/rule_clearance.py lists the nets that run closer to the
+clock trunk rule's 96 nm M6 and M7 wires than the LEF's 72 nm, and the port
+nets under the rule, for the round to route again, and flow/rule_patches.py
+adds the rule's wide segments to their wires as patches for the round's
+route, since the router spaces other nets from a rule's segment by the
+rule's spacing alone (run r35); after the route the wire restore runs and
+those nets get their wires back. The shift round frees scan_en after the
+shift constraints, since OpenSTA passes no clock edge through a clock gate
+whose test enable is held at 1 and would leave every gated register
 untimed; sign-off holds scan_en at 1 and times them. Shift mode is also
-repaired before the global route, on the placement estimate
-(`make cts-shift`).
+repaired before the global route, on the placement estimate (`make
+cts-shift`). The order of the rounds (functional first) is commit
+dd4ae81's and has not yet run on the block: run r35 ran the shift round
+first.
 
-The finish stage takes the route-fix stage's database by default
-(`POST_ROUTE_REPAIR=0`); `POST_ROUTE_REPAIR=1` runs the two repair rounds
-after it and finishes from the second. `make signoff ROUTE_ITERATIONS=1
-POST_ROUTE_REPAIR=0` on commit a148211 rebuilds the recorded results of run
-r09. On commit 29ab320, `make signoff` rebuilds run r18: the flow to the
-converged route, the finish stage, GDS, pictures, the own checks and the
-full sign-off run.
+The finish stage takes the last repair round's database by default
+(`POST_ROUTE_REPAIR=1`); `POST_ROUTE_REPAIR=0` finishes from the route-fix
+stage's database, as runs r32 to r34 did. `make signoff ROUTE_ITERATIONS=1
+POST_ROUTE_REPAIR=0` on commit a148211 rebuilds the recorded results of
+run r09. On commit 29ab320, `make signoff` rebuilds run r18: the flow to
+the converged route, the finish stage, GDS, pictures, the own checks and
+the full sign-off run.
 
 The sign-off command measures everything but these targets, which the
 project's own scripts check: the hold-buffer share by class, the SLVT share,
