@@ -11,7 +11,8 @@ block is one flat level, `mainsheet_idb`, in ASAP7 at a 1.0 GHz core clock
 
 ![Macros and units](runs/units.png)
 
-The picture shows run r33's final database (commit e7c12bb's flow), drawn by
+The picture shows run r35's final database (the repair rounds of commit
+3ad4b09 on run r34's route-fix database), drawn by
 `make unit-picture`: each unit's cells in a colour of their own, the 12 RAM
 macros as outlined boxes (the row along the south edge, the ring context
 RAM at the north edge, the ingress state RAM at the west edge) and the
@@ -28,11 +29,12 @@ The targets are the specification's. Figures come from the runs recorded in
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 0 violations: the route stage's 20 iterations leave 2 (M3 spacing to grid via-stack pads; 83.4 min, 29.9 GB, r32), and the route-fix stage clears them in 8 iterations (26.9 min, 32.0 GB, r33), after a first attempt that stops on a pin without an access point (14.0 min, 32.5 GB); no swap; about 2 h 5 min of routing in all from the global route | r32, 07072a8; r33, b8908f5 |
-| Post-route repair and route-fix routes | under 40 GB with no swap | route-fix: 32.5 GB at most over its attempts (r33); the repair rounds now route as the route-fix does, but no round has yet been routed on the block (r23's route of r21's edits reached 32.1 GB at 30% of its first iteration and was stopped) | r33, b8908f5; r23, c9e3c04 |
+| Post-route repair and route-fix routes | under 40 GB with no swap | route-fix: 32.5 GB at most over its attempts (r33); repair rounds, each in its first attempt: shift 28.4 min / 34.8 GB, first functional 35.8 min / 35.7 GB, second functional 34.2 min / 37.0 GB (r35) | r33, b8908f5; r35, 950f7aa to 3ad4b09 |
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
 | Setup and hold after global route | no violation in any mode or corner | -12.45 ps setup at SS (11 endpoints, ft_in into u_feedthrough.stage1), +7.27 ps hold at FF, after repair with full reroutes (r29, r30); -276.6 and -200.0 ps with incremental reroutes (r27) | r30, 1e5ca43; r27, 4f9f658 |
-| Setup and hold after routing | no violation in any mode or corner | sign-off, no post-route repair, equal on r34 and r32: func setup -160.1 ps at SS (24 endpoints, u_ingress.rx_data into align_data), func hold -2.0 ps at FF (1 endpoint, a prefetch RAM address), shift hold -8.1 ps at FF (11 endpoints, ilkn_rx_data into u_ingress.rx_data), output setup and the rest met (r32); r21 func setup -80.6 ps; r18 func setup -26.9 ps, output setup -89.1 ps, shift hold -69.7 ps | r34, 20fe9f8; r32, 07072a8; r21, 69f05a7; r18, 29ab320 |
+| Setup and hold after routing | no violation in any mode or corner | sign-off after the repair rounds: func setup -34.2 ps at SS (7 endpoints, u_reasm_buffer.rd_data), func hold met, shift hold -26.0, -28.1 and -29.9 ps at SS, TT and FF (2 to 3 endpoints, ilkn_rx_data[85]) (r35); without repair func setup -160.1 ps, func hold -2.0 ps, shift hold -8.1 ps (r34, as r32); r18 func setup -26.9 ps, output setup -89.1 ps, shift hold -69.7 ps | r35, 3ad4b09; r34, 20fe9f8; r18, 29ab320 |
+| Slew and capacitance after routing | 320 ps slew, Liberty capacitance, in every mode and corner | sign-off after the repair rounds: 4 pins over the slew limit at SS, 2 at TT, 2 at FF (worst eco_slew_4623442/A 358.5 ps), no capacitance pin (r35); without repair 197, 84 and 73 slew pins and one capacitance pin (r34, as r32) | r35, 3ad4b09; r34, 20fe9f8 |
 | Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench runs workload, workload_small, unaligned) at tracker depth 16, 128 ns of write-response latency | sign-off bench, r11, 6bf59f2 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
@@ -56,93 +58,103 @@ modules and 20 of 20 in control logic caught. On commit dcf9b87 (run r24)
 
 ## Status
 
-The block is **not signed off**. The current release candidate's
-database is run r34's: the stages of commit 1e5ca43 to the global route
-from an empty build folder (run r30, identical in the flow of commit
-20fe9f8), the detailed route bounded at 20 iterations (run r32), the
-route-fix stage, which cleared the route's last two violations (run r33),
-the restore of the ilkn_clk port wire that the route-fix router had cut
-short, the finish stage, GDS, pictures, the own checks and the full
-sign-off run (run r34). On r34 sign-off passes lock, size, structure,
-design, crossings, placement, equiv, coverage, bench, rtl, gatesim,
-parasitics, drc, corners, mutants, power (117.0 mW at TT), exceptions,
-constrained, sdc, grid, ir (1.21% on VDD, 1.27% on VSS) and macros, and
-clocks passes every item (its pending row, with nothing under it, is
-removed). Open: slack (func setup -160.1 ps at SS on 24 endpoints, the
-u_ingress.rx_data to align_data path; func hold -2.0 ps and shift hold
--8.1 ps at FF) and electrical (197 pins over the slew limit at SS, one
-over capacitance), as on r32, and the project's own clock check on
-insertion over 350 ps in every domain (skew within 80 ps everywhere).
-The routing check had not reported when the run was stopped, 2 h 55 min
-in, so that CI could run alone before the session's end: its technology
-rule reports, written for its seven x strips, already held 320 distinct
-markers that the router's own count (0) does not (end-of-line keep-out,
-corner and metal spacing on M2 to M4 above all, most at x 40 to 60 um),
-so routing is open too. lvs, run on its own after the stop, passes 7 of
-7 (0 shorts, 0 of 188,906 nets open, the ilkn_clk port wire restored).
-Every miss stands in `signoff/pending` and under Open items below, and
-each run is in `runs/`.
+The block is **not signed off**. The newest database is run r35's: run
+r34's route-fix database (the stages of commit 1e5ca43 to the global
+route, run r30; the route, run r32; the route-fix and wire restore, runs
+r33 and r34) with the shift-mode repair round and two functional repair
+rounds routed on it, the last two under commit 3ad4b09's scripts. The
+rounds took func setup from -160.1 ps to -34.2 ps at SS and slew from 197
+pins to 4 at SS, and their clearance step and patches cleared the
+routing check's markers beside the clock trunk rule; shift hold went
+from -8.1 ps to about -30 ps on one input port, since the shift round ran
+first and the functional rounds undid part of its margin. Sign-off on r35
+was run for the checks that the rounds change (`--only
+parasitics,slack,electrical,routing,lvs`, 6 cores): parasitics PASS,
+lvs PASS 7 of 7, slack OPEN (func setup -34.2 ps at SS on 7 endpoints;
+func hold met; shift hold -26.0, -28.1 and -29.9 ps at SS, TT and FF on 2
+to 3 endpoints, ilkn_rx_data[85] into u_ingress.rx_data[85]), electrical
+OPEN (4 pins over the slew limit at SS, 2 at TT, 2 at FF, worst 358.5 ps;
+no capacitance pin), ROUTING_RESULT. The other checks ran on r34 and
+passed there (see Release 1.0); they were not run again on r35. The
+project's own clock check still fails on insertion over 350 ps in every
+domain. Every miss stands in `signoff/pending` and under Open items
+below, and each run is in `runs/`.
+
+The flow on main (commit dd4ae81 and later) runs the two functional
+rounds first and the shift round last, all three with the clearance list,
+the trunk rule's patches and the wire restore. That order has not yet
+run on the block.
 
 ## Release 1.0
 
-The release candidate is commit 20fe9f8, whose flow builds run r34's
-database; r34 itself was built in steps on kept build folders (runs r30,
-r32, r33, r34), not by one `make signoff` from an empty build folder, and
-the route-fix there takes two attempts where r33 took three. It is **not
-signed off**: the misses above stand in `signoff/pending`. `signoff run
-signoff/mainsheet_idb.toml --release` was not run: with rows open in
-`signoff/pending` its release bars fail by their definition. The
-previous candidates, commits 07072a8 (run r32: two router violations
-left) and 29ab320 (run r18), are superseded.
+There is no release candidate that a single `make signoff` from an empty
+build folder has built. Run r34 (commit 20fe9f8's flow) is the last
+database with a full sign-off run (stopped before its routing check): it
+passed lock, size, structure, design, crossings, placement, equiv,
+coverage, bench, rtl, gatesim, parasitics, drc, corners, mutants, power
+(117.0 mW at TT), exceptions, constrained, sdc, grid, ir (1.21% on VDD,
+1.27% on VSS), macros and every item of clocks, with slack and electrical
+open. Run r35's database is newer and closer (above), with only five
+checks run on it. `signoff run signoff/mainsheet_idb.toml --release` was
+not run: with rows open in `signoff/pending` its release bars fail by
+their definition.
 
-Stage wall times and peaks of the candidate (12 threads, route at 14; no
+Stage wall times and peaks (12 threads, route and repair routes at 14; no
 stage used swap): synthesis 3.6 min / 1.1 GB, floorplan 22 s, power grid
 2.6 min / 2.7 GB, scan 17 s, global placement 2.3 min, stitching 38 s,
 detail placement 10.6 min / 2.0 GB, clock trees 6.6 min / 3.2 GB,
-shift-mode repair 5.6 min / 3.1 GB, global route 38.9 min / 6.1 GB,
-detailed route 83.4 min / 29.9 GB, route fix 14.0 min / 32.5 GB (first
-attempt, stopped on DRT-1231) and 26.9 min / 32.0 GB, wire restore 39 s /
-1.0 GB, finish 28 s / 1.3 GB: about 3 h 16 min to the final database.
-The own checks took 53 min at 3.5 GB beside the sign-off run, which ran
-2 h 55 min at 6 cores without finishing its routing check, with 43.5 GB
-used on the machine at its peak (run r34). `make signoff` has still not been measured in
-one piece from an empty build folder to its end, so its 7-hour target is
-open; on these figures it would take about 3 h 16 min of flow, the own
-checks and the sign-off run, about 6 h in all with nothing else on the
-machine.
+shift-mode repair 5.6 min / 3.1 GB, global route 38.9 min / 6.1 GB
+(r30); detailed route 83.4 min / 29.9 GB (r32); route fix 14.0 min /
+32.5 GB (first attempt, stopped on DRT-1231) and 26.9 min / 32.0 GB,
+wire restore 39 s / 1.0 GB (r33, r34); repair rounds, each with its
+extraction (about 1.6 min / 1.2 GB), clearance list and patches (under 25
+s / 0.6 GB) and restore (about 45 s / 1.0 GB): shift 28.4 min / 34.8 GB,
+first functional 35.8 min / 35.7 GB, second functional 34.2 min / 37.0
+GB; finish 22 s / 1.3 GB (r35). From an empty build folder that is about
+5 h 10 min to the final database, and sign-off took 2 h 55 min at 6
+cores without its routing check on r34 (43.5 GB used on the machine at
+its peak, with the own checks beside it), so `make signoff` would take
+about 8.5 h, over the 7-hour target and longer than one working session
+here; it has not been timed in one piece.
 
 ![Routed layout](runs/route.png)
 
-The routed picture is drawn by the flow's picture script from run r33's GDS
-(the route-fix stage's database, no router violation left), with the top cell's
-routing and power grid only: the RAM row along the south edge, the ring
-context RAM at the north edge, and the M8 and M9 mesh over the whole core.
+The routed picture is drawn by the flow's picture script from run r35's GDS
+(the second functional round's database), with the top cell's routing and
+power grid only: the RAM row along the south edge, the ring context RAM
+at the north edge, and the M8 and M9 mesh over the whole core.
 
 ## Open items
 
-- Routing rules: sign-off's routing check on r34, stopped before its end,
-  reported 320 rule markers in its strips where the router counts 0; the
-  gap is not traced (pending routing row).
+- Routing rules: of the markers in sign-off's routing strips on r34,
+  only six stood at every tile size: three M6 spacings of signal wires 64
+  nm from the clock trunk rule's 96 nm wire, where the LEF's table asks
+  72 nm, and three Rect Only markers where the ilkn_clk port's 32 nm M6
+  pin meets its 96 nm wire (run r35's record). The router spaces other
+  nets from a rule's segment by the rule's spacing alone, so the repair
+  rounds show it the rule's wide segments as patches and route the
+  nets beside them again, and put port nets on the default rule. The
+  cause itself is in flow/clock_tree.tcl, which is unchanged: a trunk
+  rule whose spacing meets the table, and port nets off the rule.
 - Route: the route stage leaves two M3 spacing violations at grid via
   stacks beside about a hundred inverters next to the feedthrough's
   output registers in the north-west (r32), which the route-fix stage
-  clears (r33). Its router also cut one untouched wire short (ilkn_clk's
-  M6 segment), which the restore step gives back; why the router finds
-  no access point on u_ingress.align_data[114]/SE in a route of edits
-  (DRT-1231) is not known, and the stage works round it by a further
-  attempt. Keeping pins off the via stacks' pads before the route, or
-  fewer stacked vias (design review R22), is not tried.
-- Post-route repair: the rounds close setup and slew on the extracted
-  database (r18: core_clk -77.5 ps to 0.0 ps, shift hold -71.7 ps to +5
-  ps), and on r34's database the shift round put in 42 hold buffers for
-  -12.02 to +5.06 ps (probe without its route), but no round has yet been
-  routed on the block; they now read the route-fix database and route in
-  attempts, and the wire restore does not yet follow them.
-- Routed timing and electrical (sign-off, r34, as r32): func setup -160.1
-  ps at SS on the u_ingress.rx_data to align_data path, whose cells
-  zig-zag round the ingress state RAM at the west edge behind two
-  shift-round hold cells; func hold -2.0 ps and shift hold -8.1 ps at FF;
-  197 slew pins at SS, the worst an INVx1 driving wd_in of two RAMs.
+  clears (r33). Every router that routes a routed database's edits has
+  also cut untouched wires short (ilkn_clk's M6 segment in r33 and again
+  in r35's shift round; five patch rectangles in r35), which the restore
+  step gives back; why the router finds no access point on
+  u_ingress.align_data[114]/SE in a route of edits (DRT-1231) is not
+  known, and the stage works round it by a further attempt. Keeping pins
+  off the via stacks' pads before the route, or fewer stacked vias
+  (design review R22), is not tried.
+- Post-route repair (r35): the rounds' estimates of their own new nets
+  are optimistic against the routed result (the first functional round
+  +5.2 ps estimated, -84.4 ps routed; the second +6.6 ps, -34.2 ps), so
+  two functional rounds leave setup and four slew pins open; a third
+  round, or edits that need less new wire, is the next step. The rounds'
+  new order (shift last) has not yet run.
+- Time: `make signoff` from an empty build folder would take about 8.5 h
+  on the stage figures above (7-hour target).
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
   meets 350 ps of insertion. The flow keeps r13's tree by location. Its
   insertion goes to 143 ps of port branch and clock mux and five buffer
