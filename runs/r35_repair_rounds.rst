@@ -7,8 +7,8 @@ block with their routes, from run r34's route-fix database (route-fix DB
 with the ilkn_clk wire restored; 0 router violations), in a build folder
 of its own copied from r34's, at 14 router threads and 12 for the rest.
 The rounds changed during the run as each result was read; the commits
-are named at each step. No sign-off check had run on its result when this
-record was written; see the end.
+are named at each step. Sign-off ran on its final database for the checks
+that the rounds change (below).
 
 Wire restore on the route-fix database
 ======================================
@@ -188,3 +188,39 @@ A dry run of make signoff (`make -n`) ran its recipe, which calls $(MAKE),
 and so started a sign-off run in the main build folder beside the first
 functional round's route: the machine reached 41.7 GB used and the kernel
 stopped the sign-off process (13.6 GB). The route went on and passed.
+
+Sign-off
+========
+
+`signoff run signoff/mainsheet_idb.toml --only
+parasitics,slack,electrical,routing,lvs -j 6` on the final database, with
+the pending rows of commit 1f1e260, alone on the machine but for the views
+and own checks started beside it at the kernel's lowest memory priority;
+34.3 min in all.
+
+=============  ======  ========================================================
+Check          Result  Figure
+=============  ======  ========================================================
+parasitics     PASS    3 of 3
+slack          OPEN    func setup -34.2 ps at SS (7 of 65,197 endpoints, 40.5
+                       ps in all; u_reasm_buffer.gen_group[3].read_bank into
+                       rd_data[220]); func hold met at every corner; shift
+                       hold -26.0 ps at SS, -28.1 at TT, -29.9 at FF (2 to 3
+                       endpoints; ilkn_rx_data[85] into u_ingress.rx_data[85])
+electrical     OPEN    4 slew pins at SS, 2 at TT, 2 at FF in both modes
+                       (worst eco_slew_4623442/A 358.5 ps); no capacitance pin
+routing        FAIL    every item of its own passes: 0 rule violations, 0 of
+                       189,225 signal nets open, 0 shorts, nothing outside the
+                       die or above M7; the pending routing row, with nothing
+                       under it, fails (removed). Its note: "nets with a
+                       non-default rule were held to the LEF's spacing, not to
+                       that rule's"
+lvs            PASS    7 of 7: 0 shorts, 0 of 189,227 nets open
+=============  ======  ========================================================
+
+The verdict line was SIGNOFF FAIL, for the stale routing row; the other 25
+checks were not run on r35. Against r34 (no repair): func setup -160.1 to
+-34.2 ps, func hold -2.0 ps to met, shift hold -8.1 to -29.9 ps at FF,
+slew pins 197 to 4 at SS, capacitance pins 1 to 0, and the routing check's
+trunk-rule markers gone.
+

@@ -74,7 +74,10 @@ lvs PASS 7 of 7, slack OPEN (func setup -34.2 ps at SS on 7 endpoints;
 func hold met; shift hold -26.0, -28.1 and -29.9 ps at SS, TT and FF on 2
 to 3 endpoints, ilkn_rx_data[85] into u_ingress.rx_data[85]), electrical
 OPEN (4 pins over the slew limit at SS, 2 at TT, 2 at FF, worst 358.5 ps;
-no capacitance pin), ROUTING_RESULT. The other checks ran on r34 and
+no capacitance pin), and routing passes every item of its own: 0 rule
+violations, 0 of 189,225 signal nets open, 0 shorts (its sixth item,
+the pending routing row with nothing left under it, failed, and the row
+is removed). The other checks ran on r34 and
 passed there (see Release 1.0); they were not run again on r35. The
 project's own clock check still fails on insertion over 350 ps in every
 domain. Every miss stands in `signoff/pending` and under Open items
@@ -126,8 +129,9 @@ at the north edge, and the M8 and M9 mesh over the whole core.
 
 ## Open items
 
-- Routing rules: of the markers in sign-off's routing strips on r34,
-  only six stood at every tile size: three M6 spacings of signal wires 64
+- Routing rules (closed on r35: sign-off routing, 0 rule violations):
+  of the markers in sign-off's routing strips on r34, only six stood at
+  every tile size: three M6 spacings of signal wires 64
   nm from the clock trunk rule's 96 nm wire, where the LEF's table asks
   72 nm, and three Rect Only markers where the ilkn_clk port's 32 nm M6
   pin meets its 96 nm wire (run r35's record). The router spaces other
