@@ -10,16 +10,13 @@ about 196,000 placed cells, and it is signed off at 1.0 GHz on core_clk (SS,
 specification (cited as the specification) and the port rules in the
 Mainsheet-IDB interface specification.
 
-The figures below come from run r32's final database (commit 07072a8),
-whose route left two violations. The release candidate is now run r34's
-database (commit 20fe9f8), which the route-fix stage made from r32's by
-moving one hold cell 0.43 um and routing 43 nets again in the north-west;
-it is not signed off either. The clock arrivals, the acceptance at the
-top and the hold-buffer table are run r32's own `make views` and `make
-accept`, not built again on r34; r34's own checks give the same clock
-and hold-buffer figures, and its sign-off the same power and static
-drop (section 9). Figures still taken from run r18's or run r09's older
-layouts say so.
+The figures below come from run r35's final database (the post-route
+repair rounds of commit 3ad4b09 on run r34's route-fix database), whose
+views, acceptance at the top and hold-buffer table are run r35's own `make
+views` and `make accept`; it is not signed off (sign-off on it: routing,
+lvs and parasitics pass, slack and electrical open). Run r36 repaired its
+shift-mode hold once more (5 hold buffers); its views were not built.
+Figures still taken from older runs (r32, r18, r09) say so.
 
 ==========
 1 Pins
@@ -79,7 +76,7 @@ clock the registers that face the block's ports at the block's mean
 register arrival, because every port budget counts from it (section 3). The
 table gives the arrival of the registers' active clock edge from the
 block's clock pin, driven by an ideal edge: the mean and the earliest and
-latest register (run r32, from its extracted database, the mean of early
+latest register (run r35, from its extracted database, the mean of early
 and late arrival with the sign-off derates). In shift mode scan_clk reaches
 every register through the clock muxes. The project's clock check drives
 each clock pin from a BUFx4 as sign-off does, which adds about 30 ps.
@@ -87,24 +84,24 @@ each clock pin from a BUFx4 as sign-off does, which adds about 30 ps.
 =========  =====  =========  ==========  ==========  ==========  ==========
 Clock      Mode   Registers  Corner      Mean (ps)   Min (ps)    Max (ps)
 =========  =====  =========  ==========  ==========  ==========  ==========
-core_clk   func   29,874     SS          324.1       290.0       368.8
-core_clk   func   29,874     TT          259.0       231.6       299.8
-core_clk   func   29,874     FF          224.6       200.6       262.5
-ilkn_clk   func   604        SS          337.7       323.6       363.2
-ilkn_clk   func   604        TT          267.0       255.9       281.1
-ilkn_clk   func   604        FF          229.3       219.8       242.0
-apb_clk    func   100        SS          321.4       277.7       360.8
-apb_clk    func   100        TT          256.3       221.6       291.0
-apb_clk    func   100        FF          221.6       192.0       253.9
-scan_clk   shift  30,578     SS          315.9       281.4       372.3
-scan_clk   shift  30,578     TT          249.4       221.7       297.4
-scan_clk   shift  30,578     FF          214.1       189.9       257.4
+core_clk   func   29,874     SS          324.7       290.5       369.6
+core_clk   func   29,874     TT          259.5       232.1       300.6
+core_clk   func   29,874     FF          225.1       201.0       263.2
+ilkn_clk   func   604        SS          338.3       324.2       363.9
+ilkn_clk   func   604        TT          267.5       256.4       281.8
+ilkn_clk   func   604        FF          229.7       220.2       242.3
+apb_clk    func   100        SS          322.3       278.2       362.0
+apb_clk    func   100        TT          257.1       222.1       292.1
+apb_clk    func   100        FF          222.3       192.4       255.0
+scan_clk   shift  30,578     SS          316.0       281.4       373.6
+scan_clk   shift  30,578     TT          249.5       221.8       298.6
+scan_clk   shift  30,578     FF          214.2       189.9       258.5
 =========  =====  =========  ==========  ==========  ==========  ==========
 
-With that driver on the clock pins (own check, run r32), every domain's
-skew is within the specification's 80 ps in both modes (core_clk 77.2 ps
-func and 78.0 ps shift at SS), insertion is 381 to 434 ps against 350 ps,
-and the core_clk port registers lie within 35.5 ps of the mean at SS
+With that driver on the clock pins (own check, run r35), every domain's
+skew is within the specification's 80 ps in both modes (core_clk 77.4 ps
+func and 78.3 ps shift at SS), insertion is 382 to 436 ps against 350 ps,
+and the core_clk port registers lie within 35.6 ps of the mean at SS
 against 50 ps. The chip's
 tree must take the figures of the final views.
 
@@ -449,27 +446,29 @@ and 17.0 fF, run r14).
 
 Hold buffers are reported by the path class of their worst sink, with their
 area against the specification's 10% of standard-cell area and the worst
-hold slack of the paths through each class's cells. The table gives r32's
-final database in ps (`make views`, on the extracted database, 26,034.7 um2
+hold slack of the paths through each class's cells. The table gives r35's
+final database in ps (`make views`, on the extracted database, 26,102.1 um2
 of standard cells).
 
 =========  ======  =========  ======  =======  =======  =======  ========  ========  ========
 Class      Cells   Area um2   Share   func SS  func TT  func FF  shift SS  shift TT  shift FF
 =========  ======  =========  ======  =======  =======  =======  ========  ========  ========
-Crossing   503     51.36      0.20%   158.1    90.7     48.1     170.6     101.5     57.8
-Macro      11      0.95       0.00%   107.4    51.6     19.6     105.4     49.6      17.6
-Scan       21,968  1,724.56   6.62%   37.9     22.5     9.8      35.9      20.5      7.8
-Port       554     56.51      0.22%   119.0    79.5     44.3     79.3      45.7      20.0
-Other      3,078   313.33     1.20%   65.0     41.9     25.5     4.8       -0.9      -10.1
-Total      26,114  2,146.70   8.25%
+Crossing   503     51.30      0.20%   157.4    90.1     47.5     170.4     101.2     57.5
+Macro      11      0.95       0.00%   108.1    52.0     20.0     106.1     50.0      18.0
+Scan       21,968  1,724.57   6.61%   37.9     22.5     9.8      35.9      20.5      7.8
+Port       554     56.51      0.22%   118.9    79.4     44.2     79.2      45.6      19.9
+Other      3,120   317.00     1.21%   31.8     22.9     17.1     -28.5     -28.8     -31.1
+Total      26,156  2,150.33   8.24%
 =========  ======  =========  ======  =======  =======  =======  ========  ========  ========
 
 Other holds the buffers on same-clock functional paths. Its shift-mode
-slack is that of the Interlaken inputs (sign-off: -8.1 ps at FF on 11
-ilkn_rx_data inputs), which the post-route repair would pad (section 3).
-The shift-mode repair before the global route put most of the scan
-class's delay cells in (r18, without that round: 13,132 scan cells,
-4.40% in all); in r09 the total was 7.02%.
+slack is that of the Interlaken inputs (sign-off on r35: -26.0 to -29.9
+ps on ilkn_rx_data[85]); run r35's functional repair rounds, which time
+the functional mode only, took it there after its shift-mode round had
+padded it, and run r36's shift-mode round, run after them, padded it again
+(5 hold buffers). The shift-mode repair before the global route put most
+of the scan class's delay cells in (r18, without that round: 13,132 scan
+cells, 4.40% in all); in r09 the total was 7.02%.
 
 =================
 11 Estimates

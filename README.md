@@ -38,12 +38,12 @@ The targets are the specification's. Figures come from the runs recorded in
 | Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench runs workload, workload_small, unaligned) at tracker depth 16, 128 ns of write-response latency | sign-off bench, r11, 6bf59f2 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
-| Skew, insertion delay | 80 ps, 350 ps | routed, extracted, SS: func core 77.2 and 397.3 ps, ilkn 32.7 and 385.8, apb 65.6 and 380.9; shift core 78.0 and 430.6, ilkn 30.5 and 432.2, apb 69.2 and 434.4 (r32; equal on r34): skew met everywhere, insertion over in every domain and mode; r21 func core 93.7 and 414.4, apb 147.4 and 463.4 | own check, r32, 07072a8, and r34, 20fe9f8; r21, 69f05a7 |
-| core and ilkn mean insertion | within 50 ps (15 planned) | -11.2 ps func and -26.0 ps shift routed at SS, core_clk port registers within 35.5 ps of the mean (limit 50), clock-pin slew at TT 58.0 ps worst (limit 60) in r32; -13.7 ps and 42.2 ps in r21 | own check, r32, 07072a8, and r34, 20fe9f8; r21, 69f05a7 |
-| Hold buffers | under 10% of standard-cell area, by class | 8.25% routed in r32 (scan 6.62%, other 1.20%, port 0.22%, crossing 0.20%, macro 0.00%); worst hold slack by class in build/views/hold_buffers.rpt, other class -10.1 ps in shift mode at FF; 8.36% in r21, 4.40% in r18 | own check and `make views`, r32, 07072a8; own check, r34, 20fe9f8; r21, 69f05a7 |
-| SLVT cells | at most 32% | 10.11% routed (r32; equal on r34), 10.09% (r21) | own check, r32, 07072a8, and r34, 20fe9f8; r21, 69f05a7 |
-| Starting utilization | 52% | 52% at floorplan, 58.29% routed in r32 (58.43% in r21; limit 70%) | own check, r32, 07072a8, and r34, 20fe9f8 |
-| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,273 or 1,274 flops (30,561 scan flops), 11 lockup latches; shift simulation of the final netlist passes with 0 mismatches on every chain | own checks, r32, 07072a8, and r34, 20fe9f8 |
+| Skew, insertion delay | 80 ps, 350 ps | routed, extracted, SS: func core 77.4 and 398.1 ps, ilkn 32.6 and 386.0, apb 66.1 and 381.9; shift core 78.3 and 430.9, ilkn 30.4 and 432.5, apb 69.8 and 435.7 (r35; r32 and r34 within 1 ps): skew met everywhere, insertion over in every domain and mode; r21 func core 93.7 and 414.4, apb 147.4 and 463.4 | own check, r35, 3ad4b09; r32, 07072a8; r21, 69f05a7 |
+| core and ilkn mean insertion | within 50 ps (15 planned) | -10.9 ps func and -26.3 ps shift routed at SS, core_clk port registers within 35.6 ps of the mean (limit 50) in r35; clock-pin slew at TT 58.0 ps worst (limit 60) in r32; -13.7 ps and 42.2 ps in r21 | own check, r35, 3ad4b09; r32, 07072a8; r21, 69f05a7 |
+| Hold buffers | under 10% of standard-cell area, by class | 8.24% routed in r35; 8.25% in r32 (scan 6.62%, other 1.20%, port 0.22%, crossing 0.20%, macro 0.00%); worst hold slack by class in build/views/hold_buffers.rpt, other class -10.1 ps in shift mode at FF; 8.36% in r21, 4.40% in r18 | own check, r35, 3ad4b09; own check and `make views`, r32, 07072a8; own check, r34, 20fe9f8; r21, 69f05a7 |
+| SLVT cells | at most 32% | 10.10% routed (r35), 10.11% (r32), 10.09% (r21) | own check, r35, 3ad4b09; r32, 07072a8; r21, 69f05a7 |
+| Starting utilization | 52% | 52% at floorplan, 58.39% routed in r35 (58.29% in r32, 58.43% in r21; limit 70%) | own check, r35, 3ad4b09; r32, 07072a8 |
+| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,273 or 1,274 flops (30,561 scan flops), 11 lockup latches; shift simulation of the final netlist passes with 0 mismatches on every chain | own checks, r32, 07072a8, r34, 20fe9f8, and r35, 3ad4b09 |
 | Static IR drop | 2% per rail | sign-off 1.21% on VDD and 1.27% on VSS at the workload's power (117.0 mW at TT), on r34 and on r32's database (run r33); 1.42% and 1.23% in r18; 6.13% and 6.11% on r09's old grid | sign-off ir, r34, 20fe9f8; r33 on r32; r18, 29ab320; r09, a148211 |
 | Standard cells | about 49,000 (estimate) | 147,719 synthesized at depth 16, 185,058 placed and routed in r32 (180,586 in r18); the specification's section 9.8 gives the count by unit and kind | synthesis, 30fec7b; r32, 07072a8 |
 | Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
