@@ -433,11 +433,12 @@ up to 5 fF, 1,447 of the 1,496 timed inputs in func mode, then fall within
 abstract the difference makes setup pessimistic and hold optimistic, so the
 chip must keep the margin on the hold of those inputs.
 
-On r32's views all 2,884 timed ports in func mode and 2,932 in shift mode
+On r35's views all 2,884 timed ports in func mode and 2,932 in shift mode
 agree within this margin at all three corners, the largest differences
 being -0.5 ps of setup at axi_wdata[235] and +0.6 ps of hold at
 axi_wdata[154] and [158], and the LEF's 3,163 pins and 3,267 shapes match
-the GDS (run r32; run r20 gave -0.6 and +0.7 ps on r18's views). On r09's views the
+the GDS (run r35, `make accept`, 9.8 min, 2.1 GB; r32's views gave the
+same; run r20 gave -0.6 and +0.7 ps on r18's views). On r09's views the
 largest were -17.1 and +15.4 ps at apb_paddr[6] and apb_pwdata[1] (17.6
 and 17.0 fF, run r14).
 

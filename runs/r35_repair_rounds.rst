@@ -224,3 +224,23 @@ checks were not run on r35. Against r34 (no repair): func setup -160.1 to
 slew pins 197 to 4 at SS, capacitance pins 1 to 0, and the routing check's
 trunk-rule markers gone.
 
+Own checks, views and acceptance
+================================
+
+Run beside the sign-off run and run r36's route at the kernel's lowest
+memory priority: scan chains PASS (12.9 s), shift simulation PASS (14.2
+min, 3.3 GB, 30,561 scan flops, 0 mismatches), and the own targets (39.4
+min, 3.5 GB): hold cells 8.24% of the standard-cell area PASS (scan
+6.61%, other 1.21%, port 0.22%, crossing 0.20%, macro 0.00%; 26,102.1 um2
+of standard cells), SLVT 10.10% PASS, utilization 58.39% PASS, reset-x
+PASS, and the clock check FAIL on insertion alone: func SS skew and
+insertion core_clk 77.4 and 398.1 ps, ilkn_clk 32.6 and 386.0, apb_clk
+66.1 and 381.9; shift SS 78.3 and 430.9, 30.4 and 432.5, 69.8 and 435.7;
+core and ilkn means -10.9 ps (func) and -26.3 ps (shift) apart; core_clk
+port registers within 35.6 ps of the mean. `make views` 55.7 min at 4.2
+GB; `make accept` PASS, 9.8 min at 2.1 GB: every port's slack on the
+abstract within the margin of flat timing (largest -0.5 ps setup at
+axi_wdata[235], +0.6 ps hold at axi_wdata[154]), and the LEF's 3,163 pins
+and 3,267 shapes agree with the GDS. The other class's hold buffers show
+the shift-mode miss at the Interlaken inputs (-31.1 ps at FF).
+
