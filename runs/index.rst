@@ -45,6 +45,8 @@ r30         1e5ca43   Route, killed      -12.5        -0.080      +7.3      0.09
 r32         07072a8   Sign-off           -160.1       -0.611      -8.1      0.0982         2         26,035      29.9       see rec.
 r33         b8908f5   Route fix          not timed    not timed   not run   r30's          0         r32's       32.5       see rec.
 r34         20fe9f8   Sign-off           -160.1       -0.612      -8.1      r30's          0         26,035      see rec.   see rec.
+r35         3ad4b09   Repair rounds      -34.2        -0.040      -29.9     r30's          0         26,102      37.0       see rec.
+r36         8cb1fe3   Shift round last   -34.2        -0.040      met       r30's          0         r35's       35.3       38.1 min
 r26         7d0b006   Small-design ECO   not timed    not timed   not run   not run        0         not run     1.9        1 min
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
@@ -113,7 +115,12 @@ and peak are the route-fix router's (the third attempt's count, the first
 attempt's peak). r34 restores the ilkn_clk port net that r33's router cut
 short, finishes, and runs the full sign-off; its WNS, TNS and hold are
 sign-off's (func setup at SS, shift hold at FF), its DRC count r33's
-router's, and its area r32's (one cell moved). r20 builds the hand-off views and their acceptance on r18's final
+router's, and its area r32's (one cell moved). r35 routes the post-route repair rounds (shift, then two functional
+rounds) on r34's route-fix database, its scripts changing between rounds
+(record); its WNS, TNS and hold are sign-off's (--only), its DRC count the
+last round's router's, its peak the highest round's. r36 routes the
+shift round once more, last, on r35's final database; its figures are
+sign-off's (--only) and its round's. r20 builds the hand-off views and their acceptance on r18's final
 database. r02 was placed only to check the clock gates. Its global placement,
 like the first one of the r01 netlist and the one of r04, diverged and
 reverted to the snapshot of least wire length, at an overflow of 0.211 to

@@ -33,8 +33,8 @@ The targets are the specification's. Figures come from the runs recorded in
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
 | Setup and hold after global route | no violation in any mode or corner | -12.45 ps setup at SS (11 endpoints, ft_in into u_feedthrough.stage1), +7.27 ps hold at FF, after repair with full reroutes (r29, r30); -276.6 and -200.0 ps with incremental reroutes (r27) | r30, 1e5ca43; r27, 4f9f658 |
-| Setup and hold after routing | no violation in any mode or corner | sign-off after the repair rounds: func setup -34.2 ps at SS (7 endpoints, u_reasm_buffer.rd_data), func hold met, shift hold -26.0, -28.1 and -29.9 ps at SS, TT and FF (2 to 3 endpoints, ilkn_rx_data[85]) (r35); without repair func setup -160.1 ps, func hold -2.0 ps, shift hold -8.1 ps (r34, as r32); r18 func setup -26.9 ps, output setup -89.1 ps, shift hold -69.7 ps | r35, 3ad4b09; r34, 20fe9f8; r18, 29ab320 |
-| Slew and capacitance after routing | 320 ps slew, Liberty capacitance, in every mode and corner | sign-off after the repair rounds: 4 pins over the slew limit at SS, 2 at TT, 2 at FF (worst eco_slew_4623442/A 358.5 ps), no capacitance pin (r35); without repair 197, 84 and 73 slew pins and one capacitance pin (r34, as r32) | r35, 3ad4b09; r34, 20fe9f8 |
+| Setup and hold after routing | no violation in any mode or corner | sign-off after the repair rounds with the shift round last: func setup -34.2 ps at SS (7 endpoints, u_reasm_buffer.rd_data), every hold item met in both modes (r36); with the shift round first, shift hold -26.0 to -29.9 ps on ilkn_rx_data[85] (r35); without repair func setup -160.1 ps, func hold -2.0 ps, shift hold -8.1 ps (r34, as r32); r18 func setup -26.9 ps, output setup -89.1 ps, shift hold -69.7 ps | r36, 8cb1fe3; r35, 3ad4b09; r34, 20fe9f8; r18, 29ab320 |
+| Slew and capacitance after routing | 320 ps slew, Liberty capacitance, in every mode and corner | sign-off after the repair rounds: 4 pins over the slew limit at SS, 2 at TT, 2 at FF (worst eco_slew_4623442/A 358.5 ps), no capacitance pin (r35, equal on r36); without repair 197, 84 and 73 slew pins and one capacitance pin (r34, as r32) | r35, 3ad4b09; r36, 8cb1fe3; r34, 20fe9f8 |
 | Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench runs workload, workload_small, unaligned) at tracker depth 16, 128 ns of write-response latency | sign-off bench, r11, 6bf59f2 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
@@ -83,10 +83,17 @@ project's own clock check still fails on insertion over 350 ps in every
 domain. Every miss stands in `signoff/pending` and under Open items
 below, and each run is in `runs/`.
 
-The flow on main (commit dd4ae81 and later) runs the two functional
-rounds first and the shift round last, all three with the clearance list,
-the trunk rule's patches and the wire restore. That order has not yet
-run on the block.
+Run r36 then ran the shift-mode round once more, last, on r35's database
+with the scripts of the new round order (5 hold buffers, 38.1 min, 35.3
+GB, 0 router violations). Sign-off on it (`--only
+parasitics,slack,electrical`): every hold item met in both modes at every
+corner, func setup -34.2 ps at SS on 7 endpoints as on r35, and r35's 4
+slew pins; routing and lvs were not run again on r36. The flow on main
+(commit dd4ae81 and later) runs the two functional rounds first and the
+shift round last, all three with the clearance list, the trunk rule's
+patches and the wire restore; r35 and r36 ran those rounds in steps
+under changing scripts, not that flow from the route-fix database in one
+go.
 
 ## Release 1.0
 
@@ -97,8 +104,8 @@ passed lock, size, structure, design, crossings, placement, equiv,
 coverage, bench, rtl, gatesim, parasitics, drc, corners, mutants, power
 (117.0 mW at TT), exceptions, constrained, sdc, grid, ir (1.21% on VDD,
 1.27% on VSS), macros and every item of clocks, with slack and electrical
-open. Run r35's database is newer and closer (above), with only five
-checks run on it. `signoff run signoff/mainsheet_idb.toml --release` was
+open. Runs r35 and r36 are newer and closer (above), with only five and
+three checks run on them. `signoff run signoff/mainsheet_idb.toml --release` was
 not run: with rows open in `signoff/pending` its release bars fail by
 their definition.
 
@@ -155,8 +162,9 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   are optimistic against the routed result (the first functional round
   +5.2 ps estimated, -84.4 ps routed; the second +6.6 ps, -34.2 ps), so
   two functional rounds leave setup and four slew pins open; a third
-  round, or edits that need less new wire, is the next step. The rounds'
-  new order (shift last) has not yet run.
+  round, or edits that need less new wire, is the next step. The shift
+  round run after them (r36) closed shift hold; the whole new order has
+  not yet run from the route-fix database in one go.
 - Time: `make signoff` from an empty build folder would take about 8.5 h
   on the stage figures above (7-hour target).
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
