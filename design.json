@@ -101,7 +101,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_rx_gbps",
+    "figure": "bench_min_rx_gbps",
     "claimed": null
   },
   "lineage": {

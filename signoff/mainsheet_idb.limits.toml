@@ -85,10 +85,11 @@ output_ns = [0.0, 4.0]
 # Goals
 # ----------------------------------------------------------------------------
 
-# Accepted Interlaken rate in the workload run: one 512-bit word per
-# ilkn_clk cycle
+# Accepted Interlaken rate, one 512-bit word per ilkn_clk cycle, the least
+# over the runs that print rx_gbps: the workload, and packets of 65 bytes and
+# more in buffers at any byte offset
 [[goal]]
-figure = "bench_rx_gbps"
+figure = "bench_min_rx_gbps"
 min    = 256.0
 
 # Die outline at the starting utilization of 52% and 1.4:1, from the first
