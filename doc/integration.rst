@@ -272,13 +272,13 @@ In shift mode (scan_mode = 1, scan_en = 1) every flop shifts on scan_clk at
 100 MHz through 24 chains, from scan_in[n] to scan_out[n]. The inputs and
 outputs are timed at 4,000 ps each way from scan_clk's mean arrival (section
 3). SDFH flops have only an inverting output, so the data inverts at every
-flop of a chain. Each chain has 1,273 or 1,274 flops on run r18's final
-database (own scan chain check). Chain 0 starts in the APB domain and
-passes into core_clk through a lockup latch, chain 23 ends in the ilkn
-domain behind one, and chains 1 to 22 are core_clk only.
+flop of a chain. On run r35's final database each chain has 1,273 or
+1,274 flops (30,561 in all), and 11 DLLx1 lockup latches stand where a
+chain passes between domains, because the APB and ilkn flops are taken as
+clusters at the tips of several chains (own scan chain check).
 
-The scan flops and 2 DLLx1 lockup latches pass a shift simulation of the
-final netlist through every chain with no mismatch (run r18). scan_en
+The scan flops and the lockup latches pass a shift simulation of the final
+netlist through every chain with no mismatch (run r35). scan_en
 reaches every scan flop and clock gate through the block's own buffer
 tree. Shift is the only test mode that the block times.
 

@@ -106,9 +106,9 @@ Bits        Field           Content
 ==========  ==============  =============================================================
 
 The status priority and the phase rule are given in the plan, section 7.2.
-A length of 65,536 bytes is written as 0. It can only occur with a
-65,536-byte buffer and a status other than truncated, while a truncated
-packet that wrote nothing also has length 0.
+A length of 65,536 bytes is written as 0. It occurs only with a
+65,536-byte buffer, so a truncated packet with length 0 wrote either nothing
+or the whole buffer.
 
 3.3 Rings and indices
 =====================
@@ -119,13 +119,13 @@ Descriptor i is read from DESC_BASE + (i mod 2^n) x 16, and its completion
 is written to COMP_BASE + (i mod 2^n) x 16. The indices are 16-bit and run
 free, wrapping from 65,535 to 0.
 
-==============  =======  ==============================================================
+==============  =======  ===================================================================================
 Index           Owner    Meaning
-==============  =======  ==============================================================
+==============  =======  ===================================================================================
 DESC_PRODUCER   Host     One past the last descriptor posted
-DESC_FETCH      Block    Next descriptor to read from the ring
+DESC_FETCH      Block    Next descriptor to read, advanced when a read is requested, before its data arrives
 COMP_DONE       Block    Next completion slot to be handed to the write port
-==============  =======  ==============================================================
+==============  =======  ===================================================================================
 
 The block reads descriptors from DESC_FETCH up to DESC_PRODUCER and writes
 completions at COMP_DONE, one per claimed descriptor, in descriptor order.
@@ -242,7 +242,7 @@ data is 0:
 * The access starts within 4 apb_clk cycles after core_rst_n rises. Such an
   access may also complete normally (plan, section 6.2).
 
-Writes to read-only registers and to reserved bits are ignored without an
+Writes to RO and RC registers and to reserved bits are ignored without an
 error.
 
 ==============
@@ -301,8 +301,10 @@ Offset  Name            Access  Bits    Function
 
 A ring size field of 1 or 2 is taken as 3 and one of 13 to 15 as 12. A count
 of 0 is taken as 1 and one of 5 to 7 as 4. A channel whose size is 0 fetches
-no descriptor, so every SOP on it is dropped at the input. A write of
-DESC_PRODUCER that makes it differ from DESC_FETCH starts fetching.
+no descriptor, so every SOP on it is dropped at the input. RING_CONFIG
+reads back the values taken. A write of DESC_PRODUCER that makes it differ
+from DESC_FETCH starts fetching, as does a RING_CONFIG write that makes the
+size nonzero while they differ.
 
 ==================================
 8 Where requests meet
@@ -372,9 +374,13 @@ DESC_BASE, COMP_BASE, RING_CONFIG           Only while the channel is disabled a
 
 A channel is idle when no packet is open on it and COMP_DONE equals
 DESC_FETCH. A write of DESC_BASE, COMP_BASE or RING_CONFIG at any other time
-has an undefined result on that channel. Disabling a channel does not stop
-its traffic, so words that the far end still sends are written and
-completed. Reads are safe at any time, and a counter read clears the count.
+has an undefined result on that channel. A write while the channel is
+disabled and idle leaves DESC_PRODUCER, DESC_FETCH and COMP_DONE unchanged,
+and the host fills each slot of the new completion ring with the phase
+opposite to that of the next record written there. Disabling a channel
+does not stop its traffic, so words that the far end still sends are
+written and completed. Reads are safe at any time, and a counter read
+clears the count.
 
 =====================================
 9 Resets in the middle of transfers
@@ -387,7 +393,9 @@ of a transfer has these results:
 * ilkn_rst_n during a packet. The packet is closed as truncated with the
   bytes that reached the buffer, which are written, and its completion
   follows. Its remaining words after the release are dropped and counted in
-  DROP_RESET or DROP_PROTOCOL. AXI and APB are not disturbed.
+  DROP_RESET or DROP_PROTOCOL. A packet being dropped whole (no descriptor
+  at its SOP) is ended too, so its later words are counted in
+  DROP_PROTOCOL. AXI and APB are not disturbed.
 * core_rst_n between W beats or during a read. The transaction is abandoned
   together with the facing interconnect ports, which reset with the same
   ARESETn. Beats that reached memory before the reset stay there, and no

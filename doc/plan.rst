@@ -219,7 +219,7 @@ scan_clk    10 ns   Tester                            Every flop, in shift mode 
 core_clk and ilkn_clk are timed as one synchronous 2:1 pair. Name the core
 edges E0, E1, E2 and so on, with the ilkn edges at E0, E2, E4. The
 ilkn-domain register ilkn_toggle inverts at every ilkn edge and resets to 0
-with the ilkn domain. The core samples it twice (t1 from ilkn_toggle, t2 from
+with the core reset only. The core samples it twice (t1 from ilkn_toggle, t2 from
 t1) and forms phase_en = (t1 == t2). phase_en is high in exactly the core
 cycles that begin on an ilkn edge (E0 to E1, E2 to E3). It is generated in
 idb_ingress and used by every unit that crosses. Every path between the two
@@ -233,10 +233,11 @@ domains follows one of two rules:
   also has 1 ns.
 
 Both directions are single-cycle 1 ns paths, which is how the timer treats a
-synchronous 2:1 pair by default, so they need no exception for setup. While
-the ilkn domain is in reset the toggle stops and phase_en is high in every
-cycle. This is harmless, because the ilkn input valid is 0 in reset and the
-core qualifies all ilkn data with ilkn_active.
+synchronous 2:1 pair by default, so they need no exception for setup. The toggle
+keeps running through an ilkn reset alone, so phase_en keeps its phase while
+the close sweep runs. It stops only in a core reset, where phase_en is high
+in every cycle. This is harmless, because the ilkn input valid register is
+cleared by the same reset and the whole core domain is held in it.
 
 The timer also checks hold between launch and capture on the same ilkn edge,
 where the phase rule keeps the capturing register from loading. The core and
@@ -348,8 +349,9 @@ scan_out                                    any           0 until the chains are
 6.1 Interlaken reset alone
 ==========================
 
-The ilkn domain's input registers, ilkn_toggle, ilkn_active and the
-ilkn_fc_xon register are reset. From the first ilkn_clk edge after
+ilkn_active and the ilkn_fc_xon register are reset. The Interlaken input
+valid register and ilkn_toggle reset with the core reset only, and run
+through an ilkn reset alone (see below). From the first ilkn_clk edge after
 ilkn_rst_n falls, every calendar slot shows XOFF. When the core sees
 ilkn_active fall, accept goes to 0, so the credit unit grants nothing, and
 a sweep reads all 64 rows of the reassembly state RAM at 2 core cycles per
@@ -476,7 +478,9 @@ A line holds one input word. Its lanes at or above r belong to host line k
 and its lanes below r to host line k + 1. The write engine builds host beat k
 from lanes at or above r of line k and lanes below r of line k - 1, so it
 keeps the last line of each burst (the boundary line) and reads it again at
-the start of the channel's next burst. It starts a write when it holds four
+the start of the channel's next burst. A line is kept only while some of its
+bytes remain to be written, so a packet's last line is returned with the
+write that takes its last bytes. It starts a write when it holds four
 complete beats, when the packet has ended, or when the channel shows line
 XOFF, because a channel in XOFF sends no more lines and waiting for them
 would deadlock. Every write is also limited at the next 4 KB boundary and at
@@ -1131,9 +1135,9 @@ south edge, so every chain starts and ends there. The flops are ordered by
 angle around the top of the RAM above the pins, each chain takes an equal
 share of that order as a petal, out along one half and back along the
 other, and the apb and ilkn flops are taken as whole clusters at a
-petal's tip, where the lockup latches stand (10 on run r18's placement,
-run r19). SDFH has only an inverting output, so the data inverts at every
-flop of a chain.
+petal's tip, where the lockup latches stand. The chains of the final
+database are given in the integration notes, section 8. SDFH has only an
+inverting output, so the data inverts at every flop of a chain.
 
 scan_en reaches every scan flop and clock gate through a two-level buffer
 tree by location, with leaves of about 12 um that drive up to 40 pins and
