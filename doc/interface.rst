@@ -237,10 +237,18 @@ An access ends with PSLVERR and has no effect in these cases, and its read
 data is 0:
 
 * The address is not in the register map.
-* The core domain is in reset. This error is given without wait states.
-* core_rst_n falls while the access is in progress.
+* The core domain is in reset. This error is given after two wait states,
+  without waiting for the core.
+* core_rst_n falls while the access is in progress, unless the core had
+  already answered it.
 * The access starts within 4 apb_clk cycles after core_rst_n rises. Such an
   access may also complete normally (plan, section 6.2).
+
+An access that the core had answered before core_rst_n fell completes
+normally, with its read data, on one of the first three apb_clk edges after
+the fall. An access in progress that ends on the first or second of these
+edges has always completed normally. A write so completed is cleared by the
+reset like any earlier write.
 
 Writes to read-only registers and to reserved bits are ignored without an
 error.
@@ -392,8 +400,9 @@ of a transfer has these results:
   together with the facing interconnect ports, which reset with the same
   ARESETn. Beats that reached memory before the reset stay there, and no
   completion is written for their packet. The host sets up its rings again.
-* core_rst_n during an APB access. The access ends with PSLVERR and is never
-  applied later.
+* core_rst_n during an APB access. The access ends with PSLVERR, or
+  completes normally if the core had already answered it (section 6), and
+  is never applied later.
 * core_rst_n during Interlaken traffic. Words are ignored without a count
   while the core is in reset, then dropped and counted in DROP_RESET until
   accept rises.

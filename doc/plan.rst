@@ -432,14 +432,19 @@ rises. The first accesses after the release see the following:
   producer index ahead of its fetch index.
 
 An APB access in progress when core_rst_n falls ends with PSLVERR and is
-never applied later. So does an access that starts while the core is in
-reset, unless it starts within one apb_clk cycle before core_rst_n rises, in
-which case it is treated as an access that begins after the release. The
-APB side sees every core reset, however short, because the core holds its
-active flag low for 12 core cycles after a reset of under 10 cycles and for
-2 after a longer one, and arms for a new request only 16 cycles later, after
-any request raised from a sample older than the reset has reached it and been
-refused.
+never applied later, unless the core had already answered it. Such an
+access completes normally on one of the first three apb_clk edges after the
+fall (Mainsheet-IDB ports and registers, section 6). An access that starts
+while the core is in reset also ends with PSLVERR, unless it starts within
+one apb_clk cycle before core_rst_n rises, in which case it is treated as an
+access that begins after the release. The APB side sees every core reset,
+however short, because the core holds its active flag low for 12 core
+cycles after a reset of under 10 cycles and for 2 after a longer one. The
+core arms for a new request only 16 cycles later. A request that reaches it
+before then was raised from a sample older than the reset, and it is refused
+when the hold ends, at least 28 core cycles after the reset began. An answer
+already on its way to APB is taken within three apb_clk edges of the reset,
+so the refusal never rewrites the response under it.
 
 6.3 APB reset alone
 ===================

@@ -284,6 +284,13 @@ module idb_apb_regs (
     end
   end
 
+  // The refusal waits for the end of the hold, because APB may still be
+  // taking an acknowledge sent before the reset, up to three apb_clk edges
+  // after it began, and the response fields must not move under it.
+  logic refuse;
+
+  assign refuse = req_sync && !armed && hold_count == 5'd0;
+
   always_ff @(posedge core_clk) begin
     if (core_state == CORE_IDLE && req_sync) begin
       core_addr  <= held_addr;
@@ -303,13 +310,13 @@ module idb_apb_regs (
     end else begin
       case (core_state)
         CORE_IDLE: begin
-          if (req_sync && !armed) begin
+          if (req_sync && armed) begin
+            core_state <= CORE_DECODE;
+            core_busy  <= 1'b1;
+          end else if (refuse) begin
             core_state <= CORE_DONE;
             core_busy  <= 1'b1;
             core_ack   <= 1'b1;
-          end else if (req_sync) begin
-            core_state <= CORE_DECODE;
-            core_busy  <= 1'b1;
           end
         end
 
@@ -351,7 +358,7 @@ module idb_apb_regs (
   // so the last load before CORE_DONE is the one that counts and the enable
   // needs neither the counter carry nor the context select.
   always_ff @(posedge core_clk) begin
-    if (core_state == CORE_IDLE && req_sync && !armed) begin
+    if (core_state == CORE_IDLE && refuse) begin
       resp_error <= 1'b1;
       resp_data  <= 32'd0;
     end else if (core_state == CORE_EXECUTE) begin

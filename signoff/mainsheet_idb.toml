@@ -218,7 +218,7 @@ reason = "APB address, data and direction are held from the request until the ac
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.resp_data", "u_apb_regs.resp_error"]
-reason = "the core's response is held from the acknowledge until the request falls, and the APB side samples it on the synchronized acknowledge"
+reason = "the core's response is held from the acknowledge until the request falls, and a refusal after a core reset rewrites it only once the reset hold has run out, at least 28 core cycles after the reset began, by when APB has taken any acknowledge sent before the reset (within three apb_clk edges); the APB side samples it on the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
 # Coverage exclusions

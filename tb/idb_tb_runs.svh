@@ -740,7 +740,6 @@
     bit          reset_aborted;
     int          threshold;
     real         release_ns;
-    real         pulse_ns;
     longint      limit;
     length_min = 1024;
     length_max = 1536;
@@ -861,36 +860,70 @@
     apb_expect(REG_AXI_ERRORS, 32'(strays_sent + 1), "AXI_ERRORS after stray B responses and a read error");
     apb_expect(channel_register(5, RING_FETCH), 4, "DESC_FETCH[5] after its failed read");
 
-    // Short core reset pulses at points across one write. The write must
-    // never be applied after the pulse. It must end with PSLVERR, unless the
-    // pulse falls within the two apb_clk cycles that the answer needs to
-    // cross its synchroniser.
+    // Short core reset pulses at points across one write, then across reads
+    // of ID with pulses of several lengths.
     for (int point = 0; point < 8; point++) begin
       wait_ready();
-      pulse_ns = $realtime + 1000.0;
       fork
         begin
           apb_access(1, REG_LINE_THRESHOLD, 32'h6, data, error, aborted);
-          if (!error && $realtime - pulse_ns > 20.1)
-            report_error($sformatf("APB write answered without PSLVERR %0.1f ns after a core reset pulse %0d ns into it",
-                                   $realtime - pulse_ns, 7 * point));
+          check_pulse_outcome(0, data, error, $sformatf("APB write with a core reset pulse %0d ns into it",
+                                                        7 * point));
         end
         begin
           @(posedge apb_clk);
           #(0.5 + 7.0 * point);
-          pulse_ns = $realtime;
-          core_rst_n = 0;
-          core_resets++;
-          scoreboard.forget_host();
-          #(2.0 * period_ns);
-          core_rst_n = 1;
+          pulse_core_reset(2);
         end
       join
       wait_ready();
       apb_expect(REG_LINE_THRESHOLD, 4, $sformatf("LINE_THRESHOLD written 6 with a core reset pulse %0d ns into the write",
                                                    7 * point));
     end
+    for (int point = 0; point < 12; point++) begin
+      wait_ready();
+      fork
+        begin
+          apb_access(0, REG_ID, 32'h0, data, error, aborted);
+          check_pulse_outcome(1, data, error, $sformatf("ID read with a core reset pulse %0.1f ns into it",
+                                                        24.5 + 2.1 * point));
+        end
+        begin
+          @(posedge apb_clk);
+          #(24.5 + 2.1 * point);
+          pulse_core_reset(2 + 4 * (point % 4));
+        end
+      join
+    end
   endtask
+
+  longint pulse_edge;
+
+  task automatic pulse_core_reset(input int cycles);
+    pulse_edge = apb_edge;
+    core_rst_n = 0;
+    core_resets++;
+    scoreboard.forget_host();
+    #(real'(cycles) * period_ns);
+    core_rst_n = 1;
+  endtask
+
+  // An access that the core had answered before the pulse may still
+  // complete normally, on one of the first three apb_clk edges after the
+  // pulse began, and one that ends on the first two always does. Any other
+  // access ends with PSLVERR and read data 0.
+  function automatic void check_pulse_outcome(input bit id_read, input logic [31:0] data, input bit error,
+                                              input string what);
+    int edge_count;
+    edge_count = int'(apb_edge - pulse_edge);
+    $display("reset_core: %s ended on apb_clk edge %0d after the pulse, PSLVERR %0d", what, edge_count, error);
+    if (error && edge_count <= 2)
+      report_error($sformatf("%s ended with PSLVERR on apb_clk edge %0d after the pulse", what, edge_count));
+    if (!error && edge_count > 3)
+      report_error($sformatf("%s completed normally on apb_clk edge %0d after the pulse", what, edge_count));
+    if (id_read && data !== (error ? 32'h0 : ID_VALUE))
+      report_error($sformatf("%s read %h with PSLVERR %0d", what, data, error));
+  endfunction
 
   // ilkn reset alone in mid-traffic, with words in the first cycles after it.
   task automatic run_reset_ilkn();

@@ -217,6 +217,7 @@ module mainsheet_idb_tb;
 
   longint        core_cycle;
   longint        ilkn_cycle;
+  longint        apb_edge;
   int            trace_chan;
   bit            trace_xon;
 
@@ -263,6 +264,7 @@ module mainsheet_idb_tb;
   initial begin
     core_cycle = 0;
     ilkn_cycle = 0;
+    apb_edge = 0;
   end
 
   always @(posedge core_clk)
@@ -270,6 +272,9 @@ module mainsheet_idb_tb;
 
   always @(posedge ilkn_clk)
     ilkn_cycle <= ilkn_cycle + 1;
+
+  always @(posedge apb_clk)
+    apb_edge <= apb_edge + 1;
 
   // --------------------------------------------------------------------------
   // Bench parts
