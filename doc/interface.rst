@@ -198,7 +198,8 @@ enables exactly the 16-byte records written.
 A B response with BRESP other than OKAY is counted in AXI_ERRORS, and the
 write retires as if it were OKAY, so the completion status does not change.
 A B response whose ID has no outstanding write is counted in AXI_ERRORS and
-ignored. It cannot occur while core_rst_n is the interconnect's ARESETn.
+ignored. It cannot occur while core_rst_n is the interconnect's ARESETn. A
+response counts once in AXI_ERRORS, whatever its causes.
 
 =================
 5 AXI read port

@@ -410,6 +410,42 @@ module idb_write_tracker #(
   end
 
   // --------------------------------------------------------------------------
+  // Completion writes per channel
+  // --------------------------------------------------------------------------
+
+  // One channel may hold the whole completion pool.
+  localparam int COMP_BITS = $clog2(ENTRIES + 1);
+
+  logic [COMP_BITS-1:0] comp_open [64];
+  logic [COMP_BITS-1:0] comp_open_response;
+  logic                 comp_release_same;
+  logic                 comp_hit;
+  logic                 ack_comp_hit;
+
+  // The hit is formed in the capture cycle, less this cycle's release. A
+  // request of this cycle is left out, because the response to its write
+  // is captured one cycle later at the earliest.
+  always_comb begin
+    comp_open_response = comp_open[response_id[5:0]];
+    comp_release_same  = comp_hit & (ack_id[5:0] == response_id[5:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    ack_comp_hit <= comp_open_response > COMP_BITS'(comp_release_same);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 64; c++) begin
+      if (table_reset) begin
+        comp_open[c] <= '0;
+      end else begin
+        comp_open[c] <= comp_open[c] + COMP_BITS'(comp_request & (request_chan == 6'(c)))
+                                     - COMP_BITS'(comp_hit & (ack_id[5:0] == 6'(c)));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Pool counters
   // --------------------------------------------------------------------------
 
@@ -418,10 +454,9 @@ module idb_write_tracker #(
   logic [6:0] comp_used;
   logic [6:0] comp_used_next;
   logic       comp_response;
-  logic       comp_hit;
 
   assign comp_response = ack_valid & ack_id[6];
-  assign comp_hit      = comp_response & (comp_used != 7'd0);
+  assign comp_hit      = comp_response & ack_comp_hit;
 
   always_comb begin
     payload_used_next = payload_used + 7'(request_valid) - 7'(retire_valid);

@@ -27,11 +27,18 @@
   int           host_reset_edges;
   longint       aw_wait_start;
 
-  // B responses with no outstanding write, around the armed read error
+  // B responses with no outstanding write, around the armed read error or
+  // queued by a run
   bit           stray_armed;
   longint       stray_from;
   longint       stray_until;
   int           strays_sent;
+  int           stray_queue[$];
+
+  // completion responses held back while payload responses flow
+  bit           completion_hold;
+  int           completions_open;
+  int           completions_open_max;
 
   // previous cycle, for the handshake stability checks
   logic         held_aw;
@@ -67,6 +74,9 @@
     stray_from = -1;
     stray_until = -1;
     strays_sent = 0;
+    completion_hold = 0;
+    completions_open = 0;
+    completions_open_max = 0;
     held_aw = 0;
     held_w = 0;
     held_ar = 0;
@@ -155,6 +165,7 @@
         last_due[id] = 0;
       foreach (reads_open[id])
         reads_open[id] = 0;
+      completions_open = 0;
       if (host_reset_edges >= 2 && (axi_awvalid || axi_wvalid || axi_arvalid))
         report_error($sformatf("AXI valid during core reset (aw %0d w %0d ar %0d)",
                                axi_awvalid, axi_wvalid, axi_arvalid));
@@ -205,6 +216,11 @@
           $display("trace %0.1f ns: AW id %h address %h beats %0d", $realtime, axi_awid, axi_awaddr, axi_awlen + 1);
         write_queue.push_back(record);
         last_write_cycle = core_cycle;
+        if (record.completion) begin
+          completions_open++;
+          if (completions_open > completions_open_max)
+            completions_open_max = completions_open;
+        end
         if (order_check_on && !axi_awid[6])
           order_seen.push_back(int'(axi_awid[5:0]));
       end
@@ -238,18 +254,34 @@
 
       // write response
       if (axi_bvalid && axi_bready) begin
-        if (response_current != null)
+        if (response_current != null) begin
           scoreboard.write_response(response_current, core_cycle);
+          if (response_current.completion)
+            completions_open--;
+        end
         else
           strays_sent++;
         response_current = null;
       end
       if (response_current == null) begin
-        if (response_queue.size() > 0 && response_queue[0].due <= core_cycle) begin
-          response_current = response_queue.pop_front();
+        foreach (response_queue[i]) begin
+          if (response_queue[i].due > core_cycle)
+            break;
+          if (completion_hold && response_queue[i].completion)
+            continue;
+          response_current = response_queue[i];
+          response_queue.delete(i);
+          break;
+        end
+        if (response_current != null) begin
           axi_bvalid <= 1;
           axi_bid <= 7'(response_current.id);
           axi_bresp <= response_current.response;
+        end
+        else if (stray_queue.size() > 0) begin
+          axi_bvalid <= 1;
+          axi_bid <= 7'(stray_queue.pop_front());
+          axi_bresp <= 2'b00;
         end
         else if (core_cycle >= stray_from && core_cycle <= stray_until && write_queue.size() == 0 &&
                  response_queue.size() == 0) begin

@@ -860,6 +860,8 @@
     apb_expect(REG_AXI_ERRORS, 32'(strays_sent + 1), "AXI_ERRORS after stray B responses and a read error");
     apb_expect(channel_register(5, RING_FETCH), 4, "DESC_FETCH[5] after its failed read");
 
+    check_completion_strays();
+
     // Short core reset pulses at points across one write, then across reads
     // of ID with pulses of several lengths.
     for (int point = 0; point < 8; point++) begin
@@ -924,6 +926,59 @@
     if (id_read && data !== (error ? 32'h0 : ID_VALUE))
       report_error($sformatf("%s read %h with PSLVERR %0d", what, data, error));
   endfunction
+
+  // Completion responses are held back while payload responses flow, so
+  // that six channels at count 1 fill the completion pool. B responses with
+  // channel 0's completion ID, which has carried no traffic, arrive with 12
+  // completion writes outstanding and again with the pool full. Each is
+  // counted at once, and none may free a completion entry.
+  task automatic check_completion_strays();
+    localparam int COMPLETION_POOL = TRACKER_DEPTH + 8;
+    logic [63:0] mask = 64'h3F00;
+    longint      limit;
+    int          strays_before;
+    length_min = 65;
+    length_max = 128;
+    scoreboard.buffer_length_min = 256;
+    scoreboard.buffer_length_max = 256;
+    for (int c = 0; c < 64; c++)
+      packets_left[c] = mask[c] ? 10 : 0;
+    completion_hold = 1;
+    completions_open_max = 0;
+    source_stop = 0;
+    host_on = 1;
+    configure(mask, 4, 1, 0);
+    source_on = 1;
+
+    limit = core_cycle + 20000;
+    while (completions_open < 12 && core_cycle < limit)
+      @(posedge core_clk);
+    strays_before = strays_sent;
+    for (int i = 0; i < 3; i++)
+      stray_queue.push_back(7'h40);
+    wait_ns(300.0);
+    $display("completion strays: %0d sent with %0d completion writes outstanding", strays_sent - strays_before,
+             completions_open);
+    apb_expect(REG_AXI_ERRORS, 3, "AXI_ERRORS after three B responses for completion ID {1, 0}");
+
+    limit = core_cycle + 20000;
+    while (core_cycle - last_write_cycle < 500 && core_cycle < limit)
+      @(posedge core_clk);
+    for (int i = 0; i < 3; i++)
+      stray_queue.push_back(7'h40);
+    wait_ns(300.0);
+    $display("completion strays: pool full at %0d completion writes outstanding, %0d at most", completions_open,
+             completions_open_max);
+    apb_expect(REG_AXI_ERRORS, 3, "AXI_ERRORS after three B responses for completion ID {1, 0} with the pool full");
+    if (completions_open_max > COMPLETION_POOL)
+      report_error($sformatf("%0d completion writes outstanding, the pool holds %0d", completions_open_max,
+                             COMPLETION_POOL));
+
+    completion_hold = 0;
+    drain();
+    apb_expect(REG_AXI_ERRORS, 0, "AXI_ERRORS after the held completion responses");
+    check_ring_registers(mask);
+  endtask
 
   // ilkn reset alone in mid-traffic, with words in the first cycles after it.
   task automatic run_reset_ilkn();
