@@ -777,6 +777,16 @@ most once per 2 ilkn cycles, so completions use at most half of the port and
 fetches, at least 4 descriptors each, at most an eighth. The remaining three
 eighths serve APB and timer flushes.
 
+A timer flush that three other operations have passed goes first at the
+next free cycle. The channels with a flush due take turns, starting from
+the channel after the one last flushed. A channel's flush therefore waits
+for at most 63 other flushes, each behind at most three other operations
+and a completion write, which bounds the timer write under load as the
+Mainsheet-IDB ports and registers, section 3.3, states. With 63 channels
+at counts 2 to 4 carrying 65- to 128-byte packets at a tick of 2 core
+cycles, the bench run mixed measured at most 636 core cycles from a
+packet's last B to its completion write.
+
 8.9 One-word packets
 ====================
 

@@ -210,6 +210,7 @@ package idb_ref_model;
     bit              allow_skip;
     bit              allow_truncate;
     int              flush_limit;
+    longint          flush_wait_max;
     bit              timer_off;
     int              buffer_length_min;
     int              buffer_length_max;
@@ -248,6 +249,7 @@ package idb_ref_model;
       allow_skip = 0;
       allow_truncate = 0;
       flush_limit = 0;
+      flush_wait_max = 0;
       timer_off = 0;
       buffer_length_min = 2048;
       buffer_length_max = 2048;
@@ -640,6 +642,8 @@ package idb_ref_model;
       else if (buffer.had_write && aw_cycle <= buffer.last_response)
         report_error($sformatf("channel %0d completion %0d AW at cycle %0d not after the last B at %0d",
                                channel.chan, index, aw_cycle, buffer.last_response));
+      if (buffer.had_write && aw_cycle - buffer.last_response > flush_wait_max)
+        flush_wait_max = aw_cycle - buffer.last_response;
       if (flush_limit > 0 && buffer.had_write && aw_cycle - buffer.last_response > longint'(flush_limit))
         report_error($sformatf("channel %0d completion %0d written %0d cycles after its last B, limit %0d",
                                channel.chan, index, aw_cycle - buffer.last_response, flush_limit));

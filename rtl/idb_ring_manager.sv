@@ -160,8 +160,10 @@ module idb_ring_manager (
   logic [63:0] held;
   logic [1:0]  age [64];
   logic [63:0] flush_candidates;
+  logic [63:0] flush_ahead;
   logic        flush_valid;
   logic [5:0]  flush_chan;
+  logic [5:0]  flush_start;
   logic        flush_found;
   logic [5:0]  flush_winner;
 
@@ -204,8 +206,24 @@ module idb_ring_manager (
     end
   end
 
+  // Rotating priority from the channel after the last one flushed. The
+  // winner is registered, so the search stays off the issue path.
+  always_comb begin
+    for (int c = 0; c < 64; c++) begin
+      flush_ahead[c] = flush_candidates[c] && 6'(c) >= flush_start;
+    end
+  end
+
   assign flush_found = flush_candidates != 64'd0;
-  assign flush_winner = lowest_set(flush_candidates);
+  assign flush_winner = (flush_ahead != 64'd0) ? lowest_set(flush_ahead) : lowest_set(flush_candidates);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_start <= '0;
+    end else if (issue_flush) begin
+      flush_start <= flush_chan + 6'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || issue_flush) begin
@@ -275,18 +293,36 @@ module idb_ring_manager (
   // one port: a read cannot share the cycle with a write back
   assign port_free = ready && !c_valid;
 
-  assign issue_done = port_free && done_held && emit_room
+  localparam logic [1:0] FLUSH_PATIENCE = 2'd3;
+
+  logic [1:0] flush_passes;
+  logic       flush_ready;
+  logic       flush_first;
+
+  assign flush_ready = flush_valid && emit_room && !conflict(flush_chan, d_valid, d_chan, p_valid, p_chan);
+  assign flush_first = flush_ready && flush_passes == FLUSH_PATIENCE;
+
+  assign issue_done = port_free && !flush_first && done_held && emit_room
                     && !conflict(done_held_chan, d_valid, d_chan, p_valid, p_chan);
-  assign issue_fetch = port_free && !issue_done && fetch_req_valid
+  assign issue_fetch = port_free && !flush_first && !issue_done && fetch_req_valid
                      && !conflict(fetch_req_chan, d_valid, d_chan, p_valid, p_chan);
-  assign issue_context = port_free && !issue_done && !issue_fetch && context_pending
+  assign issue_context = port_free && !flush_first && !issue_done && !issue_fetch && context_pending
                        && !conflict(context_chan, d_valid, d_chan, p_valid, p_chan);
-  assign issue_flush = port_free && !issue_done && !issue_fetch && !issue_context
-                     && flush_valid && emit_room
-                     && !conflict(flush_chan, d_valid, d_chan, p_valid, p_chan);
+  assign issue_flush = port_free && flush_ready && !issue_done && !issue_fetch && !issue_context;
 
   assign issue_any = issue_done || issue_fetch || issue_context || issue_flush;
   assign fetch_req_ready = issue_fetch;
+
+  // A waiting flush goes ahead of the others once three of them have issued
+  // before it, so that a steady stream of completions and fetches cannot
+  // hold the timer back.
+  always_ff @(posedge clk) begin
+    if (reset || !flush_valid || issue_flush) begin
+      flush_passes <= 2'd0;
+    end else if (issue_any && flush_passes != FLUSH_PATIENCE) begin
+      flush_passes <= flush_passes + 2'd1;
+    end
+  end
 
   always_comb begin
     if (issue_done) begin

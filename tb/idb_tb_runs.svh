@@ -64,9 +64,10 @@
   endfunction
 
   // Two timer ticks, plus one write-response latency for a completion write
-  // that waits for a free completion entry.
-  function automatic int flush_limit();
-    return 2 * coalesce_timer + response_latency + response_jitter + 200;
+  // that waits for a free completion entry, plus the wait for the ring
+  // context and the completion write port.
+  function automatic int flush_limit(input int port_wait = 200);
+    return 2 * coalesce_timer + response_latency + response_jitter + port_wait;
   endfunction
 
   function automatic bit source_idle();
@@ -723,6 +724,80 @@
     // slot 50 alternates between shown and hidden channels
     exercise_calendar('{50, 27, 50, 5, 50, 13, 50, 27, 50, 62, 50, 50},
                       '{9, 3, 50, 40, 1, 20, 60, 27, 8, 2, 33, 10});
+
+    check_flush_under_load();
+  endtask
+
+  // Timer writes under load. 63 channels carry packets of 65 to 128 bytes at
+  // the rate that XON allows, with ticks of 2 core cycles, B after 10 ns and
+  // R after 20 ns. After 3 us a quiet channel at count 4 receives one
+  // packet. Every record, the quiet channel's included, must be written
+  // within the bound for timer writes under load.
+  task automatic check_flush_under_load();
+    localparam int QUIET     = 58;
+    localparam int LOAD_WAIT = 1000;
+    int     changed_slots[] = '{0, 1, 2, 3, 5, 8, 11, 13, 27, 40, 41, 50, 62};
+    longint limit;
+    real    quiet_ns;
+    foreach (changed_slots[i])
+      write_calendar(changed_slots[i], changed_slots[i]);
+
+    length_min = 65;
+    length_max = 128;
+    error_percent = 0;
+    idle_percent = 0;
+    stick_percent = 0;
+    abandon_percent = 0;
+    clip_percent = 0;
+    awready_percent = 100;
+    wready_percent = 100;
+    arready_percent = 100;
+    response_latency = 10;
+    response_jitter = 0;
+    spread_jitter();
+    read_latency = 20;
+    read_interleave = 0;
+    scoreboard.buffer_offset = -1;
+    scoreboard.buffer_length_min = 256;
+    scoreboard.buffer_length_max = 256;
+    scoreboard.straddle_percent = 0;
+    scoreboard.largest_percent = 0;
+    scoreboard.flush_wait_max = 0;
+    orphans_sent = 0;
+    error_responses = 0;
+    error_responses_sent = 0;
+    read_errors_sent = 0;
+    coalesce_timer = 2;
+    apb_write(REG_COALESCE_TIMER, 32'(coalesce_timer));
+    scoreboard.flush_limit = flush_limit(LOAD_WAIT);
+
+    for (int c = 0; c < 64; c++) begin
+      packets_left[c] = (c == QUIET) ? 0 : 1000;
+      if (!scoreboard.channels[c].configured)
+        setup_channel(c, 5, (c == QUIET) ? 4 : scoreboard.random.range(2, 4), 32, 0);
+    end
+    host_on = 1;
+    host_batch = 8;
+    source_stop = 0;
+    source_on = 1;
+    enable_channels('1);
+
+    wait_ns(3000.0);
+    packets_left[QUIET] = 1;
+    quiet_ns = $realtime;
+    limit = core_cycle + longint'(3000.0 / period_ns);
+    while (scoreboard.channels[QUIET].done == 0 && core_cycle < limit)
+      @(posedge core_clk);
+    $display("timer writes under load: quiet channel %0d completed %0.1f ns after its packet was queued",
+             QUIET, $realtime - quiet_ns);
+    wait_ns(1000.0);
+    for (int c = 0; c < 64; c++)
+      packets_left[c] = 0;
+    drain();
+    summary();
+    $display("timer writes under load: latest completion write %0d cycles after its last B, limit %0d",
+             scoreboard.flush_wait_max, scoreboard.flush_limit);
+    expect_clean_counters();
   endtask
 
   // --------------------------------------------------------------------------
