@@ -144,10 +144,16 @@ k through the ring has phase 1 when k is even, counting from 0.
 
 Completions are coalesced. A channel's pending records are written together
 when their number reaches the channel's count (1 to 4), or between 1 and 2
-ticks of COALESCE_TIMER after the first of them became pending. With
-COALESCE_TIMER at 0 they are written only when the count is reached. A group
-is split into two writes where it would cross the end of the ring or a 4 KB
-boundary.
+ticks of COALESCE_TIMER after the first of them became pending. Under load a
+write due on the timer also waits its turn among other channels' timer
+writes and behind completions and fetches on the ring context, for at most
+1,000 core cycles more, not counting cycles in which AWREADY or WREADY is
+low. While the completion pool is full, records wait for an entry, and the
+order in which channels' records are then written is free. With
+COALESCE_TIMER at 0 records are written only when the count is reached.
+Records pending when a nonzero value is written are written within 2 ticks
+of it. A group is split into two writes where it would cross the end of the
+ring or a 4 KB boundary.
 
 ==================
 4 AXI write port
@@ -198,7 +204,8 @@ enables exactly the 16-byte records written.
 A B response with BRESP other than OKAY is counted in AXI_ERRORS, and the
 write retires as if it were OKAY, so the completion status does not change.
 A B response whose ID has no outstanding write is counted in AXI_ERRORS and
-ignored. It cannot occur while core_rst_n is the interconnect's ARESETn.
+ignored. It cannot occur while core_rst_n is the interconnect's ARESETn. A
+response counts once in AXI_ERRORS, whatever its causes.
 
 =================
 5 AXI read port
@@ -237,10 +244,18 @@ An access ends with PSLVERR and has no effect in these cases, and its read
 data is 0:
 
 * The address is not in the register map.
-* The core domain is in reset. This error is given without wait states.
-* core_rst_n falls while the access is in progress.
+* The core domain is in reset. This error is given after two wait states,
+  without waiting for the core.
+* core_rst_n falls while the access is in progress, unless the core had
+  already answered it.
 * The access starts within 4 apb_clk cycles after core_rst_n rises. Such an
   access may also complete normally (plan, section 6.2).
+
+An access that the core had answered before core_rst_n fell completes
+normally, with its read data, on one of the first three apb_clk edges after
+the fall. An access in progress that ends on the first or second of these
+edges has always completed normally. A write so completed is cleared by the
+reset like any earlier write.
 
 Writes to RO and RC registers and to reserved bits are ignored without an
 error.
@@ -400,8 +415,9 @@ of a transfer has these results:
   together with the facing interconnect ports, which reset with the same
   ARESETn. Beats that reached memory before the reset stay there, and no
   completion is written for their packet. The host sets up its rings again.
-* core_rst_n during an APB access. The access ends with PSLVERR and is never
-  applied later.
+* core_rst_n during an APB access. The access ends with PSLVERR, or
+  completes normally if the core had already answered it (section 6), and
+  is never applied later.
 * core_rst_n during Interlaken traffic. Words are ignored without a count
   while the core is in reset, then dropped and counted in DROP_RESET until
   accept rises.

@@ -64,9 +64,10 @@
   endfunction
 
   // Two timer ticks, plus one write-response latency for a completion write
-  // that waits for a free completion entry.
-  function automatic int flush_limit();
-    return 2 * coalesce_timer + response_latency + response_jitter + 200;
+  // that waits for a free completion entry, plus the wait for the ring
+  // context and the completion write port.
+  function automatic int flush_limit(input int port_wait = 200);
+    return 2 * coalesce_timer + response_latency + response_jitter + port_wait;
   endfunction
 
   function automatic bit source_idle();
@@ -723,6 +724,80 @@
     // slot 50 alternates between shown and hidden channels
     exercise_calendar('{50, 27, 50, 5, 50, 13, 50, 27, 50, 62, 50, 50},
                       '{9, 3, 50, 40, 1, 20, 60, 27, 8, 2, 33, 10});
+
+    check_flush_under_load();
+  endtask
+
+  // Timer writes under load. 63 channels carry packets of 65 to 128 bytes at
+  // the rate that XON allows, with ticks of 2 core cycles, B after 10 ns and
+  // R after 20 ns. After 3 us a quiet channel at count 4 receives one
+  // packet. Every record, the quiet channel's included, must be written
+  // within the bound for timer writes under load.
+  task automatic check_flush_under_load();
+    localparam int QUIET     = 58;
+    localparam int LOAD_WAIT = 1000;
+    int     changed_slots[] = '{0, 1, 2, 3, 5, 8, 11, 13, 27, 40, 41, 50, 62};
+    longint limit;
+    real    quiet_ns;
+    foreach (changed_slots[i])
+      write_calendar(changed_slots[i], changed_slots[i]);
+
+    length_min = 65;
+    length_max = 128;
+    error_percent = 0;
+    idle_percent = 0;
+    stick_percent = 0;
+    abandon_percent = 0;
+    clip_percent = 0;
+    awready_percent = 100;
+    wready_percent = 100;
+    arready_percent = 100;
+    response_latency = 10;
+    response_jitter = 0;
+    spread_jitter();
+    read_latency = 20;
+    read_interleave = 0;
+    scoreboard.buffer_offset = -1;
+    scoreboard.buffer_length_min = 256;
+    scoreboard.buffer_length_max = 256;
+    scoreboard.straddle_percent = 0;
+    scoreboard.largest_percent = 0;
+    scoreboard.flush_wait_max = 0;
+    orphans_sent = 0;
+    error_responses = 0;
+    error_responses_sent = 0;
+    read_errors_sent = 0;
+    coalesce_timer = 2;
+    apb_write(REG_COALESCE_TIMER, 32'(coalesce_timer));
+    scoreboard.flush_limit = flush_limit(LOAD_WAIT);
+
+    for (int c = 0; c < 64; c++) begin
+      packets_left[c] = (c == QUIET) ? 0 : 1000;
+      if (!scoreboard.channels[c].configured)
+        setup_channel(c, 5, (c == QUIET) ? 4 : scoreboard.random.range(2, 4), 32, 0);
+    end
+    host_on = 1;
+    host_batch = 8;
+    source_stop = 0;
+    source_on = 1;
+    enable_channels('1);
+
+    wait_ns(3000.0);
+    packets_left[QUIET] = 1;
+    quiet_ns = $realtime;
+    limit = core_cycle + longint'(3000.0 / period_ns);
+    while (scoreboard.channels[QUIET].done == 0 && core_cycle < limit)
+      @(posedge core_clk);
+    $display("timer writes under load: quiet channel %0d completed %0.1f ns after its packet was queued",
+             QUIET, $realtime - quiet_ns);
+    wait_ns(1000.0);
+    for (int c = 0; c < 64; c++)
+      packets_left[c] = 0;
+    drain();
+    summary();
+    $display("timer writes under load: latest completion write %0d cycles after its last B, limit %0d",
+             scoreboard.flush_wait_max, scoreboard.flush_limit);
+    expect_clean_counters();
   endtask
 
   // --------------------------------------------------------------------------
@@ -740,7 +815,6 @@
     bit          reset_aborted;
     int          threshold;
     real         release_ns;
-    real         pulse_ns;
     longint      limit;
     length_min = 1024;
     length_max = 1536;
@@ -861,35 +935,124 @@
     apb_expect(REG_AXI_ERRORS, 32'(strays_sent + 1), "AXI_ERRORS after stray B responses and a read error");
     apb_expect(channel_register(5, RING_FETCH), 4, "DESC_FETCH[5] after its failed read");
 
-    // Short core reset pulses at points across one write. The write must
-    // never be applied after the pulse. It must end with PSLVERR, unless the
-    // pulse falls within the two apb_clk cycles that the answer needs to
-    // cross its synchroniser.
+    check_completion_strays();
+
+    // Short core reset pulses at points across one write, then across reads
+    // of ID with pulses of several lengths.
     for (int point = 0; point < 8; point++) begin
       wait_ready();
-      pulse_ns = $realtime + 1000.0;
       fork
         begin
           apb_access(1, REG_LINE_THRESHOLD, 32'h6, data, error, aborted);
-          if (!error && $realtime - pulse_ns > 20.1)
-            report_error($sformatf("APB write answered without PSLVERR %0.1f ns after a core reset pulse %0d ns into it",
-                                   $realtime - pulse_ns, 7 * point));
+          check_pulse_outcome(0, data, error, $sformatf("APB write with a core reset pulse %0d ns into it",
+                                                        7 * point));
         end
         begin
           @(posedge apb_clk);
           #(0.5 + 7.0 * point);
-          pulse_ns = $realtime;
-          core_rst_n = 0;
-          core_resets++;
-          scoreboard.forget_host();
-          #(2.0 * period_ns);
-          core_rst_n = 1;
+          pulse_core_reset(2);
         end
       join
       wait_ready();
       apb_expect(REG_LINE_THRESHOLD, 4, $sformatf("LINE_THRESHOLD written 6 with a core reset pulse %0d ns into the write",
                                                    7 * point));
     end
+    for (int point = 0; point < 12; point++) begin
+      wait_ready();
+      fork
+        begin
+          apb_access(0, REG_ID, 32'h0, data, error, aborted);
+          check_pulse_outcome(1, data, error, $sformatf("ID read with a core reset pulse %0.1f ns into it",
+                                                        24.5 + 2.1 * point));
+        end
+        begin
+          @(posedge apb_clk);
+          #(24.5 + 2.1 * point);
+          pulse_core_reset(2 + 4 * (point % 4));
+        end
+      join
+    end
+  endtask
+
+  longint pulse_edge;
+
+  task automatic pulse_core_reset(input int cycles);
+    pulse_edge = apb_edge;
+    core_rst_n = 0;
+    core_resets++;
+    scoreboard.forget_host();
+    #(real'(cycles) * period_ns);
+    core_rst_n = 1;
+  endtask
+
+  // An access that the core had answered before the pulse may still
+  // complete normally, on one of the first three apb_clk edges after the
+  // pulse began, and one that ends on the first two always does. Any other
+  // access ends with PSLVERR and read data 0.
+  function automatic void check_pulse_outcome(input bit id_read, input logic [31:0] data, input bit error,
+                                              input string what);
+    int edge_count;
+    edge_count = int'(apb_edge - pulse_edge);
+    $display("reset_core: %s ended on apb_clk edge %0d after the pulse, PSLVERR %0d", what, edge_count, error);
+    if (error && edge_count <= 2)
+      report_error($sformatf("%s ended with PSLVERR on apb_clk edge %0d after the pulse", what, edge_count));
+    if (!error && edge_count > 3)
+      report_error($sformatf("%s completed normally on apb_clk edge %0d after the pulse", what, edge_count));
+    if (id_read && data !== (error ? 32'h0 : ID_VALUE))
+      report_error($sformatf("%s read %h with PSLVERR %0d", what, data, error));
+  endfunction
+
+  // Completion responses are held back while payload responses flow, so
+  // that six channels at count 1 fill the completion pool. B responses with
+  // channel 0's completion ID, which has carried no traffic, arrive with 12
+  // completion writes outstanding and again with the pool full. Each is
+  // counted at once, and none may free a completion entry.
+  task automatic check_completion_strays();
+    localparam int COMPLETION_POOL = TRACKER_DEPTH + 8;
+    logic [63:0] mask = 64'h3F00;
+    longint      limit;
+    int          strays_before;
+    length_min = 65;
+    length_max = 128;
+    scoreboard.buffer_length_min = 256;
+    scoreboard.buffer_length_max = 256;
+    for (int c = 0; c < 64; c++)
+      packets_left[c] = mask[c] ? 10 : 0;
+    completion_hold = 1;
+    completions_open_max = 0;
+    source_stop = 0;
+    host_on = 1;
+    configure(mask, 4, 1, 0);
+    source_on = 1;
+
+    limit = core_cycle + 20000;
+    while (completions_open < 12 && core_cycle < limit)
+      @(posedge core_clk);
+    strays_before = strays_sent;
+    for (int i = 0; i < 3; i++)
+      stray_queue.push_back(7'h40);
+    wait_ns(300.0);
+    $display("completion strays: %0d sent with %0d completion writes outstanding", strays_sent - strays_before,
+             completions_open);
+    apb_expect(REG_AXI_ERRORS, 3, "AXI_ERRORS after three B responses for completion ID {1, 0}");
+
+    limit = core_cycle + 20000;
+    while (core_cycle - last_write_cycle < 500 && core_cycle < limit)
+      @(posedge core_clk);
+    for (int i = 0; i < 3; i++)
+      stray_queue.push_back(7'h40);
+    wait_ns(300.0);
+    $display("completion strays: pool full at %0d completion writes outstanding, %0d at most", completions_open,
+             completions_open_max);
+    apb_expect(REG_AXI_ERRORS, 3, "AXI_ERRORS after three B responses for completion ID {1, 0} with the pool full");
+    if (completions_open_max > COMPLETION_POOL)
+      report_error($sformatf("%0d completion writes outstanding, the pool holds %0d", completions_open_max,
+                             COMPLETION_POOL));
+
+    completion_hold = 0;
+    drain();
+    apb_expect(REG_AXI_ERRORS, 0, "AXI_ERRORS after the held completion responses");
+    check_ring_registers(mask);
   endtask
 
   // ilkn reset alone in mid-traffic, with words in the first cycles after it.
