@@ -15,7 +15,7 @@ BENCH_BINARY   := $(BENCH_DIR)/obj/Vmainsheet_idb_tb
 BENCH_FLAGS    := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                   --x-initial unique --x-assign unique -Itb --top-module mainsheet_idb_tb -j 8
 
-.PHONY: bench bench-one
+.PHONY: bench bench-one rate rate-deep
 
 # Kit clock gate: the RVT model renamed to the LVT cell that the RTL uses
 $(BENCH_ICG): $(BENCH_KIT_SEQ)
@@ -56,3 +56,33 @@ bench: $(BENCH_BINARY)
 bench-one: $(BENCH_BINARY)
 	$(BENCH_BINARY) +verilator+seed+1 +test=$(RUN) +period_ns=$(BENCH_PERIOD) 2>&1 | tee $(BENCH_DIR)/$(RUN).log
 	@grep -v '^- ' $(BENCH_DIR)/$(RUN).log | tail -n 1 | grep -qx "BENCH PASS"
+
+# Rate cases (+test=rate), at the default TRACKER_DEPTH and at 48 from copies
+# of the top and the bench with their defaults raised
+RATE_CASE    ?= small
+RATE_ARGS    ?=
+DEEP_DIR     := build/bench_deep
+DEEP_BINARY  := $(DEEP_DIR)/obj/Vmainsheet_idb_tb
+DEEP_RTL     := $(filter-out rtl/mainsheet_idb.sv,$(BENCH_RTL)) $(DEEP_DIR)/mainsheet_idb.sv
+DEEP_SOURCES := model/idb_ref_model.sv $(DEEP_DIR)/mainsheet_idb_tb.sv
+
+$(DEEP_DIR)/mainsheet_idb.sv: rtl/mainsheet_idb.sv
+	mkdir -p $(DEEP_DIR)
+	sed 's/parameter int TRACKER_DEPTH = 16/parameter int TRACKER_DEPTH = 48/' $< > $@
+
+$(DEEP_DIR)/mainsheet_idb_tb.sv: tb/mainsheet_idb_tb.sv
+	mkdir -p $(DEEP_DIR)
+	sed 's/localparam int TRACKER_DEPTH = 16;/localparam int TRACKER_DEPTH = 48;/' $< > $@
+
+$(DEEP_BINARY): $(BENCH_ICG) $(DEEP_RTL) $(DEEP_SOURCES) $(BENCH_INCLUDES)
+	verilator $(BENCH_FLAGS) --Mdir $(DEEP_DIR)/obj -o Vmainsheet_idb_tb \
+	  $(BENCH_ICG) $(DEEP_RTL) $(DEEP_SOURCES) > $(DEEP_DIR)/build.log 2>&1 || \
+	  { tail -n 40 $(DEEP_DIR)/build.log; exit 1; }
+
+rate: $(BENCH_BINARY)
+	$(BENCH_BINARY) +verilator+seed+1 +test=rate +case=$(RATE_CASE) $(RATE_ARGS) +period_ns=$(BENCH_PERIOD) \
+	  2>&1 | tee $(BENCH_DIR)/rate_$(RATE_CASE).log | grep -E '^(FIGURE rate_gbps|rate:|BENCH)'
+
+rate-deep: $(DEEP_BINARY)
+	$(DEEP_BINARY) +verilator+seed+1 +test=rate +case=$(RATE_CASE) $(RATE_ARGS) +period_ns=$(BENCH_PERIOD) \
+	  2>&1 | tee $(DEEP_DIR)/rate_$(RATE_CASE).log | grep -E '^(FIGURE rate_gbps|rate:|BENCH)'

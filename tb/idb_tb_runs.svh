@@ -387,6 +387,99 @@
     check_ring_registers(mask);
   endtask
 
+  // Rate of one packet mix, picked by +case and measured as rate_gbps. Every
+  // case runs 64 channels with rings of 1,024 at COALESCE_TIMER 64 and count
+  // 4, B 20 ns after the AW handshake and R 100 ns after AR. The +timer,
+  // +count, +response_ns, +read_ns and +offset arguments override those
+  // values.
+  //
+  // ===========  ==================  ==========  ===============================
+  // Case         Packet bytes        Offset      Other settings
+  // ===========  ==================  ==========  ===============================
+  // small        256                 random
+  // mixed_small  65 to 256           random
+  // short        65 to 128           random
+  // short_lined  65 to 128           0
+  // long_t4      1,024 to 4,096      random      B 8 ns x TRACKER_DEPTH
+  // long_t5      1,024 to 4,096      random      LINE_THRESHOLD 5, B 6 ns x depth
+  // long_t6      1,024 to 4,096      random      LINE_THRESHOLD 6, B 4 ns x depth
+  // long_t7      1,024 to 4,096      random      LINE_THRESHOLD 7, B 2 ns x depth
+  // one_word     64                  0           B 4 ns, R 20 ns
+  // ===========  ==================  ==========  ===============================
+  task automatic run_rate();
+    logic [63:0] mask = '1;
+    string       name;
+    int          threshold;
+    int          count;
+    int          ring_log2;
+    real         response_ns;
+    real         read_ns;
+    if (!$value$plusargs("case=%s", name))
+      name = "small";
+    threshold = 4;
+    ring_log2 = 10;
+    response_ns = 20.0;
+    read_ns = 100.0;
+    coalesce_timer = 64;
+    scoreboard.buffer_offset = -1;
+    case (name)
+      "small": begin
+        length_min = 256;
+        length_max = 256;
+      end
+      "mixed_small": begin
+        length_min = 65;
+        length_max = 256;
+      end
+      "short", "short_lined": begin
+        length_min = 65;
+        length_max = 128;
+        if (name == "short_lined")
+          scoreboard.buffer_offset = 0;
+      end
+      "long_t4", "long_t5", "long_t6", "long_t7": begin
+        length_min = 1024;
+        length_max = 4096;
+        threshold = name.getc(6) - "0";
+        response_ns = 2.0 * (8 - threshold) * TRACKER_DEPTH;
+        // Smaller rings keep the host model's buffers in memory.
+        ring_log2 = 7;
+      end
+      "one_word": begin
+        length_min = 64;
+        length_max = 64;
+        scoreboard.buffer_offset = 0;
+        response_ns = 4.0;
+        read_ns = 20.0;
+      end
+      default: report_error($sformatf("unknown rate case %s", name));
+    endcase
+    void'($value$plusargs("timer=%d", coalesce_timer));
+    scoreboard.timer_off = coalesce_timer == 0;
+    if (!$value$plusargs("count=%d", count))
+      count = 4;
+    void'($value$plusargs("response_ns=%f", response_ns));
+    void'($value$plusargs("read_ns=%f", read_ns));
+    void'($value$plusargs("offset=%d", scoreboard.buffer_offset));
+    response_latency = int'(response_ns / period_ns);
+    read_latency = int'(read_ns / period_ns);
+    scoreboard.buffer_length_min = length_max;
+    scoreboard.buffer_length_max = length_max;
+    host_batch = 16;
+    wait_ready();
+    apb_write(REG_COALESCE_TIMER, 32'(coalesce_timer));
+    apb_write(REG_LINE_THRESHOLD, 32'(threshold));
+    source_on = 1;
+    configure(mask, ring_log2, count, 1);
+    wait_ns(3000.0);
+    $display("rate: case %s, LINE_THRESHOLD %0d, count %0d, COALESCE_TIMER %0d, B %0.0f ns, R %0.0f ns, depth %0d",
+             name, threshold, count, coalesce_timer, response_ns, read_ns, TRACKER_DEPTH);
+    measure(6000, "rate_gbps");
+    drain();
+    summary();
+    expect_clean_counters();
+  endtask
+
   // --------------------------------------------------------------------------
   // Service order
   // --------------------------------------------------------------------------

@@ -375,6 +375,7 @@ module mainsheet_idb_tb;
       "reset_ilkn":     run_reset_ilkn();
       "reset_apb":      run_reset_apb();
       "mixed":          run_mixed();
+      "rate":           run_rate();
       default:          report_error($sformatf("unknown test %s", test_name));
     endcase
 
