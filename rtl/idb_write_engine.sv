@@ -42,9 +42,13 @@ module idb_write_engine #(
   output logic         trk_alloc_null,
   output logic [15:0]  trk_alloc_len,
   output logic [1:0]   trk_alloc_status,
+  output logic         trk_payload_reserve,
   input  logic         trk_payload_full,
+  input  logic         trk_payload_one_left,
   output logic         trk_comp_alloc,
+  output logic         trk_comp_reserve,
   input  logic         trk_comp_full,
+  input  logic         trk_comp_one_left,
 
   input  logic         cw_valid,
   input  logic [5:0]   cw_chan,
@@ -69,10 +73,9 @@ module idb_write_engine #(
   // Sizes
   // --------------------------------------------------------------------------
 
-  localparam int PLAN_DEPTH     = 4;
-  localparam int W_STORAGE      = 6;  // one entry for the buffer read stage
-  localparam int AW_STORAGE     = 3;
-  localparam int ENGINE_RESERVE = 2;  // same value in idb_write_tracker
+  localparam int PLAN_DEPTH = 4;
+  localparam int W_STORAGE  = 6;  // one entry for the buffer read stage
+  localparam int AW_STORAGE = 5;  // one burst per cycle from load to AW register
 
   // --------------------------------------------------------------------------
   // Types
@@ -812,8 +815,10 @@ module idb_write_engine #(
   logic        current_beats;
 
   logic [2:0]  aw_count;
-  logic [1:0]  payload_pending;
-  logic [1:0]  comp_pending;
+  logic        payload_reserved;
+  logic        comp_reserved;
+  logic        payload_room;
+  logic        comp_room;
   logic [2:0]  w_count;
   logic        w_moved;
   logic        prefer_comp;
@@ -852,15 +857,18 @@ module idb_write_engine #(
     load       = ~current_valid | (slot_go & slot_last);
 
     // A burst reserves its AW slot and its tracker entry when it is loaded,
-    // because the read data that follows cannot be held back.
-    aw_room   = aw_count < 3'(AW_STORAGE);
-    plan_ok   = (plan_count != 3'd0) &
-                (~plan_head.has_write | (aw_room & ~trk_payload_full & (payload_pending < 2'(ENGINE_RESERVE))));
-    comp_ok   = hold_valid & aw_room & ~trk_comp_full & (comp_pending < 2'(ENGINE_RESERVE));
-    take_comp = load & comp_ok & (prefer_comp | ~plan_ok);
-    take_plan = load & plan_ok & ~take_comp;
-    hold_take = take_comp;
-    plan_pop  = take_plan;
+    // because the read data that follows cannot be held back. The tracker's
+    // flags lag by the reservation of the cycle before, which the one-left
+    // flags cover.
+    aw_room      = aw_count < 3'(AW_STORAGE);
+    payload_room = ~trk_payload_full & ~(payload_reserved & trk_payload_one_left);
+    comp_room    = ~trk_comp_full & ~(comp_reserved & trk_comp_one_left);
+    plan_ok      = (plan_count != 3'd0) & (~plan_head.has_write | (aw_room & payload_room));
+    comp_ok      = hold_valid & aw_room & comp_room;
+    take_comp    = load & comp_ok & (prefer_comp | ~plan_ok);
+    take_plan    = load & plan_ok & ~take_comp;
+    hold_take    = take_comp;
+    plan_pop     = take_plan;
 
     hold_beats = ({1'b0, hold_addr[5:4]} + hold_count - 3'd1) >= 3'd4;
   end
@@ -1285,15 +1293,13 @@ module idb_write_engine #(
   // --------------------------------------------------------------------------
 
   request_t   aw_store [AW_STORAGE];
-  logic [1:0] aw_write;
-  logic [1:0] aw_read;
+  logic [2:0] aw_write;
+  logic [2:0] aw_read;
   logic [2:0] aw_stored;
   logic       aw_head_valid;
   request_t   aw_head;
   logic       aw_head_pop;
   logic       aw_move;
-  logic       alloc_fired;
-  logic       comp_fired;
 
   always_comb begin
     aw_head_pop = aw_head_valid & (aw_head.empty | (axi_awvalid & axi_awready));
@@ -1302,17 +1308,17 @@ module idb_write_engine #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      aw_write      <= 2'd0;
-      aw_read       <= 2'd0;
+      aw_write      <= 3'd0;
+      aw_read       <= 3'd0;
       aw_stored     <= 3'd0;
       aw_head_valid <= 1'b0;
       axi_awvalid   <= 1'b0;
     end else begin
       if (aw_push) begin
-        aw_write <= (aw_write == 2'(AW_STORAGE - 1)) ? 2'd0 : aw_write + 2'd1;
+        aw_write <= (aw_write == 3'(AW_STORAGE - 1)) ? 3'd0 : aw_write + 3'd1;
       end
       if (aw_move) begin
-        aw_read <= (aw_read == 2'(AW_STORAGE - 1)) ? 2'd0 : aw_read + 2'd1;
+        aw_read <= (aw_read == 3'(AW_STORAGE - 1)) ? 3'd0 : aw_read + 3'd1;
       end
       aw_stored <= aw_stored + 3'(aw_push) - 3'(aw_move);
       if (aw_move) begin
@@ -1353,18 +1359,17 @@ module idb_write_engine #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      aw_count        <= 3'd0;
-      payload_pending <= 2'd0;
-      comp_pending    <= 2'd0;
-      alloc_fired     <= 1'b0;
-      comp_fired      <= 1'b0;
+      aw_count         <= 3'd0;
+      payload_reserved <= 1'b0;
+      comp_reserved    <= 1'b0;
     end else begin
-      aw_count        <= aw_count + {2'd0, take_comp | (take_plan & plan_head.has_write)} - 3'(aw_move);
-      payload_pending <= payload_pending + {1'b0, take_plan & plan_head.has_write} - 2'(alloc_fired);
-      comp_pending    <= comp_pending + 2'(take_comp) - 2'(comp_fired);
-      alloc_fired     <= trk_alloc_valid;
-      comp_fired      <= trk_comp_alloc;
+      aw_count         <= aw_count + {2'd0, take_comp | (take_plan & plan_head.has_write)} - 3'(aw_move);
+      payload_reserved <= take_plan & plan_head.has_write;
+      comp_reserved    <= take_comp;
     end
   end
+
+  assign trk_payload_reserve = payload_reserved;
+  assign trk_comp_reserve    = comp_reserved;
 
 endmodule

@@ -14,9 +14,13 @@ module idb_write_tracker #(
   input  logic        alloc_null,
   input  logic [15:0] alloc_len,
   input  logic [1:0]  alloc_status,
+  input  logic        payload_reserve,
   output logic        payload_full,
+  output logic        payload_one_left,
   input  logic        comp_alloc,
+  input  logic        comp_reserve,
   output logic        comp_full,
+  output logic        comp_one_left,
 
   input  logic        axi_bvalid,
   output logic        axi_bready,
@@ -35,14 +39,14 @@ module idb_write_tracker #(
   // Sizes
   // --------------------------------------------------------------------------
 
-  // Entries beyond TRACKER_DEPTH cover the turnaround from BVALID to the AW
-  // handshake that reuses the entry (about 15 cycles) and the bunching of
-  // the 64-channel arrival pattern, which at 8 ns x TRACKER_DEPTH of latency
-  // holds up to 14 more entries for a few hundred cycles at a time.
+  // Entries beyond TRACKER_DEPTH cover the turnaround from BVALID through
+  // the burst load that claims the entry again to its AW handshake, and the
+  // bunching of the 64-channel arrival pattern, which at 8 ns x
+  // TRACKER_DEPTH of latency holds up to 14 more entries for a few hundred
+  // cycles at a time.
   localparam int TRACKER_TURNAROUND = 8;
   localparam int ENTRIES            = TRACKER_DEPTH + TRACKER_TURNAROUND;
   localparam int QUARTER            = (ENTRIES + 3) / 4;
-  localparam int ENGINE_RESERVE     = 2;
   localparam int DONE_DEPTH         = 4;
 
   // --------------------------------------------------------------------------
@@ -413,10 +417,12 @@ module idb_write_tracker #(
   // Pool counters
   // --------------------------------------------------------------------------
 
-  logic [6:0] payload_used;
-  logic [6:0] payload_used_next;
+  logic [6:0] payload_claimed;
+  logic [6:0] payload_claimed_next;
   logic [6:0] comp_used;
   logic [6:0] comp_used_next;
+  logic [6:0] comp_claimed;
+  logic [6:0] comp_claimed_next;
   logic       comp_response;
   logic       comp_hit;
 
@@ -424,23 +430,32 @@ module idb_write_tracker #(
   assign comp_hit      = comp_response & (comp_used != 7'd0);
 
   always_comb begin
-    payload_used_next = payload_used + 7'(request_valid) - 7'(retire_valid);
-    comp_used_next    = comp_used + 7'(comp_request) - 7'(comp_hit);
+    payload_claimed_next = payload_claimed + 7'(payload_reserve) - 7'(retire_valid);
+    comp_used_next       = comp_used + 7'(comp_request) - 7'(comp_hit);
+    comp_claimed_next    = comp_claimed + 7'(comp_reserve) - 7'(comp_hit);
   end
 
-  // The full flags leave ENGINE_RESERVE entries free for the bursts that the
-  // engine has started but not yet handed over at the AW handshake.
+  // An entry is claimed when the engine loads its burst, a cycle before the
+  // reserve input, and freed when it retires or its completion is answered.
+  // The flags show a claim two cycles after the load, so the engine holds
+  // back a load while the one-left flag is up and it loaded the cycle before.
   always_ff @(posedge clk) begin
     if (reset) begin
-      payload_used <= 7'd0;
-      comp_used    <= 7'd0;
-      payload_full <= 1'b0;
-      comp_full    <= 1'b0;
+      payload_claimed  <= 7'd0;
+      comp_used        <= 7'd0;
+      comp_claimed     <= 7'd0;
+      payload_full     <= 1'b0;
+      payload_one_left <= 1'b0;
+      comp_full        <= 1'b0;
+      comp_one_left    <= 1'b0;
     end else begin
-      payload_used <= payload_used_next;
-      comp_used    <= comp_used_next;
-      payload_full <= payload_used_next >= 7'(ENTRIES - ENGINE_RESERVE);
-      comp_full    <= comp_used_next >= 7'(ENTRIES - ENGINE_RESERVE);
+      payload_claimed  <= payload_claimed_next;
+      comp_used        <= comp_used_next;
+      comp_claimed     <= comp_claimed_next;
+      payload_full     <= payload_claimed_next >= 7'(ENTRIES);
+      payload_one_left <= payload_claimed_next >= 7'(ENTRIES - 1);
+      comp_full        <= comp_claimed_next >= 7'(ENTRIES);
+      comp_one_left    <= comp_claimed_next >= 7'(ENTRIES - 1);
     end
   end
 

@@ -273,28 +273,40 @@
   // Line rate
   // --------------------------------------------------------------------------
 
-  // Every channel with aligned buffers and whole 256-byte packets. The small
-  // variant sends 256-byte packets with one completion per write, and ends
-  // with the service-order check.
+  // Every channel with whole packets. The workload sends 256 to 1,024 bytes
+  // to aligned buffers and ends with the service-order check. The small
+  // variant sends 65 to 256 bytes to buffers at random byte offsets, with one
+  // completion per packet and a write-response latency of 4 ns per tracker
+  // entry, which the pool covers for writes of that size.
   task automatic run_workload(input bit small_packets);
     logic [63:0] mask = '1;
-    length_min = 256;
-    length_max = small_packets ? 256 : 1024;
-    length_step = 256;
-    scoreboard.buffer_offset = 0;
-    scoreboard.buffer_length_min = 1024;
-    scoreboard.buffer_length_max = 1024;
+    if (small_packets) begin
+      length_min = 65;
+      length_max = 256;
+      scoreboard.buffer_offset = -1;
+      scoreboard.buffer_length_min = 256;
+      scoreboard.buffer_length_max = 256;
+      response_latency = int'(4.0 * TRACKER_DEPTH / period_ns);
+    end
+    else begin
+      length_min = 256;
+      length_max = 1024;
+      length_step = 256;
+      scoreboard.buffer_offset = 0;
+      scoreboard.buffer_length_min = 1024;
+      scoreboard.buffer_length_max = 1024;
+    end
     host_batch = 16;
     wait_ready();
     source_on = 1;
     configure(mask, 6, small_packets ? 1 : 4, 1);
     wait_ns(1500.0);
-    measure(4000, small_packets ? "small_gbps" : "rx_gbps", 256.0);
+    measure(4000, "rx_gbps", 256.0);
     drain();
     summary();
     expect_clean_counters();
     check_ring_registers(mask);
-    if (small_packets)
+    if (!small_packets)
       check_service_order();
   endtask
 
@@ -310,7 +322,7 @@
     source_on = 1;
     configure(mask, 5, 4, 1);
     wait_ns(1500.0);
-    measure(3000, "unaligned_gbps", 256.0);
+    measure(3000, "rx_gbps", 256.0);
     drain();
     summary();
     expect_clean_counters();
@@ -492,21 +504,24 @@
     return -1;
   endfunction
 
-  // Two whole packets per channel arrive while the host holds AWREADY and
-  // WREADY low, and then the stall ends. At most eight payload bursts are
-  // picked before the stall stops the scheduler (four in the AW register and
-  // queue, four in the plan queue). Those were picked while packets were
-  // still arriving, so the order is checked from the ninth burst on.
+  // Two whole 256-byte packets per channel arrive while the host holds
+  // AWREADY and WREADY low, and then the stall ends. At most ten payload
+  // bursts are picked before the stall stops the scheduler (six in the AW
+  // register and queue, four in the plan queue). Those were picked while
+  // packets were still arriving, so the order is checked from the eleventh
+  // burst on.
   // LINE_THRESHOLD 1 lets every second packet in whole, and keeps line XOFF
   // from making part of a packet ready. DESC_THRESHOLD 2 is needed because
   // the prefetcher keeps claimed descriptors until their packets are
   // written, so it fetches no more during the stall.
   task automatic check_service_order();
     localparam int PACKETS      = 2;
-    localparam int PICKED_AHEAD = 8;
+    localparam int PICKED_AHEAD = 10;
     int     waiting[64];
     int     expected;
     longint limit;
+    length_min = 256;
+    length_max = 256;
     apb_write(REG_LINE_THRESHOLD, 1);
     apb_write(REG_DESC_THRESHOLD, 2);
     desc_threshold_model = 2;
