@@ -221,8 +221,10 @@ highest value of 7, which covers F = 3 (4 with the planned response).
 
 A higher threshold has a cost. Each step above 4 removes one beat from the
 longest write to an unaligned buffer, so the write-response latency at
-which line rate holds falls from 8 to 6, 4 and 2 ns x TRACKER_DEPTH
-(specification, section 8.6). A far end slower than the highest threshold
+which line rate holds falls from 8 to 6 and 4 ns x TRACKER_DEPTH at
+thresholds 5 and 6. At 7 unaligned buffers reach about 253 Gb/s at
+2 ns x TRACKER_DEPTH and no more at shorter latency (specification,
+section 8.6). A far end slower than the highest threshold
 covers cannot be absorbed in the block. Words are then dropped and their
 packets truncated, and each case is counted in DROP_NOLINE.
 
@@ -241,9 +243,11 @@ accept up to TRACKER_DEPTH + TRACKER_TURNAROUND outstanding payload writes
 with responses in order on each ID. Writes are non-bufferable (AWCACHE 0),
 so the B response must come from the final destination. Line rate holds
 for a write-response latency of up to 8 ns x TRACKER_DEPTH, which is 128 ns
-at the default depth (specification, section 8.5), and for a descriptor read
-latency of about 1 us when traffic is spread over all channels
-(specification, section 8.7). TRACKER_DEPTH is set when the block is built,
+at the default depth, when every write is 256 bytes. With shorter writes
+the latency covered falls with the write size (specification, section 8.5).
+With traffic spread over all channels at the reset thresholds, line rate
+holds for a descriptor read latency of up to 800 ns with 2-word packets and
+1,200 ns with 256-byte packets (specification, section 8.7). TRACKER_DEPTH is set when the block is built,
 from 16 to 48, and is fixed in the delivered views.
 
 ================

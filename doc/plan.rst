@@ -20,8 +20,9 @@ The block is built in ASAP7 for a 1.0 GHz core clock (SS, 0.63 V, 100 C) as
 one flat level with 12 SRAM macros and about 148,000 standard cells from
 synthesis, about 200,000 once placed and routed (section 9.8). It carries
 one 512-bit word per ilkn_clk cycle (256 Gb/s) with all channels
-interleaved, for packets of 65 bytes and more. Section 8.9 states the rate
-for shorter packets.
+interleaved, for packets of 65 bytes and more, except 256-byte packets at
+unaligned offsets (section 8.3). Section 8.9 states the rate for shorter
+packets.
 
 These invariants hold in every mode of operation:
 
@@ -600,11 +601,18 @@ its table at least one cycle before the credit unit can grant it.
 Line L = {channel, index[2:0]} lives in bank L[0] at row L[8:1], and a bank
 is four 256x128 RAMs, one per 16-byte slice. Each bank performs one line
 access per core cycle, which gives 4 accesses per ilkn cycle. At line rate
-the buffer takes 1 write per ilkn cycle and at most 1.25 reads, because the
-boundary line is read again once per burst of 4 beats. The load is therefore
-2.25 of 4 accesses (56%). A read yields to a write in the same bank and
-waits one cycle. Short runs of writes to one bank are absorbed by the eight
-lines of each channel.
+the buffer takes 1 write per ilkn cycle and, for long packets, 1.25 reads,
+because the boundary line is read again once per burst of 4 beats. The load
+is therefore 2.25 of 4 accesses (56%). A read yields to a write in the same
+bank and waits one cycle. Short runs of writes to one bank are absorbed by
+the eight lines of each channel.
+
+A 256-byte packet at an unaligned offset is written as a 4-beat and a
+1-beat burst, and the second burst reads the boundary line again. Such
+packets need 1.5 reads per ilkn cycle, and with the waits behind line writes
+they fill the write engine's reader, which serves one line per core cycle.
+They measure 251.6 Gb/s at depths 16 and 48 with B after 20 ns (bench run
+rate, case small, commit bc9a352).
 
 8.4 W channel bandwidth
 =======================
@@ -627,20 +635,33 @@ mainsheet_idb (default 16, accepted range 16 to 48) and the block's area
 lever. TRACKER_TURNAROUND covers the B-to-AW turnaround and is fixed in the
 design at 8.
 
-An entry is taken at the AW handshake. The B handshake marks it answered,
-and it is freed in the next cycle. Write-response latency L is counted from
-the AW handshake to BVALID. A freed entry is taken again K cycles later,
-after the response register, the release, the write engine's planning stages,
-the reassembly buffer's read register and the AW queue, and K is about 16
-core cycles. At line rate a 256-byte
-write leaves every 8 ns, so (L + K) / 8 entries are in use. With
-L = 8 ns x TRACKER_DEPTH this is TRACKER_DEPTH + 2. The arrivals of 64
-interleaved channels bunch, so the pool keeps 8 entries beyond
-TRACKER_DEPTH. With 8 the bench runs workload, workload_small and unaligned
-all measured 256 Gb/s at the default depth (run r11), as they did at depth
-32 (run r09). With 4 at depth 32 the unaligned run fell to 238.9 Gb/s. A pool of
-TRACKER_DEPTH alone, with entries reusable one cycle after their response,
-would carry 256 x 8D / (8D + 1) Gb/s, which is 254 Gb/s at D = 16.
+The write engine claims an entry when it loads a burst into its reader,
+because the read data that follows cannot be held back. The B handshake
+marks the entry answered, and it is freed in the next cycle. The engine sees
+each pool through two registered flags, full and one entry left. It holds a
+load back while the pool is full, or while one entry is left and it loaded a
+burst in the cycle before, whose claim the flags do not show yet. No other
+entry is kept free.
+
+Write-response latency L is counted from the AW handshake to BVALID. A write
+holds its entry for L + K, where K is about 12 core cycles for a 4-beat
+burst. K covers the reader slots, the output stages, the AW queue and the AW
+register before the handshake, and the response, match and retire registers
+after BVALID. At line rate a 256-byte write leaves every 8 ns, so
+(L + K) / 8 entries are in use. With L = 8 ns x TRACKER_DEPTH this is
+TRACKER_DEPTH + 2. The arrivals of 64 interleaved channels bunch, so the
+pool keeps 8 entries beyond TRACKER_DEPTH. With 8 the bench runs workload
+and unaligned measured 256 Gb/s at the default depth (run r11), as they did
+at depth 32 (run r09). With 4 at depth 32 the unaligned run fell to
+238.9 Gb/s. A pool of TRACKER_DEPTH alone, with entries reusable one cycle
+after their response, would carry 256 x 8D / (8D + 1) Gb/s, which is
+254 Gb/s at D = 16.
+
+A shorter write holds its entry as long and carries fewer bytes, so the
+latency covered falls in proportion to the write size. A packet of 65 to
+256 bytes at a random offset makes one or two writes of 1 to 4 beats. The
+bench run workload_small sends such packets at count 1 with
+L = 4 ns x TRACKER_DEPTH and measures 256 Gb/s (commit bc9a352).
 
 At coalescing count 1 every packet also makes one completion write, which
 holds a completion entry for the same time. For 256-byte packets that is
@@ -649,7 +670,9 @@ pool has the payload pool's capacity. At the default depth a pool of 8
 entries would carry 8 x 256 bytes per 128 ns, which is 128 Gb/s.
 
 The latency covered at line rate with 256-byte writes is given below for the
-accepted depths.
+accepted depths. Packets of 1 to 4 KB at random offsets, whose writes are
+nearly all 256 bytes, measure 256 Gb/s at 128 ns at depth 16 and at
+384 ns at depth 48 (bench run rate, case long_t4, commit bc9a352).
 
 =============  =================================
 TRACKER_DEPTH  Write-response latency covered
@@ -710,19 +733,27 @@ send nothing more and the packet would never end. With T = 7 it stays XON.
 The field is 3 bits wide and a write of 0 is taken as 1, so the hardware
 holds the range 1 to 7.
 
+At T = 7 every write to an unaligned buffer is one beat, and it reads two
+lines, the boundary line again and the new one. That takes every reader
+cycle at line rate, so unaligned buffers stay a little below line rate at
+any write-response latency.
+
 The table gives the effect of each threshold. The last column is the
 write-response latency at which line rate holds for unaligned buffers, at
-TRACKER_DEPTH = 16.
+TRACKER_DEPTH = 16. The figures for thresholds 4 to 7 were measured with
+packets of 1 to 4 KB at random offsets. Depth 48 gives the same at three
+times the latency, with 253.5 Gb/s at threshold 7 (bench run rate, cases
+long_t4 to long_t7, commit bc9a352).
 
-=========  =================  =================  ====================  ===============
+=========  =================  =================  ====================  ======================
 Threshold  F covered, R = 4   F covered, R = 3   Unaligned write, max  Latency
-=========  =================  =================  ====================  ===============
+=========  =================  =================  ====================  ======================
 1 to 3     Words can be lost  Words can be lost  256 bytes             128 ns
 4          0                  1                  256 bytes             128 ns
 5          1                  2                  192 bytes             96 ns
 6          2                  3                  128 bytes             64 ns
-7          3                  4                  64 bytes              32 ns
-=========  =================  =================  ====================  ===============
+7          3                  4                  64 bytes              None, 253.3 Gb/s at 32 ns
+=========  =================  =================  ====================  ======================
 
 At threshold 3 the planned 3-cycle response still covers F = 0.
 
@@ -755,10 +786,32 @@ descriptors and 4 free slots once its finished packets are written, so a
 fetch always follows.
 
 A fetch starts with at least 4 slots free, so it brings at least 4
-descriptors except at the ring end. With all 64 channels equally loaded by
-2-word packets at line rate, one packet arrives every 4 ns, so 64 x 4
-descriptors last 1,024 ns. Descriptor read latency up to that figure keeps
-line rate, and 256-byte packets allow twice as much.
+descriptors except at the ring end. The same rule sets the read latency
+that keeps line rate. A channel asks for a fetch only once it has 4 free
+slots, so at the reset DESC_THRESHOLD it holds at most 4 unclaimed
+descriptors when it asks and shows XOFF from its next SOP until the read
+returns. The 64 x 4 descriptors that the slots could hold are therefore not
+in hand during a read, and line rate needs enough channels in XON while the
+others wait for their reads. It holds up to a read latency of 150 to 200
+packet times, 2 to 3 packets per channel, which is 800 ns for 2-word
+packets (4 ns each) and 1,200 ns for 256-byte packets (8 ns each).
+
+The table gives the rates measured on 64 channels with aligned buffers at
+the reset thresholds (bench run rate, cases short_lined and small with
++offset=0, commit bc9a352). The 2-word packets are 65 to 128 bytes with B
+after 20 ns, and the 256-byte packets have B after 128 ns.
+
+============  ===============  ================
+Read latency  2-word packets   256-byte packets
+============  ===============  ================
+800 ns        256.0 Gb/s       256.0 Gb/s
+1,024 ns      240.3 Gb/s
+1,200 ns                       256.0 Gb/s
+1,280 ns      196.0 Gb/s
+1,600 ns                       255.9 Gb/s
+1,800 ns                       234.4 Gb/s
+2,048 ns                       226.2 Gb/s
+============  ===============  ================
 
 8.8 Ring context port
 =====================
@@ -789,16 +842,34 @@ packets three resources set the rate:
   of f descriptors (4 to 8) one more, against one operation per ilkn cycle.
   This caps one-word packets at f / (f + 1) of line rate, between 205 and
   228 Gb/s, whether or not they cross a host line.
-
 * The tracker. Every one-word packet is one payload write, so the pool
   carries (TRACKER_DEPTH + TRACKER_TURNAROUND) writes of 64 bytes per
   write-response latency. At 8 ns x 16 that is 24 x 512 bits / 128 ns, or
-  96 Gb/s, and the bench run short (count 1) measured 81.8 Gb/s (run r11).
+  96 Gb/s, and the bench run short (count 1) measures 87.7 Gb/s (commit
+  bc9a352).
   The limit rises in proportion as the latency falls, and the two limits
   above take over below about 60 ns.
 
-The lowest of the limits applies. The excess is held off by XOFF and no
-packet is lost.
+These limits hold when every group is written because it reached the
+channel's count. A timer flush writes a short group, which costs one more
+ring context operation and one more completion write. When COALESCE_TIMER
+is shorter than a channel takes to collect its count, most groups are
+flushed and the rate falls below the ring context limit. The table gives
+the rates measured with 64-byte packets in aligned buffers on 64 channels,
+B after 4 ns and R after 20 ns (bench run rate, case one_word, commit
+bc9a352).
+
+=====  ==============  ==========
+Count  COALESCE_TIMER  Rate
+=====  ==============  ==========
+4      0 (off)         206.5 Gb/s
+4      64              191.2 Gb/s
+4      256             193.0 Gb/s
+1      64              171.1 Gb/s
+=====  ==============  ==========
+
+At count 1 the W channel sets the rate. The lowest of the limits applies.
+The excess is held off by XOFF and no packet is lost.
 
 8.10 Hold buffers
 =================

@@ -35,7 +35,7 @@ The targets are the specification's. Figures come from the runs recorded in
 | Setup and hold after global route | no violation in any mode or corner | -12.45 ps setup at SS (11 endpoints, ft_in into u_feedthrough.stage1), +7.27 ps hold at FF, after repair with full reroutes (r29, r30); -276.6 and -200.0 ps with incremental reroutes (r27) | r30, 1e5ca43; r27, 4f9f658 |
 | Setup and hold after routing | no violation in any mode or corner | sign-off after the repair rounds with the shift round last: func setup -34.2 ps at SS (7 endpoints, u_reasm_buffer.rd_data), every hold item met in both modes (r36); with the shift round first, shift hold -26.0 to -29.9 ps on ilkn_rx_data[85] (r35); without repair func setup -160.1 ps, func hold -2.0 ps, shift hold -8.1 ps (r34, as r32); r18 func setup -26.9 ps, output setup -89.1 ps, shift hold -69.7 ps | r36, 8cb1fe3; r35, 3ad4b09; r34, 20fe9f8; r18, 29ab320 |
 | Slew and capacitance after routing | 320 ps slew, Liberty capacitance, in every mode and corner | sign-off after the repair rounds: 4 pins over the slew limit at SS, 2 at TT, 2 at FF (worst eco_slew_4623442/A 358.5 ps), no capacitance pin (r35, equal on r36); without repair 197, 84 and 73 slew pins and one capacitance pin (r34, as r32) | r35, 3ad4b09; r36, 8cb1fe3; r34, 20fe9f8 |
-| Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s (bench runs workload, workload_small, unaligned) at tracker depth 16, 128 ns of write-response latency | sign-off bench, r11, 6bf59f2 |
+| Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s in bench runs workload (256 to 1,024 B, aligned, 128 ns of write-response latency), workload_small (65 to 256 B at random offsets, count 1, 64 ns) and unaligned (1 to 2 KB at offset 16, 128 ns) at tracker depth 16; below line rate: 256-byte packets at random offsets 251.6 Gb/s, LINE_THRESHOLD 7 with unaligned buffers 253.3 Gb/s (bench run rate, cases small and long_t7) | bench, bc9a352 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
 | Skew, insertion delay | 80 ps, 350 ps | routed, extracted, SS: func core 77.4 and 398.1 ps, ilkn 32.6 and 386.0, apb 66.1 and 381.9; shift core 78.3 and 430.9, ilkn 30.4 and 432.5, apb 69.8 and 435.7 (r35; r32 and r34 within 1 ps): skew met everywhere, insertion over in every domain and mode; r21 func core 93.7 and 414.4, apb 147.4 and 463.4 | own check, r35, 3ad4b09; r32, 07072a8; r21, 69f05a7 |
@@ -210,7 +210,7 @@ the bench's new phase. No test was added for them, since each difference lies
 outside what the specification requires, and each stays a listed miss.
 The table gives the change and the reason. Mutant 20 (`rotate_mask[41]`
 computed as `40 > pick_chan`) survived on commit 3f9a1e5 and is now caught
-by the service-order check of run workload_small, which tests the write
+by the service-order check of run workload, which tests the write
 engine's channel order as the interface document states it.
 
 | Mutant | Change | Why no port-level test catches it |
