@@ -487,6 +487,13 @@
     $display("rate: case %s, LINE_THRESHOLD %0d, count %0d, COALESCE_TIMER %0d, B %0.0f ns, R %0.0f ns, depth %0d",
              name, threshold, count, coalesce_timer, response_ns, read_ns, TRACKER_DEPTH);
     measure(6000, "rate_gbps");
+
+    // partial groups wait for a timer to drain
+    if (coalesce_timer == 0) begin
+      scoreboard.timer_off = 0;
+      coalesce_timer = 64;
+      apb_write(REG_COALESCE_TIMER, 32'(coalesce_timer));
+    end
     drain();
     summary();
     expect_clean_counters();
