@@ -69,10 +69,12 @@ DEEP_SOURCES := model/idb_ref_model.sv $(DEEP_DIR)/mainsheet_idb_tb.sv
 $(DEEP_DIR)/mainsheet_idb.sv: rtl/mainsheet_idb.sv
 	mkdir -p $(DEEP_DIR)
 	sed 's/parameter int TRACKER_DEPTH = 16/parameter int TRACKER_DEPTH = 48/' $< > $@
+	grep -q 'parameter int TRACKER_DEPTH = 48' $@ || { rm -f $@; exit 1; }
 
 $(DEEP_DIR)/mainsheet_idb_tb.sv: tb/mainsheet_idb_tb.sv
 	mkdir -p $(DEEP_DIR)
 	sed 's/localparam int TRACKER_DEPTH = 16;/localparam int TRACKER_DEPTH = 48;/' $< > $@
+	grep -q 'localparam int TRACKER_DEPTH = 48;' $@ || { rm -f $@; exit 1; }
 
 $(DEEP_BINARY): $(BENCH_ICG) $(DEEP_RTL) $(DEEP_SOURCES) $(BENCH_INCLUDES)
 	verilator $(BENCH_FLAGS) --Mdir $(DEEP_DIR)/obj -o Vmainsheet_idb_tb \
