@@ -274,28 +274,40 @@
   // Line rate
   // --------------------------------------------------------------------------
 
-  // Every channel with aligned buffers and whole 256-byte packets. The small
-  // variant sends 256-byte packets with one completion per write, and ends
-  // with the service-order check.
+  // Every channel with whole packets. The workload sends 256 to 1,024 bytes
+  // to aligned buffers and ends with the service-order check. The small
+  // variant sends 65 to 256 bytes to buffers at random byte offsets, with one
+  // completion per packet and a write-response latency of 4 ns per tracker
+  // entry, which the pool covers for writes of that size.
   task automatic run_workload(input bit small_packets);
     logic [63:0] mask = '1;
-    length_min = 256;
-    length_max = small_packets ? 256 : 1024;
-    length_step = 256;
-    scoreboard.buffer_offset = 0;
-    scoreboard.buffer_length_min = 1024;
-    scoreboard.buffer_length_max = 1024;
+    if (small_packets) begin
+      length_min = 65;
+      length_max = 256;
+      scoreboard.buffer_offset = -1;
+      scoreboard.buffer_length_min = 256;
+      scoreboard.buffer_length_max = 256;
+      response_latency = int'(4.0 * TRACKER_DEPTH / period_ns);
+    end
+    else begin
+      length_min = 256;
+      length_max = 1024;
+      length_step = 256;
+      scoreboard.buffer_offset = 0;
+      scoreboard.buffer_length_min = 1024;
+      scoreboard.buffer_length_max = 1024;
+    end
     host_batch = 16;
     wait_ready();
     source_on = 1;
     configure(mask, 6, small_packets ? 1 : 4, 1);
     wait_ns(1500.0);
-    measure(4000, small_packets ? "small_gbps" : "rx_gbps", 256.0);
+    measure(4000, "rx_gbps", 256.0);
     drain();
     summary();
     expect_clean_counters();
     check_ring_registers(mask);
-    if (small_packets)
+    if (!small_packets)
       check_service_order();
   endtask
 
@@ -311,7 +323,7 @@
     source_on = 1;
     configure(mask, 5, 4, 1);
     wait_ns(1500.0);
-    measure(3000, "unaligned_gbps", 256.0);
+    measure(3000, "rx_gbps", 256.0);
     drain();
     summary();
     expect_clean_counters();
@@ -388,6 +400,106 @@
     check_ring_registers(mask);
   endtask
 
+  // Rate of one packet mix, picked by +case and measured as rate_gbps. Every
+  // case runs 64 channels with rings of 1,024 at COALESCE_TIMER 64 and count
+  // 4, B 20 ns after the AW handshake and R 100 ns after AR. The +timer,
+  // +count, +response_ns, +read_ns and +offset arguments override those
+  // values.
+  //
+  // ===========  ==================  ==========  ===============================
+  // Case         Packet bytes        Offset      Other settings
+  // ===========  ==================  ==========  ===============================
+  // small        256                 random
+  // mixed_small  65 to 256           random
+  // short        65 to 128           random
+  // short_lined  65 to 128           0
+  // long_t4      1,024 to 4,096      random      B 8 ns x TRACKER_DEPTH
+  // long_t5      1,024 to 4,096      random      LINE_THRESHOLD 5, B 6 ns x depth
+  // long_t6      1,024 to 4,096      random      LINE_THRESHOLD 6, B 4 ns x depth
+  // long_t7      1,024 to 4,096      random      LINE_THRESHOLD 7, B 2 ns x depth
+  // one_word     64                  0           B 4 ns, R 20 ns
+  // ===========  ==================  ==========  ===============================
+  task automatic run_rate();
+    logic [63:0] mask = '1;
+    string       name;
+    int          threshold;
+    int          count;
+    int          ring_log2;
+    real         response_ns;
+    real         read_ns;
+    if (!$value$plusargs("case=%s", name))
+      name = "small";
+    threshold = 4;
+    ring_log2 = 10;
+    response_ns = 20.0;
+    read_ns = 100.0;
+    coalesce_timer = 64;
+    scoreboard.buffer_offset = -1;
+    case (name)
+      "small": begin
+        length_min = 256;
+        length_max = 256;
+      end
+      "mixed_small": begin
+        length_min = 65;
+        length_max = 256;
+      end
+      "short", "short_lined": begin
+        length_min = 65;
+        length_max = 128;
+        if (name == "short_lined")
+          scoreboard.buffer_offset = 0;
+      end
+      "long_t4", "long_t5", "long_t6", "long_t7": begin
+        length_min = 1024;
+        length_max = 4096;
+        threshold = name.getc(6) - "0";
+        response_ns = 2.0 * (8 - threshold) * TRACKER_DEPTH;
+        // Smaller rings keep the host model's buffers in memory.
+        ring_log2 = 7;
+      end
+      "one_word": begin
+        length_min = 64;
+        length_max = 64;
+        scoreboard.buffer_offset = 0;
+        response_ns = 4.0;
+        read_ns = 20.0;
+      end
+      default: report_error($sformatf("unknown rate case %s", name));
+    endcase
+    void'($value$plusargs("timer=%d", coalesce_timer));
+    scoreboard.timer_off = coalesce_timer == 0;
+    if (!$value$plusargs("count=%d", count))
+      count = 4;
+    void'($value$plusargs("response_ns=%f", response_ns));
+    void'($value$plusargs("read_ns=%f", read_ns));
+    void'($value$plusargs("offset=%d", scoreboard.buffer_offset));
+    response_latency = int'(response_ns / period_ns);
+    read_latency = int'(read_ns / period_ns);
+    scoreboard.buffer_length_min = length_max;
+    scoreboard.buffer_length_max = length_max;
+    host_batch = 16;
+    wait_ready();
+    apb_write(REG_COALESCE_TIMER, 32'(coalesce_timer));
+    apb_write(REG_LINE_THRESHOLD, 32'(threshold));
+    source_on = 1;
+    configure(mask, ring_log2, count, 1);
+    wait_ns(3000.0);
+    $display("rate: case %s, LINE_THRESHOLD %0d, count %0d, COALESCE_TIMER %0d, B %0.0f ns, R %0.0f ns, depth %0d",
+             name, threshold, count, coalesce_timer, response_ns, read_ns, TRACKER_DEPTH);
+    measure(6000, "rate_gbps");
+
+    // partial groups wait for a timer to drain
+    if (coalesce_timer == 0) begin
+      scoreboard.timer_off = 0;
+      coalesce_timer = 64;
+      apb_write(REG_COALESCE_TIMER, 32'(coalesce_timer));
+    end
+    drain();
+    summary();
+    expect_clean_counters();
+  endtask
+
   // --------------------------------------------------------------------------
   // Service order
   // --------------------------------------------------------------------------
@@ -400,21 +512,24 @@
     return -1;
   endfunction
 
-  // Two whole packets per channel arrive while the host holds AWREADY and
-  // WREADY low, and then the stall ends. At most eight payload bursts are
-  // picked before the stall stops the scheduler (four in the AW register and
-  // queue, four in the plan queue). Those were picked while packets were
-  // still arriving, so the order is checked from the ninth burst on.
+  // Two whole 256-byte packets per channel arrive while the host holds
+  // AWREADY and WREADY low, and then the stall ends. At most ten payload
+  // bursts are picked before the stall stops the scheduler (six in the AW
+  // register and queue, four in the plan queue). Those were picked while
+  // packets were still arriving, so the order is checked from the eleventh
+  // burst on.
   // LINE_THRESHOLD 1 lets every second packet in whole, and keeps line XOFF
   // from making part of a packet ready. DESC_THRESHOLD 2 is needed because
   // the prefetcher keeps claimed descriptors until their packets are
   // written, so it fetches no more during the stall.
   task automatic check_service_order();
     localparam int PACKETS      = 2;
-    localparam int PICKED_AHEAD = 8;
+    localparam int PICKED_AHEAD = 10;
     int     waiting[64];
     int     expected;
     longint limit;
+    length_min = 256;
+    length_max = 256;
     apb_write(REG_LINE_THRESHOLD, 1);
     apb_write(REG_DESC_THRESHOLD, 2);
     desc_threshold_model = 2;
