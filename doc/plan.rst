@@ -20,9 +20,9 @@ The block is built in ASAP7 for a 1.0 GHz core clock (SS, 0.63 V, 100 C) as
 one flat level with 12 SRAM macros and about 148,000 standard cells from
 synthesis, about 200,000 once placed and routed (section 9.8). It carries
 one 512-bit word per ilkn_clk cycle (256 Gb/s) with all channels
-interleaved, for packets of 65 bytes and more, except 256-byte packets at
-unaligned offsets (section 8.3). Section 8.9 states the rate for shorter
-packets.
+interleaved, for packets of 65 bytes and more. The present RTL falls short
+of this with 256-byte packets at unaligned offsets (section 8.3). Section
+8.9 states the rate for shorter packets.
 
 These invariants hold in every mode of operation:
 
@@ -33,7 +33,7 @@ These invariants hold in every mode of operation:
   descriptors are below their thresholds.
 
 Host-visible formats, the full register map and the rules at every port are
-given in the interface specification (doc/interface.rst).
+given in the interface specification, Mainsheet-IDB ports and registers.
 
 ==========
 2 Units
@@ -155,8 +155,7 @@ scan_out            out  24     scan      Chain outputs, low until stitching
 
 The registers are 32 bits wide on the APB byte address. The global registers
 are summarised below. Fields, side effects and the rules for access during
-traffic are given in the interface specification (doc/interface.rst),
-section 7.
+traffic are given in the interface specification, section 7.
 
 =============  ===================  ======  ============  =======================================
 Address        Name                 Access  Reset         Purpose
@@ -785,8 +784,7 @@ value then covers F up to 4, which is more than the highest line threshold
 covers.
 
 DESC_THRESHOLD is therefore limited to 4 in hardware, and a larger write is
-taken as 4. A channel whose packet is open holds
-that packet's descriptor until its last write. With 4 unclaimed descriptors
+taken as 4. A channel whose packet is open holds that packet's descriptor until its last write. With 4 unclaimed descriptors
 and one open packet only 3 slots are free, so no fetch starts. With a
 threshold of 5 or more the channel shows XOFF, the far end stops in the
 middle of the packet, the descriptor is never released and the channel
@@ -795,7 +793,8 @@ descriptors and 4 free slots once its finished packets are written, so a
 fetch always follows.
 
 A fetch starts with at least 4 slots free, so it brings at least 4
-descriptors except at the ring end. The same rule sets the read latency
+descriptors unless fewer are posted or the read stops at the ring end or a
+4 KB boundary. The same rule sets the read latency
 that keeps line rate. A channel asks for a fetch only once it has 4 free
 slots, so at the reset DESC_THRESHOLD it holds at most 4 unclaimed
 descriptors when it asks and shows XOFF from its next SOP until the read
