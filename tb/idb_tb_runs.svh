@@ -972,16 +972,46 @@
         end
       join
     end
+
+    // Pulses under two core cycles, just after the edge that starts the
+    // access phase or the one after it. APB raises the request from its
+    // sample taken before the pulse, so the request is still high when the
+    // hold runs out and the core refuses it.
+    for (int point = 0; point < 16; point++) begin
+      bit  id_read = point >= 8;
+      int  lead = 1 + point % 2;
+      real delay = 0.05 + 0.3 * (point / 2 % 4);
+      real width = point % 8 < 4 ? 0.4 : 1.0;
+      wait_ready();
+      fork
+        begin
+          apb_access(!id_read, id_read ? REG_ID : REG_LINE_THRESHOLD, 32'h6, data, error, aborted);
+          check_pulse_outcome(id_read, data, error, $sformatf("%s with a %0.1f-cycle core reset pulse %0.2f ns after access edge %0d",
+                                                              id_read ? "ID read" : "APB write", width, delay, lead));
+          if (!error || data !== 32'h0)
+            report_error($sformatf("%s cut by a core reset pulse %0.2f ns after access edge %0d ended with PSLVERR %0d and read data %h",
+                                   id_read ? "ID read" : "APB write", delay, lead, error, data));
+        end
+        begin
+          repeat (1 + lead)
+            @(posedge apb_clk);
+          #(delay);
+          pulse_core_reset(width);
+        end
+      join
+      wait_ready();
+      apb_expect(REG_LINE_THRESHOLD, 4, $sformatf("LINE_THRESHOLD after a write cut by a %0.1f-cycle core reset pulse", width));
+    end
   endtask
 
   longint pulse_edge;
 
-  task automatic pulse_core_reset(input int cycles);
+  task automatic pulse_core_reset(input real cycles);
     pulse_edge = apb_edge;
     core_rst_n = 0;
     core_resets++;
     scoreboard.forget_host();
-    #(real'(cycles) * period_ns);
+    #(cycles * period_ns);
     core_rst_n = 1;
   endtask
 
