@@ -204,6 +204,20 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   3 of the 30 mutants over all modules survive (the check's bar of 85% is
   met). They are listed below.
 
+- Weaknesses of the mended RTL's tests: a core reset pulse that cuts an
+  APB access now reaches the core's refusal, and the bench checks that the
+  access is not applied, but the refusal's response values never reach
+  the ports, because the APB side has ended the access with PSLVERR
+  before they could cross, so a fault that answers without error there
+  goes unseen. A stray completion response whose channel has its own
+  completion write outstanding cannot be told from the real one, frees
+  that entry, and the real response is then counted as unknown (the AXI
+  IDs are the same). The flush bound of 1,000 core cycles in the
+  interface specification, section 3.3, is derived from the issue order
+  and measured at 636 cycles under one load, not proved. The tracker's
+  turnaround K of about 12 cycles in the specification, section 8.5, is
+  read from the RTL, not measured.
+
 ### Surviving mutants
 
 Three mutants of the sign-off draw survive the bench (run with
@@ -235,6 +249,17 @@ channel's index in the netlist, which the sign-off rtl check pairs by name. Runs
 of commit 118cf9b; the frozen RTL adds only the `idb_apb_regs` fix that
 refuses APB accesses cut by a core reset pulse shorter than one APB cycle,
 which the bench found. Runs r08 and r09 are built from the frozen RTL.
+
+Four defects found at the ports were mended after run r36, each with a
+bench test that fails on the RTL before it: the write engine claims a
+tracker entry when it loads a burst and no longer limits the bursts
+between load and AW handshake (commit bc9a352, run workload_small), timer
+flushes are served in turn and after at most three other ring context
+operations (e735eab, run mixed), completion responses are matched by
+channel and a stray one is counted at once (06ef87d, run reset_core), and
+the APB response stays stable while an acknowledge may be in flight after
+a short core reset (6c8da11 and 31d5f85, run reset_core). Every database
+up to run r36 is of the RTL before them; run r37 lays out the mended RTL.
 
 ## Tools
 
