@@ -55,11 +55,12 @@ modules and 20 of 20 in control logic caught. On commit dcf9b87 (run r24)
 `signoff run --only bench,coverage,mutants` passed again: 18 bench items
 (256 Gb/s on the line-rate runs, 81.79 Gb/s short), coverage, and 27 of
 30 mutants over all modules and 20 of 20 in control logic. On commit
-99b562b, after the write engine's burst-rate mend, `signoff run --only
-bench,coverage` passes with 18 bench items (256 Gb/s least over the
-line-rate runs, 87.68 Gb/s short), 99.6% of lines and 99.4% of branches,
-and `--only mutants` with 27 of 30 and 20 of 20 caught. The three
-survivors are those of the table below, drawn there as 11, 26 and 32.
+36f0c57, with the four mends of the RTL freeze section below, `signoff run
+--only lock,design,bench,coverage,mutants` passes: 18 bench items
+(bench_min_rx_gbps 256.00 over the line-rate runs, 87.68 Gb/s short),
+99.6% of lines and 99.4% of branches, and 27 of 30 mutants over all
+modules and 20 of 20 in control logic caught. The three survivors are
+those of the table below, drawn there as 11, 27 and 33.
 
 ## Status
 
