@@ -233,11 +233,12 @@ domains follows one of two rules:
   also has 1 ns.
 
 Both directions are single-cycle 1 ns paths, which is how the timer treats a
-synchronous 2:1 pair by default, so they need no exception for setup. The toggle
-keeps running through an ilkn reset alone, so phase_en keeps its phase while
-the close sweep runs. It stops only in a core reset, where phase_en is high
-in every cycle. This is harmless, because the ilkn input valid register is
-cleared by the same reset and the whole core domain is held in it.
+synchronous 2:1 pair by default, so they need no exception for setup. The
+toggle keeps running through an ilkn reset alone, so phase_en keeps its
+phase while the close sweep runs. It stops only in a core reset, where
+phase_en is high in every cycle. This is harmless, because the ilkn input
+valid register is cleared by the same reset and the whole core domain is
+held in it.
 
 The timer also checks hold between launch and capture on the same ilkn edge,
 where the phase rule keeps the capturing register from loading. The core and
@@ -784,25 +785,25 @@ value then covers F up to 4, which is more than the highest line threshold
 covers.
 
 DESC_THRESHOLD is therefore limited to 4 in hardware, and a larger write is
-taken as 4. A channel whose packet is open holds that packet's descriptor until its last write. With 4 unclaimed descriptors
-and one open packet only 3 slots are free, so no fetch starts. With a
-threshold of 5 or more the channel shows XOFF, the far end stops in the
-middle of the packet, the descriptor is never released and the channel
-stops for good. With 4 or less, a channel in XOFF has at most 3 unclaimed
-descriptors and 4 free slots once its finished packets are written, so a
-fetch always follows.
+taken as 4. A channel whose packet is open holds that packet's descriptor
+until its last write. With 4 unclaimed descriptors and one open packet only
+3 slots are free, so no fetch starts. With a threshold of 5 or more the
+channel shows XOFF, the far end stops in the middle of the packet, the
+descriptor is never released and the channel stops for good. With 4 or less,
+a channel in XOFF has at most 3 unclaimed descriptors and 4 free slots once
+its finished packets are written, so a fetch always follows.
 
 A fetch starts with at least 4 slots free, so it brings at least 4
 descriptors unless fewer are posted or the read stops at the ring end or a
-4 KB boundary. The same rule sets the read latency
-that keeps line rate. A channel asks for a fetch only once it has 4 free
-slots, so at the reset DESC_THRESHOLD it holds at most 4 unclaimed
-descriptors when it asks and shows XOFF from its next SOP until the read
-returns. The 64 x 4 descriptors that the slots could hold are therefore not
-in hand during a read, and line rate needs enough channels in XON while the
-others wait for their reads. It holds up to a read latency of 150 to 200
-packet times, 2 to 3 packets per channel, which is 800 ns for 2-word
-packets (4 ns each) and 1,200 ns for 256-byte packets (8 ns each).
+4 KB boundary. The same rule sets the read latency that keeps line rate. A
+channel asks for a fetch only once it has 4 free slots, so at the reset
+DESC_THRESHOLD it holds at most 4 unclaimed descriptors when it asks and
+shows XOFF from its next SOP until the read returns. The 64 x 4 descriptors
+that the slots could hold are therefore not in hand during a read, and line
+rate needs enough channels in XON while the others wait for their reads. It
+holds up to a read latency of 150 to 200 packet times, 2 to 3 packets per
+channel, which is 800 ns for 2-word packets (4 ns each) and 1,200 ns for
+256-byte packets (8 ns each).
 
 The table gives the rates measured on 64 channels with aligned buffers at
 the reset thresholds (bench run rate, cases short_lined and small with
