@@ -30,8 +30,8 @@ The targets are the specification's. Figures come from the runs recorded in
 |---|---|---|---|
 | Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 0 violations: the route stage's 20 iterations leave 2 (M3 spacing to grid via-stack pads; 83.4 min, 29.9 GB, r32), and the route-fix stage clears them in 8 iterations (26.9 min, 32.0 GB, r33), after a first attempt that stops on a pin without an access point (14.0 min, 32.5 GB); no swap; about 2 h 5 min of routing in all from the global route | r32, 07072a8; r33, b8908f5 |
 | Post-route repair and route-fix routes | under 40 GB with no swap | route-fix: 32.5 GB at most over its attempts (r33); repair rounds, each in its first attempt: shift 28.4 min / 34.8 GB, first functional 35.8 min / 35.7 GB, second functional 34.2 min / 37.0 GB (r35) | r33, b8908f5; r35, 950f7aa to 3ad4b09 |
-| core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r09, bc9ad25 |
-| ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +200.2 ps at legal placement | r09, bc9ad25 |
+| core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +3.07 ps at legal placement on the mended RTL (r37); +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r37, 36f0c57; r09, bc9ad25 |
+| ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +307.86 ps at legal placement on the mended RTL (r37); +200.2 ps (r09) | r37, 36f0c57; r09, bc9ad25 |
 | Setup and hold after global route | no violation in any mode or corner | -12.45 ps setup at SS (11 endpoints, ft_in into u_feedthrough.stage1), +7.27 ps hold at FF, after repair with full reroutes (r29, r30); -276.6 and -200.0 ps with incremental reroutes (r27) | r30, 1e5ca43; r27, 4f9f658 |
 | Setup and hold after routing | no violation in any mode or corner | sign-off after the repair rounds with the shift round last: func setup -34.2 ps at SS (7 endpoints, u_reasm_buffer.rd_data), every hold item met in both modes (r36); with the shift round first, shift hold -26.0 to -29.9 ps on ilkn_rx_data[85] (r35); without repair func setup -160.1 ps, func hold -2.0 ps, shift hold -8.1 ps (r34, as r32); r18 func setup -26.9 ps, output setup -89.1 ps, shift hold -69.7 ps | r36, 8cb1fe3; r35, 3ad4b09; r34, 20fe9f8; r18, 29ab320 |
 | Slew and capacitance after routing | 320 ps slew, Liberty capacitance, in every mode and corner | sign-off after the repair rounds: 4 pins over the slew limit at SS, 2 at TT, 2 at FF (worst eco_slew_4623442/A 358.5 ps), no capacitance pin (r35, equal on r36); without repair 197, 84 and 73 slew pins and one capacitance pin (r34, as r32) | r35, 3ad4b09; r36, 8cb1fe3; r34, 20fe9f8 |
@@ -45,7 +45,7 @@ The targets are the specification's. Figures come from the runs recorded in
 | Starting utilization | 52% | 52% at floorplan, 58.39% routed in r35 (58.29% in r32, 58.43% in r21; limit 70%) | own check, r35, 3ad4b09; r32, 07072a8 |
 | Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,273 or 1,274 flops (30,561 scan flops), 11 lockup latches; shift simulation of the final netlist passes with 0 mismatches on every chain | own checks, r32, 07072a8, r34, 20fe9f8, and r35, 3ad4b09 |
 | Static IR drop | 2% per rail | sign-off 1.21% on VDD and 1.27% on VSS at the workload's power (117.0 mW at TT), on r34 and on r32's database (run r33); 1.42% and 1.23% in r18; 6.13% and 6.11% on r09's old grid | sign-off ir, r34, 20fe9f8; r33 on r32; r18, 29ab320; r09, a148211 |
-| Standard cells | about 49,000 (estimate) | 147,719 synthesized at depth 16, 185,058 placed and routed in r32 (180,586 in r18); the specification's section 9.8 gives the count by unit and kind | synthesis, 30fec7b; r32, 07072a8 |
+| Standard cells | about 49,000 (estimate) | 151,731 synthesized and 160,635 at legal placement on the mended RTL (r37, 36f0c57); 147,719 synthesized at depth 16, 185,058 placed and routed in r32 (180,586 in r18); the specification's section 9.8 gives the count by unit and kind | r37, 36f0c57; synthesis, 30fec7b; r32, 07072a8 |
 | Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
 
 The function checks (`signoff run --only function,logic,project`) pass on
@@ -64,7 +64,16 @@ those of the table below, drawn there as 11, 27 and 33.
 
 ## Status
 
-The block is **not signed off**. The newest database is run r35's: run
+The block is **not signed off**. The RTL changed after run r36 by the four
+mends of the RTL freeze section, so no routed database of the current RTL
+exists yet. Run r37 lays the mended RTL out from an empty build folder with
+the flow of commit 36f0c57 (record in `runs/`): it has reached the global
+route with no overflow, and its detailed route was running at this commit.
+The databases and sign-off figures below are of the RTL before the mends;
+they show what the flow reaches on that RTL and stand until r37's sign-off
+replaces them.
+
+The newest database is run r35's: run
 r34's route-fix database (the stages of commit 1e5ca43 to the global
 route, run r30; the route, run r32; the route-fix and wire restore, runs
 r33 and r34) with the shift-mode repair round and two functional repair
