@@ -70,3 +70,33 @@ Clock trees       7.1 min     3.2
 Shift repair      6.3 min     3.1
 Global route      48.8 min    6.2
 ================  ==========  =========
+
+Route
+=====
+
+The route stage took 70.0 min and 30.6 GB at 14 threads, with no swap.
+Violations after each of its 20 iterations:
+
+::
+
+  64189 11836 8893 900 384 292 220 175 119 20 16 4 4 1 1 1 1 1 1 1 1
+
+The one left is an M2 spacing between net _013802_ and the ingress state
+RAM's own shapes (16.79 to 16.81 um, 87.93 to 87.95 um), where run r32
+left two M3 spacings at the grid's via-stack pads.
+
+Route fix
+=========
+
+The route-fix stage moves nothing for that marker and releases its net.
+Each attempt stopped in the router's first iteration on a scan-enable pin
+far from the edit that has no access point (DRT-1231), a different pin
+each time, and the next attempt released that pin's net as well:
+
+=======  ====================================  ============  ==========================
+Attempt  Nets released                         Wall          Stop
+=======  ====================================  ============  ==========================
+1        _013802_                              12 min        u_write_engine.current[104]/SE
+2        as 1, and that pin's scan_en leaf     14 min        u_ingress.align_data[24]/SE
+3        as 2, and that pin's scan_en leaf     20 min        u_feedthrough.stage1[257]/SE
+=======  ====================================  ============  ==========================
