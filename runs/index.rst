@@ -47,6 +47,7 @@ r33         b8908f5   Route fix          not timed    not timed   not run   r30'
 r34         20fe9f8   Sign-off           -160.1       -0.612      -8.1      r30's          0         26,035      see rec.   see rec.
 r35         3ad4b09   Repair rounds      -34.2        -0.040      -29.9     r30's          0         26,102      37.0       see rec.
 r36         8cb1fe3   Shift round last   -34.2        -0.040      met       r30's          0         r35's       35.3       38.1 min
+r37         36f0c57   Route fix          +25.2 (GR)   not timed   +10.0     0.0985         1         23,991      33.0       3 h 52
 r26         7d0b006   Small-design ECO   not timed    not timed   not run   not run        0         not run     1.9        1 min
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
@@ -55,6 +56,8 @@ clocks, before any setup repair up to r05 and after the placement stage's
 repair in r06 (-74.1 ps before it). From r07 on they are taken after the
 last stage's repair, with propagated clocks and the stage's parasitics; Hold
 is the worst hold slack over both corners, and GPL overflow is that of global
+placement. r37's WNS and hold are those of its global route stage after
+repair, its DRC count is the route-fix stage's, and its area is at legal
 placement. r09's DRC count is the router's after its second iteration,
 with WNS, TNS and hold still those of global routing. r10's figures are
 those of its functional repair round on r09's routed database, extracted,

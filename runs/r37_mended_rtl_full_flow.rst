@@ -96,7 +96,40 @@ each time, and the next attempt released that pin's net as well:
 =======  ====================================  ============  ==========================
 Attempt  Nets released                         Wall          Stop
 =======  ====================================  ============  ==========================
-1        _013802_                              12 min        u_write_engine.current[104]/SE
-2        as 1, and that pin's scan_en leaf     14 min        u_ingress.align_data[24]/SE
-3        as 2, and that pin's scan_en leaf     20 min        u_feedthrough.stage1[257]/SE
+1        _013802_                              12.0 min      u_write_engine.current[104]/SE
+2        as 1, and that pin's scan_en leaf     14.3 min      u_ingress.align_data[24]/SE
+3        as 2, and that pin's scan_en leaf     19.3 min      u_feedthrough.stage1[257]/SE
+4        as 3, and that pin's scan_en leaf     30.6 min      14 iterations, 1 violation left
 =======  ====================================  ============  ==========================
+
+The fourth attempt, the last that ROUTE_FIX_ATTEMPTS allows, routed
+through (violations 118, 14, 12, then 1 in each of the remaining
+iterations) and left the same marker a few tracks along the RAM's edge:
+
+::
+
+  violation type: Metal Spacing
+    srcs: net:_013802_ inst:u_ingress.u_state_ram.u_macro
+    bbox = (16.7900, 87.8580) - (16.8070, 87.8760) on Layer M2
+
+The stage took 77.2 min in all, 33.0 GB at its peak (attempt 3), with no
+swap. The wire restore gave back ilkn_clk's M6 segment from 0.016 to 0.540
+um at y 127.44 um, which the router had cut (192,497 nets compared, 1
+restored), and the extraction for the first repair round took 2.2 min.
+
+The route-fix stage moves cells only for markers between two cells, so a
+marker between a net and a RAM's own shapes is left to the router, which
+cannot clear it. The next steps are to move the cell whose pin on such a
+net lies beside the RAM, or to keep cells a few tracks off the RAM's edge
+at placement, and to find the pins without an access point before the
+router starts rather than one per attempt.
+
+State of the run
+================
+
+The first functional repair round had started on the route-fix database
+(5_2_route_fix.odb, kept in the run's build folder with every earlier
+stage) and was stopped after 3 minutes.
+The repair rounds, the finish stage, the GDS, the own checks and sign-off
+were not run on r37. The route-fix database is not clean (1 M2 spacing
+violation); the repair rounds' routes continue with it.

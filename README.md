@@ -67,8 +67,12 @@ those of the table below, drawn there as 11, 27 and 33.
 The block is **not signed off**. The RTL changed after run r36 by the four
 mends of the RTL freeze section, so no routed database of the current RTL
 exists yet. Run r37 lays the mended RTL out from an empty build folder with
-the flow of commit 36f0c57 (record in `runs/`): it has reached the global
-route with no overflow, and its detailed route was running at this commit.
+the flow of commit 36f0c57 (record in `runs/`). It has reached the
+route-fix database: global route with no overflow, the route in 70.0 min
+and 30.6 GB, and the route-fix stage in four attempts (three stopped on
+scan-enable pins without an access point, DRT-1231) with 1 M2 spacing
+violation left beside the ingress state RAM. Its repair rounds, finish,
+GDS and sign-off have not run.
 The databases and sign-off figures below are of the RTL before the mends;
 they show what the flow reaches on that RTL and stand until r37's sign-off
 replaces them.
