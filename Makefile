@@ -210,7 +210,8 @@ $(FLOW_BUILD)/5_2_route.odb: $(HASHES)/route.sha | $(FLOW_BUILD)/5_1_global_rout
 # route stage's shape back (restore_wires.py; run r33 lost the M6 segment
 # of the ilkn_clk port net).
 $(FLOW_BUILD)/5_2_route_fix.odb: $(HASHES)/route_fix.sha | $(FLOW_BUILD)/5_2_route.odb
-	flow/route_attempts.sh $(ROUTE_FIX_ATTEMPTS) $(ROUTE_THREADS) $(FLOW_BUILD) 5_2_route_fix flow/route_fix.tcl
+	flow/route_attempts.sh $(ROUTE_FIX_ATTEMPTS) $(ROUTE_THREADS) $(FLOW_BUILD) 5_2_route_fix flow/route_fix.tcl \
+	  $(FLOW_BUILD)/5_2_route.odb
 	$(call timed,5_2_route_fix_restore) openroad -python -exit flow/restore_wires.py $(FLOW_BUILD)/5_2_route.odb $@ \
 	  > $(FLOW_BUILD)/logs/5_2_route_fix_restore.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/5_2_route_fix_restore.log; false; }
 	@! grep -v "STA-1111" $(FLOW_BUILD)/logs/5_2_route_fix.log | \
@@ -244,7 +245,8 @@ define eco_round
 	$(call timed,$(3)_patches) openroad -python -exit flow/rule_patches.py add $(FLOW_BUILD)/$(2).odb \
 	  $(FLOW_BUILD)/$(3)_in.odb > $(FLOW_BUILD)/logs/$(3)_patches.log 2>&1 \
 	  || { tail -n 30 $(FLOW_BUILD)/logs/$(3)_patches.log; false; }
-	ECO_IN=$(2) ECO_OUT=$(3) flow/route_attempts.sh $(ECO_ATTEMPTS) $(ROUTE_THREADS) $(FLOW_BUILD) $(3) $(1)
+	ECO_IN=$(2) ECO_OUT=$(3) flow/route_attempts.sh $(ECO_ATTEMPTS) $(ROUTE_THREADS) $(FLOW_BUILD) $(3) $(1) \
+	  $(FLOW_BUILD)/$(2).odb
 	$(call timed,$(3)_restore) openroad -python -exit flow/restore_wires.py $(FLOW_BUILD)/$(2).odb $(FLOW_BUILD)/$(3).odb \
 	  > $(FLOW_BUILD)/logs/$(3)_restore.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/$(3)_restore.log; false; }
 	$(call timed,$(3)_strip) openroad -python -exit flow/rule_patches.py strip $(FLOW_BUILD)/$(2).odb \

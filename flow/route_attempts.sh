@@ -3,7 +3,7 @@
 # route_attempts.sh: runs a stage that routes a routed database's edits
 # ============================================================================
 
-# Usage: flow/route_attempts.sh ATTEMPTS THREADS BUILD STAGE SCRIPT
+# Usage: flow/route_attempts.sh ATTEMPTS THREADS BUILD STAGE SCRIPT [INPUT]
 # Runs SCRIPT (the route-fix stage or a post-route repair round, whose log
 # is BUILD/logs/STAGE.log) up to ATTEMPTS times. The detailed router can stop
 # in its first iteration with DRT-1231, a pin without an access point, on a
@@ -16,10 +16,15 @@
 # names no pin that is not already on the list, stops the stage. Every
 # attempt appends its wall time and peak memory to BUILD/logs/stages.time,
 # and a failed attempt's log is kept beside the stage's.
+# With INPUT, the stage's input database, the list is kept for the next run
+# of the stage on a database of the same content (its SHA-256 in
+# BUILD/reports/STAGE_unreached.input): run r37's route-fix found one such
+# pin per attempt, three in all, at 12 to 19 minutes an attempt, and a rerun
+# of the stage on the same route database releases them at once.
 set -uo pipefail
 
-if [ $# -ne 5 ]; then
-  echo "usage: flow/route_attempts.sh ATTEMPTS THREADS BUILD STAGE SCRIPT" >&2
+if [ $# -ne 5 ] && [ $# -ne 6 ]; then
+  echo "usage: flow/route_attempts.sh ATTEMPTS THREADS BUILD STAGE SCRIPT [INPUT]" >&2
   exit 2
 fi
 attempts=$1
@@ -30,7 +35,21 @@ script=$5
 log=$build/logs/$stage.log
 list=$build/reports/${stage}_unreached.txt
 mkdir -p "$build/logs" "$build/reports"
-: > "$list"
+stamp=$build/reports/${stage}_unreached.input
+key=""
+if [ $# -eq 6 ]; then
+  key=$(sha256sum "$6" | cut -d' ' -f1) || { echo "$stage: input database $6 not readable" >&2; exit 2; }
+fi
+if [ -n "$key" ] && [ -f "$list" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$key" ]; then
+  echo "$stage: $(grep -c . "$list") pins without an access point carried from earlier attempts on the same input"
+else
+  : > "$list"
+  if [ -n "$key" ]; then
+    echo "$key" > "$stamp"
+  else
+    rm -f "$stamp"
+  fi
+fi
 
 for ((attempt = 1; attempt <= attempts; attempt++)); do
   if /usr/bin/time -a -o "$build/logs/stages.time" -f "$stage.$attempt %e s %M KB" \

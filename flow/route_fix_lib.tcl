@@ -238,3 +238,76 @@ proc route_fix_release_nets {markers} {
   puts "route_fix: wires taken off $released nets named in the violations"
   return $released
 }
+
+# ----------------------------------------------------------------------------
+# Markers against a macro's own shapes
+# ----------------------------------------------------------------------------
+
+# A marker between a signal net and a macro (a RAM's obstruction) moves no
+# cell: in run r37 the route left an M2 spacing between the enclosure of a
+# VIA23 on the first M3 track beside the ingress state RAM's pin edge and
+# the RAM's M2 obstruction (0.017 um against 0.018), and four route-fix
+# attempts with the net released put the via back on that track. Each
+# such marker gets a keep-out for the route-fix route: an obstruction on
+# the marker's layer along the macro edge nearest to it, one minimum
+# spacing wide and route_fix_keepout_reach beyond the marker at both ends,
+# so that no shape of that layer lies closer to the macro than two
+# spacings there. route_fix_remove_keepouts takes the obstructions off
+# again before the database is written. Returns the obstructions.
+set route_fix_keepout_reach 0.5
+
+proc route_fix_block_keepouts {markers} {
+  global route_fix_keepout_reach
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set units [$tech getDbUnitsPerMicron]
+  set keepouts {}
+  foreach marker $markers {
+    set macro ""
+    foreach source [dict get $marker sources] {
+      if {[regexp {^inst:(.+)$} $source -> name]} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          error "route_fix: marker instance $name not in the design"
+        }
+        if {[[$inst getMaster] isBlock]} {
+          set macro $inst
+        }
+      }
+    }
+    if {$macro eq "" || [llength [dict get $marker nets]] == 0} {
+      continue
+    }
+    set layer [$tech findLayer [dict get $marker layer]]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      error "route_fix: marker layer [dict get $marker layer] is not a routing layer"
+    }
+    set width [expr {double([$layer getSpacing]) / $units}]
+    lassign [route_fix_box_um [$macro getBBox] $units] mx1 my1 mx2 my2
+    lassign [dict get $marker box] x1 y1 x2 y2
+    set reach $route_fix_keepout_reach
+    # Distance from the marker's centre to each edge of the macro.
+    set cx [expr {($x1 + $x2) / 2.0}]
+    set cy [expr {($y1 + $y2) / 2.0}]
+    set edges [list \
+      [list [expr {abs($cx - $mx1)}] [expr {$mx1 - $width}] [expr {$y1 - $reach}] $mx1 [expr {$y2 + $reach}]] \
+      [list [expr {abs($cx - $mx2)}] $mx2 [expr {$y1 - $reach}] [expr {$mx2 + $width}] [expr {$y2 + $reach}]] \
+      [list [expr {abs($cy - $my1)}] [expr {$x1 - $reach}] [expr {$my1 - $width}] [expr {$x2 + $reach}] $my1] \
+      [list [expr {abs($cy - $my2)}] [expr {$x1 - $reach}] $my2 [expr {$x2 + $reach}] [expr {$my2 + $width}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance kx1 ky1 kx2 ky2
+    set obstruction [odb::dbObstruction_create $block $layer \
+      [expr {round($kx1 * $units)}] [expr {round($ky1 * $units)}] \
+      [expr {round($kx2 * $units)}] [expr {round($ky2 * $units)}]]
+    lappend keepouts $obstruction
+    puts [format "route_fix: keep-out on %s beside %s from (%.3f, %.3f) to (%.3f, %.3f) for marker %s" \
+      [$layer getName] [$macro getName] $kx1 $ky1 $kx2 $ky2 [dict get $marker box]]
+  }
+  return $keepouts
+}
+
+proc route_fix_remove_keepouts {keepouts} {
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts "route_fix: [llength $keepouts] keep-outs removed"
+}
