@@ -41,14 +41,15 @@ ECO_ATTEMPTS ?= 4
 export ECO_ITERATIONS
 
 # POST_ROUTE_REPAIR=1 runs the repair rounds (two in functional mode, then
-# one in shift mode) and finishes from their database; with 0 the flow
+# one in shift mode) and the threshold swaps after them, and finishes from
+# their database; with 0 the flow
 # finishes from the route-fix stage's, which clears what the route left
 # (run r33: the route's 2 violations to 0 in 8 iterations, 26.9 min, 32.0
 # GB, in its third attempt) but leaves its slack and slew misses (run r34).
 POST_ROUTE_REPAIR ?= 1
 ifeq ($(POST_ROUTE_REPAIR),1)
-FINISH_FROM := 5_5_eco_shift
-FINISH_HASH := eco_shift.sha
+FINISH_FROM := 5_6_eco_vt
+FINISH_HASH := eco_vt.sha
 else
 FINISH_FROM := 5_2_route_fix
 FINISH_HASH := route_fix.sha
@@ -135,6 +136,9 @@ $(HASHES)/eco2.sha: $(HASHES)/eco.sha FORCE
 
 $(HASHES)/eco_shift.sha: $(HASHES)/eco2.sha FORCE
 	$(call hash,$< flow/eco_shift.tcl constraints/shift.sdc)
+
+$(HASHES)/eco_vt.sha: $(HASHES)/eco_shift.sha FORCE
+	$(call hash,$< flow/eco_vt.tcl flow/eco_extract.tcl)
 
 # The finish stage takes the post-route repair's database, or with
 # POST_ROUTE_REPAIR=0 the route-fix stage's. The choice is part of the
@@ -269,6 +273,14 @@ $(FLOW_BUILD)/5_4_eco.odb: $(HASHES)/eco2.sha | $(FLOW_BUILD)/5_3_eco.odb
 $(FLOW_BUILD)/5_5_eco_shift.odb: $(HASHES)/eco_shift.sha | $(FLOW_BUILD)/5_4_eco.odb
 	$(call eco_round,flow/eco_shift.tcl,5_4_eco,5_5_eco_shift)
 
+# Threshold swaps, in place, for what the last round's routes left of
+# functional setup and slew, on the final parasitics (flow/eco_vt.tcl).
+$(FLOW_BUILD)/5_6_eco_vt.odb: export ECO_IN = 5_5_eco_shift
+$(FLOW_BUILD)/5_6_eco_vt.odb: export ECO_OUT = 5_6_eco_vt
+$(FLOW_BUILD)/5_6_eco_vt.odb: $(HASHES)/eco_vt.sha | $(FLOW_BUILD)/5_5_eco_shift.odb
+	$(call eco_extract,5_5_eco_shift)
+	$(call stage,flow/eco_vt.tcl,5_6_eco_vt)
+
 $(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/$(FINISH_FROM).odb
 	$(call stage,flow/finish.tcl,6_finish)
 
@@ -305,7 +317,7 @@ $(FLOW_BUILD)/6_units.tsv: $(FLOW_BUILD)/6_final.odb flow/unit_map.py
 $(FLOW_BUILD)/6_units.png: $(FLOW_BUILD)/6_units.tsv flow/unit_picture.py
 	klayout -zz -rd tsv=$< -rd png=$@ -r flow/unit_picture.py >> $(FLOW_BUILD)/logs/6_units.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/6_units.log; false; }
 
-.PHONY: synth floorplan pdn global-place stitch place cts cts-shift global-route route route-fix eco-shift eco finish gds picture unit-picture check-floorplan ci-flow FORCE
+.PHONY: synth floorplan pdn global-place stitch place cts cts-shift global-route route route-fix eco-shift eco-vt eco finish gds picture unit-picture check-floorplan ci-flow FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -321,6 +333,7 @@ route: $(FLOW_BUILD)/5_2_route.odb
 route-fix: $(FLOW_BUILD)/5_2_route_fix.odb
 eco: $(FLOW_BUILD)/5_4_eco.odb
 eco-shift: $(FLOW_BUILD)/5_5_eco_shift.odb
+eco-vt: $(FLOW_BUILD)/5_6_eco_vt.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 picture: $(FLOW_BUILD)/6_final.png
