@@ -305,7 +305,8 @@ mutant proofs for memory.
 | `make route`      | The flow through detailed routing                               |
 | `make route-fix`  | Clears the route's last violations, in attempts, and restores wires cut short (run r33) |
 | `make eco`        | The two functional post-route repair rounds, each with the route of its edits |
-| `make eco-shift`  | The shift-mode hold round after them, whose database the finish stage takes |
+| `make eco-shift`  | The shift-mode hold round after them                             |
+| `make eco-vt`     | Threshold swaps in place for the setup and slew that the rounds left, whose database the finish stage takes |
 | `make gds`        | The whole flow to the final database and its GDS                |
 | `make picture`    | The routed layout picture, drawn from the GDS                   |
 | `make views`      | Builds the hand-off views, timing models and hold-buffer report from the final database (VIEWS_ODB, VIEWS_DIR) |
@@ -325,14 +326,21 @@ came down to 2 violations by iteration 16 and kept 1 to iteration 53, in
 stubborn-tile iterations of up to 16 minutes. `make route-fix` clears what
 the route left (flow/route_fix.tcl): it reads the router's last report,
 moves each cell whose pin stands beside a supply shape named in a
-violation 8 sites away from it, takes the wires off the nets named in the
-violations, and routes them again with every other net's wire and guide
+violation 8 sites away from it, puts a keep-out one minimum spacing wide
+along the macro edge beside each violation against a RAM's own shapes
+(run r37: a VIA23's M2 enclosure on the first M3 track beside the ingress
+state RAM's pin edge, which four attempts without it put back), takes the
+wires off the nets named in the violations, and routes them again with every other net's wire and guide
 kept, so that the router may move their neighbours too
 (`ROUTE_FIX_ITERATIONS`, default 20). The router can stop in its first
 iteration on a pin without an access point, on a net that the stage did
 not touch (DRT-1231); flow/route_attempts.sh then runs the stage again
 with that pin's net released as well, up to `ROUTE_FIX_ATTEMPTS` (default
-4) times. On run r32's routed database the first attempt stopped so;
+4) times; the pins so found are kept for the next run of the stage on an
+input database of the same content, which releases them at once. A
+pin_access run on run r37's route database gave every pin a preferred
+access point, so these pins are not found ahead of the router that way.
+On run r32's routed database the first attempt stopped so;
 with that pin's net released and only the named nets routed again, a
 later attempt cleared both violations in 8 iterations (26.9 min, 32.0 GB;
 run r33). A wire that the router only cut short while writing the database
@@ -374,10 +382,21 @@ whose test enable is held at 1 and would leave every gated register
 untimed; sign-off holds scan_en at 1 and times them. Shift mode is also
 repaired before the global route, on the placement estimate (`make
 cts-shift`). The order of the rounds (functional first) is commit
-dd4ae81's and has not yet run on the block: run r35 ran the shift round
-first.
+dd4ae81's; run r35 ran the shift round first.
 
-The finish stage takes the last repair round's database by default
+The rounds time the nets that they add on the placement estimate, and
+their routes come out longer (run r35: the second round saw +6.6 ps of
+setup and its routes gave -34.2 ps). `make eco-vt` (flow/eco_vt.tcl)
+therefore ends the repair on the final parasitics: it swaps the logic
+cells on the worst path into each endpoint below 5 ps of functional setup
+at the slow corner, and the drivers of pins over their slew limit, to
+their SLVT twins in place. A twin has the same size and pin shapes
+(checked at each swap), so no cell moves and no wire changes. Registers,
+HB delay cells and drivers of SI pins stay, since the stage times the
+functional mode only and shift-mode hold depends on them, and a swapped
+cell on a functional hold path below zero goes back.
+
+The finish stage takes the threshold swaps' database by default
 (`POST_ROUTE_REPAIR=1`); `POST_ROUTE_REPAIR=0` finishes from the route-fix
 stage's database, as runs r32 to r34 did. `make signoff ROUTE_ITERATIONS=1
 POST_ROUTE_REPAIR=0` on commit a148211 rebuilds the recorded results of
