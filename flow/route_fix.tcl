@@ -5,9 +5,7 @@
 # Reads the route stage's database and its last violation report. With no
 # violation the database passes on unchanged. Otherwise the cells whose
 # pins stand beside a supply shape named in a violation move away from it,
-# a violation against a macro's own shapes gets a keep-out along the
-# macro's edge for the route, the nets named in the violations lose their
-# wires, and the router
+# the nets named in the violations lose their wires, and the router
 # routes them again with the rest of the die's wires held (see
 # route_fix_lib.tcl).
 
@@ -37,7 +35,6 @@ if {[llength $markers] > 0} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/5_2_route_fix_congestion.rpt
   route_fix_release_nets $markers
-  set keepouts [route_fix_block_keepouts $markers]
   eco_release_unreached $build/reports/5_2_route_fix_unreached.txt
   # Every net keeps the guide of the incremental global route: clearing
   # the guides of routed nets far from the edits saved no memory (30.8 GB
@@ -51,7 +48,6 @@ if {[llength $markers] > 0} {
     -droute_end_iter      $::env(ROUTE_FIX_ITERATIONS) \
     -drc_report_iter_step 5 \
     -verbose 1
-  route_fix_remove_keepouts $keepouts
   if {![grt::have_detailed_routes]} {
     error "Detailed routing left nets unrouted"
   }

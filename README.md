@@ -326,11 +326,8 @@ came down to 2 violations by iteration 16 and kept 1 to iteration 53, in
 stubborn-tile iterations of up to 16 minutes. `make route-fix` clears what
 the route left (flow/route_fix.tcl): it reads the router's last report,
 moves each cell whose pin stands beside a supply shape named in a
-violation 8 sites away from it, puts a keep-out one minimum spacing wide
-along the macro edge beside each violation against a RAM's own shapes
-(run r37: a VIA23's M2 enclosure on the first M3 track beside the ingress
-state RAM's pin edge, which four attempts without it put back), takes the
-wires off the nets named in the violations, and routes them again with every other net's wire and guide
+violation 8 sites away from it, takes the wires off the nets named in the
+violations, and routes them again with every other net's wire and guide
 kept, so that the router may move their neighbours too
 (`ROUTE_FIX_ITERATIONS`, default 20). The router can stop in its first
 iteration on a pin without an access point, on a net that the stage did
