@@ -124,6 +124,42 @@ net lies beside the RAM, or to keep cells a few tracks off the RAM's edge
 at placement, and to find the pins without an access point before the
 router starts rather than one per attempt.
 
+A keep-out beside the RAM
+========================
+
+The route-fix stage was run again on the same route database with a
+keep-out for such markers (commit 27e41fb): an obstruction on M2 one
+minimum spacing wide along the RAM's east edge, 0.5 um beyond the marker
+at both ends, for the route, and the three pins of the attempts above
+carried over to the first attempt (flow/route_attempts.sh now keeps them
+for a rerun on an input database of the same content). The first attempt
+routed through without a stop (34.1 min, 32.4 GB; violations 119, 15,
+13, then 2 from the fourth iteration to the twentieth), and the router
+put the net's via back on the same M3 track, 0.27 um further north,
+inside the obstruction:
+
+::
+
+  violation type: Metal Spacing
+    srcs: net:_013802_ inst:u_ingress.u_state_ram.u_macro
+    bbox = (16.7900, 88.2000) - (16.8070, 88.2180) on Layer M2
+  violation type: Short
+    srcs: obstruction:  net:_013802_
+    bbox = (16.8070, 88.2000) - (16.8080, 88.2180) on Layer M2
+
+The stage then stopped on the report's obstruction source, which its
+reader does not know, and wrote no database. The router takes an
+obstruction as a cost to weigh, not a bar, so the keep-out was taken out
+again (commit d5fb413), and the rounds below start from the route-fix
+database of the four attempts above, which the stage of commit d5fb413
+gives as well (its route-fix scripts are those of commit a07dfa9; the
+carried pin list changes only the number of attempts).
+
+A probe before it ran pin_access (8 threads, 14.4 min, 2.0 GB) on the
+route database and found a preferred access point on every one of
+636,911 pins on signal nets, the three that stopped the attempts
+included, so those pins cannot be found ahead of the router that way.
+
 State of the run
 ================
 
