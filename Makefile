@@ -4,6 +4,10 @@
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
+# A stage that fails leaves no target behind: run r37's first functional
+# round stopped after its database was written, and the next make would
+# have taken that database, with the patches still on it, as the round's.
+.DELETE_ON_ERROR:
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)

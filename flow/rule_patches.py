@@ -22,8 +22,10 @@
 # routes round the full width and does not take the net apart.
 # strip: gives every net under such a rule in AFTER its wire from BEFORE
 # (the round's input, without the patches) and clears the mark; AFTER is
-# written back in place. It stops if such a net's pins changed or its
-# wire lost any shape of BEFORE's (the router took it apart).
+# written back in place. It stops if such a net's pins changed. A net whose
+# wire lost any shape of BEFORE's was rerouted in part by the router in
+# spite of the mark; it keeps the router's wire, and the script stops if
+# any of the patches is still on it.
 # Both print a count, and stop on anything they cannot read.
 
 import sys
@@ -50,19 +52,31 @@ def wide_rule_nets(block):
     return found
 
 
+def wide_segments(net, tech):
+    """The net's segments that its rule draws wider than the layer's wire."""
+    rule = net.getNonDefaultRule()
+    wide = []
+    for layer_name, box in segments(net, tech, True):
+        layer = tech.findLayer(layer_name)
+        layer_rule = rule.getLayerRule(layer)
+        if layer_rule is not None and layer_rule.getWidth() > layer.getWidth():
+            wide.append((layer, box))
+    return wide
+
+
+def patch_shapes(net, tech):
+    """The patches that add puts on the net, as shapes() gives them."""
+    return {("rect", layer.getName(), (x0, y0), (0, 0, x1 - x0, y1 - y0))
+            for layer, (x0, y0, x1, y1) in wide_segments(net, tech)}
+
+
 def add(source, target):
     db, block = read_block(source)
     tech = db.getTech()
     patches = 0
     nets = wide_rule_nets(block)
     for net in nets:
-        rule = net.getNonDefaultRule()
-        wide = []
-        for layer_name, box in segments(net, tech, True):
-            layer = tech.findLayer(layer_name)
-            layer_rule = rule.getLayerRule(layer)
-            if layer_rule is not None and layer_rule.getWidth() > layer.getWidth():
-                wide.append((layer, box))
+        wide = wide_segments(net, tech)
         if not wide:
             continue
         encoder = odb.dbWireEncoder()
@@ -83,18 +97,31 @@ def strip(before_path, after_path):
     after_db, after = read_block(after_path)
     tech = after_db.getTech()
     nets = wide_rule_nets(after)
+    kept = []
     for net in nets:
         old = before.findNet(net.getName())
         if old is None or old.getWire() is None:
             raise SystemExit(f"rule_patches: {net.getName()} has no wire in {before_path}")
         if terminals(old) != terminals(net):
             raise SystemExit(f"rule_patches: the pins of {net.getName()} changed in the round")
-        if not shapes(old.getWire()) <= shapes(net.getWire()):
-            raise SystemExit(f"rule_patches: the router changed the wire of {net.getName()}")
-        copy_wire(old.getWire(), net, after, tech)
         net.setDoNotTouch(False)
+        if not shapes(old.getWire()) <= shapes(net.getWire()):
+            # The router rerouted part of the net in spite of the mark (run
+            # r37's first functional round: the last 1 um of a core trunk
+            # net's M7 wire and its stubs down to M2 at a trunk buffer's
+            # input). The round's other nets are routed round that wire, so
+            # it stays as the router wrote it, provided that none of the
+            # patches is left on it.
+            left = patch_shapes(old, tech) & shapes(net.getWire())
+            if left:
+                raise SystemExit(f"rule_patches: the router changed the wire of {net.getName()} and kept {len(left)} patches")
+            kept.append(net.getName())
+            print(f"rule_patches: {net.getName()} keeps the wire that the router rerouted")
+            continue
+        copy_wire(old.getWire(), net, after, tech)
     odb.write_db(after_db, after_path)
-    print(f"rule_patches: {len(nets)} nets under a wide-wire rule given their wires from before the round")
+    print(f"rule_patches: {len(nets) - len(kept)} nets under a wide-wire rule given their wires from before the round, "
+          f"{len(kept)} kept as the router rerouted them")
 
 
 def main():
