@@ -105,9 +105,12 @@ proc eco_apply_clearance {path} {
     if {$kind ni {port net} || [llength $line] != 2} {
       error "eco_apply_clearance: line '$line' of $path not read"
     }
-    set net [$block findNet [lindex $line 1]]
+    # The name as written: a Tcl list read would drop the backslashes of an
+    # escaped bus bit (u_ingress.rx_data\[111\] in run r37's second round).
+    set name [string trim [string range [string trim $line] [string length $kind] end]]
+    set net [$block findNet $name]
     if {$net eq "NULL"} {
-      error "eco_apply_clearance: net [lindex $line 1] of $path not in the design"
+      error "eco_apply_clearance: net $name of $path not in the design"
     }
     # A net that flow/rule_patches.py marked (a port net under the rule) is
     # to be routed again here, so it loses the mark with its wires.
