@@ -160,6 +160,50 @@ route database and found a preferred access point on every one of
 636,911 pins on signal nets, the three that stopped the attempts
 included, so those pins cannot be found ahead of the router that way.
 
+First functional round
+======================
+
+The first functional round (commit d5fb413's flow) started from the
+route-fix database of the four attempts. Extraction 155.6 s; clearance
+list 32.7 s; patches 6.0 s (25 patches on 69 nets under the trunk rule).
+On the extracted parasitics at the flow's corners, before repair: setup
+-258.73 ps (TNS -0.582 ns), hold -3.51 ps. repair_design found 304 slew
+violations (65 cells resized, 115 buffers), eco_mend_slew put 148
+buffers on load pins, and setup and hold repair added 1 buffer, 6
+threshold swaps and 5 hold buffers: 269 new cells, 68 moved or reshaped,
+360 more nets released; estimate after repair 0.00 ps setup. Route in
+one attempt: violations after each of its 20 iterations
+
+::
+
+  10872 664 346 45 26 25 25 2 2 2 2 2 2 2 2 2 2 2 2 2
+
+(2,911.0 s with the repair, 36.7 GB at its peak, no swap). The two left
+are both against the ingress state RAM's own shapes: the M2 spacing of
+net _013802_ at its east edge (16.79 um, y 87.89 um, as before the round)
+and an M3 spacing of the new net eco_slew_net_923682 at its south edge
+(x 12.82 um, y 86.14 um).
+
+The restore (57.0 s) found nothing to give back. The strip step then
+stopped: the router had rerouted the last 1 um of
+clock_trunk_core_2_1_net's M7 wire and its stubs down to M2 at the input
+of trunk buffer clock_trunk_core_1_18, in spite of the do-not-touch
+mark, with no cell moved near it. Make had left the round's database
+behind, so that the next make would have taken it, with the patches
+still on, as the round's. Commit 01fcbad keeps the router's wire of such
+a net when none of the round's patches is left on it, and adds
+.DELETE_ON_ERROR to the Makefile. The strip of that commit was run on
+the round's database by hand, with the recipe's own command (8.3 s; 67
+nets given their wires from before the round, 1 kept as the router
+rerouted it), and the round's hash was brought to commit 01fcbad's
+scripts, whose round gives the same database.
+
+The second functional round stopped 9.5 minutes in, before its route:
+its clearance list named u_ingress.rx_data\[111\], and the list's reader
+dropped the backslashes and did not find the net. Commit 10a5da2 reads
+the name as written; the first round, whose list had no such name, gives
+the same database under it, and its hash was brought to that commit.
+
 State of the run
 ================
 
