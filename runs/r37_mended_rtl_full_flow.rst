@@ -204,6 +204,31 @@ dropped the backslashes and did not find the net. Commit 10a5da2 reads
 the name as written; the first round, whose list had no such name, gives
 the same database under it, and its hash was brought to that commit.
 
+Second functional round
+=======================
+
+Commit 10a5da2's flow, from the first round's database. Extraction 120.7
+s, clearance list 17.2 s (two nets: _013530_ and
+u_ingress.rx_data\[111\]), patches 4.5 s (24 on 68 nets). Before repair:
+setup -13.57 ps, hold +5.79 ps (r35's second round began at -84.44 ps).
+repair_design found 160 slew violations (4 resized, 34 buffers),
+eco_mend_slew put 89 buffers on load pins, setup repair resized one cell;
+123 new cells, 5 moved or reshaped, 128 more nets released; estimate
+after repair 0.00 ps setup, +5.79 ps hold. The route's first attempt
+stopped in its third iteration on u_reasm_buffer.tag_table\[1534\]/SI
+without an access point (DRT-1231; 1,696.5 s with the repair, 36.7 GB;
+violations 5608, 380). The second attempt, with that pin's net released
+too, passed (2,210.8 s, 36.6 GB; violations after each iteration
+5608 381 193 75 39 39 4 4 3 3 3 3 3 3 4 3 3 3 ...) and left 3, all
+against the ingress state RAM's own shapes: the M2 spacing of _013802_
+(east edge, y 88.24 um), the M3 spacing of eco_slew_net_923682 (south
+edge, x 12.78 um) and an M3 spacing of _013165_ (north edge, x 9.86 um,
+y 92.16 um). The restore (48.4 s) gave back one patch rectangle that
+the router had taken off _013341_ at (17.04, 92.22) um, beside the
+RAM's north-east corner; the strip kept the router's wire of
+clock_trunk_core_2_1_net again and gave 67 nets their wires from before
+the round. The round took 68.5 min in all.
+
 State of the run
 ================
 
