@@ -229,6 +229,41 @@ RAM's north-east corner; the strip kept the router's wire of
 clock_trunk_core_2_1_net again and gave 67 nets their wires from before
 the round. The round took 68.5 min in all.
 
+Shift round, threshold swaps, finish
+====================================
+
+Shift round (commit 10a5da2's flow, from the second functional round's
+database): clearance list 17.2 s, patches 4.2 s (24 on 68 nets). Before
+repair, in shift mode on the flow's corners with scan_en free: hold
+-36.94 ps; repair_timing put in 29 hold buffers and reached +6.85 ps, with
+no other net released. Route in its first attempt: violations after
+each iteration
+
+::
+
+  730 151 96 35 4 4 3 3 3 3 3 3 3 4 3 3 3 ...
+
+(1,908.5 s with the repair, 36.5 GB, no swap), ending with the same three
+markers against the ingress state RAM as the second round. Restore 50.5
+s; the strip kept the router's wires of clock_trunk_core_2_1_net and
+clock_trunk_ilkn_2_0_net and gave 66 nets their wires from before the
+round. The round took 35.1 min in all.
+
+Threshold swaps (make eco-vt, new in commit 36f62d7): extraction and
+swaps 276.6 s, 4.5 GB. On the shift round's extracted parasitics at the
+flow's corners, functional mode: setup +6.56 ps and hold +7.56 ps before
+any swap, so no endpoint was below the 5 ps margin; 23 pins over the slew
+limit, whose drivers gave 18 swaps, and 19 pins after them (worst
+hold10825/A at 473.7 ps, a hold buffer driven straight from the input
+port ilkn_rx_data[165], whose slew no swap in the block can change); no
+swap went back for hold.
+
+Finish 22.0 s, GDS 24.2 s, the two pictures 12.6 and 15.1 s. The route
+picture (runs/route.png) and the units picture (runs/units.png) are
+drawn from r37's final database and GDS. Cell counts by unit in the
+units picture: 189,936 cells without fill, 72,208 of them in the write
+engine.
+
 State of the run
 ================
 
