@@ -261,7 +261,7 @@ swap went back for hold.
 Finish 22.0 s, GDS 24.2 s, the two pictures 12.6 and 15.1 s. The route
 picture (runs/route.png) and the units picture (runs/units.png) are
 drawn from r37's final database and GDS. Cell counts by unit in the
-units picture: 189,936 cells without fill, 72,208 of them in the write
+units picture: 189,936 cells without fill and taps, 72,208 of them in the write
 engine.
 
 State of the run
