@@ -11,15 +11,15 @@ block is one flat level, `mainsheet_idb`, in ASAP7 at a 1.0 GHz core clock
 
 ![Macros and units](runs/units.png)
 
-The picture shows run r35's final database (the repair rounds of commit
-3ad4b09 on run r34's route-fix database), drawn by
+The picture shows run r37's final database (the mended RTL of commit
+36f0c57, flow of commit 10a5da2), drawn by
 `make unit-picture`: each unit's cells in a colour of their own, the 12 RAM
 macros as outlined boxes (the row along the south edge, the ring context
 RAM at the north edge, the ingress state RAM at the west edge) and the
-unit cell counts at the right. Synthesis flattens the hierarchy, so a cell
-whose name carries no unit takes the unit that most of its neighbours on
-signal nets have (flow/unit_map.py); 2,182 cells (taps, ties, tree and
-port buffers) stay grey.
+unit cell counts at the right (189,936 cells without fill and taps).
+Synthesis flattens the hierarchy, so a cell whose name carries no unit
+takes the unit that most of its neighbours on signal nets have
+(flow/unit_map.py); 2,163 cells (ties, tree and port buffers) stay grey.
 
 ## Targets and results
 
@@ -28,22 +28,22 @@ The targets are the specification's. Figures come from the runs recorded in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | 0 violations: the route stage's 20 iterations leave 2 (M3 spacing to grid via-stack pads; 83.4 min, 29.9 GB, r32), and the route-fix stage clears them in 8 iterations (26.9 min, 32.0 GB, r33), after a first attempt that stops on a pin without an access point (14.0 min, 32.5 GB); no swap; about 2 h 5 min of routing in all from the global route | r32, 07072a8; r33, b8908f5 |
-| Post-route repair and route-fix routes | under 40 GB with no swap | route-fix: 32.5 GB at most over its attempts (r33); repair rounds, each in its first attempt: shift 28.4 min / 34.8 GB, first functional 35.8 min / 35.7 GB, second functional 34.2 min / 37.0 GB (r35) | r33, b8908f5; r35, 950f7aa to 3ad4b09 |
+| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | on the mended RTL (r37): the route stage's 20 iterations leave 1 (M2 spacing against the ingress state RAM; 70.0 min, 30.6 GB), which the route-fix stage keeps over four attempts (77.2 min, 33.0 GB at most); the repair rounds' routes leave 2 to 3 such RAM-edge spacings (M2 and M3), 3 on the final database; no swap; about 4 h 55 min of routing in all after the global route (route, route-fix attempts and the rounds' routes); on the RTL before the mends 0 violations after the route-fix stage (r32, r33) | r37, 36f0c57 and 10a5da2; r32, 07072a8; r33, b8908f5 |
+| Post-route repair and route-fix routes | under 40 GB with no swap | r37: route-fix 33.0 GB at most over its attempts; first functional round 48.5 min / 36.7 GB; second 28.3 min (stopped on DRT-1231) and 36.8 min / 36.6 GB; shift 31.8 min / 36.5 GB; threshold swaps 4.6 min / 4.5 GB; no swap; r35 on the RTL before the mends: 28.4 to 35.8 min, 34.8 to 37.0 GB | r37, 10a5da2; r35, 950f7aa to 3ad4b09 |
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +3.07 ps at legal placement on the mended RTL (r37); +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r37, 36f0c57; r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +307.86 ps at legal placement on the mended RTL (r37); +200.2 ps (r09) | r37, 36f0c57; r09, bc9ad25 |
 | Setup and hold after global route | no violation in any mode or corner | -12.45 ps setup at SS (11 endpoints, ft_in into u_feedthrough.stage1), +7.27 ps hold at FF, after repair with full reroutes (r29, r30); -276.6 and -200.0 ps with incremental reroutes (r27) | r30, 1e5ca43; r27, 4f9f658 |
-| Setup and hold after routing | no violation in any mode or corner | sign-off after the repair rounds with the shift round last: func setup -34.2 ps at SS (7 endpoints, u_reasm_buffer.rd_data), every hold item met in both modes (r36); with the shift round first, shift hold -26.0 to -29.9 ps on ilkn_rx_data[85] (r35); without repair func setup -160.1 ps, func hold -2.0 ps, shift hold -8.1 ps (r34, as r32); r18 func setup -26.9 ps, output setup -89.1 ps, shift hold -69.7 ps | r36, 8cb1fe3; r35, 3ad4b09; r34, 20fe9f8; r18, 29ab320 |
-| Slew and capacitance after routing | 320 ps slew, Liberty capacitance, in every mode and corner | sign-off after the repair rounds: 4 pins over the slew limit at SS, 2 at TT, 2 at FF (worst eco_slew_4623442/A 358.5 ps), no capacitance pin (r35, equal on r36); without repair 197, 84 and 73 slew pins and one capacitance pin (r34, as r32) | r35, 3ad4b09; r36, 8cb1fe3; r34, 20fe9f8 |
+| Setup and hold after routing | no violation in any mode or corner | sign-off on r37 (mended RTL): func setup -1.1 ps at SS (2 of 66,268 endpoints, input ports ft_in[130] and ft_in[167]), shift hold -5.9 ps at FF (11 endpoints, ilkn_rx_data into u_ingress.rx_data), every other item met; on the RTL before the mends: func setup -34.2 ps at SS, every hold item met (r36); without repair func setup -160.1 ps, func hold -2.0 ps, shift hold -8.1 ps (r34) | r37, 10a5da2; r36, 8cb1fe3; r34, 20fe9f8 |
+| Slew and capacitance after routing | 320 ps slew, Liberty capacitance, in every mode and corner | sign-off on r37: 19 pins over the slew limit at SS, 14 at TT and FF, in both modes (13 inputs of the second functional round's slew buffers, worst 430.2 ps; 6 inputs of hold and input buffers on input-port nets, worst hold10825/A 473.7 ps), no capacitance pin; on the RTL before the mends 4, 2 and 2 pins (r35, r36); without repair 197, 84 and 73 and one capacitance pin (r34) | r37, 10a5da2; r35, 3ad4b09; r34, 20fe9f8 |
 | Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s in bench runs workload (256 to 1,024 B, aligned, 128 ns of write-response latency), workload_small (65 to 256 B at random offsets, count 1, 64 ns) and unaligned (1 to 2 KB at offset 16, 128 ns) at tracker depth 16; below line rate: 256-byte packets at random offsets 251.6 Gb/s, LINE_THRESHOLD 7 with unaligned buffers 253.3 Gb/s (bench run rate, cases small and long_t7) | bench, bc9a352 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
-| Skew, insertion delay | 80 ps, 350 ps | routed, extracted, SS: func core 77.4 and 398.1 ps, ilkn 32.6 and 386.0, apb 66.1 and 381.9; shift core 78.3 and 430.9, ilkn 30.4 and 432.5, apb 69.8 and 435.7 (r35; r32 and r34 within 1 ps): skew met everywhere, insertion over in every domain and mode; r21 func core 93.7 and 414.4, apb 147.4 and 463.4 | own check, r35, 3ad4b09; r32, 07072a8; r21, 69f05a7 |
-| core and ilkn mean insertion | within 50 ps (15 planned) | -10.9 ps func and -26.3 ps shift routed at SS, core_clk port registers within 35.6 ps of the mean (limit 50) in r35; clock-pin slew at TT 58.0 ps worst (limit 60) in r32; -13.7 ps and 42.2 ps in r21 | own check, r35, 3ad4b09; r32, 07072a8; r21, 69f05a7 |
-| Hold buffers | under 10% of standard-cell area, by class | 8.24% routed in r35; 8.25% in r32 (scan 6.62%, other 1.20%, port 0.22%, crossing 0.20%, macro 0.00%); worst hold slack by class in build/views/hold_buffers.rpt, other class -10.1 ps in shift mode at FF; 8.36% in r21, 4.40% in r18 | own check, r35, 3ad4b09; own check and `make views`, r32, 07072a8; own check, r34, 20fe9f8; r21, 69f05a7 |
-| SLVT cells | at most 32% | 10.10% routed (r35), 10.11% (r32), 10.09% (r21) | own check, r35, 3ad4b09; r32, 07072a8; r21, 69f05a7 |
-| Starting utilization | 52% | 52% at floorplan, 58.39% routed in r35 (58.29% in r32, 58.43% in r21; limit 70%) | own check, r35, 3ad4b09; r32, 07072a8 |
-| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,273 or 1,274 flops (30,561 scan flops), 11 lockup latches; shift simulation of the final netlist passes with 0 mismatches on every chain | own checks, r32, 07072a8, r34, 20fe9f8, and r35, 3ad4b09 |
+| Skew, insertion delay | 80 ps, 350 ps | routed, extracted, SS, on r37: func core 68.7 and 382.5 ps, ilkn 94.0 and 420.0, apb 41.6 and 369.3; shift core 69.7 and 418.0, ilkn 89.5 and 464.0, apb 42.5 and 426.0: ilkn_clk skew over 80 ps in both modes, since the route took leaf nets clock_leaf_ilkn_4_net and clock_leaf_ilkn_3_net (24 u_ingress.rx_data registers each) to 167.3 and 156.6 um of wire, where the other ilkn leaves have 38 um at most, and insertion over in every domain and mode; on the RTL before the mends func core 77.4 and 398.1 ps, ilkn 32.6 and 386.0, apb 66.1 and 381.9 (r35) | own check, r37, 10a5da2; r35, 3ad4b09 |
+| core and ilkn mean insertion | within 50 ps (15 planned) | -4.3 ps func and -19.9 ps shift routed at SS, core_clk port registers within 33.6 ps of the mean (limit 50), ilkn_clk port registers within 67.8 ps (limit 100) in r37; clock-pin slew at TT: 48 ilkn_clk pins over 60 ps (worst 184.8 ps, u_ingress.rx_data[388], on the two long leaf nets), core_clk 55.3 and apb_clk 32.6 ps worst; r35 -10.9 and -26.3 ps; r32 58.0 ps worst clock-pin slew | own check, r37, 10a5da2; r35, 3ad4b09; r32, 07072a8 |
+| Hold buffers | under 10% of standard-cell area, by class | 8.16% routed in r37 (scan 6.66%, other 1.25%, crossing 0.16%, port 0.09%, macro 0.00%); 8.24% in r35; 8.25% in r32 | own check, r37, 10a5da2; r35, 3ad4b09; r32, 07072a8 |
+| SLVT cells | at most 32% | 9.82% routed in r37 (18 threshold swaps included); 10.10% in r35, 10.11% in r32 | own check, r37, 10a5da2; r35, 3ad4b09; r32, 07072a8 |
+| Starting utilization | 52% | 52% at floorplan, 59.16% routed in r37 (58.39% in r35; limit 70%) | own check, r37, 10a5da2; r35, 3ad4b09 |
+| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,294 or 1,295 flops (31,072 scan flops), 9 lockup latches (own scan check, r37); the shift simulation of r37's final netlist had not ended at this commit; r35: 24 chains of 1,273 or 1,274 flops, 11 lockup latches, shift simulation with 0 mismatches on every chain | own check, r37, 10a5da2; r35, 3ad4b09 |
 | Static IR drop | 2% per rail | sign-off 1.21% on VDD and 1.27% on VSS at the workload's power (117.0 mW at TT), on r34 and on r32's database (run r33); 1.42% and 1.23% in r18; 6.13% and 6.11% on r09's old grid | sign-off ir, r34, 20fe9f8; r33 on r32; r18, 29ab320; r09, a148211 |
 | Standard cells | about 49,000 (estimate) | 151,731 synthesized and 160,635 at legal placement on the mended RTL (r37, 36f0c57); 147,719 synthesized at depth 16, 185,058 placed and routed in r32 (180,586 in r18); the specification's section 9.8 gives the count by unit and kind | r37, 36f0c57; synthesis, 30fec7b; r32, 07072a8 |
 | Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
@@ -64,20 +64,28 @@ those of the table below, drawn there as 11, 27 and 33.
 
 ## Status
 
-The block is **not signed off**. The RTL changed after run r36 by the four
-mends of the RTL freeze section, so no routed database of the current RTL
-exists yet. Run r37 lays the mended RTL out from an empty build folder with
-the flow of commit 36f0c57 (record in `runs/`). It has reached the
-route-fix database: global route with no overflow, the route in 70.0 min
-and 30.6 GB, and the route-fix stage in four attempts (three stopped on
-scan-enable pins without an access point, DRT-1231) with 1 M2 spacing
-violation left beside the ingress state RAM. Its repair rounds, finish,
-GDS and sign-off have not run.
-The databases and sign-off figures below are of the RTL before the mends;
-they show what the flow reaches on that RTL and stand until r37's sign-off
-replaces them.
+The block is **not signed off**. Run r37 lays out the RTL of commit
+36f0c57, which carries the four mends of the RTL freeze section, from an
+empty build folder (record in `runs/`): global route with no overflow,
+the route in 70.0 min and 30.6 GB, the route-fix stage in four attempts,
+the two functional repair rounds, the shift round, the threshold swaps of
+`make eco-vt`, finish and GDS; the scripts changed on the way (commits
+27e41fb to 10a5da2, each named in the record), and the rounds and the
+stages after them ran under commit 10a5da2's flow. Its final database
+keeps 3 router violations, all spacings of signal wires against the
+ingress state RAM's own shapes on M2 and M3. Sign-off on it was run for
+the checks that the rounds change (`--only
+parasitics,slack,electrical,clocks,routing,lvs`, 6 cores): lvs PASS 7 of
+7, parasitics PASS 3 of 3, slack OPEN with func setup -1.1 ps at SS on 2
+input-port endpoints (ft_in into u_feedthrough.stage1) and shift hold
+-5.9 ps at FF on 11 (ilkn_rx_data into u_ingress.rx_data), every other
+setup and hold item met, and electrical OPEN with 19 slew pins at SS and
+14 at TT and FF (worst 473.7 ps) and no capacitance pin; CLOCKS_ROUTING.
+The other sign-off checks have not run on r37; the figures of those
+checks below are of the RTL before the mends (runs r34 to r36) and stand
+until a full sign-off run on r37 replaces them.
 
-The newest database is run r35's: run
+On the RTL before the mends, the newest database was run r35's: run
 r34's route-fix database (the stages of commit 1e5ca43 to the global
 route, run r30; the route, run r32; the route-fix and wire restore, runs
 r33 and r34) with the shift-mode repair round and two functional repair
@@ -148,8 +156,8 @@ here; it has not been timed in one piece.
 
 ![Routed layout](runs/route.png)
 
-The routed picture is drawn by the flow's picture script from run r35's GDS
-(the second functional round's database), with the top cell's routing and
+The routed picture is drawn by the flow's picture script from run r37's GDS
+(the threshold swaps' database after finish), with the top cell's routing and
 power grid only: the RAM row along the south edge, the ring context RAM
 at the north edge, and the M8 and M9 mesh over the whole core.
 
