@@ -47,7 +47,7 @@ r33         b8908f5   Route fix          not timed    not timed   not run   r30'
 r34         20fe9f8   Sign-off           -160.1       -0.612      -8.1      r30's          0         26,035      see rec.   see rec.
 r35         3ad4b09   Repair rounds      -34.2        -0.040      -29.9     r30's          0         26,102      37.0       see rec.
 r36         8cb1fe3   Shift round last   -34.2        -0.040      met       r30's          0         r35's       35.3       38.1 min
-r37         36f0c57   Route fix          +25.2 (GR)   not timed   +10.0     0.0985         1         23,991      33.0       3 h 52
+r37         10a5da2*  Sign-off, 6 chk.   -1.1         -0.002      -5.9      0.0985         3         26,660      36.7       see rec.
 r26         7d0b006   Small-design ECO   not timed    not timed   not run   not run        0         not run     1.9        1 min
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
@@ -56,9 +56,12 @@ clocks, before any setup repair up to r05 and after the placement stage's
 repair in r06 (-74.1 ps before it). From r07 on they are taken after the
 last stage's repair, with propagated clocks and the stage's parasitics; Hold
 is the worst hold slack over both corners, and GPL overflow is that of global
-placement. r37's WNS and hold are those of its global route stage after
-repair, its DRC count is the route-fix stage's, and its area is at legal
-placement. r09's DRC count is the router's after its second iteration,
+placement. r37 lays out commit 36f0c57's RTL with the flow of commit 10a5da2 (the
+star: the stages to the route-fix ran under commit 36f0c57's flow); its
+WNS, TNS and hold are sign-off's on the final database (func setup at
+SS, shift hold at FF), its DRC count is the router's on the final
+database (three spacings against the ingress state RAM), and its area is
+the final standard-cell area that the hold-buffer check reads. r09's DRC count is the router's after its second iteration,
 with WNS, TNS and hold still those of global routing. r10's figures are
 those of its functional repair round on r09's routed database, extracted,
 with the edited nets not yet routed, so they bound what a route of the

@@ -264,12 +264,54 @@ drawn from r37's final database and GDS. Cell counts by unit in the
 units picture: 189,936 cells without fill and taps, 72,208 of them in the write
 engine.
 
+Sign-off and own checks
+=======================
+
+`signoff run signoff/mainsheet_idb.toml --only
+parasitics,slack,electrical,clocks,routing,lvs -j 6` on the final
+database, with the pending rows of commit 10a5da2, the project's own
+checks beside it at nice 19:
+
+=============  ======  ========================================================
+Check          Result  Figure
+=============  ======  ========================================================
+lvs            PASS    7 of 7 (434 s)
+parasitics     PASS    3 of 3
+slack          OPEN    40 of 42: func setup -1.1 ps at SS (ft_in[130] and
+                       ft_in[167] into u_feedthrough.stage1, 1.6 ps in all);
+                       shift hold -5.9 ps at FF (11 endpoints, ilkn_rx_data
+                       into u_ingress.rx_data through a hold buffer and an
+                       LVT input buffer, 34.6 ps in all); every other setup
+                       and hold item met
+electrical     OPEN    7 of 13: 19 slew pins at SS, 14 at TT and FF, in both
+                       modes; 13 inputs of the second round's eco_slew
+                       buffers (worst 430.2 ps), 6 inputs of hold and input
+                       buffers on input-port nets (worst hold10825/A 473.7
+                       ps, ilkn_rx_data[165]); no capacitance pin
+CLOCKS_ROUTING_ROWS
+=============  ======  ========================================================
+
+The flow's own timing of the same database read +6.56 ps of functional
+setup (threshold-swap stage) and +6.85 ps of shift hold (the shift
+round's estimate), so sign-off reads the input-port paths about 8 and 13
+ps worse than the flow does.
+
+Own checks on the final database: hold cells 8.16% of the standard-cell
+area (PASS); SLVT 9.82% of cells (PASS); utilization 59.16% (PASS);
+reset-x PASS; the scan chain check PASS (24 chains of 1,294 or 1,295
+flops, 31,072 scan flops, 9 lockup latches); the clock check FAIL in all
+four sessions: insertion over 350 ps in every domain (func SS core 382.5,
+ilkn 420.0, apb 369.3 ps), ilkn_clk skew 94.0 ps func and 89.5 ps shift
+(limit 80), and 48 ilkn_clk pins over 60 ps of slew at TT (worst 184.8
+ps, u_ingress.rx_data[388]). The leaf nets clock_leaf_ilkn_4_net and
+clock_leaf_ilkn_3_net (24 registers each) carry 167.2 and 156.6 um of wire,
+where every other ilkn leaf has 38.1 um at most; the clock check on the
+route-fix database already gives 94.1 ps of skew and 188.0 ps of slew, so
+the detour comes from the route stage, not the rounds.
+
 State of the run
 ================
 
-The first functional repair round had started on the route-fix database
-(5_2_route_fix.odb, kept in the run's build folder with every earlier
-stage) and was stopped after 3 minutes.
-The repair rounds, the finish stage, the GDS, the own checks and sign-off
-were not run on r37. The route-fix database is not clean (1 M2 spacing
-violation); the repair rounds' routes continue with it.
+The final database (6_final.odb) and its GDS are in the run's build
+folder. Of sign-off, only the six checks above ran on it; the other
+checks, the views and the acceptance run have not run on r37.
