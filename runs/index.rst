@@ -47,7 +47,7 @@ r33         b8908f5   Route fix          not timed    not timed   not run   r30'
 r34         20fe9f8   Sign-off           -160.1       -0.612      -8.1      r30's          0         26,035      see rec.   see rec.
 r35         3ad4b09   Repair rounds      -34.2        -0.040      -29.9     r30's          0         26,102      37.0       see rec.
 r36         8cb1fe3   Shift round last   -34.2        -0.040      met       r30's          0         r35's       35.3       38.1 min
-r37         10a5da2*  Sign-off, 6 chk.   -1.1         -0.002      -5.9      0.0985         3         26,660      36.7       see rec.
+r37         10a5da2*  Sign-off, 4 chk.   -1.1         -0.002      -5.9      0.0985         3         26,660      36.7       see rec.
 r26         7d0b006   Small-design ECO   not timed    not timed   not run   not run        0         not run     1.9        1 min
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 

@@ -288,8 +288,22 @@ electrical     OPEN    7 of 13: 19 slew pins at SS, 14 at TT and FF, in both
                        buffers (worst 430.2 ps), 6 inputs of hold and input
                        buffers on input-port nets (worst hold10825/A 473.7
                        ps, ilkn_rx_data[165]); no capacitance pin
-CLOCKS_ROUTING_ROWS
+clocks         n/r     its timing audits (one OpenROAD session a mode at SS)
+                       were still running when the run was stopped, 51 min
+                       in, to land
+routing        n/r     run alone afterwards (--only routing, own --out) and
+                       stopped about 20 min in, while it split the
+                       technology-rule tile of x strip 17 for the sixth time
 =============  ======  ========================================================
+
+The routing check's tile reports for strip 17 and its splits (31, 143,
+15, 1, 21 and 9 markers) are no check result; besides the three
+spacings against the ingress state RAM they name M7 spacings of
+_014062_, ilkn_rx_data[200] and net10402 against clock_trunk_core_2_1_net,
+whose M7 segment the first functional round's router rerouted and the
+strip step then kept, so the keep rule of commit 01fcbad leaves a trunk
+segment that the round's patches did not show to the router, and many
+scattered single markers that differ from split to split.
 
 The flow's own timing of the same database read +6.56 ps of functional
 setup (threshold-swap stage) and +6.85 ps of shift hold (the shift
@@ -299,7 +313,8 @@ ps worse than the flow does.
 Own checks on the final database: hold cells 8.16% of the standard-cell
 area (PASS); SLVT 9.82% of cells (PASS); utilization 59.16% (PASS);
 reset-x PASS; the scan chain check PASS (24 chains of 1,294 or 1,295
-flops, 31,072 scan flops, 9 lockup latches); the clock check FAIL in all
+flops, 31,072 scan flops, 9 lockup latches); the shift simulation of the
+final netlist PASS with 0 mismatches on all 24 chains; the clock check FAIL in all
 four sessions: insertion over 350 ps in every domain (func SS core 382.5,
 ilkn 420.0, apb 369.3 ps), ilkn_clk skew 94.0 ps func and 89.5 ps shift
 (limit 80), and 48 ilkn_clk pins over 60 ps of slew at TT (worst 184.8
@@ -313,5 +328,6 @@ State of the run
 ================
 
 The final database (6_final.odb) and its GDS are in the run's build
-folder. Of sign-off, only the six checks above ran on it; the other
-checks, the views and the acceptance run have not run on r37.
+folder. Of sign-off, four of the six checks above ended on it (lvs,
+parasitics, slack, electrical); clocks and routing were stopped, and the
+other checks, the views and the acceptance run have not run on r37.
