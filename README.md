@@ -214,8 +214,13 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   mark in each r37 round; the strip step keeps such a wire (commit
   01fcbad), and the routing check's tiles then show M7 spacings of
   three nets against that segment.
-- Time: `make signoff` from an empty build folder would take about 8.5 h
-  on the stage figures above (7-hour target).
+- Time: run r37's stages took about 6 h 35 min from an empty build
+  folder to the final database (84 min to the global route, 70 min of
+  route, 77 min of route-fix in four attempts, 53, 69 and 35 min of
+  repair rounds, 5 min of threshold swaps; the stops and reruns of the
+  record not counted), so `make signoff` with the full sign-off run
+  (about 3.5 h at 6 cores) would take about 10 h, over the 7-hour
+  target; it has not been timed in one piece.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
   meets 350 ps of insertion. The flow keeps r13's tree by location. Its
   insertion goes to 143 ps of port branch and clock mux and five buffer
