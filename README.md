@@ -213,7 +213,9 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   also rerouted a clock trunk net's M7 segment under its do-not-touch
   mark in each r37 round; the strip step keeps such a wire (commit
   01fcbad), and the routing check's tiles then show M7 spacings of
-  three nets against that segment.
+  three nets against that segment. That step's stop on a patch left on
+  such a wire has not been seen to fail on a bad input, and
+  route_attempts.sh's carried pin list has no test case.
 - Time: run r37's stages took about 6 h 35 min from an empty build
   folder to the final database (84 min to the global route, 70 min of
   route, 77 min of route-fix in four attempts, 53, 69 and 35 min of
@@ -414,7 +416,8 @@ whose test enable is held at 1 and would leave every gated register
 untimed; sign-off holds scan_en at 1 and times them. Shift mode is also
 repaired before the global route, on the placement estimate (`make
 cts-shift`). The order of the rounds (functional first) is commit
-dd4ae81's; run r35 ran the shift round first.
+dd4ae81's; run r35 ran the shift round first, and run r37 ran this order
+from the route-fix database.
 
 The rounds time the nets that they add on the placement estimate, and
 their routes come out longer (run r35: the second round saw +6.6 ps of
