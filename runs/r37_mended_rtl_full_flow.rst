@@ -292,8 +292,8 @@ clocks         n/r     its timing audits (one OpenROAD session a mode at SS)
                        were still running when the run was stopped, 51 min
                        in, to land
 routing        n/r     run alone afterwards (--only routing, own --out) and
-                       stopped about 20 min in, while it split the
-                       technology-rule tile of x strip 17 for the sixth time
+                       stopped 19 min in, while it split the technology-rule
+                       tiles of x strips 17 and 21 for the sixth time
 =============  ======  ========================================================
 
 The routing check's tile reports for strip 17 and its splits (31, 143,

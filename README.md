@@ -83,8 +83,8 @@ setup and hold item met, and electrical OPEN with 19 slew pins at SS and
 14 at TT and FF (worst 473.7 ps) and no capacitance pin. The clocks check
 did not finish: its timing audits were still running when the run was
 stopped, 51 minutes in, to land. The routing check, run alone after it,
-was stopped too while it split the technology-rule tile of its strip 17
-again and again; its tile reports name the three RAM-edge spacings and M7
+was stopped too, 19 minutes in, while it split the technology-rule tiles
+of its strips 17 and 21 again and again; its tile reports name the three RAM-edge spacings and M7
 spacings of three nets against clock_trunk_core_2_1_net, whose segment
 the first round's router rerouted and the strip step then kept (commit
 01fcbad), and are no check result.
