@@ -16,7 +16,7 @@ views, acceptance at the top and hold-buffer table are run r35's own `make
 views` and `make accept`; it is not signed off (sign-off on it: routing,
 lvs and parasitics pass, slack and electrical open). Run r36 repaired its
 shift-mode hold once more (5 hold buffers); its views were not built.
-Figures still taken from older runs (r32, r18, r09) say so.
+Figures taken from other runs (r37, r32, r18, r09) say so.
 
 ==========
 1 Pins
@@ -276,13 +276,13 @@ In shift mode (scan_mode = 1, scan_en = 1) every flop shifts on scan_clk at
 100 MHz through 24 chains, from scan_in[n] to scan_out[n]. The inputs and
 outputs are timed at 4,000 ps each way from scan_clk's mean arrival (section
 3). SDFH flops have only an inverting output, so the data inverts at every
-flop of a chain. On run r35's final database each chain has 1,273 or
-1,274 flops (30,561 in all), and 11 DLLx1 lockup latches stand where a
+flop of a chain. On run r37's final database each chain has 1,294 or
+1,295 flops (31,072 in all), and 9 DLLx1 lockup latches stand where a
 chain passes between domains, because the APB and ilkn flops are taken as
 clusters at the tips of several chains (own scan chain check).
 
 The scan flops and the lockup latches pass a shift simulation of the final
-netlist through every chain with no mismatch (run r35). scan_en
+netlist through every chain with no mismatch (run r37). scan_en
 reaches every scan flop and clock gate through the block's own buffer
 tree. Shift is the only test mode that the block times.
 

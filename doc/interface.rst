@@ -252,10 +252,11 @@ data is 0:
   access may also complete normally (plan, section 6.2).
 
 An access that the core had answered before core_rst_n fell completes
-normally, with its read data, on one of the first three apb_clk edges after
-the fall. An access in progress that ends on the first or second of these
-edges has always completed normally. A write so completed is cleared by the
-reset like any earlier write.
+normally, with its read data, on one of the first four apb_clk rising edges
+after the fall, counting the edge on which PREADY is sampled high. An access
+in progress that ends on one of the first three has always completed
+normally. A write so completed is cleared by the reset like any earlier
+write.
 
 Writes to RO and RC registers and to reserved bits are ignored without an
 error.

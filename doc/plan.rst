@@ -436,11 +436,11 @@ rises. The first accesses after the release see the following:
 
 An APB access in progress when core_rst_n falls ends with PSLVERR and is
 never applied later, unless the core had already answered it. Such an
-access completes normally on one of the first three apb_clk edges after the
-fall (Mainsheet-IDB ports and registers, section 6). An access that starts
-while the core is in reset also ends with PSLVERR, unless it starts within
-one apb_clk cycle before core_rst_n rises, in which case it is treated as an
-access that begins after the release. The APB side sees every core reset,
+access completes normally within the apb_clk edges that Mainsheet-IDB ports
+and registers, section 6, gives. An access that starts while the core is in
+reset also ends with PSLVERR, unless it starts within one apb_clk cycle
+before core_rst_n rises, in which case it is treated as an access that
+begins after the release. The APB side sees every core reset,
 however short, because the core holds its active flag low for 12 core
 cycles after a reset of under 10 cycles and for 2 after a longer one. The
 core arms for a new request only 16 cycles later. A request that reaches it
@@ -481,16 +481,20 @@ i lands in lane (i + r) mod 64, and the word is written as one line into the
 channel's eight-line ring in the reassembly buffer.
 
 A line holds one input word. Its lanes at or above r belong to host line k
-and its lanes below r to host line k + 1. The write engine builds host beat k
-from lanes at or above r of line k and lanes below r of line k - 1, so it
+and its lanes below r to host line k + 1. The write engine builds host beat
+k from lanes at or above r of line k and lanes below r of line k - 1, so it
 keeps the last line of each burst (the boundary line) and reads it again at
-the start of the channel's next burst. A line is kept only while some of its
-bytes remain to be written, so a packet's last line is returned with the
-write that takes its last bytes. It starts a write when it holds four
-complete beats, when the packet has ended, or when the channel shows line
-XOFF, because a channel in XOFF sends no more lines and waiting for them
-would deadlock. Every write is also limited at the next 4 KB boundary and at
-the end of the buffer. Bytes beyond the buffer length are discarded.
+the start of the channel's next burst. A line is kept while some of its
+bytes remain to be written. At a buffer offset other than 0 a packet's last
+line is also kept after the write that takes its last bytes when the buffer
+goes on past that write and the next host line could not join it, because
+the write already has four beats or the next host line lies beyond a 4 KB
+boundary. Such a line is returned with the channel's next burst. The engine
+starts a write when it holds four complete beats, when the packet has ended,
+or when the channel shows line XOFF, because a channel in XOFF sends no more
+lines and waiting for them would deadlock. Every write is also limited at
+the next 4 KB boundary and at the end of the buffer. Bytes beyond the buffer
+length are discarded.
 
 The ingress sends the write engine one packet-end record per claimed
 descriptor, in order with the channel's lines, including truncated and
