@@ -94,10 +94,16 @@ set context [[ord::get_db_block] findInst [lindex [get_property [get_cells -hier
 place_macro -macro_name [$context getName] \
   -location [list [expr {$core_middle - 33.250 / 2}] [expr {$core_top - 46.800 - 0.048}]] -orientation MY
 
-# Reassembly state flush with the west edge on top of the row, pins east
+# Reassembly state at the west edge on top of the row, pins east. It sits
+# 96 nm (two M4 pitches) in from the corner, so that the first M3 track
+# east of it and the first M2 tracks below and above it lie 3 to 9 nm out
+# and the next ones 39 nm or more. In run r37 the router left via line ends
+# 13 to 17 nm from its edges (18 needed) on tracks 27 to 31 nm out.
 set state [[ord::get_db_block] findInst [lindex [get_property [get_cells -hierarchical -filter "ref_name == fakeram7_64x28"] full_name] 0]]
+set state_offset 0.096
 place_macro -macro_name [$state getName] \
-  -location [list $core_left [expr {$core_bottom + $ram_height}]] -orientation MY
+  -location [list [expr {$core_left + $state_offset}] [expr {$core_bottom + $ram_height + $state_offset}]] \
+  -orientation MY
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
