@@ -210,11 +210,25 @@ proc eco_mend_slew {cell {prefix eco}} {
         set driver $iterm
       }
     }
-    if {$driver eq ""} {
-      continue
-    }
     lassign [$load getAvgXY] found load_x load_y
-    lassign [$driver getAvgXY] found driver_x driver_y
+    if {$driver ne ""} {
+      lassign [$driver getAvgXY] found driver_x driver_y
+    } else {
+      # An input port drives the net (run r37: hold cells on ilkn_rx_data
+      # nets, 473.7 ps at SS), so the halfway point is taken from its pin.
+      set port ""
+      foreach bterm [[$load getNet] getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [llength [$bterm getBPins]] > 0} {
+          set port $bterm
+        }
+      }
+      if {$port eq ""} {
+        continue
+      }
+      set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
     set x [expr {($load_x + $driver_x) / 2.0 / $units}]
     set y [expr {($load_y + $driver_y) / 2.0 / $units}]
     insert_buffer -buffer_cell $cell -load_pins $name -location [list $x $y] \
@@ -233,9 +247,16 @@ proc eco_mend_slew {cell {prefix eco}} {
 # register or macro pin still below zero gets a delay cell of its own in
 # front of it, placed at the pin, for up to three passes; the legalisation
 # that follows moves the new cells. Output ports are left as they are.
-proc eco_mend_hold {cell} {
+# With a margin in ps and a list of start points, the same is done for the
+# paths from those points that are short of the margin, with its own names.
+proc eco_mend_hold {cell {margin 0.0} {from {}} {prefix eco_hold}} {
+  set from_option {}
+  if {[llength $from] > 0} {
+    set from_option [list -from $from]
+  }
   for {set pass 1} {$pass <= 3} {incr pass} {
-    set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+    set ends [find_timing_paths {*}$from_option -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                -slack_max $margin]
     if {[llength $ends] == 0} {
       break
     }
@@ -251,10 +272,10 @@ proc eco_mend_hold {cell} {
       set units [[ord::get_db_tech] getDbUnitsPerMicron]
       insert_buffer -buffer_cell $cell -load_pins $pin \
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-        -buffer_name eco_hold_${pass}_$count -net_name eco_hold_net_${pass}_$count
+        -buffer_name ${prefix}_${pass}_$count -net_name ${prefix}_net_${pass}_$count
       incr count
     }
-    puts "ECO: hold pass $pass, $count delay cells on endpoints below zero"
+    puts "ECO: hold pass $pass, $count delay cells on endpoints below $margin ps"
     if {$count == 0} {
       break
     }

@@ -48,6 +48,21 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 75 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 eco_mend_hold HB4xp67_ASAP7_75t_R
+
+# The delay cells sit at the registers and leave long port nets before
+# them (run r37: 473.7 ps of slew at SS on ilkn_rx_data[165]), which the
+# slew mend splits. Sign-off read r37's ilkn_rx_data hold paths 13 ps worse
+# than this round did, while a 20 ps margin for every path would pad 7,091
+# endpoints, so only the paths from input ports are padded to 20 ps, after
+# the slew mend, whose buffers speed them up.
+eco_mend_slew BUFx12f_ASAP7_75t_R shift
+set port_starts {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {scan_en scan_mode}} {
+    lappend port_starts $port
+  }
+}
+eco_mend_hold HB4xp67_ASAP7_75t_R 20.0 $port_starts eco_port_hold
 eco_legalise_and_release $snapshot
 eco_report "shift mode, after repair (edited nets unrouted)"
 eco_apply_clearance $build/reports/${eco_out}_clearance.txt

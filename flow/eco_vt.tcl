@@ -38,6 +38,10 @@ foreach corner $flow_corners {
 eco_report "functional mode, before threshold swaps"
 
 set eco_vt_setup_margin 5.0
+# Sign-off read run r37's input-port paths (ft_in into u_feedthrough.stage1)
+# 8 ps worse than this stage did and found no register path short, so the
+# paths from input ports get a margin of their own.
+set eco_vt_port_margin 15.0
 set eco_vt_passes 6
 set eco_vt_swapped [dict create]
 
@@ -135,7 +139,9 @@ proc eco_vt_inst_of_pin {pin} {
 for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
   set count 0
   set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-               -slack_max [expr {$eco_vt_setup_margin / 1000.0}]]
+               -slack_max $eco_vt_setup_margin]
+  lappend paths {*}[find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5000 \
+                      -endpoint_path_count 1 -slack_max $eco_vt_port_margin]
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
