@@ -413,7 +413,11 @@ rule's spacing alone (run r35); after the route the wire restore runs and
 those nets get their wires back. The shift round frees scan_en after the
 shift constraints, since OpenSTA passes no clock edge through a clock gate
 whose test enable is held at 1 and would leave every gated register
-untimed; sign-off holds scan_en at 1 and times them. Shift mode is also
+untimed; sign-off holds scan_en at 1 and times them. After its hold
+repair the shift round splits every net still over its slew limit, with an
+input port taken as the driver where no cell drives the net, and pads the
+paths from input ports to 20 ps of hold, because sign-off read run r37's
+ilkn_rx_data hold paths 13 ps worse than the round did. Shift mode is also
 repaired before the global route, on the placement estimate (`make
 cts-shift`). The order of the rounds (functional first) is commit
 dd4ae81's; run r35 ran the shift round first, and run r37 ran this order
@@ -424,7 +428,8 @@ their routes come out longer (run r35: the second round saw +6.6 ps of
 setup and its routes gave -34.2 ps). `make eco-vt` (flow/eco_vt.tcl)
 therefore ends the repair on the final parasitics: it swaps the logic
 cells on the worst path into each endpoint below 5 ps of functional setup
-at the slow corner, and the drivers of pins over their slew limit, to
+at the slow corner (15 ps for paths from input ports, which sign-off read 8
+ps worse on run r37), and the drivers of pins over their slew limit, to
 their SLVT twins in place. A twin has the same size and pin shapes
 (checked at each swap), so no cell moves and no wire changes. Registers,
 HB delay cells and drivers of SI pins stay, since the stage times the
