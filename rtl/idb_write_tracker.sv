@@ -230,52 +230,77 @@ module idb_write_tracker #(
   logic                retire_push;
   logic [15:0]         retire_len;
   logic [1:0]          retire_status;
+  logic [ENTRIES-1:0]  retire_above;
   logic [ENTRIES-1:0]  candidate;
+  logic [ENTRIES-1:0]  candidate_upper;
   logic [ENTRIES-1:0]  candidate_first;
   logic [2:0]          done_count;
   logic                done_room;
-  logic [7:0]          group_first [GROUPS];
-  logic [5:0]          group_chan  [GROUPS];
+  logic [7:0]          group_first       [GROUPS];
+  logic [7:0]          group_first_upper [GROUPS];
+  logic [5:0]          group_chan        [GROUPS];
+  logic [5:0]          group_chan_upper  [GROUPS];
   logic [GROUPS-1:0]   group_any;
+  logic [GROUPS-1:0]   group_any_upper;
   logic [GROUPS-1:0]   group_pick;
+  logic [GROUPS-1:0]   group_pick_upper;
+  logic                upper_any;
   logic [5:0]          first_chan;
+  logic [5:0]          first_chan_upper;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       candidate[e] = entry_valid[e] & (entry_rank[e] == 6'd0) & (entry_null[e] | entry_acked[e]) &
                      ~retire_onehot[e];
+      candidate_upper[e] = candidate[e] & retire_above[e];
     end
   end
 
-  // Each group of eight reads the channel of its own first candidate while
-  // the groups are ranked.
+  // Round robin over the table. The search above the last retired entry and
+  // the search over all entries run side by side, and the upper one wins
+  // when it finds a candidate. A lowest-first pick alone lets low entries,
+  // which allocation reuses first, hold a high entry back for as long as
+  // they keep becoming ready. Each group of eight reads the channel of its
+  // own first candidate while the groups are ranked.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       logic [7:0] bits;
-      bits = 8'd0;
+      logic [7:0] bits_upper;
+      bits       = 8'd0;
+      bits_upper = 8'd0;
       for (int i = 0; i < 8; i++) begin
         if (8*g + i < ENTRIES) begin
-          bits[i] = candidate[8*g + i];
+          bits[i]       = candidate[8*g + i];
+          bits_upper[i] = candidate_upper[8*g + i];
         end
       end
-      group_any[g]   = |bits;
-      group_first[g] = first_of_eight(bits);
-      group_chan[g]  = 6'd0;
+      group_any[g]         = |bits;
+      group_any_upper[g]   = |bits_upper;
+      group_first[g]       = first_of_eight(bits);
+      group_first_upper[g] = first_of_eight(bits_upper);
+      group_chan[g]        = 6'd0;
+      group_chan_upper[g]  = 6'd0;
       for (int i = 0; i < 8; i++) begin
         if (8*g + i < ENTRIES) begin
-          group_chan[g] = group_chan[g] | {6{group_first[g][i]}} & entry_chan[8*g + i];
+          group_chan[g]       = group_chan[g] | {6{group_first[g][i]}} & entry_chan[8*g + i];
+          group_chan_upper[g] = group_chan_upper[g] | {6{group_first_upper[g][i]}} & entry_chan[8*g + i];
         end
       end
     end
 
-    group_pick = GROUPS'(first_of_eight(8'(group_any)));
-    first_chan = 6'd0;
+    group_pick       = GROUPS'(first_of_eight(8'(group_any)));
+    group_pick_upper = GROUPS'(first_of_eight(8'(group_any_upper)));
+    upper_any        = |group_any_upper;
+    first_chan       = 6'd0;
+    first_chan_upper = 6'd0;
     for (int g = 0; g < GROUPS; g++) begin
-      first_chan = first_chan | {6{group_pick[g]}} & group_chan[g];
+      first_chan       = first_chan | {6{group_pick[g]}} & group_chan[g];
+      first_chan_upper = first_chan_upper | {6{group_pick_upper[g]}} & group_chan_upper[g];
     end
 
     for (int e = 0; e < ENTRIES; e++) begin
-      candidate_first[e] = group_pick[e / 8] & group_first[e / 8][e % 8];
+      candidate_first[e] = upper_any ? group_pick_upper[e / 8] & group_first_upper[e / 8][e % 8] :
+                                       group_pick[e / 8] & group_first[e / 8][e % 8];
     end
   end
 
@@ -297,7 +322,22 @@ module idb_write_tracker #(
       retire_onehot <= done_room ? candidate_first : '0;
     end
 
-    retire_chan <= first_chan;
+    retire_chan <= upper_any ? first_chan_upper : first_chan;
+  end
+
+  // The mask of entries above the last retired one is taken from the
+  // registered select, a cycle after the pick, to keep its prefix off the
+  // search path. The search then runs one pick behind the pointer, which
+  // delays a ready entry by a few picks at most and never passes it over
+  // for good.
+  always_ff @(posedge clk) begin
+    if (table_reset) begin
+      retire_above <= '0;
+    end else if (retire_valid) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        retire_above[e] <= |(retire_onehot & ENTRIES'((ENTRIES'(1) << e) - ENTRIES'(1)));
+      end
+    end
   end
 
   always_comb begin
