@@ -211,6 +211,8 @@ package idb_ref_model;
     bit              allow_truncate;
     int              flush_limit;
     longint          flush_wait_max;
+    int              count_limit;
+    longint          count_wait_max;
     bit              timer_off;
     int              buffer_length_min;
     int              buffer_length_max;
@@ -250,6 +252,8 @@ package idb_ref_model;
       allow_truncate = 0;
       flush_limit = 0;
       flush_wait_max = 0;
+      count_limit = 0;
+      count_wait_max = 0;
       timer_off = 0;
       buffer_length_min = 2048;
       buffer_length_max = 2048;
@@ -554,6 +558,7 @@ package idb_ref_model;
       bit            boundary;
       if (record.records < channel.count)
         short_groups++;
+      check_count_write(record);
       if (!timer_off || !channel.configured || record.records == 0)
         return;
       boundary = (channel.done % channel.size == 0) ||
@@ -571,6 +576,33 @@ package idb_ref_model;
           report_error($sformatf("channel %0d completion write holds %0d of %0d records with the timer off",
                                  record.chan, record.records, channel.count));
       end
+    endfunction
+
+    // A write that holds a whole group was due on its count from the last
+    // answer to a payload write of its records.
+    function void check_count_write(write_record record);
+      channel_record channel = channels[record.chan];
+      buffer_record  buffer;
+      longint        answered;
+      longint        wait_cycles;
+      if (!channel.configured || record.records == 0 || record.records != channel.count)
+        return;
+      answered = 0;
+      for (int index = channel.done - record.records; index < channel.done; index++) begin
+        if (!channel.buffers.exists(index + channel.skew))
+          return;
+        buffer = channel.buffers[index + channel.skew];
+        if (!buffer.had_write)
+          return;
+        if (buffer.last_response > answered)
+          answered = buffer.last_response;
+      end
+      wait_cycles = record.start_cycle - answered;
+      if (wait_cycles > count_wait_max)
+        count_wait_max = wait_cycles;
+      if (count_limit > 0 && wait_cycles > longint'(count_limit))
+        report_error($sformatf("channel %0d completion write of %0d records at cycle %0d, %0d cycles after its last B, limit %0d",
+                               record.chan, record.records, record.start_cycle, wait_cycles, count_limit));
     endfunction
 
     function void completion_beat(write_record record, longint unsigned beat_address, logic [511:0] data,

@@ -398,6 +398,50 @@
     summary();
     expect_clean_counters();
     check_ring_registers(mask);
+
+    check_count_under_load();
+  endtask
+
+  // Writes due on their count under one-word load. Every channel takes
+  // packets of 1 to 64 bytes at count 1, in 64- to 128-byte buffers, with
+  // B 4 ns after AW and R 10 ns after AR. Channels 60 to 63 have rings of 8,
+  // so that one whose records are held back runs out of descriptors, shows
+  // XOFF and adds no payload writes that would push its records out. AWREADY
+  // and WREADY stay high, so every cycle counts towards the bound.
+  task automatic check_count_under_load();
+    localparam int  SMALL_RINGS = 60;
+    localparam int  COUNT_WAIT  = 2000;
+    localparam real LOAD_NS     = 6000.0;
+    length_min = 1;
+    length_max = 64;
+    scoreboard.buffer_offset = 0;
+    scoreboard.buffer_length_min = 64;
+    scoreboard.buffer_length_max = 128;
+    response_latency = int'(4.0 / period_ns);
+    read_latency = int'(10.0 / period_ns);
+    host_batch = 1;
+    scoreboard.count_wait_max = 0;
+    scoreboard.count_limit = COUNT_WAIT;
+
+    for (int c = 0; c < 64; c++) begin
+      packets_left[c] = -1;
+      if (!scoreboard.channels[c].configured)
+        setup_channel(c, (c < SMALL_RINGS) ? 9 : 3, 1, (c < SMALL_RINGS) ? 512 : 8, 0);
+    end
+    host_on = 1;
+    source_stop = 0;
+    source_on = 1;
+    enable_channels('1);
+
+    wait_ns(LOAD_NS);
+    for (int c = 0; c < 64; c++)
+      packets_left[c] = 0;
+    drain();
+    summary();
+    $display("count writes under load: latest completion write %0d cycles after its last B, limit %0d",
+             scoreboard.count_wait_max, scoreboard.count_limit);
+    scoreboard.count_limit = 0;
+    expect_clean_counters();
   endtask
 
   // Rate of one packet mix, picked by +case and measured as rate_gbps. Every

@@ -47,14 +47,15 @@
 
   // A completion can only become pending once its packet has ended, which for
   // a clipped or cut packet may be long after the last B of its buffer. The
-  // flush limit is therefore counted from the later of the two, by moving
-  // the buffer's last response up to the cycle in which its packet ends.
+  // flush and count limits are therefore counted from the later of the two,
+  // by moving the buffer's last response up to the cycle in which its packet
+  // ends.
   function automatic void mark_packet_end(input int chan);
     channel_record channel;
     int            index;
     channel = scoreboard.channels[chan];
     index = channel.claims - 1 + channel.skew;
-    if (scoreboard.flush_limit > 0 && channel.buffers.exists(index) &&
+    if ((scoreboard.flush_limit > 0 || scoreboard.count_limit > 0) && channel.buffers.exists(index) &&
         channel.buffers[index].last_response < core_cycle)
       channel.buffers[index].last_response = core_cycle;
   endfunction
