@@ -145,11 +145,13 @@ k through the ring has phase 1 when k is even, counting from 0.
 Completions are coalesced. A channel's pending records are written together
 when their number reaches the channel's count (1 to 4), or between 1 and 2
 ticks of COALESCE_TIMER after the first of them became pending. Under load a
-write due on the timer also waits its turn among other channels' timer
-writes and behind completions and fetches on the ring context, for at most
-1,000 core cycles more, not counting cycles in which AWREADY or WREADY is
-low. While the completion pool is full, records wait for an entry, and the
-order in which channels' records are then written is free. With
+write due on its count starts at most 2,000 core cycles after the response
+to the last payload write of its records. A write due on the timer also
+waits its turn among other channels' timer writes and behind completions and
+fetches on the ring context, for at most 1,000 core cycles more. Neither
+bound counts cycles in which AWREADY or WREADY is low. While the completion
+pool is full, records wait for an entry, and the order in which channels'
+records are then written is free. With
 COALESCE_TIMER at 0 records are written only when the count is reached.
 Records pending when a nonzero value is written are written within 2 ticks
 of it. A group is split into two writes where it would cross the end of the
