@@ -327,9 +327,10 @@ module idb_write_tracker #(
 
   // The mask of entries above the last retired one is taken from the
   // registered select, a cycle after the pick, to keep its prefix off the
-  // search path. The search then runs one pick behind the pointer, which
-  // delays a ready entry by a few picks at most and never passes it over
-  // for good.
+  // search path. The search then runs one pick behind the pointer. Each
+  // pick still lies above the one two picks before it until the search
+  // wraps, so at most twice as many picks as with an exact pointer can go
+  // ahead of a ready entry.
   always_ff @(posedge clk) begin
     if (table_reset) begin
       retire_above <= '0;
