@@ -311,6 +311,13 @@ channel and a stray one is counted at once (06ef87d, run reset_core), and
 the APB response stays stable while an acknowledge may be in flight after
 a short core reset (6c8da11 and 31d5f85, run reset_core). Every database
 up to run r36 is of the RTL before them; run r37 lays out the mended RTL.
+A fifth mend followed: the write tracker retires its ready entries round
+robin from the entry after the last retired, where it took the lowest
+table position and let a high entry wait for as long as the load lasted
+(commit 0947d37, run short, whose second phase fails on the RTL before it
+with a record written 3,377 core cycles after its last response at
+TRACKER_DEPTH 16 and more than 6,800 at 48, against the bound of 2,000).
+Run r38 lays out the RTL with all five.
 
 ## Tools
 
