@@ -59,8 +59,11 @@ modules and 20 of 20 in control logic caught. On commit dcf9b87 (run r24)
 --only lock,design,bench,coverage,mutants` passes: 18 bench items
 (bench_min_rx_gbps 256.00 over the line-rate runs, 87.68 Gb/s short),
 99.6% of lines and 99.4% of branches, and 27 of 30 mutants over all
-modules and 20 of 20 in control logic caught. The three survivors are
-those of the table below, drawn there as 11, 27 and 33.
+modules and 20 of 20 in control logic caught. On commit 1df34e7, with the
+tracker's round-robin retire, the same checks pass again (18 bench items,
+87.68 Gb/s short, 99.65% of lines, 99.40% of branches, 27 of 30 and 20 of
+20 mutants caught); the three survivors of that draw are those of the
+table below.
 
 ## Status
 
@@ -271,13 +274,14 @@ at the north edge, and the M8 and M9 mesh over the whole core.
 
 ### Surviving mutants
 
-Three mutants of the sign-off draw survive the bench (run with
-`signoff run --only bench,coverage,mutants` on commit 6bf59f2, 27 of 30
-caught and 20 of 20 in control logic). On commit 3f9a1e5, with the bench's
-seed, the output ports of mutants 11, 25 and 31 matched the unmutated
-design cycle for cycle in all twelve runs, which was not repeated after
-the bench's new phase. No test was added for them, since each difference lies
-outside what the specification requires, and each stays a listed miss.
+Three mutants of the sign-off draw survive the bench (`signoff run
+--only lock,design,bench,coverage,mutants` on commit 1df34e7, 27 of 30
+caught and 20 of 20 in control logic). The draw follows the RTL, so it
+changed with the tracker's mend: mutants 11 and 28 are the earlier draw's
+11 and 25, and 19 is new in it, while the earlier survivor 31 (the lane
+mask's reset row) was not drawn. No test was added for them, since each
+difference lies outside what the specification requires, and each stays
+a listed miss.
 The table gives the change and the reason. Mutant 20 (`rotate_mask[41]`
 computed as `40 > pick_chan`) survived on commit 3f9a1e5 and is now caught
 by the service-order check of run workload, which tests the write
@@ -286,8 +290,8 @@ engine's channel order as the interface document states it.
 | Mutant | Change | Why no port-level test catches it |
 |---|---|---|
 | 11 | SE of the ingress capture clock gate stuck at 1 | The capture register then loads on every core edge. With the edge-aligned 2:1 clocks, the only extra load before the aligner reads a word falls on the ilkn edge where rx_data changes and reloads the same word; other extra loads are never read. |
-| 25 | `remaining_after[c] > 4` stuck at 1 | Only the clear of a count that the next issued read overwrites is lost; a difference needs an R beat the block never asked for, which the AXI interface does not define. |
-| 31 | Reset write of the lane mask goes to row 61 instead of 53 | Row 53 keeps an old value after a core reset, but is always loaded when channel 53's next read is issued and read only for that read's beats. |
+| 19 | Bit 0 of FLUSH_PATIENCE inverted (3 becomes 2) in the ring manager | A waiting timer flush goes ahead after two other ring context operations instead of three. That only moves a flush one operation earlier, inside the bound of the interface specification, section 3.3, and no order among ring context operations is specified. |
+| 28 | `remaining_after[c] > 4` stuck at 1 | Only the clear of a count that the next issued read overwrites is lost; a difference needs an R beat the block never asked for, which the AXI interface does not define. |
 
 ## RTL freeze
 
