@@ -448,8 +448,8 @@
   // case runs 64 channels with rings of 1,024 at COALESCE_TIMER 64 and count
   // 4, B 20 ns after the AW handshake and R 100 ns after AR. The +timer,
   // +count, +response_ns, +read_ns and +offset arguments override those
-  // values, and +straddle places that percentage of the buffers across a
-  // 4 KB boundary.
+  // values, +ring_log2 sets the ring size, and +straddle places that
+  // percentage of the buffers across a 4 KB boundary.
   //
   // ===========  ==================  ==========  ===============================
   // Case         Packet bytes        Offset      Other settings
@@ -520,6 +520,7 @@
     void'($value$plusargs("read_ns=%f", read_ns));
     void'($value$plusargs("offset=%d", scoreboard.buffer_offset));
     void'($value$plusargs("straddle=%d", scoreboard.straddle_percent));
+    void'($value$plusargs("ring_log2=%d", ring_log2));
     response_latency = int'(response_ns / period_ns);
     read_latency = int'(read_ns / period_ns);
     scoreboard.buffer_length_min = length_max;
