@@ -222,10 +222,10 @@ highest value of 7, which covers F = 3 (4 with the planned response).
 A higher threshold has a cost. Each step above 4 removes one beat from the
 longest write to an unaligned buffer, so the write-response latency at
 which line rate holds falls from 8 to 6 and 4 ns x TRACKER_DEPTH at
-thresholds 5 and 6. At 7 unaligned buffers reach about 253 Gb/s at
-2 ns x TRACKER_DEPTH and no more at shorter latency (specification,
-section 8.6). A far end slower than the highest threshold
-covers cannot be absorbed in the block. Words are then dropped and their
+thresholds 5 and 6. At 7 buffers at any offset, 4 KB edges included,
+reach 252.4 Gb/s or more at 2 ns x TRACKER_DEPTH and no more at shorter
+latency (specification, section 8.6). A far end slower than the highest
+threshold covers cannot be absorbed in the block. Words are then dropped and their
 packets truncated, and each case is counted in DROP_NOLINE.
 
 DESC_THRESHOLD must stay at 4 or below (specification, section 8.7). At 4 it

@@ -624,8 +624,8 @@ A 256-byte packet at an unaligned offset is written as a 4-beat and a
 1-beat burst, and the second burst reads the boundary line again. Such
 packets need 1.5 reads per ilkn cycle, and with the waits behind line writes
 they fill the write engine's reader, which serves one line per core cycle.
-They measure 251.6 Gb/s at depths 16 and 48 with B after 20 ns (bench run
-rate, case small, commit bc9a352).
+They measure 253.1 to 256.0 Gb/s at depths 16 and 48 with B after 20 ns
+over three seeds (bench run rate, case small, commit 136b046).
 
 8.4 W channel bandwidth
 =======================
@@ -748,15 +748,20 @@ holds the range 1 to 7.
 
 At T = 7 every write to an unaligned buffer is one beat, and it reads two
 lines, the boundary line again and the new one. That takes every reader
-cycle at line rate, so unaligned buffers stay a little below line rate at
-any write-response latency.
+cycle at line rate, so buffers at random offsets stay a little below line
+rate at any write-response latency. With packets of 1 to 4 KB at random
+byte offsets, a fifth of the buffers across a 4 KB boundary, rings of
+1,024 and all 64 channels interleaved word by word, threshold 7 gives
+252.4 to 253.6 Gb/s at 32 ns (TRACKER_DEPTH 16) and 253.4 to 253.9 Gb/s
+at 96 ns (depth 48) over three seeds (bench run rate, case long_t7 with
++straddle=20 and +ring_log2=10, commit 136b046).
 
 The table gives the effect of each threshold. The last column is the
 write-response latency at which line rate holds for unaligned buffers, at
-TRACKER_DEPTH = 16. The figures for thresholds 4 to 7 were measured with
-packets of 1 to 4 KB at random offsets. Depth 48 gives the same at three
-times the latency, with 253.5 Gb/s at threshold 7 (bench run rate, cases
-long_t4 to long_t7, commit bc9a352).
+TRACKER_DEPTH = 16. The figures for thresholds 4 to 6 were measured with
+packets of 1 to 4 KB at random offsets, and depth 48 gives the same at
+three times the latency (bench run rate, cases long_t4 to long_t6, commit
+bc9a352).
 
 =========  =================  =================  ====================  ======================
 Threshold  F covered, R = 4   F covered, R = 3   Unaligned write, max  Latency
@@ -765,7 +770,7 @@ Threshold  F covered, R = 4   F covered, R = 3   Unaligned write, max  Latency
 4          0                  1                  256 bytes             128 ns
 5          1                  2                  192 bytes             96 ns
 6          2                  3                  128 bytes             64 ns
-7          3                  4                  64 bytes              None, 253.3 Gb/s at 32 ns
+7          3                  4                  64 bytes              None, 252.4 Gb/s at 32 ns
 =========  =================  =================  ====================  ======================
 
 At threshold 3 the planned 3-cycle response still covers F = 0.
@@ -869,27 +874,31 @@ packets three resources set the rate:
   carries (TRACKER_DEPTH + TRACKER_TURNAROUND) writes of 64 bytes per
   write-response latency. At 8 ns x 16 that is 24 x 512 bits / 128 ns, or
   96 Gb/s, and the bench run short (count 1) measures 87.7 Gb/s (commit
-  bc9a352).
+  1df34e7).
   The limit rises in proportion as the latency falls, and the two limits
   above take over below about 60 ns.
 
 These limits hold when every group is written because it reached the
 channel's count. A timer flush writes a short group, which costs one more
-ring context operation and one more completion write. When COALESCE_TIMER
-is shorter than a channel takes to collect its count, most groups are
-flushed and the rate falls below the ring context limit. The table gives
-the rates measured with 64-byte packets in aligned buffers on 64 channels,
-B after 4 ns and R after 20 ns (bench run rate, case one_word, commit
-bc9a352).
+ring context operation and one more completion write. Flushes are served
+within their bound (Mainsheet-IDB ports and registers, section 3.3), so
+when COALESCE_TIMER is shorter than a channel takes to collect its count,
+most groups flushed hold one or two records and the rate falls well below
+the ring context limit. The table gives the rates measured with 64-byte
+packets in aligned buffers on all 64 channels with rings of 1,024, one word
+in every ilkn_clk cycle for a channel picked at random among those that
+show XON, B after 4 ns and R after 20 ns. Each rate is the range over three
+seeds at TRACKER_DEPTH 16 and 48 (bench run rate, case one_word, commit
+136b046).
 
-=====  ==============  ==========
+=====  ==============  ==================
 Count  COALESCE_TIMER  Rate
-=====  ==============  ==========
-4      0 (off)         206.5 Gb/s
-4      64              191.2 Gb/s
-4      256             193.0 Gb/s
-1      64              171.1 Gb/s
-=====  ==============  ==========
+=====  ==============  ==================
+4      0 (off)         209.6 to 213.8 Gb/s
+4      64              135.5 to 137.4 Gb/s
+4      256             154.3 to 169.8 Gb/s
+1      64              170.9 to 171.9 Gb/s
+=====  ==============  ==================
 
 At count 1 the W channel sets the rate. The lowest of the limits applies.
 The excess is held off by XOFF and no packet is lost.

@@ -35,7 +35,7 @@ The targets are the specification's. Figures come from the runs recorded in
 | Setup and hold after global route | no violation in any mode or corner | -12.45 ps setup at SS (11 endpoints, ft_in into u_feedthrough.stage1), +7.27 ps hold at FF, after repair with full reroutes (r29, r30); -276.6 and -200.0 ps with incremental reroutes (r27) | r30, 1e5ca43; r27, 4f9f658 |
 | Setup and hold after routing | no violation in any mode or corner | sign-off on r37 (mended RTL): func setup -1.1 ps at SS (2 of 66,268 endpoints, input ports ft_in[130] and ft_in[167]), shift hold -5.9 ps at FF (11 endpoints, ilkn_rx_data into u_ingress.rx_data), every other item met; on the RTL before the mends: func setup -34.2 ps at SS, every hold item met (r36); without repair func setup -160.1 ps, func hold -2.0 ps, shift hold -8.1 ps (r34) | r37, 10a5da2; r36, 8cb1fe3; r34, 20fe9f8 |
 | Slew and capacitance after routing | 320 ps slew, Liberty capacitance, in every mode and corner | sign-off on r37: 19 pins over the slew limit at SS, 14 at TT and FF, in both modes (13 inputs of the second functional round's slew buffers, worst 430.2 ps; 6 inputs of hold and input buffers on input-port nets, worst hold10825/A 473.7 ps), no capacitance pin; on the RTL before the mends 4, 2 and 2 pins (r35, r36); without repair 197, 84 and 73 and one capacitance pin (r34) | r37, 10a5da2; r35, 3ad4b09; r34, 20fe9f8 |
-| Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s in bench runs workload (256 to 1,024 B, aligned, 128 ns of write-response latency), workload_small (65 to 256 B at random offsets, count 1, 64 ns) and unaligned (1 to 2 KB at offset 16, 128 ns) at tracker depth 16; below line rate: 256-byte packets at random offsets 251.6 Gb/s, LINE_THRESHOLD 7 with unaligned buffers 253.3 Gb/s (bench run rate, cases small and long_t7) | bench, bc9a352 |
+| Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s in bench runs workload (256 to 1,024 B, aligned, 128 ns of write-response latency), workload_small (65 to 256 B at random offsets, count 1, 64 ns) and unaligned (1 to 2 KB at offset 16, 128 ns) at tracker depth 16; below line rate: 256-byte packets at random offsets 253.1 to 256.0 Gb/s, LINE_THRESHOLD 7 with buffers at any offset 252.4 to 253.9 Gb/s (bench run rate, cases small and long_t7, seeds 1 to 3, depths 16 and 48) | bench, bc9a352; rate, 136b046 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
 | Skew, insertion delay | 80 ps, 350 ps | routed, extracted, SS, on r37: func core 68.7 and 382.5 ps, ilkn 94.0 and 420.0, apb 41.6 and 369.3; shift core 69.7 and 418.0, ilkn 89.5 and 464.0, apb 42.5 and 426.0: ilkn_clk skew over 80 ps in both modes, since the route took leaf nets clock_leaf_ilkn_4_net and clock_leaf_ilkn_3_net (24 u_ingress.rx_data registers each) to 167.3 and 156.6 um of wire, where the other ilkn leaves have 38 um at most, and insertion over in every domain and mode; on the RTL before the mends func core 77.4 and 398.1 ps, ilkn 32.6 and 386.0, apb 66.1 and 381.9 (r35) | own check, r37, 10a5da2; r35, 3ad4b09 |
