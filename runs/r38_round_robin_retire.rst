@@ -1,0 +1,77 @@
+#####################################################################
+Run r38: the round-robin retire from an empty build folder
+#####################################################################
+
+Run r38 lays out the RTL of commit 1df34e7: the four mends that run r37
+carried and the write tracker's round-robin retire select. The build
+folder was empty. The flow is that of commit 1df34e7, which differs from
+run r37's in three places:
+
+* The ingress state RAM sits 96 nm in from the core corner, so that the
+  first M3 track east of it and the first M2 tracks below and above it lie
+  3 to 9 nm out and the next ones 39 to 45 nm out. Run r37's router left
+  via line ends 13 to 17 nm from its edges on tracks 27 to 31 nm out.
+* The threshold swaps take their slack limits in ps. The margin of 5.0 /
+  1000 had been 0.005 ps, so run r37's swaps served slew alone. The margin
+  is now 5 ps, and 15 ps for paths from input ports, which sign-off read 8
+  ps worse than the flow on r37.
+* The shift round splits nets still over the slew limit after its hold
+  repair, with an input port as the driver where no cell drives the net,
+  and pads the paths from input ports to 20 ps of hold (sign-off read
+  r37's 13 ps worse than the round).
+
+On run r37's shift-round input these changes give 22 slew buffers and 28
+port delay cells, with no slew pin left on the estimate and every port
+hold path at 20.1 ps or more; on its shift-round output the swaps select 6
+endpoints and 24 cells (was 0 and 18). Each stage ran as its own make
+target, at 12 threads and the route at 14, with the function checks and
+the bench's rate cases beside the stages up to global route.
+
+Stages to global route
+======================
+
+Synthesis gives 151,568 cells (151,731 in run r37, same count), and legal
+placement holds 160,249 cells besides taps and end caps at 55% of the
+core area. Timing at legal placement, placement parasitics:
+
+=========  =====  ===========
+Clock      Check  WNS (ps)
+=========  =====  ===========
+core_clk   setup  +1.79
+core_clk   hold   +34.68
+ilkn_clk   setup  +223.41
+ilkn_clk   hold   +40.94
+apb_clk    setup  +702.15
+scan_clk   hold   +9.62
+=========  =====  ===========
+
+The global route ends with no overflow on any layer (M2 to M4 at 37 to
+40% of their tracks) and 1,971,788 um of wire after its last reroute. Its
+repair found 166 setup endpoints at -48.6 ps (u_write_engine.current[84])
+and ended at +25.4 ps with 98 cells resized, and 72 hold endpoints at
+-2.99 ps, ended at +10.05 ps with 70 hold buffers. Its report after the
+last reroute gives +13.10 ps of setup and +1.06 ps of hold. The longest
+ilkn clock leaf's guides cover 84.4 um (run r37: 199.5 and 220.0 um on
+clock_leaf_ilkn_3_net and _4_net).
+
+::
+
+       0* | ... |  -48.646 | ... |    166 | u_write_engine.current\[84\]$_DFFE_PP_/D
+    final | ... |   25.397 | ... |      0 | u_ingress.capture_offset\[3\]$_DFFE_PP_/D
+  [INFO RSZ-0032] Inserted 70 hold buffers.
+
+Stage times and peaks:
+
+================  ==========  =========
+Stage             Wall        Peak (GB)
+================  ==========  =========
+Synthesis         4.6 min     1.2
+Floorplan         25 s        1.1
+Power grid        3.2 min     2.7
+Scan and global   1.7 min     1.2
+Stitching         37 s        0.8
+Detail placement  10.4 min    1.9
+Clock trees       6.4 min     3.2
+Shift repair      4.9 min     3.1
+Global route      42.8 min    6.1
+================  ==========  =========
