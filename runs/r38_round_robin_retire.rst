@@ -24,8 +24,9 @@ On run r37's shift-round input these changes give 22 slew buffers and 28
 port delay cells, with no slew pin left on the estimate and every port
 hold path at 20.1 ps or more; on its shift-round output the swaps select 6
 endpoints and 24 cells (was 0 and 18). Each stage ran as its own make
-target, at 12 threads and the route at 14, with the function checks and
-the bench's rate cases beside the stages up to global route.
+target, at 12 threads and the route at 14, with the function checks
+beside the stages up to global route and the bench's rate cases (single
+threads, 5 min) beside the route's first iteration.
 
 Stages to global route
 ======================
