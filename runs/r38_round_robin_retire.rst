@@ -76,3 +76,21 @@ Clock trees       6.4 min     3.2
 Shift repair      4.9 min     3.1
 Global route      42.8 min    6.1
 ================  ==========  =========
+
+Route and route fix
+===================
+
+The route stage took 59.9 min and 30.4 GB at 14 threads, with no swap,
+and ended with no violation after 8 of its 20 iterations (1,635,955 um of
+wire, 2,043,185 vias, no antenna violation). Violations after each
+iteration:
+
+::
+
+  63781 9790 7798 416 126 37 27 27 0
+
+The ingress state RAM, 96 nm in from the corner, has no marker at its
+edges (run r37: one M2 spacing at its east edge after 20 iterations, 70.0
+min). The route-fix stage found nothing to clear and passed in its first
+attempt (1.0 min); the wire restore compared 191,395 nets and restored
+none.
