@@ -127,8 +127,11 @@ if {$context ne ""} {
 set row_top [expr {$core_bottom + 84.0}]
 if {$state ne ""} {
   set box [$state getBBox]
-  if {abs([um [$box xMin]] - $core_left) > 0.01 || [um [$box yMin]] < $row_top - 0.01} {
-    fail "[$state getName] is not flush with the west core edge above the RAM row"
+  # The RAM stands 96 nm off the corner to keep its edges clear of the
+  # first routing tracks (flow/floorplan.tcl).
+  if {[um [$box xMin]] < $core_left - 0.01 || [um [$box xMin]] - $core_left > 0.1 ||
+      [um [$box yMin]] < $row_top - 0.01} {
+    fail "[$state getName] is not within 0.1 um of the west core edge above the RAM row"
   }
   if {[$state getOrient] ne "MY"} {
     fail "[$state getName] is [$state getOrient], its pins must face east (MY)"
