@@ -94,3 +94,30 @@ edges (run r37: one M2 spacing at its east edge after 20 iterations, 70.0
 min). The route-fix stage found nothing to clear and passed in its first
 attempt (1.0 min); the wire restore compared 191,395 nets and restored
 none.
+
+First functional round
+======================
+
+The extraction of the route-fix database took 2.2 min. Before repair the
+round reads -146.0 ps of setup at SS (-308.0 ps in all), +1.38 ps of hold,
+one pin at 744.3 ps of slew and one capacitance pin (hold8852/Y, 23.65 fF
+against 23.04). Its repair inserted 95 buffers for slew and capacitance
+and 64 more on load pins over the slew limit, resized 36 cells, repaired
+13 setup endpoints (2 buffers, 9 cells resized) and 1 hold endpoint, and
+ended at +5.59 ps of setup and +5.13 ps of hold on the placement estimate
+of its 162 new cells. The clearance list held the trunk rule's spacing
+and the ilkn_clk port net, as in run r37.
+
+The first attempt stopped after 16.5 min (34.2 GB) in the router's first
+iteration on u_reasm_buffer.tag_table[3342]/D, which had no access point
+(DRT-1231); the second, with that pin's net released as well, routed to
+no violation in 36.3 min at a peak of 39.6 GB, the highest of any route
+so far and 0.4 GB under the 40 GB target:
+
+::
+
+  6749 205 85 3 3 0
+
+The wire restore compared 191,395 nets and restored none, and the strip
+step gave 68 nets under the trunk rule their wires from before the round,
+with none rerouted by the router.

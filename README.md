@@ -67,7 +67,17 @@ table below.
 
 ## Status
 
-The block is **not signed off**. Run r37 lays out the RTL of commit
+The block is **not signed off**. Run r38 lays out the RTL of commit
+1df34e7, with the five mends of the RTL freeze section, from an empty
+build folder under the flow of that commit (record in `runs/`): global
+route with no overflow, the route with no violation after 8 iterations
+(59.9 min, 30.4 GB), the route-fix stage clean in one attempt, and the
+first functional repair round (-146.0 ps of setup before it). The run
+stopped there to land; the second functional round, the shift round, the
+threshold swaps, finish and sign-off have not run on it, so every
+sign-off figure below is of run r37 or older.
+
+Run r37 lays out the RTL of commit
 36f0c57, which carries the four mends of the RTL freeze section, from an
 empty build folder (record in `runs/`): global route with no overflow,
 the route in 70.0 min and 30.6 GB, the route-fix stage in four attempts,
