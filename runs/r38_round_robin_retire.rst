@@ -121,3 +121,30 @@ so far and 0.4 GB under the 40 GB target:
 The wire restore compared 191,395 nets and restored none, and the strip
 step gave 68 nets under the trunk rule their wires from before the round,
 with none rerouted by the router.
+
+Second functional round
+=======================
+
+The extraction of the first round's database took 1.8 min. Before repair
+the round reads -0.05 ps of setup at SS and +5.54 ps of hold, and 100
+pins over the slew limit, the worst _201079_/A at 772.1 ps (744.3 ps
+before the first round, whose repair met it on the placement estimate).
+The repair inserted 3 buffers for slew and 70 on load pins over the limit
+and resized one cell for setup, and ended at +7.69 ps of setup and +5.54
+ps of hold on the estimate of its 73 new cells.
+
+The first attempt stopped after 33 min in the router's second iteration
+(3,692 violations, then 147) on u_reasm_buffer.tag_table[2132]/SI, which
+had no access point (DRT-1231). The stage had until now met this stop in
+the first iteration only. The second attempt was stopped in its repair,
+and the run with it, to land; the pin stands in the stage's carried list
+for a rerun on the same input database, so the next run of the round
+releases its net at once.
+
+Not run on r38
+==============
+
+The second functional round's route, the shift round, the threshold
+swaps, finish, GDS, pictures, the own checks and every sign-off check
+that needs a routed database. The build folder keeps the first round's
+database and its SPEF, from which `make eco` goes on.
