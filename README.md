@@ -28,8 +28,8 @@ The targets are the specification's. Figures come from the runs recorded in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | on the mended RTL (r37): the route stage's 20 iterations leave 1 (M2 spacing against the ingress state RAM; 70.0 min, 30.6 GB), which the route-fix stage keeps over four attempts (77.2 min, 33.0 GB at most); the repair rounds' routes leave 2 to 3 such RAM-edge spacings (M2 and M3), 3 on the final database; no swap; about 4 h 55 min of routing in all after the global route (route, route-fix attempts and the rounds' routes); on the RTL before the mends 0 violations after the route-fix stage (r32, r33) | r37, 36f0c57 and 10a5da2; r32, 07072a8; r33, b8908f5 |
-| Post-route repair and route-fix routes | under 40 GB with no swap | r37: route-fix 33.0 GB at most over its attempts; first functional round 48.5 min / 36.7 GB; second 28.3 min (stopped on DRT-1231) and 36.8 min / 36.6 GB; shift 31.8 min / 36.5 GB; threshold swaps 4.6 min / 4.5 GB; no swap; r35 on the RTL before the mends: 28.4 to 35.8 min, 34.8 to 37.0 GB | r37, 10a5da2; r35, 950f7aa to 3ad4b09 |
+| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | with the round-robin retire and the state RAM 96 nm in from the corner (r38): the route stage reaches 0 violations after 8 iterations (59.9 min, 30.4 GB) and the route-fix stage passes clean in 1.0 min; on the mended RTL (r37): the route stage's 20 iterations leave 1 (M2 spacing against the ingress state RAM; 70.0 min, 30.6 GB), which the route-fix stage keeps over four attempts (77.2 min, 33.0 GB at most); the repair rounds' routes leave 2 to 3 such RAM-edge spacings (M2 and M3), 3 on the final database; no swap; about 4 h 55 min of routing in all after the global route (route, route-fix attempts and the rounds' routes); on the RTL before the mends 0 violations after the route-fix stage (r32, r33) | r38, 1df34e7; r37, 36f0c57 and 10a5da2; r32, 07072a8; r33, b8908f5 |
+| Post-route repair and route-fix routes | under 40 GB with no swap | r38: first functional round 16.5 min (stopped on DRT-1231) and 36.3 min / 39.6 GB to 0 violations; r37: route-fix 33.0 GB at most over its attempts; first functional round 48.5 min / 36.7 GB; second 28.3 min (stopped on DRT-1231) and 36.8 min / 36.6 GB; shift 31.8 min / 36.5 GB; threshold swaps 4.6 min / 4.5 GB; no swap; r35 on the RTL before the mends: 28.4 to 35.8 min, 34.8 to 37.0 GB | r38, 1df34e7; r37, 10a5da2; r35, 950f7aa to 3ad4b09 |
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +3.07 ps at legal placement on the mended RTL (r37); +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r37, 36f0c57; r09, bc9ad25 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +307.86 ps at legal placement on the mended RTL (r37); +200.2 ps (r09) | r37, 36f0c57; r09, bc9ad25 |
 | Setup and hold after global route | no violation in any mode or corner | -12.45 ps setup at SS (11 endpoints, ft_in into u_feedthrough.stage1), +7.27 ps hold at FF, after repair with full reroutes (r29, r30); -276.6 and -200.0 ps with incremental reroutes (r27) | r30, 1e5ca43; r27, 4f9f658 |
@@ -72,10 +72,11 @@ The block is **not signed off**. Run r38 lays out the RTL of commit
 build folder under the flow of that commit (record in `runs/`): global
 route with no overflow, the route with no violation after 8 iterations
 (59.9 min, 30.4 GB), the route-fix stage clean in one attempt, and the
-first functional repair round (-146.0 ps of setup before it). The run
-stopped there to land; the second functional round, the shift round, the
-threshold swaps, finish and sign-off have not run on it, so every
-sign-off figure below is of run r37 or older.
+first functional repair round (-146.0 ps of setup before it, 0 router
+violations after its second attempt, 39.6 GB). The second functional
+round stopped once on DRT-1231 and was stopped in its second attempt to
+land; the shift round, the threshold swaps, finish and sign-off have not
+run on r38, so every sign-off figure below is of run r37 or older.
 
 Run r37 lays out the RTL of commit
 36f0c57, which carries the four mends of the RTL freeze section, from an
