@@ -213,7 +213,10 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   that mirrored RAM. The route-fix stage moves no cell for them, and a
   keep-out along the RAM's edge did not serve, since the router routed
   the via into it (r37). A placement of the RAM whose edges sit between
-  tracks, or a routing blockage from the floorplan on, is not tried. The
+  tracks, or a routing blockage from the floorplan on, is not tried on
+  r37; run r38 places the RAM 96 nm in from the corner so that its
+  edges sit between tracks, and its route, route-fix stage and first
+  functional round leave no violation there or elsewhere. The r37
   route also took two ilkn_clk leaf nets (clock_leaf_ilkn_4_net and
   clock_leaf_ilkn_3_net) to 167 and 157 um of wire, which breaks the
   project's ilkn_clk skew and clock-pin slew targets; the cause is not
@@ -281,7 +284,19 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   interface specification, section 3.3, is derived from the issue order
   and measured at 636 cycles under one load, not proved. The tracker's
   turnaround K of about 12 cycles in the specification, section 8.5, is
-  read from the RTL, not measured.
+  read from the RTL, not measured. The bound of 2,000 core cycles for a
+  write due on its count is measured at 274 cycles (depth 16) and 368
+  (depth 48) under the short run's one-word phase, not proved; the
+  tracker's retire pointer runs one pick behind the last retire.
+- Arbiters under sustained load: the tracker's retire select was the only
+  one found to pick by position without a bound. The ring manager issues
+  completions, then fetches, then register accesses, with patience only
+  for timer flushes; a register access waited 8 to 17 core cycles under
+  one-word load, bounded by the packet rate, and was left as it is.
+- Threshold-7 rate: the bench measures 252.4 to 253.9 Gb/s with a fifth
+  of the buffers across 4 KB boundaries, above the 248.0 to 249.1 Gb/s
+  seen with similar traffic outside this bench; the difference is not
+  traced.
 
 ### Surviving mutants
 
