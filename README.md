@@ -293,10 +293,6 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   completions, then fetches, then register accesses, with patience only
   for timer flushes; a register access waited 8 to 17 core cycles under
   one-word load, bounded by the packet rate, and was left as it is.
-- Threshold-7 rate: the bench measures 252.4 to 253.9 Gb/s with a fifth
-  of the buffers across 4 KB boundaries, above the 248.0 to 249.1 Gb/s
-  seen with similar traffic outside this bench; the difference is not
-  traced.
 
 ### Surviving mutants
 
