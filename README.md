@@ -240,7 +240,7 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   record not counted), so `make signoff` with the full sign-off run
   (about 3.5 h at 6 cores) would take about 10 h, over the 7-hour
   target; it has not been timed in one piece. Run r38 took 2 h 16 min
-  from an empty folder to the route-fix database (72 min to the global
+  from an empty folder to the route-fix database (75 min through the global
   route, 60 min of route, 1 min of route-fix) and 57 min for the first
   round with one DRT-1231 stop.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
