@@ -135,11 +135,20 @@ ps of hold on the estimate of its 73 new cells.
 
 The first attempt stopped after 33 min in the router's second iteration
 (3,692 violations, then 147) on u_reasm_buffer.tag_table[2132]/SI, which
-had no access point (DRT-1231). The stage had until now met this stop in
-the first iteration only. The second attempt was stopped in its repair,
-and the run with it, to land; the pin stands in the stage's carried list
-for a rerun on the same input database, so the next run of the round
-releases its net at once.
+had no access point (DRT-1231); the stage had until then met this stop in
+the first iteration only. Its second attempt was stopped to land. The
+round ran again in the next session on the same input database (the
+extraction again, 2.1 min, then the same repair): the stage's carried
+list, keyed by the input database, released that pin's net at once, and
+the attempt routed to no violation in 34.9 min at a peak of 36.1 GB:
+
+::
+
+  3700 147 65 17 16 16 0
+
+The wire restore compared 191,557 nets and restored none, and the strip
+step gave the 68 nets under the trunk rule their wires from before the
+round (2,051,361 vias).
 
 Not run on r38
 ==============
