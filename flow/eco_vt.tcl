@@ -136,12 +136,12 @@ proc eco_vt_inst_of_pin {pin} {
 # Setup and slew
 # ----------------------------------------------------------------------------
 
-for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
-  set count 0
-  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-               -slack_max $eco_vt_setup_margin]
-  lappend paths {*}[find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5000 \
-                      -endpoint_path_count 1 -slack_max $eco_vt_port_margin]
+# The instances that drive the pins of the paths' points. A path object
+# lives only until the next search or netlist change (run r38: a swap
+# while the paths of a second search were read stopped the stage in
+# OpenSTA's path properties), so each list is read into names first.
+proc eco_vt_path_drivers {paths} {
+  set names {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -149,9 +149,29 @@ for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
         continue
       }
       set inst [eco_vt_inst_of_pin $pin]
-      if {$inst ne "" && ![dict exists $eco_vt_swapped [$inst getName]]} {
-        incr count [eco_vt_swap $inst]
+      if {$inst ne ""} {
+        lappend names [$inst getName]
       }
+    }
+  }
+  return $names
+}
+
+for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
+  set count 0
+  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+               -slack_max $eco_vt_setup_margin]
+  set endpoints [llength $paths]
+  set names [eco_vt_path_drivers $paths]
+  set paths [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5000 \
+               -endpoint_path_count 1 -slack_max $eco_vt_port_margin]
+  incr endpoints [llength $paths]
+  lappend names {*}[eco_vt_path_drivers $paths]
+  set paths {}
+  set block [ord::get_db_block]
+  foreach name [lsort -unique $names] {
+    if {![dict exists $eco_vt_swapped $name]} {
+      incr count [eco_vt_swap [$block findInst $name]]
     }
   }
   sta::redirect_string_begin
@@ -178,7 +198,7 @@ for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
   if {$slew_pins == 0 && [sta::max_slew_violation_count] > 0} {
     error "eco_vt: [sta::max_slew_violation_count] slew violations but none read from the report"
   }
-  puts "eco_vt: pass $pass, [llength $paths] setup endpoints below $eco_vt_setup_margin ps, $slew_pins slew pins, $count cells swapped"
+  puts "eco_vt: pass $pass, $endpoints setup endpoints below $eco_vt_setup_margin ps, $slew_pins slew pins, $count cells swapped"
   if {$count == 0} {
     break
   }
@@ -191,18 +211,21 @@ for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
 # A swapped cell on a functional hold path below zero goes back to its
 # first master.
 set restored 0
+set names {}
 foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
   foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set inst [eco_vt_inst_of_pin $pin]
-    if {$inst eq "" || ![dict exists $eco_vt_swapped [$inst getName]]} {
-      continue
+    set inst [eco_vt_inst_of_pin [get_property $point pin]]
+    if {$inst ne "" && [dict exists $eco_vt_swapped [$inst getName]]} {
+      lappend names [$inst getName]
     }
-    set first [dict get $eco_vt_swapped [$inst getName]]
-    if {[[$inst getMaster] getName] ne $first} {
-      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$first] 0]
-      incr restored
-    }
+  }
+}
+foreach name [lsort -unique $names] {
+  set inst [[ord::get_db_block] findInst $name]
+  set first [dict get $eco_vt_swapped $name]
+  if {[[$inst getMaster] getName] ne $first} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$first] 0]
+    incr restored
   }
 }
 set kept [expr {[dict size $eco_vt_swapped] - $restored}]
