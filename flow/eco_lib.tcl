@@ -177,11 +177,10 @@ proc eco_report {title} {
 # repair_design judges a net on its own wire estimate, so a routed net
 # that the router took far around its pins keeps its extracted slew. On
 # run r15 such nets (scan and port wires of 300 um between two buffers 140
-# um apart) made most of the 213 pins over the slew limit. Each load pin
-# still over the limit gets a buffer halfway between its driver and
-# itself, which splits the net and sends both halves back to the router.
-# The global route stage uses it on its own parasitics, with another
-# prefix for the names.
+# um apart) made most of the 213 pins over the slew limit. The load pins
+# still over the limit get one buffer for each net, halfway between its
+# driver and their centre, which splits the net and sends both halves back
+# to the router.
 proc eco_mend_slew {cell {prefix eco}} {
   set pins {}
   sta::redirect_string_begin
@@ -196,28 +195,35 @@ proc eco_mend_slew {cell {prefix eco}} {
   if {[llength $pins] == 0 && [sta::max_slew_violation_count] > 0} {
     error "eco_mend_slew: [sta::max_slew_violation_count] slew violations but none read from the report"
   }
-  set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  set count 0
+  # The load pins over the limit, by net: one buffer takes all of a net's
+  # (run r38: ten buffers, one for each load of one net, kept the net's
+  # long wire and added ten inputs to it, 884.6 ps after the route).
+  set by_net [dict create]
   foreach name $pins {
     set pin [get_pins -quiet $name]
     if {$pin eq "" || [get_property $pin direction] ne "input"} {
       continue
     }
-    set load [sta::sta_to_db_pin $pin]
+    dict lappend by_net [[[sta::sta_to_db_pin $pin] getNet] getName] $name
+  }
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set count 0
+  dict for {net_name loads} $by_net {
+    set net [$block findNet $net_name]
     set driver ""
-    foreach iterm [[$load getNet] getITerms] {
+    foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       }
     }
-    lassign [$load getAvgXY] found load_x load_y
     if {$driver ne ""} {
       lassign [$driver getAvgXY] found driver_x driver_y
     } else {
       # An input port drives the net (run r37: hold cells on ilkn_rx_data
       # nets, 473.7 ps at SS), so the halfway point is taken from its pin.
       set port ""
-      foreach bterm [[$load getNet] getBTerms] {
+      foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT" && [llength [$bterm getBPins]] > 0} {
           set port $bterm
         }
@@ -229,13 +235,23 @@ proc eco_mend_slew {cell {prefix eco}} {
       set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
       set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
+    # Halfway from the driver to the loads' centre.
+    set load_x 0.0
+    set load_y 0.0
+    foreach name $loads {
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+      set load_x [expr {$load_x + $x}]
+      set load_y [expr {$load_y + $y}]
+    }
+    set load_x [expr {$load_x / [llength $loads]}]
+    set load_y [expr {$load_y / [llength $loads]}]
     set x [expr {($load_x + $driver_x) / 2.0 / $units}]
     set y [expr {($load_y + $driver_y) / 2.0 / $units}]
-    insert_buffer -buffer_cell $cell -load_pins $name -location [list $x $y] \
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
       -buffer_name ${prefix}_slew_$count -net_name ${prefix}_slew_net_$count
     incr count
   }
-  puts "$prefix: $count buffers on load pins over the slew limit"
+  puts "$prefix: $count buffers for [llength $pins] pins over the slew limit"
 }
 
 # ----------------------------------------------------------------------------
