@@ -11,15 +11,15 @@ block is one flat level, `mainsheet_idb`, in ASAP7 at a 1.0 GHz core clock
 
 ![Macros and units](runs/units.png)
 
-The picture shows run r37's final database (the mended RTL of commit
-36f0c57, flow of commit 10a5da2), drawn by
+The picture shows run r38's final database (the RTL of commit 1df34e7,
+flow of commit 5697d34), drawn by
 `make unit-picture`: each unit's cells in a colour of their own, the 12 RAM
 macros as outlined boxes (the row along the south edge, the ring context
 RAM at the north edge, the ingress state RAM at the west edge) and the
-unit cell counts at the right (189,936 cells without fill and taps).
+unit cell counts at the right (188,696 cells without fill and taps).
 Synthesis flattens the hierarchy, so a cell whose name carries no unit
 takes the unit that most of its neighbours on signal nets have
-(flow/unit_map.py); 2,163 cells (ties, tree and port buffers) stay grey.
+(flow/unit_map.py); 2,258 cells (ties, tree and port buffers) stay grey.
 
 ## Targets and results
 
@@ -177,7 +177,7 @@ here; it has not been timed in one piece.
 
 ![Routed layout](runs/route.png)
 
-The routed picture is drawn by the flow's picture script from run r37's GDS
+The routed picture is drawn by the flow's picture script from run r38's GDS
 (the threshold swaps' database after finish), with the top cell's routing and
 power grid only: the RAM row along the south edge, the ring context RAM
 at the north edge, and the M8 and M9 mesh over the whole core.
