@@ -150,10 +150,77 @@ The wire restore compared 191,557 nets and restored none, and the strip
 step gave the 68 nets under the trunk rule their wires from before the
 round (2,051,361 vias).
 
+Shift round
+===========
+
+The extraction of the second round's database took 2.1 min. Before repair
+the shift round reads +4288.1 ps of setup, -2.73 ps of hold and 20 load
+pins over the slew limit, the worst _201079_/A at 741.9 ps (the same pin
+as in both functional rounds). It inserted 9 hold buffers (9 endpoints),
+20 slew buffers, one for each load pin over the limit, and 19 delay cells
+on paths from input ports below 20 ps of hold, and ended at +5.24 ps of
+hold on the estimate of its 48 new cells, with one pin still over the
+slew limit (shift_slew_623120/A at 337.5 ps). The route took 33.7 min and
+37.7 GB at 14 threads and reached no violation in its first attempt:
+
+::
+
+  1185 141 74 22 13 13 0
+
+The wire restore compared 191,630 nets and restored 2 wires; the strip
+step gave the 68 nets under the trunk rule their wires back.
+
+Ten of the 20 load pins over the limit were on one net, net23032, driven
+by a BUFx16f (wire23032) at (74.6, 39.4) um with its loads 60 to 160 um
+away. The slew mend put a buffer before each of the ten, every one
+halfway along the same net, so the net kept its long wire and gained ten
+buffer inputs: after the route the first of them, shift_slew_623120/A,
+reads 884.6 ps at SS. Commit 2cc3a64 gives a net's load pins over the
+limit one buffer between them; a probe of the shift round with it on the
+second round's database (placement estimate for the new nets, not routed)
+puts 7 buffers in for the 20 pins, one of them for net23032's ten, and
+leaves the worst pin at 317.3 ps. r38 does not carry that change.
+
+Threshold swaps
+===============
+
+The swaps stage first stopped after 3.6 min in OpenSTA (an assertion in
+the path properties), while it read the path list of its first search
+after a second search and swapped cells in between; it had not met that
+order before, since run r37's swaps served slew alone. Commit 5697d34
+reads each path list into instance names before any swap; with it the
+stage ran in 5.2 min (4.7 GB, with its extraction 2.2 min). Before the
+swaps it read -0.33 ps of setup at SS on one endpoint, +7.25 ps of hold
+and 10 slew pins (net23032's ten buffer inputs); its three passes swapped
+15 cells to SLVT, none went back for hold, and it ended at +9.91 ps of
+setup and +7.25 ps of hold, with the 10 slew pins left (881.9 ps worst),
+which no swap of the driver reaches.
+
+Finish and GDS
+==============
+
+Finish placed 201,964 fill cells (22 s, 1.3 GB); the GDS and both
+pictures followed (runs/route.png, runs/units.png: 188,696 cells without
+fill and taps, 2,258 of them grey).
+
+Stage times and peaks after the route:
+
+=========================  ==========  =========
+Stage                      Wall        Peak (GB)
+=========================  ==========  =========
+First functional round     56.4 min    39.6
+Second functional round    38.5 min    36.1
+Shift round                37.3 min    37.7
+Threshold swaps            7.4 min     4.7
+Finish, GDS, pictures      about 4 min 1.3
+=========================  ==========  =========
+
+The first round's time is its two attempts with the extraction; the
+second round's is the session's rerun on the carried pin list (its first
+attempt of 32.6 min in the earlier session not counted).
+
 Not run on r38
 ==============
 
-The second functional round's route, the shift round, the threshold
-swaps, finish, GDS, pictures, the own checks and every sign-off check
-that needs a routed database. The build folder keeps the first round's
-database and its SPEF, from which `make eco` goes on.
+Sign-off and the views are running on the final database; this section
+is rewritten with their results.
