@@ -212,7 +212,7 @@ First functional round     56.4 min    39.6
 Second functional round    38.5 min    36.1
 Shift round                37.3 min    37.7
 Threshold swaps            7.4 min     4.7
-Finish, GDS, pictures      about 4 min 1.3
+Finish, GDS, pictures      1.3 min     1.4
 =========================  ==========  =========
 
 The first round's time is its two attempts with the extraction; the

@@ -233,16 +233,15 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   three nets against that segment. That step's stop on a patch left on
   such a wire has not been seen to fail on a bad input, and
   route_attempts.sh's carried pin list has no test case.
-- Time: run r37's stages took about 6 h 35 min from an empty build
-  folder to the final database (84 min to the global route, 70 min of
-  route, 77 min of route-fix in four attempts, 53, 69 and 35 min of
-  repair rounds, 5 min of threshold swaps; the stops and reruns of the
-  record not counted), so `make signoff` with the full sign-off run
-  (about 3.5 h at 6 cores) would take about 10 h, over the 7-hour
-  target; it has not been timed in one piece. Run r38 took 2 h 16 min
-  from an empty folder to the route-fix database (75 min through the global
-  route, 60 min of route, 1 min of route-fix) and 57 min for the first
-  round with one DRT-1231 stop.
+- Time: run r38's stages took about 4 h 37 min from an empty build
+  folder to the final database (75 min to the global route, 60 min of
+  route, 1 min of route-fix, 56, 39 and 37 min of repair rounds, 7 min of
+  threshold swaps, 1 min of finish, GDS and pictures; the second round's
+  stopped attempt and the swaps' first attempt not counted), so `make
+  signoff` with the full sign-off run (about 3.5 h at 6 cores on r34)
+  would take about 8 h, over the 7-hour target; it has not been timed in
+  one piece. Run r37 took about 6 h 35 min, most of it in a route of 20
+  iterations and a route-fix stage of four attempts.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
   meets 350 ps of insertion. The flow keeps r13's tree by location. Its
   insertion goes to 143 ps of port branch and clock mux and five buffer
