@@ -219,6 +219,40 @@ The first round's time is its two attempts with the extraction; the
 second round's is the session's rerun on the carried pin list (its first
 attempt of 32.6 min in the earlier session not counted).
 
+Own checks and views
+====================
+
+The project's own checks ran on the final database beside sign-off:
+
+==================  ======  ===============================================
+Check               Result  Figure
+==================  ======  ===============================================
+Scan chains         PASS    24 chains of 1,295 or 1,296 flops, 6 lockup
+                            latches
+Shift simulation    PASS    0 mismatches on every chain
+Hold buffers        PASS    7.99% of standard-cell area (scan 6.69%, other
+                            0.98%, crossing 0.17%, port 0.15%)
+SLVT cells          PASS    9.50%
+Utilization         PASS    59.05%
+Reset X             PASS    no control output unknown after reset
+Clock trees         FAIL    func SS: core_clk skew 86.7 ps, insertion 394.3
+                            ps; ilkn_clk 47.7 and 372.6 ps; apb_clk 39.2 and
+                            374.5 ps; clock-pin slew at TT 54.7 ps worst
+==================  ======  ===============================================
+
+In shift mode at SS the core_clk skew is 90.1 ps and insertion 432.0 ps,
+ilkn_clk 47.4 and 416.2 ps, apb_clk 36.3 and 430.9 ps. The core and ilkn
+means lie 10.1 ps (func) and 20.7 ps (shift) apart; core_clk port
+registers are within 39.3 ps of the mean, ilkn_clk port registers within
+28.3 ps. The two long ilkn clock leaves of run r37 are gone (ilkn_clk
+skew 47.7 ps, worst ilkn clock pin 48.8 ps at TT). The core_clk skew is
+new: the latest core pin is u_credit_calendar.calendar[189] and the
+earliest u_write_engine.axi_wdata[360].
+
+The views and their acceptance (`make views accept -j 3`, 30.7 min, 4.2
+GB at most) pass: every port's setup and hold slack on the abstract lies
+within 2 ps plus 1 ps per fF of flat timing.
+
 Not run on r38
 ==============
 
