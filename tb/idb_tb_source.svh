@@ -20,6 +20,8 @@
     end
     ilkn_reset_age = 0;
     core_reset_age = 0;
+    ilkn_fall_age = 0;
+    core_fall_age = 0;
     reset_check_on = 0;
     xon_after_reset_ns = -1.0;
     scan_hold = 0;
@@ -59,6 +61,13 @@
         channel.buffers[index].last_response < core_cycle)
       channel.buffers[index].last_response = core_cycle;
   endfunction
+
+  // ilkn edges since each reset port last fell, however short the pulse
+  always @(negedge ilkn_rst_n)
+    ilkn_fall_age = 0;
+
+  always @(negedge core_rst_n)
+    core_fall_age = 0;
 
   // --------------------------------------------------------------------------
   // Word source
@@ -102,12 +111,17 @@
     // left out, because the synchronisers may start without it.
     ilkn_reset_age = ilkn_rst_n ? 0 : ilkn_reset_age + 1;
     core_reset_age = core_rst_n ? 0 : core_reset_age + 1;
+    ilkn_fall_age++;
+    core_fall_age++;
     if (ilkn_rst_n && core_rst_n)
       reset_check_on = 1;
     if (reset_check_on && !scan_hold && ilkn_fc_xon != '0 && (ilkn_reset_age >= 2 || core_reset_age >= 3))
       report_error($sformatf("ilkn_fc_xon %h, %0d ilkn cycles into an ilkn reset and %0d into a core reset",
                              ilkn_fc_xon, ilkn_reset_age, core_reset_age));
-    if (!ilkn_rst_n || !core_rst_n)
+    // A pulse can end before its XOFF reaches the port. XON on the first ilkn
+    // edge after ilkn_rst_n falls, or on the first two after core_rst_n
+    // falls, is still the status from before the pulse.
+    if (!ilkn_rst_n || !core_rst_n || ilkn_fall_age <= 1 || core_fall_age <= 2)
       xon_after_reset_ns = -1.0;
     else if (ilkn_fc_xon != '0 && xon_after_reset_ns < 0.0)
       xon_after_reset_ns = $realtime;

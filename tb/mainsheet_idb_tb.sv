@@ -211,6 +211,8 @@ module mainsheet_idb_tb;
   bit            channel_shown[64];
   int            ilkn_reset_age;
   int            core_reset_age;
+  int            ilkn_fall_age;
+  int            core_fall_age;
   bit            reset_check_on;
   real           xon_after_reset_ns;
   bit            scan_hold;
