@@ -272,7 +272,9 @@ package idb_ref_model;
       lost_words = 0;
       short_writes = 0;
       // A write planned under XOFF can wait behind those planned before it
-      // and for a tracker entry, so its AW may come well after the XOFF.
+      // and for a tracker entry, so its AW may come well after the XOFF. The
+      // bench leaves out of the gap the cycles in which the host holds a
+      // whole tracker pool unanswered, since that wait has no bound.
       xoff_window = 128;
       xoff_gap_max = 0;
       foreach (status_count[i])

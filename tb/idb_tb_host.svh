@@ -40,6 +40,12 @@
   int           completions_open;
   int           completions_open_max;
 
+  // Core cycles less those in which the host holds a whole tracker pool
+  // unanswered. A write planned under XOFF waits for as long as a pool stays
+  // full, so the XOFF gap of a short write is counted in these.
+  int           payloads_open;
+  longint       port_cycle;
+
   // previous cycle, for the handshake stability checks
   logic         held_aw;
   logic [6:0]   held_awid;
@@ -77,6 +83,8 @@
     completion_hold = 0;
     completions_open = 0;
     completions_open_max = 0;
+    payloads_open = 0;
+    port_cycle = 0;
     held_aw = 0;
     held_w = 0;
     held_ar = 0;
@@ -166,6 +174,7 @@
       foreach (reads_open[id])
         reads_open[id] = 0;
       completions_open = 0;
+      payloads_open = 0;
       if (host_reset_edges >= 2 && (axi_awvalid || axi_wvalid || axi_arvalid))
         report_error($sformatf("AXI valid during core reset (aw %0d w %0d ar %0d)",
                                axi_awvalid, axi_wvalid, axi_arvalid));
@@ -206,11 +215,11 @@
 
       // write address, with the channel's flow-control history for the size check
       if (axi_awvalid && aw_wait_start < 0)
-        aw_wait_start = core_cycle;
+        aw_wait_start = port_cycle;
       if (axi_awvalid && axi_awready) begin
         record = scoreboard.write_address(int'(axi_awid), axi_awaddr, int'(axi_awlen), core_cycle);
         record.flow_known = channel_shown[axi_awid[5:0]];
-        record.xoff_gap = aw_wait_start - last_xoff_cycle[axi_awid[5:0]];
+        record.xoff_gap = aw_wait_start - last_xoff_port_cycle[axi_awid[5:0]];
         aw_wait_start = -1;
         if (trace_chan == int'(axi_awid[5:0]))
           $display("trace %0.1f ns: AW id %h address %h beats %0d", $realtime, axi_awid, axi_awaddr, axi_awlen + 1);
@@ -221,6 +230,8 @@
           if (completions_open > completions_open_max)
             completions_open_max = completions_open;
         end
+        else
+          payloads_open++;
         if (order_check_on && !axi_awid[6])
           order_seen.push_back(int'(axi_awid[5:0]));
       end
@@ -258,6 +269,8 @@
           scoreboard.write_response(response_current, core_cycle);
           if (response_current.completion)
             completions_open--;
+          else
+            payloads_open--;
         end
         else
           strays_sent++;
@@ -362,4 +375,7 @@
       axi_wready <= noise.chance(wready_percent);
       axi_arready <= noise.chance(arready_percent) || core_cycle == arready_pulse_cycle;
     end
+
+    if (completions_open < TRACKER_POOL && payloads_open < TRACKER_POOL)
+      port_cycle++;
   end

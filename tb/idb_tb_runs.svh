@@ -1200,7 +1200,6 @@
   // completion writes outstanding and again with the pool full. Each is
   // counted at once, and none may free a completion entry.
   task automatic check_completion_strays();
-    localparam int COMPLETION_POOL = TRACKER_DEPTH + 8;
     logic [63:0] mask = 64'h3F00;
     longint      limit;
     int          strays_before;
@@ -1237,9 +1236,9 @@
     $display("completion strays: pool full at %0d completion writes outstanding, %0d at most", completions_open,
              completions_open_max);
     apb_expect(REG_AXI_ERRORS, 3, "AXI_ERRORS after three B responses for completion ID {1, 0} with the pool full");
-    if (completions_open_max > COMPLETION_POOL)
+    if (completions_open_max > TRACKER_POOL)
       report_error($sformatf("%0d completion writes outstanding, the pool holds %0d", completions_open_max,
-                             COMPLETION_POOL));
+                             TRACKER_POOL));
 
     completion_hold = 0;
     drain();

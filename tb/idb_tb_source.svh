@@ -15,7 +15,7 @@
       calendar[s] = 6'(s);
       slot_settled[s] = 0;
       off_age[s] = 0;
-      last_xoff_cycle[s] = -100000;
+      last_xoff_port_cycle[s] = -100000;
       channel_shown[s] = 1;
     end
     ilkn_reset_age = 0;
@@ -103,7 +103,7 @@
     for (int c = 0; c < 64; c++) begin
       channel_shown[c] = shown[c];
       if (off_chan[c])
-        last_xoff_cycle[c] = core_cycle;
+        last_xoff_port_cycle[c] = port_cycle;
     end
 
     // XOFF from the first ilkn edge of an ilkn reset, and within 2 ilkn

@@ -12,6 +12,10 @@ module mainsheet_idb_tb;
   // latency of the workload is 8 ns per tracker entry.
   localparam int TRACKER_DEPTH = 16;
 
+  // Each of the payload and completion pools holds TRACKER_DEPTH plus the
+  // tracker's 8 turnaround entries.
+  localparam int TRACKER_POOL = TRACKER_DEPTH + 8;
+
   // --------------------------------------------------------------------------
   // Ports
   // --------------------------------------------------------------------------
@@ -207,7 +211,7 @@ module mainsheet_idb_tb;
   int            off_age[64];
   longint        ilkn_quiet_until;
   longint        slot_settled[64];
-  longint        last_xoff_cycle[64];
+  longint        last_xoff_port_cycle[64];
   bit            channel_shown[64];
   int            ilkn_reset_age;
   int            core_reset_age;
