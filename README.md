@@ -28,24 +28,24 @@ The targets are the specification's. Figures come from the runs recorded in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | with the round-robin retire and the state RAM 96 nm in from the corner (r38): the route stage reaches 0 violations after 8 iterations (59.9 min, 30.4 GB) and the route-fix stage passes clean in 1.0 min; on the mended RTL (r37): the route stage's 20 iterations leave 1 (M2 spacing against the ingress state RAM; 70.0 min, 30.6 GB), which the route-fix stage keeps over four attempts (77.2 min, 33.0 GB at most); the repair rounds' routes leave 2 to 3 such RAM-edge spacings (M2 and M3), 3 on the final database; no swap; about 4 h 55 min of routing in all after the global route (route, route-fix attempts and the rounds' routes); on the RTL before the mends 0 violations after the route-fix stage (r32, r33) | r38, 1df34e7; r37, 36f0c57 and 10a5da2; r32, 07072a8; r33, b8908f5 |
-| Post-route repair and route-fix routes | under 40 GB with no swap | r38: first functional round 16.5 min (stopped on DRT-1231) and 36.3 min / 39.6 GB to 0 violations; r37: route-fix 33.0 GB at most over its attempts; first functional round 48.5 min / 36.7 GB; second 28.3 min (stopped on DRT-1231) and 36.8 min / 36.6 GB; shift 31.8 min / 36.5 GB; threshold swaps 4.6 min / 4.5 GB; no swap; r35 on the RTL before the mends: 28.4 to 35.8 min, 34.8 to 37.0 GB | r38, 1df34e7; r37, 10a5da2; r35, 950f7aa to 3ad4b09 |
-| core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +3.07 ps at legal placement on the mended RTL (r37); +0.1 ps at legal placement (-263.5 ps before the placement stage's repair); -171.6 ps after global route and its repair (TNS -0.90 ns) | r37, 36f0c57; r09, bc9ad25 |
-| ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +307.86 ps at legal placement on the mended RTL (r37); +200.2 ps (r09) | r37, 36f0c57; r09, bc9ad25 |
-| Setup and hold after global route | no violation in any mode or corner | -12.45 ps setup at SS (11 endpoints, ft_in into u_feedthrough.stage1), +7.27 ps hold at FF, after repair with full reroutes (r29, r30); -276.6 and -200.0 ps with incremental reroutes (r27) | r30, 1e5ca43; r27, 4f9f658 |
-| Setup and hold after routing | no violation in any mode or corner | sign-off on r37 (mended RTL): func setup -1.1 ps at SS (2 of 66,268 endpoints, input ports ft_in[130] and ft_in[167]), shift hold -5.9 ps at FF (11 endpoints, ilkn_rx_data into u_ingress.rx_data), every other item met; on the RTL before the mends: func setup -34.2 ps at SS, every hold item met (r36); without repair func setup -160.1 ps, func hold -2.0 ps, shift hold -8.1 ps (r34) | r37, 10a5da2; r36, 8cb1fe3; r34, 20fe9f8 |
-| Slew and capacitance after routing | 320 ps slew, Liberty capacitance, in every mode and corner | sign-off on r37: 19 pins over the slew limit at SS, 14 at TT and FF, in both modes (13 inputs of the second functional round's slew buffers, worst 430.2 ps; 6 inputs of hold and input buffers on input-port nets, worst hold10825/A 473.7 ps), no capacitance pin; on the RTL before the mends 4, 2 and 2 pins (r35, r36); without repair 197, 84 and 73 and one capacitance pin (r34) | r37, 10a5da2; r35, 3ad4b09; r34, 20fe9f8 |
+| Detailed-route memory and time | under 40 GB with no swap, converged in about 3 h | r38: the route stage reaches 0 violations after 8 iterations (59.9 min, 30.4 GB), the route-fix stage passes clean in 1.0 min, and the three repair rounds route to 0 violations; about 3 h 2 min in all after the global route (route, route-fix and the rounds with their repair; the second round's stopped attempt of 32.6 min not counted); no swap; r37 (mended RTL, state RAM at the corner): 1 M2 spacing against the ingress state RAM left after 20 iterations (70.0 min, 30.6 GB), 3 such spacings on its final database, about 4 h 55 min of routing | r38, 1df34e7 and 5697d34; r37, 36f0c57 and 10a5da2 |
+| Post-route repair and route-fix routes | under 40 GB with no swap | r38: first functional round 16.5 min (stopped on DRT-1231) and 36.3 min / 39.6 GB to 0 violations; second 34.9 min / 36.1 GB; shift 33.7 min / 37.7 GB; threshold swaps 5.2 min / 4.7 GB; no swap; r37: 36.5 to 36.8 GB | r38, 1df34e7 and 5697d34; r37, 10a5da2 |
+| core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +1.79 ps at legal placement (r38); +9.9 ps routed in sign-off (r38) | r38, 1df34e7 and 5697d34 |
+| ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +223.41 ps at legal placement (r38); +176.1 ps routed in sign-off (r38) | r38, 1df34e7 and 5697d34 |
+| Setup and hold after global route | no violation in any mode or corner | +13.10 ps setup and +1.06 ps hold after its repair (r38) | r38, 1df34e7 |
+| Setup and hold after routing | no violation in any mode or corner | sign-off on r38: every setup and hold item met in both modes at every corner (func SS core_clk setup +9.9 ps, hold +16.8 ps; func FF core_clk hold +7.2 ps; shift FF hold +0.8 ps); r37 missed by -1.1 ps func setup and -5.9 ps shift hold on input-port paths | r38, 5697d34; r37, 10a5da2 |
+| Slew and capacitance after routing | 320 ps slew, Liberty capacitance, in every mode and corner | sign-off on r38: 10 pins over the slew limit at every corner in both modes, all inputs of the shift round's slew buffers on one net (worst shift_slew_623120/A 812.4 ps at SS), no capacitance pin; r37: 19 pins, worst 473.7 ps | r38, 5697d34; r37, 10a5da2 |
 | Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s in bench runs workload (256 to 1,024 B, aligned, 128 ns of write-response latency), workload_small (65 to 256 B at random offsets, count 1, 64 ns) and unaligned (1 to 2 KB at offset 16, 128 ns) at tracker depth 16; below line rate: 256-byte packets at random offsets 253.1 to 256.0 Gb/s, LINE_THRESHOLD 7 with buffers at any offset 252.4 to 253.9 Gb/s (bench run rate, cases small and long_t7, seeds 1 to 3, depths 16 and 48) | bench, bc9a352; rate, 136b046 |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
-| Skew, insertion delay | 80 ps, 350 ps | routed, extracted, SS, on r37: func core 68.7 and 382.5 ps, ilkn 94.0 and 420.0, apb 41.6 and 369.3; shift core 69.7 and 418.0, ilkn 89.5 and 464.0, apb 42.5 and 426.0: ilkn_clk skew over 80 ps in both modes, since the route took leaf nets clock_leaf_ilkn_4_net and clock_leaf_ilkn_3_net (24 u_ingress.rx_data registers each) to 167.3 and 156.6 um of wire, where the other ilkn leaves have 38 um at most, and insertion over in every domain and mode; on the RTL before the mends func core 77.4 and 398.1 ps, ilkn 32.6 and 386.0, apb 66.1 and 381.9 (r35) | own check, r37, 10a5da2; r35, 3ad4b09 |
-| core and ilkn mean insertion | within 50 ps (15 planned) | -4.3 ps func and -19.9 ps shift routed at SS, core_clk port registers within 33.6 ps of the mean (limit 50), ilkn_clk port registers within 67.8 ps (limit 100) in r37; clock-pin slew at TT: 48 ilkn_clk pins over 60 ps (worst 184.8 ps, u_ingress.rx_data[388], on the two long leaf nets), core_clk 55.3 and apb_clk 32.6 ps worst; r35 -10.9 and -26.3 ps; r32 58.0 ps worst clock-pin slew | own check, r37, 10a5da2; r35, 3ad4b09; r32, 07072a8 |
-| Hold buffers | under 10% of standard-cell area, by class | 8.16% routed in r37 (scan 6.66%, other 1.25%, crossing 0.16%, port 0.09%, macro 0.00%); 8.24% in r35; 8.25% in r32 | own check, r37, 10a5da2; r35, 3ad4b09; r32, 07072a8 |
-| SLVT cells | at most 32% | 9.82% routed in r37 (18 threshold swaps included); 10.10% in r35, 10.11% in r32 | own check, r37, 10a5da2; r35, 3ad4b09; r32, 07072a8 |
-| Starting utilization | 52% | 52% at floorplan, 59.16% routed in r37 (58.39% in r35; limit 70%) | own check, r37, 10a5da2; r35, 3ad4b09 |
-| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,294 or 1,295 flops (31,072 scan flops), 9 lockup latches, and the shift simulation of the final netlist passes with 0 mismatches on every chain (own checks, r37); r35: 24 chains of 1,273 or 1,274 flops, 11 lockup latches, shift simulation with 0 mismatches on every chain | own check, r37, 10a5da2; r35, 3ad4b09 |
-| Static IR drop | 2% per rail | sign-off 1.21% on VDD and 1.27% on VSS at the workload's power (117.0 mW at TT), on r34 and on r32's database (run r33); 1.42% and 1.23% in r18; 6.13% and 6.11% on r09's old grid | sign-off ir, r34, 20fe9f8; r33 on r32; r18, 29ab320; r09, a148211 |
-| Standard cells | about 49,000 (estimate) | 151,731 synthesized and 160,635 at legal placement on the mended RTL (r37, 36f0c57); 147,719 synthesized at depth 16, 185,058 placed and routed in r32 (180,586 in r18); the specification's section 9.8 gives the count by unit and kind | r37, 36f0c57; synthesis, 30fec7b; r32, 07072a8 |
+| Skew, insertion delay | 80 ps, 350 ps | routed, extracted, SS, on r38: func core 86.7 and 394.3 ps, ilkn 47.7 and 372.6, apb 39.2 and 374.5; shift core 90.1 and 432.0, ilkn 47.4 and 416.2, apb 36.3 and 430.9: core_clk skew over 80 ps and insertion over 350 ps in every domain and mode; r37's two long ilkn leaves are gone | own check, r38, 5697d34 |
+| core and ilkn mean insertion | within 50 ps (15 planned) | -10.1 ps func and -20.7 ps shift routed at SS, core_clk port registers within 39.3 ps of the mean (limit 50), ilkn_clk port registers within 28.3 ps (limit 100); clock-pin slew at TT 54.7 ps worst (core_clk), ilkn_clk 48.8, apb_clk 36.5, none over 60 (r38) | own check, r38, 5697d34 |
+| Hold buffers | under 10% of standard-cell area, by class | 7.99% routed in r38 (scan 6.69%, other 0.98%, crossing 0.17%, port 0.15%, macro 0.00%); 8.16% in r37 | own check, r38, 5697d34; r37, 10a5da2 |
+| SLVT cells | at most 32% | 9.50% routed in r38 (15 threshold swaps included); 9.82% in r37 | own check, r38, 5697d34; r37, 10a5da2 |
+| Starting utilization | 52% | 52% at floorplan, 59.05% routed in r38 (limit 70%) | own check, r38, 5697d34 |
+| Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,295 or 1,296 flops, 6 lockup latches, and the shift simulation of the final netlist passes with 0 mismatches on every chain (r38) | own check, r38, 5697d34 |
+| Static IR drop | 2% per rail | sign-off 1.43% on VDD and 1.09% on VSS at the workload's power, r38; 1.21% and 1.27% on r34 | sign-off ir, r38, 5697d34; r34, 20fe9f8 |
+| Standard cells | about 49,000 (estimate) | 151,568 synthesized and 160,249 at legal placement (r38, 1df34e7); 188,696 without fill and taps in the final database; the specification's section 9.8 gives the count by unit and kind | r38, 1df34e7 |
 | Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
 
 The function checks (`signoff run --only function,logic,project`) pass on
@@ -69,111 +69,73 @@ table below.
 
 The block is **not signed off**. Run r38 lays out the RTL of commit
 1df34e7, with the five mends of the RTL freeze section, from an empty
-build folder under the flow of that commit (record in `runs/`): global
+build folder under the flow of commit 5697d34 (record in `runs/`): global
 route with no overflow, the route with no violation after 8 iterations
-(59.9 min, 30.4 GB), the route-fix stage clean in one attempt, and the
-first functional repair round (-146.0 ps of setup before it, 0 router
-violations after its second attempt, 39.6 GB). The second functional
-round stopped once on DRT-1231 and was stopped in its second attempt to
-land; the shift round, the threshold swaps, finish and sign-off have not
-run on r38, so every sign-off figure below is of run r37 or older.
+(59.9 min, 30.4 GB), the route-fix stage clean in one attempt, the two
+functional repair rounds and the shift round each routed to no
+violation (39.6, 36.1 and 37.7 GB at most), the threshold swaps, finish
+and GDS. Sign-off on its final database ran every check but routing,
+coverage and mutants (`--only`, 6 cores; coverage and mutants passed on
+the same RTL and bench at commit 1df34e7, see above):
 
-Run r37 lays out the RTL of commit
-36f0c57, which carries the four mends of the RTL freeze section, from an
-empty build folder (record in `runs/`): global route with no overflow,
-the route in 70.0 min and 30.6 GB, the route-fix stage in four attempts,
-the two functional repair rounds, the shift round, the threshold swaps of
-`make eco-vt`, finish and GDS; the scripts changed on the way (commits
-27e41fb to 10a5da2, each named in the record), and the rounds and the
-stages after them ran under commit 10a5da2's flow. Its final database
-keeps 3 router violations, all spacings of signal wires against the
-ingress state RAM's own shapes on M2 and M3. Sign-off on it was run for
-the checks that the rounds change (`--only
-parasitics,slack,electrical,clocks,routing,lvs`, 6 cores): lvs PASS 7 of
-7, parasitics PASS 3 of 3, slack OPEN with func setup -1.1 ps at SS on 2
-input-port endpoints (ft_in into u_feedthrough.stage1) and shift hold
--5.9 ps at FF on 11 (ilkn_rx_data into u_ingress.rx_data), every other
-setup and hold item met, and electrical OPEN with 19 slew pins at SS and
-14 at TT and FF (worst 473.7 ps) and no capacitance pin. The clocks check
-did not finish: its timing audits were still running when the run was
-stopped, 51 minutes in, to land. The routing check, run alone after it,
-was stopped too, 19 minutes in, while it split the technology-rule tiles
-of its strips 17 and 21 again and again; its tile reports name the three RAM-edge spacings and M7
-spacings of three nets against clock_trunk_core_2_1_net, whose segment
-the first round's router rerouted and the strip step then kept (commit
-01fcbad), and are no check result.
-The other sign-off checks have not run on r37; the figures of those
-checks below are of the RTL before the mends (runs r34 to r36) and stand
-until a full sign-off run on r37 replaces them.
+| Checks | Result | Figure |
+|---|---|---|
+| lock, design, size, structure, placement, equiv, grid, crossings, bench, lvs, rtl, power, drc, parasitics, corners, ir | PASS | every item |
+| slack | PASS | every setup and hold item met in both modes at every corner; its pending row, with nothing left under it, is removed |
+| electrical | OPEN | 10 slew pins on one net (812.4 ps at SS) |
+| gatesim | FAIL | reset_core on both netlists from every start: two bench faults, mended since |
+| clocks, sdc, constrained, exceptions, macros, goals, levels, record | running | not yet reported |
 
-On the RTL before the mends, the newest database was run r35's: run
-r34's route-fix database (the stages of commit 1e5ca43 to the global
-route, run r30; the route, run r32; the route-fix and wire restore, runs
-r33 and r34) with the shift-mode repair round and two functional repair
-rounds routed on it, the last two under commit 3ad4b09's scripts. The
-rounds took func setup from -160.1 ps to -34.2 ps at SS and slew from 197
-pins to 4 at SS, and their clearance step and patches cleared the
-routing check's markers beside the clock trunk rule; shift hold went
-from -8.1 ps to about -30 ps on one input port, since the shift round ran
-first and the functional rounds undid part of its margin. Sign-off on r35
-was run for the checks that the rounds change (`--only
-parasitics,slack,electrical,routing,lvs`, 6 cores): parasitics PASS,
-lvs PASS 7 of 7, slack OPEN (func setup -34.2 ps at SS on 7 endpoints;
-func hold met; shift hold -26.0, -28.1 and -29.9 ps at SS, TT and FF on 2
-to 3 endpoints, ilkn_rx_data[85] into u_ingress.rx_data[85]), electrical
-OPEN (4 pins over the slew limit at SS, 2 at TT, 2 at FF, worst 358.5 ps;
-no capacitance pin), and routing passes every item of its own: 0 rule
-violations, 0 of 189,225 signal nets open, 0 shorts (its sixth item,
-the pending routing row with nothing left under it, failed, and the row
-is removed). The other checks ran on r34 and
-passed there (see Release 1.0); they were not run again on r35. The
-project's own clock check still fails on insertion over 350 ps in every
-domain. Every miss stands in `signoff/pending` and under Open items
-below, and each run is in `runs/`.
+The worst slacks at SS in func mode are +9.9 ps of core_clk setup, +176.1
+ps of ilkn_clk setup and +16.8 ps of core_clk hold; at FF, +7.2 ps of
+core_clk hold in func mode and +0.8 ps of scan_clk hold in shift mode.
+Static IR drop is 1.43% on VDD and 1.09% on VSS. The ten
+slew pins are the inputs of ten buffers that the shift round's slew
+mend put on one long net, one for each load pin over the limit; the
+mend now takes a net's load pins together (commit 2cc3a64, probed on
+r38's second-round database, not routed), and r38 does not carry it.
 
-Run r36 then ran the shift-mode round once more, last, on r35's database
-with the scripts of the new round order (5 hold buffers, 38.1 min, 35.3
-GB, 0 router violations). Sign-off on it (`--only
-parasitics,slack,electrical`): every hold item met in both modes at every
-corner, func setup -34.2 ps at SS on 7 endpoints as on r35, and r35's 4
-slew pins; routing and lvs were not run again on r36. The flow on main
-(commit dd4ae81 and later) runs the two functional rounds first and the
-shift round last, all three with the clearance list, the trunk rule's
-patches and the wire restore; r35 and r36 ran those rounds in steps
-under changing scripts, not that flow from the route-fix database in one
-go.
+The gate-level simulation check failed on run reset_core, on the
+synthesized and the final netlist alike, because the netlists' timing
+moves the bench's core reset pulses against the traffic. The same run
+fails on the RTL at 7 of 40 traffic seeds. Both errors were the bench's:
+it took the XON shown on the second ilkn_clk edge after a core reset
+pulse, which the specification allows, as XON after the reset (commit
+bd3230c), and it counted the cycles in which the host held the whole
+completion pool unanswered into a write's gap from XOFF (commit e5c5239).
+With both, reset_core passes at seeds 1 to 60, the other eleven runs at
+three more seeds each, and `make bench`.
+
+The routing check has not run on r38. The views and their acceptance pass on r38, and so do the
+project's own checks but the clock check, which fails on insertion over
+350 ps in every domain and on core_clk skew of 86.7 ps (func) and 90.1 ps
+(shift) at SS. Every miss stands in `signoff/pending` and under Open items
+below.
 
 ## Release 1.0
 
 There is no release candidate that a single `make signoff` from an empty
-build folder has built. Run r34 (commit 20fe9f8's flow) is the last
-database with a full sign-off run (stopped before its routing check): it
-passed lock, size, structure, design, crossings, placement, equiv,
-coverage, bench, rtl, gatesim, parasitics, drc, corners, mutants, power
-(117.0 mW at TT), exceptions, constrained, sdc, grid, ir (1.21% on VDD,
-1.27% on VSS), macros and every item of clocks, with slack and electrical
-open. Runs r35 and r36 are newer and closer (above), with only five and
-three checks run on them. `signoff run signoff/mainsheet_idb.toml --release` was
-not run: with rows open in `signoff/pending` its release bars fail by
-their definition.
+build folder has built. Run r38 is the newest database and the best
+routed one: every timing item met, with the misses of the Status section.
+Run r34 (RTL before the mends) is the last database on which every
+check but routing ran in one sign-off run. `signoff run
+signoff/mainsheet_idb.toml --release` was not run: with rows open in
+`signoff/pending` its release bars fail by their definition.
 
-Stage wall times and peaks (12 threads, route and repair routes at 14; no
-stage used swap): synthesis 3.6 min / 1.1 GB, floorplan 22 s, power grid
-2.6 min / 2.7 GB, scan 17 s, global placement 2.3 min, stitching 38 s,
-detail placement 10.6 min / 2.0 GB, clock trees 6.6 min / 3.2 GB,
-shift-mode repair 5.6 min / 3.1 GB, global route 38.9 min / 6.1 GB
-(r30); detailed route 83.4 min / 29.9 GB (r32); route fix 14.0 min /
-32.5 GB (first attempt, stopped on DRT-1231) and 26.9 min / 32.0 GB,
-wire restore 39 s / 1.0 GB (r33, r34); repair rounds, each with its
-extraction (about 1.6 min / 1.2 GB), clearance list and patches (under 25
-s / 0.6 GB) and restore (about 45 s / 1.0 GB): shift 28.4 min / 34.8 GB,
-first functional 35.8 min / 35.7 GB, second functional 34.2 min / 37.0
-GB; finish 22 s / 1.3 GB (r35). From an empty build folder that is about
-5 h 10 min to the final database, and sign-off took 2 h 55 min at 6
-cores without its routing check on r34 (43.5 GB used on the machine at
-its peak, with the own checks beside it), so `make signoff` would take
-about 8.5 h, over the 7-hour target and longer than one working session
-here; it has not been timed in one piece.
+Stage wall times and peaks of run r38 (12 threads, route and repair
+routes at 14; no stage used swap): synthesis 4.6 min / 1.2 GB, floorplan
+25 s, power grid 3.2 min / 2.7 GB, scan and global placement 1.7 min,
+stitching 37 s, detail placement 10.4 min / 1.9 GB, clock trees 6.4 min /
+3.2 GB, shift-mode repair 4.9 min / 3.1 GB, global route 42.8 min / 6.1
+GB, detailed route 59.9 min / 30.4 GB, route fix 1.0 min, repair rounds
+with their extraction, clearance list, patches and restore: first
+functional 56.4 min / 39.6 GB (two attempts), second functional 38.5 min
+/ 36.1 GB, shift 37.3 min / 37.7 GB; threshold swaps 7.4 min / 4.7 GB;
+finish, GDS and pictures 1.3 min. That is about 4 h 37 min from an empty
+build folder to the final database. Sign-off at 6 cores took more than 2.5 h
+without the routing, coverage and mutant checks (34.1 GB for its own
+process), so `make signoff` would take about 8 h, over the 7-hour target;
+it has not been timed in one piece.
 
 ![Routed layout](runs/route.png)
 
@@ -206,33 +168,28 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   known, and the stage works round it by a further attempt. Keeping pins
   off the via stacks' pads before the route, or fewer stacked vias
   (design review R22), is not tried.
-- Route on the mended RTL (r37): every violation that the router
-  leaves is a spacing of a signal wire against the ingress state RAM's
-  own shapes, 0.017 um where 0.018 is needed (M2 on its east edge, M3 on
-  its south and north edges): wires and vias on the first track beside
-  that mirrored RAM. The route-fix stage moves no cell for them, and a
-  keep-out along the RAM's edge did not serve, since the router routed
-  the via into it (r37). A placement of the RAM whose edges sit between
-  tracks, or a routing blockage from the floorplan on, is not tried on
-  r37; run r38 places the RAM 96 nm in from the corner so that its
-  edges sit between tracks, and its route, route-fix stage and first
-  functional round leave no violation there or elsewhere. The r37
-  route also took two ilkn_clk leaf nets (clock_leaf_ilkn_4_net and
-  clock_leaf_ilkn_3_net) to 167 and 157 um of wire, which breaks the
-  project's ilkn_clk skew and clock-pin slew targets; the cause is not
-  traced.
+- Ingress state RAM edge: on r37, with the RAM at the core corner, every
+  violation that the router left was a spacing of a signal wire against
+  the RAM's own shapes (0.017 um where 0.018 is needed) on the first track
+  beside it. Run r38 places the RAM 96 nm in from the corner so that its
+  edges sit between tracks, and its route, route-fix stage and three
+  repair rounds leave no violation there or elsewhere. r37's two long
+  ilkn_clk leaf nets (167 and 157 um of wire) do not recur on r38; their
+  cause in the route was not traced.
 - Post-route repair: the rounds time their own new nets on the placement
-  estimate (r35: the second functional round +6.6 ps estimated, -34.2 ps
-  routed); on r37 the rounds and the threshold swaps left func setup at
-  -1.1 ps and shift hold at -5.9 ps on input-port paths, which sign-off
-  reads about 8 and 13 ps worse than the flow does, and 19 slew pins,
-  most of them inputs of the second round's slew buffers. The router
+  estimate, and one net (wire23032, a BUFx16f 60 to 160 um from its
+  loads) came back over the slew limit after every round's route on r38
+  (741.9 to 772.1 ps before each round). The shift round's slew mend put
+  a buffer before each of its ten load pins on the same net, which left
+  the ten buffers' inputs at 812.4 ps in sign-off. The mend now takes a
+  net's load pins together (commit 2cc3a64); it is probed on the
+  placement estimate only, and no routed run carries it yet. The router
   also rerouted a clock trunk net's M7 segment under its do-not-touch
   mark in each r37 round; the strip step keeps such a wire (commit
-  01fcbad), and the routing check's tiles then show M7 spacings of
-  three nets against that segment. That step's stop on a patch left on
-  such a wire has not been seen to fail on a bad input, and
-  route_attempts.sh's carried pin list has no test case.
+  01fcbad). That step's stop on a patch left on such a wire has not been
+  seen to fail on a bad input. route_attempts.sh's carried pin list
+  served once in a real rerun (r38's second round released its stopped
+  pin at once), and has no test case.
 - Time: run r38's stages took about 4 h 37 min from an empty build
   folder to the final database (75 min to the global route, 60 min of
   route, 1 min of route-fix, 56, 39 and 37 min of repair rounds, 7 min of
@@ -255,12 +212,12 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   test enable is held at 1, and shift mode checks hold at the functional
   data inputs (design review R19, R20); the flow frees scan_en for its own
   shift timing, sign-off holds it.
-- Static IR drop: sign-off passes at 1.21% and 1.27% (r32's database, run
-  r33); design review
-  R21 (first VDD rail over the RAM row tapped every 43.2 um) and R22 (via
-  stacks cutting a third of M4's tracks every 10.8 um) are not acted on.
-- The sign-off rtl check passes on r32 and r34, with the plan queue and
-  the step's merged sign copies listed as retimed.
+- Static IR drop: sign-off passes at 1.43% on VDD and 1.09% on VSS
+  (r38); design review R21 (first VDD rail over the RAM row tapped every
+  43.2 um) and R22 (via stacks cutting a third of M4's tracks every 10.8
+  um) are not acted on.
+- The sign-off rtl check passes on r38, with the plan queue and the
+  step's merged sign copies listed as retimed.
 - The sign-off run holds up to 43.5 GB at 6 cores (its own process 34.8
   GB during the timing audit, three Yosys proofs 28 GB early on; run r34),
   and the kernel stopped a first run at 8 cores beside a probe, so nothing
@@ -272,7 +229,11 @@ at the north edge, and the M8 and M9 mesh over the whole core.
 - Known bench weaknesses: inputs that the bench drives on the clock edge
   meet the DUT's clock through the clock mux in the same time step, and
   3 of the 30 mutants over all modules survive (the check's bar of 85% is
-  met). They are listed below.
+  met). They are listed below. The twelve runs use one traffic seed;
+  reset_core failed at 7 of 40 other seeds on two faults of its own
+  checks, which the gate-level check found on r38 and commits bd3230c and
+  e5c5239 mend. Other seeds are swept by hand (reset_core at 1 to 60, the
+  other runs at three seeds each, on commit e5c5239), not in CI.
 
 - Weaknesses of the mended RTL's tests: a core reset pulse that cuts an
   APB access now reaches the core's refusal, and the bench checks that the
