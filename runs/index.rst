@@ -48,7 +48,7 @@ r34         20fe9f8   Sign-off           -160.1       -0.612      -8.1      r30'
 r35         3ad4b09   Repair rounds      -34.2        -0.040      -29.9     r30's          0         26,102      37.0       see rec.
 r36         8cb1fe3   Shift round last   -34.2        -0.040      met       r30's          0         r35's       35.3       38.1 min
 r37         10a5da2*  Sign-off, 4 chk.   -1.1         -0.002      -5.9      0.0985         3         26,660      36.7       see rec.
-r38         1df34e7   First round        +5.59 est.   0.000       +5.13     0.0991         0         n/r        39.6       see rec.
+r38         5697d34*  Sign-off, part     +9.9         0.000       +0.8      0.0991         0         26,579      39.6       see rec.
 r26         7d0b006   Small-design ECO   not timed    not timed   not run   not run        0         not run     1.9        1 min
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 
@@ -63,10 +63,12 @@ WNS, TNS and hold are sign-off's on the final database (func setup at
 SS, shift hold at FF), its DRC count is the router's on the final
 database (three spacings against the ingress state RAM), and its area is
 the final standard-cell area that the hold-buffer check reads. r38 lays
-out commit 1df34e7 with that commit's flow and stopped in its second
-functional round; its WNS and hold are the first round's after repair, on
-the placement estimate of its new cells, and its DRC count is that
-round's router's. r09's DRC count is the router's after its second iteration,
+out commit 1df34e7's RTL with the flow of commit 5697d34 (the star: the
+stages to the shift round ran under commit 1df34e7's flow, whose scripts
+for them are the same); its WNS, TNS and hold are sign-off's on the final
+database (func setup at SS, shift hold at FF), its DRC count the router's
+on the final database, and its area the final standard-cell area.
+r09's DRC count is the router's after its second iteration,
 with WNS, TNS and hold still those of global routing. r10's figures are
 those of its functional repair round on r09's routed database, extracted,
 with the edited nets not yet routed, so they bound what a route of the
