@@ -253,6 +253,58 @@ The views and their acceptance (`make views accept -j 3`, 30.7 min, 4.2
 GB at most) pass: every port's setup and hold slack on the abstract lies
 within 2 ps plus 1 ps per fF of flat timing.
 
+Sign-off
+========
+
+Sign-off ran on the final database under commit 5697d34 with every check
+but routing, coverage and mutants (`--only`, 6 cores; coverage and
+mutants had passed on the same RTL and bench at commit 1df34e7). Its own
+process held 34.1 GB from the timing audits on.
+
+=================================  ======  ====================================
+Check                              Result  Figure
+=================================  ======  ====================================
+lock, size, design, structure,     PASS    every item
+placement, equiv, grid, crossings,
+bench, lvs, rtl, power, drc,
+parasitics, corners, ir
+slack                              FAIL    every setup and hold item met; the
+                                           pending row, with nothing left
+                                           under it, fails (removed)
+electrical                         OPEN    10 slew pins at every corner in
+                                           both modes, 812.4 ps at SS
+gatesim                            FAIL    22 of 24: reset_core on both
+                                           netlists from every start
+=================================  ======  ====================================
+
+Worst slack by clock, in ps:
+
+======  ======  =====  ========  ========  =======
+Mode    Corner  Check  core_clk  ilkn_clk  apb_clk
+======  ======  =====  ========  ========  =======
+func    SS      setup  +9.9      +176.1    +4547.0
+func    SS      hold   +16.8     +35.0     +30.5
+func    FF      hold   +7.2      +12.8     +8.3
+shift   SS      hold   +11.1 (scan_clk)
+shift   FF      hold   +0.8 (scan_clk)
+======  ======  =====  ========  ========  =======
+
+Static IR drop is 1.43% on VDD (10.0 mV) and 1.09% on VSS (7.6 mV). The
+DRC deck ran on 159 of the die's 792 windows and LVS traced the GDS's
+metal to the cells' pins (the kit has no LVS deck).
+
+The gate-level check failed on run reset_core, on the synthesized and on
+the final netlist from every start, with two errors at the default seed:
+a one-beat write in the middle of a buffer 889 core cycles after the
+channel's last XOFF, and XON before STATUS.ready after a core reset
+pulse. The netlists' timing moves the bench's reset pulses against the
+traffic; the RTL run fails the same way at 7 of 40 traffic seeds
+(+seed=N). Both were faults of the bench's checks, not of the RTL: the
+XON came on the second ilkn_clk edge after the fall of core_rst_n, which
+the specification allows, after the pulse had ended (commit bd3230c),
+and the write waited for a tracker entry while the host held the whole
+completion pool unanswered for about 900 cycles (commit e5c5239).
+
 Not run on r38
 ==============
 
