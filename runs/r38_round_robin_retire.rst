@@ -304,6 +304,8 @@ XON came on the second ilkn_clk edge after the fall of core_rst_n, which
 the specification allows, after the pulse had ended (commit bd3230c),
 and the write waited for a tracker entry while the host held the whole
 completion pool unanswered for about 900 cycles (commit e5c5239).
+With both, `signoff run --only gatesim` on the same netlists passes 24 of
+24 items (commit e5c5239, 2 cores, 34 min).
 
 Not run on r38
 ==============

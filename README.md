@@ -83,7 +83,7 @@ the same RTL and bench at commit 1df34e7, see above):
 | lock, design, size, structure, placement, equiv, grid, crossings, bench, lvs, rtl, power, drc, parasitics, corners, ir | PASS | every item |
 | slack | PASS | every setup and hold item met in both modes at every corner; its pending row, with nothing left under it, is removed |
 | electrical | OPEN | 10 slew pins on one net (812.4 ps at SS) |
-| gatesim | FAIL | reset_core on both netlists from every start: two bench faults, mended since |
+| gatesim | FAIL, then PASS | reset_core on both netlists from every start with the bench of commit 5697d34; 24 of 24 items with the mended bench of commit e5c5239 (`--only gatesim`, 34 min) |
 | clocks, sdc, constrained, exceptions, macros, goals, levels, record | running | not yet reported |
 
 The worst slacks at SS in func mode are +9.9 ps of core_clk setup, +176.1
@@ -104,7 +104,8 @@ pulse, which the specification allows, as XON after the reset (commit
 bd3230c), and it counted the cycles in which the host held the whole
 completion pool unanswered into a write's gap from XOFF (commit e5c5239).
 With both, reset_core passes at seeds 1 to 60, the other eleven runs at
-three more seeds each, and `make bench`.
+three more seeds each, and `make bench`, and the gate-level check
+passes on r38's netlists with them.
 
 The routing check has not run on r38. The views and their acceptance pass on r38, and so do the
 project's own checks but the clock check, which fails on insertion over
