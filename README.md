@@ -44,7 +44,7 @@ The targets are the specification's. Figures come from the runs recorded in
 | SLVT cells | at most 32% | 9.50% routed in r38 (15 threshold swaps included); 9.82% in r37 | own check, r38, 5697d34; r37, 10a5da2 |
 | Starting utilization | 52% | 52% at floorplan, 59.05% routed in r38 (limit 70%) | own check, r38, 5697d34 |
 | Scan chains | 24, lengths within 5%, lockup latches | 24 chains of 1,295 or 1,296 flops, 6 lockup latches, and the shift simulation of the final netlist passes with 0 mismatches on every chain (r38) | own check, r38, 5697d34 |
-| Static IR drop | 2% per rail | sign-off 1.43% on VDD and 1.09% on VSS at the workload's power, r38; 1.21% and 1.27% on r34 | sign-off ir, r38, 5697d34; r34, 20fe9f8 |
+| Static IR drop | 2% per rail | sign-off 1.43% on VDD and 1.09% on VSS at the workload's power (116.72 mW at TT), r38; 1.21% and 1.27% on r34 | sign-off ir, r38, 5697d34; r34, 20fe9f8 |
 | Standard cells | about 49,000 (estimate) | 151,568 synthesized and 160,249 at legal placement (r38, 1df34e7); 188,696 without fill and taps in the final database; the specification's section 9.8 gives the count by unit and kind | r38, 1df34e7 |
 | Outline | 1.4 to 1, from 52% at the first synthesis | core 317.142 x 226.53 um, die 321.462 x 230.85 um (74,210 um2) | first synthesis, r01 |
 
@@ -84,12 +84,15 @@ the same RTL and bench at commit 1df34e7, see above):
 | slack | PASS | every setup and hold item met in both modes at every corner; its pending row, with nothing left under it, is removed |
 | electrical | OPEN | 10 slew pins on one net (812.4 ps at SS) |
 | gatesim | FAIL, then PASS | reset_core on both netlists from every start with the bench of commit 5697d34; 24 of 24 items with the mended bench of commit e5c5239 (`--only gatesim`, 34 min) |
-| clocks, sdc, constrained, exceptions, macros, goals, levels, record | running | not yet reported |
+| clocks, sdc, constrained, exceptions, macros, goals | PASS | every item (clocks 16 of 16) |
+| record | FAIL | 11 of 17: runs/signoff.csv still holds an older run's figures (short 73.34 Gb/s, power 132.12 mW, setup -199.5 ps); renewing it takes a `--record` run on r38, not done |
 
 The worst slacks at SS in func mode are +9.9 ps of core_clk setup, +176.1
 ps of ilkn_clk setup and +16.8 ps of core_clk hold; at FF, +7.2 ps of
 core_clk hold in func mode and +0.8 ps of scan_clk hold in shift mode.
-Static IR drop is 1.43% on VDD and 1.09% on VSS. The ten
+Static IR drop is 1.43% on VDD and 1.09% on VSS at 116.72 mW (TT, the
+workload's activity). The verdict line was SIGNOFF FAIL, for gatesim,
+the stale slack row and record. The ten
 slew pins are the inputs of ten buffers that the shift round's slew
 mend put on one long net, one for each load pin over the limit; the
 mend now takes a net's load pins together (commit 2cc3a64, probed on
@@ -133,10 +136,10 @@ with their extraction, clearance list, patches and restore: first
 functional 56.4 min / 39.6 GB (two attempts), second functional 38.5 min
 / 36.1 GB, shift 37.3 min / 37.7 GB; threshold swaps 7.4 min / 4.7 GB;
 finish, GDS and pictures 1.3 min. That is about 4 h 37 min from an empty
-build folder to the final database. Sign-off at 6 cores took more than 2.5 h
-without the routing, coverage and mutant checks (34.1 GB for its own
-process), so `make signoff` would take about 8 h, over the 7-hour target;
-it has not been timed in one piece.
+build folder to the final database. Sign-off at 6 cores took 2 h 51 min
+without the routing, coverage and mutant checks (39.4 GB at its peak),
+so `make signoff` would take about 8.5 h, over the 7-hour target; it has
+not been timed in one piece.
 
 ![Routed layout](runs/route.png)
 
@@ -196,8 +199,8 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   route, 1 min of route-fix, 56, 39 and 37 min of repair rounds, 7 min of
   threshold swaps, 1 min of finish, GDS and pictures; the second round's
   stopped attempt and the swaps' first attempt not counted), so `make
-  signoff` with the full sign-off run (about 3.5 h at 6 cores on r34)
-  would take about 8 h, over the 7-hour target; it has not been timed in
+  signoff` with the full sign-off run (2 h 51 min at 6 cores on r38
+  without routing, coverage and mutants) would take about 8.5 h, over the 7-hour target; it has not been timed in
   one piece. Run r37 took about 6 h 35 min, most of it in a route of 20
   iterations and a route-fix stage of four attempts.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
