@@ -200,8 +200,8 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   threshold swaps, 1 min of finish, GDS and pictures; the second round's
   stopped attempt and the swaps' first attempt not counted), so `make
   signoff` with the full sign-off run (2 h 51 min at 6 cores on r38
-  without routing, coverage and mutants) would take about 8.5 h, over the 7-hour target; it has not been timed in
-  one piece. Run r37 took about 6 h 35 min, most of it in a route of 20
+  without routing, coverage and mutants) would take about 8.5 h, over
+  the 7-hour target; it has not been timed in one piece. Run r37 took about 6 h 35 min, most of it in a route of 20
   iterations and a route-fix stage of four attempts.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
   meets 350 ps of insertion. The flow keeps r13's tree by location. Its
