@@ -258,8 +258,11 @@ Sign-off
 
 Sign-off ran on the final database under commit 5697d34 with every check
 but routing, coverage and mutants (`--only`, 6 cores; coverage and
-mutants had passed on the same RTL and bench at commit 1df34e7). Its own
-process held 34.1 GB from the timing audits on.
+mutants had passed on the same RTL and bench at commit 1df34e7). It took
+2 h 51 min and 39.4 GB at its peak; its own process held 34.1 GB from the
+timing audits on, and the clocks check's audits took 50 min (shift) and
+64 min (func). The verdict line was SIGNOFF FAIL, for gatesim, the stale
+slack row and record.
 
 =================================  ======  ====================================
 Check                              Result  Figure
@@ -275,6 +278,10 @@ electrical                         OPEN    10 slew pins at every corner in
                                            both modes, 812.4 ps at SS
 gatesim                            FAIL    22 of 24: reset_core on both
                                            netlists from every start
+clocks, sdc, constrained,          PASS    every item (clocks 16 of 16)
+exceptions, macros, goals
+record                             FAIL    11 of 17 against an older run's
+                                           figures in runs/signoff.csv
 =================================  ======  ====================================
 
 Worst slack by clock, in ps:
@@ -289,7 +296,8 @@ shift   SS      hold   +11.1 (scan_clk)
 shift   FF      hold   +0.8 (scan_clk)
 ======  ======  =====  ========  ========  =======
 
-Static IR drop is 1.43% on VDD (10.0 mV) and 1.09% on VSS (7.6 mV). The
+Static IR drop is 1.43% on VDD (10.0 mV) and 1.09% on VSS (7.6 mV) at
+116.72 mW (TT, the workload's activity). The
 DRC deck ran on 159 of the die's 792 windows and LVS traced the GDS's
 metal to the cells' pins (the kit has no LVS deck).
 
