@@ -315,8 +315,17 @@ completion pool unanswered for about 900 cycles (commit e5c5239).
 With both, `signoff run --only gatesim` on the same netlists passes 24 of
 24 items (commit e5c5239, 2 cores, 34 min).
 
+The routing check ran alone afterwards (4 cores, 21.7 min, 11.5 GB) and
+passed: 0 rule violations, 0 of 192,537 signal nets open, 0 shorts,
+1,641,449 um of wire. Lock, design, bench, coverage and mutants ran on
+the mended bench (commit a9d2433, 3 cores, 29.5 min) and passed: 18
+bench items, 99.65% of lines and 99.40% of branches, 27 of 30 and 20 of
+20 mutants (survivors 11, 19 and 28, as before).
+
 Not run on r38
 ==============
 
-Sign-off and the views are running on the final database; this section
-is rewritten with their results.
+A sign-off run with --record, so runs/signoff.csv still holds an older
+run's figures and the record check fails. The slew mend of commit
+2cc3a64 has not been routed on any database. `make signoff` has not run
+from an empty folder in one piece.

@@ -74,9 +74,10 @@ route with no overflow, the route with no violation after 8 iterations
 (59.9 min, 30.4 GB), the route-fix stage clean in one attempt, the two
 functional repair rounds and the shift round each routed to no
 violation (39.6, 36.1 and 37.7 GB at most), the threshold swaps, finish
-and GDS. Sign-off on its final database ran every check but routing,
-coverage and mutants (`--only`, 6 cores; coverage and mutants passed on
-the same RTL and bench at commit 1df34e7, see above):
+and GDS. Sign-off ran on its final database in three parts: every check
+but routing, coverage and mutants (`--only`, 6 cores, under commit
+5697d34), the routing check alone (4 cores), and lock, design, bench,
+coverage and mutants on the bench of commit a9d2433:
 
 | Checks | Result | Figure |
 |---|---|---|
@@ -85,6 +86,8 @@ the same RTL and bench at commit 1df34e7, see above):
 | electrical | OPEN | 10 slew pins on one net (812.4 ps at SS) |
 | gatesim | FAIL, then PASS | reset_core on both netlists from every start with the bench of commit 5697d34; 24 of 24 items with the mended bench of commit e5c5239 (`--only gatesim`, 34 min) |
 | clocks, sdc, constrained, exceptions, macros, goals | PASS | every item (clocks 16 of 16) |
+| routing | PASS | 0 rule violations, 0 of 192,537 signal nets open, 0 shorts (21.7 min, 11.5 GB) |
+| lock, design, bench, coverage, mutants on commit a9d2433 | PASS | 18 bench items, 99.65% of lines, 99.40% of branches, 27 of 30 and 20 of 20 mutants (29.5 min) |
 | record | FAIL | 11 of 17: runs/signoff.csv still holds an older run's figures (short 73.34 Gb/s, power 132.12 mW, setup -199.5 ps); renewing it takes a `--record` run on r38, not done |
 
 The worst slacks at SS in func mode are +9.9 ps of core_clk setup, +176.1
@@ -110,7 +113,7 @@ With both, reset_core passes at seeds 1 to 60, the other eleven runs at
 three more seeds each, and `make bench`, and the gate-level check
 passes on r38's netlists with them.
 
-The routing check has not run on r38. The views and their acceptance pass on r38, and so do the
+The views and their acceptance pass on r38, and so do the
 project's own checks but the clock check, which fails on insertion over
 350 ps in every domain and on core_clk skew of 86.7 ps (func) and 90.1 ps
 (shift) at SS. Every miss stands in `signoff/pending` and under Open items
