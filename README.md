@@ -63,7 +63,8 @@ modules and 20 of 20 in control logic caught. On commit 1df34e7, with the
 tracker's round-robin retire, the same checks pass again (18 bench items,
 87.68 Gb/s short, 99.65% of lines, 99.40% of branches, 27 of 30 and 20 of
 20 mutants caught); the three survivors of that draw are those of the
-table below.
+table below. On commit a9d2433, with the two mended checks of run
+reset_core, they pass again with the same figures.
 
 ## Status
 
