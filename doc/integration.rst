@@ -276,13 +276,13 @@ In shift mode (scan_mode = 1, scan_en = 1) every flop shifts on scan_clk at
 100 MHz through 24 chains, from scan_in[n] to scan_out[n]. The inputs and
 outputs are timed at 4,000 ps each way from scan_clk's mean arrival (section
 3). SDFH flops have only an inverting output, so the data inverts at every
-flop of a chain. On run r37's final database each chain has 1,294 or
-1,295 flops (31,072 in all), and 9 DLLx1 lockup latches stand where a
+flop of a chain. On run r38's final database each chain has 1,295 or
+1,296 flops (31,095 in all), and 6 DLLx1 lockup latches stand where a
 chain passes between domains, because the APB and ilkn flops are taken as
 clusters at the tips of several chains (own scan chain check).
 
 The scan flops and the lockup latches pass a shift simulation of the final
-netlist through every chain with no mismatch (run r37). scan_en
+netlist through every chain with no mismatch (run r38). scan_en
 reaches every scan flop and clock gate through the block's own buffer
 tree. Shift is the only test mode that the block times.
 
