@@ -205,8 +205,9 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   stopped attempt and the swaps' first attempt not counted), so `make
   signoff` with the full sign-off run (2 h 51 min at 6 cores on r38
   without routing, coverage and mutants) would take about 8.5 h, over
-  the 7-hour target; it has not been timed in one piece. Run r37 took about 6 h 35 min, most of it in a route of 20
-  iterations and a route-fix stage of four attempts.
+  the 7-hour target; it has not been timed in one piece. Run r37 took
+  about 6 h 35 min, most of it in a route of 20 iterations and a
+  route-fix stage of four attempts.
 - Clock trees: three structures were tried (runs r13, r16, r17), and none
   meets 350 ps of insertion. The flow keeps r13's tree by location. Its
   insertion goes to 143 ps of port branch and clock mux and five buffer
@@ -418,8 +419,9 @@ those nets get their wires back. The shift round frees scan_en after the
 shift constraints, since OpenSTA passes no clock edge through a clock gate
 whose test enable is held at 1 and would leave every gated register
 untimed; sign-off holds scan_en at 1 and times them. After its hold
-repair the shift round splits every net still over its slew limit, with an
-input port taken as the driver where no cell drives the net, and pads the
+repair the shift round splits every net still over its slew limit (one
+buffer for a net's load pins over the limit), with an input port taken as
+the driver where no cell drives the net, and pads the
 paths from input ports to 20 ps of hold, because sign-off read run r37's
 ilkn_rx_data hold paths 13 ps worse than the round did. Shift mode is also
 repaired before the global route, on the placement estimate (`make
