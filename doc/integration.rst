@@ -5,18 +5,20 @@ Mainsheet-IDB integration notes
 mainsheet_idb is delivered as one flat hard block of 321.462 x 230.850 um
 (74,210 um2) in ASAP7, with its signal pins on M4 to M7 at the die edge and
 its supply pins on M9 over the whole block. It contains 12 SRAM macros and
-about 196,000 placed cells, and it is signed off at 1.0 GHz on core_clk (SS,
+about 189,000 placed cells, and it is timed at 1.0 GHz on core_clk (SS,
 0.63 V, 100 C). The behaviour and the derivations are in the Mainsheet-IDB
 specification (cited as the specification) and the port rules in the
 Mainsheet-IDB interface specification.
 
-The figures below come from run r35's final database (the post-route
-repair rounds of commit 3ad4b09 on run r34's route-fix database), whose
-views, acceptance at the top and hold-buffer table are run r35's own `make
-views` and `make accept`; it is not signed off (sign-off on it: routing,
-lvs and parasitics pass, slack and electrical open). Run r36 repaired its
-shift-mode hold once more (5 hold buffers); its views were not built.
-Figures taken from other runs (r37, r32, r18, r09) say so.
+The figures below come from run r38's final database (RTL of commit
+1df34e7, flow of commit 5697d34), whose views, acceptance at the top and
+hold-buffer table are run r38's own `make views` and `make accept`. It is
+not signed off. Sign-off on it passes every check but three. Electrical is
+open on 10 slew pins, record fails because the project's record file holds
+an older run's figures, and the gate-level check failed on two faults of
+the bench and passes with the mended bench of commit e5c5239. The
+project's own clock check fails on insertion and on core_clk skew (section
+2). Figures taken from other runs (r35, r32, r20, r18, r14, r09) say so.
 
 ==========
 1 Pins
@@ -26,18 +28,18 @@ The block has 3,163 pins: 3,161 signal pins and one supply pin on each of
 VDD and VSS. Each interface sits on one edge with its clock and reset pins
 beside it. The table gives the edge, the layers and the extent of each
 interface along its edge, measured from the die's lower left corner (LEF of
-run r14, checked against the GDS). The scan ports are scan_in, scan_out,
+run r38, checked against the GDS). The scan ports are scan_in, scan_out,
 scan_en and scan_mode.
 
 ================================  =====  ======  =====  ===================  ===================
 Interface                         Edge   Layers  Pins   Along the edge (um)  Neighbour
 ================================  =====  ======  =====  ===================  ===================
-Interlaken, ilkn_clk, ilkn_rst_n  West   M4, M6  595    y 96.3 to 230.1      Interlaken MAC
+Interlaken, ilkn_clk, ilkn_rst_n  West   M4, M6  595    y 95.8 to 230.1      Interlaken MAC
 AXI, core_clk, core_rst_n         East   M4, M6  1,276  y 0.7 to 154.4       Host interconnect
 ft_in                             North  M5, M7  576    x 40.1 to 76.1       Transmit DMA engine
 ft_out                            South  M5, M7  576    x 40.1 to 76.1       Ethernet MAC
-APB, apb_clk, apb_rst_n           South  M5      87     x 164.8 to 175.6     Register bus
-Scan ports, scan_clk              South  M5      51     x 165.1 to 177.9     Scan controller
+APB, apb_clk, apb_rst_n           South  M5      87     x 164.9 to 179.3     Register bus
+Scan ports, scan_clk              South  M5      51     x 164.8 to 181.6     Scan controller
 VDD, VSS                          Top    M9      2      whole block          Chip grid
 ================================  =====  ======  =====  ===================  ===================
 
@@ -76,7 +78,7 @@ clock the registers that face the block's ports at the block's mean
 register arrival, because every port budget counts from it (section 3). The
 table gives the arrival of the registers' active clock edge from the
 block's clock pin, driven by an ideal edge: the mean and the earliest and
-latest register (run r35, from its extracted database, the mean of early
+latest register (run r38, from its extracted database, the mean of early
 and late arrival with the sign-off derates). In shift mode scan_clk reaches
 every register through the clock muxes. The project's clock check drives
 each clock pin from a BUFx4 as sign-off does, which adds about 30 ps.
@@ -84,26 +86,28 @@ each clock pin from a BUFx4 as sign-off does, which adds about 30 ps.
 =========  =====  =========  ==========  ==========  ==========  ==========
 Clock      Mode   Registers  Corner      Mean (ps)   Min (ps)    Max (ps)
 =========  =====  =========  ==========  ==========  ==========  ==========
-core_clk   func   29,874     SS          324.7       290.5       369.6
-core_clk   func   29,874     TT          259.5       232.1       300.6
-core_clk   func   29,874     FF          225.1       201.0       263.2
-ilkn_clk   func   604        SS          338.3       324.2       363.9
-ilkn_clk   func   604        TT          267.5       256.4       281.8
-ilkn_clk   func   604        FF          229.7       220.2       242.3
-apb_clk    func   100        SS          322.3       278.2       362.0
-apb_clk    func   100        TT          257.1       222.1       292.1
-apb_clk    func   100        FF          222.3       192.4       255.0
-scan_clk   shift  30,578     SS          316.0       281.4       373.6
-scan_clk   shift  30,578     TT          249.5       221.8       298.6
-scan_clk   shift  30,578     FF          214.2       189.9       258.5
+core_clk   func   30,406     SS          310.5       278.3       358.0
+core_clk   func   30,406     TT          247.4       221.7       289.1
+core_clk   func   30,406     FF          214.6       192.2       253.5
+ilkn_clk   func   603        SS          322.9       296.5       341.0
+ilkn_clk   func   603        TT          255.6       236.1       270.6
+ilkn_clk   func   603        FF          219.9       204.0       233.0
+apb_clk    func   98         SS          310.6       296.9       338.8
+apb_clk    func   98         TT          247.7       236.4       266.9
+apb_clk    func   98         FF          213.9       203.8       231.8
+scan_clk   shift  31,107     SS          309.5       276.9       360.8
+scan_clk   shift  31,107     TT          244.8       218.8       286.2
+scan_clk   shift  31,107     FF          210.9       188.4       249.7
 =========  =====  =========  ==========  ==========  ==========  ==========
 
-With that driver on the clock pins (own check, run r35), every domain's
-skew is within the specification's 80 ps in both modes (core_clk 77.4 ps
-func and 78.3 ps shift at SS), insertion is 382 to 436 ps against 350 ps,
-and the core_clk port registers lie within 35.6 ps of the mean at SS
-against 50 ps. The chip's
-tree must take the figures of the final views.
+With that driver on the clock pins (own check, run r38), core_clk's skew
+is not within the specification's 80 ps. It is 86.7 ps in func mode and
+90.1 ps in shift mode at SS, where run r35 had 77.4 and 78.3 ps. The
+skew of ilkn_clk is 47.7 and 47.4 ps and that of apb_clk 39.2 and 36.3
+ps. Insertion is 372.6 to 432.0 ps against 350 ps. The core_clk port
+registers lie within 39.3 ps of the mean at SS against 50 ps, and the
+ilkn_clk port registers within 28.3 ps against 100 ps. The chip's tree
+must take the figures of the final views.
 
 ==================
 3 Port budgets
@@ -135,24 +139,26 @@ the shift paths; the chip may hold them static.
 
 The worst port slacks of a top that uses these budgets exactly, with a
 register at every port clocked at the mean arrival and timed flat with the
-block's netlist and SPEF, are given below in ps (run r20, on run r18's
-final database). The misses are open timing of r18, which has no
-post-route repair: ft_out's setup at SS and the Interlaken inputs' hold in
-shift mode at FF.
+block's netlist and SPEF, are given below in ps (run r38, the flat
+timing of its `make accept`). Every port meets its budget, and the
+closest is ft_out's setup at SS with 6.8 ps. On run r18's final database,
+which had no post-route repair, ft_out missed setup at SS by 42.4 ps and
+the Interlaken inputs missed hold in shift mode at FF by 22.5 ps (run
+r20).
 
 =================  ==============  ==============  ==============  ==============
 Ports              func setup SS   func hold FF    shift setup SS  shift hold FF
 =================  ==============  ==============  ==============  ==============
-ilkn_rx_* in       801.9           43.0            5,387.8         -22.5
-ilkn_fc_xon out    877.5           55.9            5,391.4         38.4
-axi_* in           26.6            44.3            5,205.7         13.1
-axi_* out          116.8           46.5            5,297.3         14.4
-ft_in              156.7           57.8            5,435.7         26.6
-ft_out             -42.4           58.1            5,238.1         26.0
-apb_p* in          5,088.9         49.5            5,084.6         42.6
-apb_p* out         5,372.1         78.6            5,373.3         83.7
-scan_in            not timed       not timed       5,200.6         7.1
-scan_out           not timed       not timed       4,726.8         119.9
+ilkn_rx_* in       752.7           77.8            5,316.0         29.1
+ilkn_fc_xon out    859.1           73.6            5,393.9         37.9
+axi_* in           14.2            68.8            5,193.1         36.9
+axi_* out          205.4           57.3            5,385.1         25.0
+ft_in              41.4            61.1            5,320.3         29.2
+ft_out             6.8             61.4            5,286.4         29.1
+apb_p* in          5,108.9         70.9            5,126.2         56.2
+apb_p* out         5,398.3         71.1            5,377.3         83.6
+scan_in            not timed       not timed       5,221.1         34.8
+scan_out           not timed       not timed       4,999.3         56.2
 =================  ==============  ==============  ==============  ==============
 
 =============
@@ -264,9 +270,9 @@ reset of the block.
 Each ft_in pin stands at the same x as its ft_out pin, between x = 40.1 and
 76.1 um, so the neighbours on both sides should place their matching pins
 in line. Both sides are timed at 550 ps maximum and 30 ps minimum outside
-the block from core_clk's mean register arrival. On r18's database ft_out
-misses setup by up to 42.4 ps at SS on a top that uses the whole budget
-(section 3), an open item of that run (184.1 ps on r09's).
+the block from core_clk's mean register arrival. On r38's database ft_out
+meets setup at SS with 6.8 ps to spare on a top that uses the whole budget
+(section 3). On r18's it missed by up to 42.4 ps (184.1 ps on r09's).
 
 ==============
 8 Scan
@@ -297,7 +303,7 @@ The block has one supply, VDD (0.63 V at SS, 0.70 V typical), and one
 ground, VSS. Their
 pins are the M9 straps of the block's mesh, 53 on each net, vertical, 2.0 um
 wide at a 6.0 um pitch, from y = 2.151 to 228.699 um. The table gives their
-centre lines (LEF abstract, run r20).
+centre lines (LEF abstract, run r38).
 
 =====  ===========================================================
 Net    Strap centres (um)
@@ -312,8 +318,8 @@ cell rails and to the RAMs' M4 bars. M8 has no pins. The chip grid must feed
 the M9 straps from above: its flip-chip bumps sit on a 50 um pitch on each
 rail, the VSS rows 25 um from the VDD rows, over the whole block with its
 edges, and each bump feeds the three M9 straps of its net nearest to it.
-These are the sign-off feed points of run r18, 247 on VDD and 252 on VSS,
-which scripts/power_sources.tcl derives from the grid.
+These are the sign-off feed points, 247 on VDD and 252 on VSS on run r38
+as on run r18, which scripts/power_sources.tcl derives from the grid.
 
 9.2 Static drop
 ===============
@@ -322,45 +328,46 @@ The specification limits the static drop to 2% per rail, 14.0 mV at the
 typical corner where sign-off computes it. In a hierarchy the drops of the
 levels add, so the chip and the block share the 2%, and the chip can take
 only what the block leaves. The block's own drop from its feed points is
-1.21% on VDD (8.45 mV, worst at wire4802, 122.0 um, 86.7 um) and 1.27% on
-VSS (8.90 mV, worst at clock_leaf_core_9, 17.7 um, 91.8 um) with the
-sign-off power of the workload (sign-off ir on run r32's final database,
-run on its own in run r33), which leaves the chip 0.73% on VSS and 0.79%
-on VDD. Run r18 gave 1.42% and 1.23% on the same grid; the grid of run r09
-gave 6.13% and 6.11%.
+1.43% on VDD (10.00 mV, worst at wire6013, 181.8 um, 86.7 um) and 1.09% on
+VSS (7.62 mV, worst at hold9272, 17.8 um, 92.3 um) with the sign-off power
+of the workload (sign-off ir on run r38's final database), which leaves
+the chip 0.91% on VSS and 0.57% on VDD. Run r32 gave 1.21% and 1.27% and
+run r18 1.42% and 1.23% on the same grid; the grid of run r09 gave 6.13%
+and 6.11%.
 
 9.3 Power
 =========
 
-The power is that of the sign-off power check on run r32's final netlist
-(run on its own in run r33), at the signed-off periods (core_clk 1.0 ns,
+The power is that of the sign-off power check on run r38's final netlist,
+at the signed-off periods (core_clk 1.0 ns,
 ilkn_clk 2.0 ns; apb_clk runs at 10.03 ns in the bench against the 10 ns
 signed off), at the typical corner, with the extracted parasitics. Its
 activity comes from the bench's run test=workload simulated on the final
 netlist (gate level, cells from Liberty with no delay, so glitches are not
-counted), counted over the whole run from 0 to 47,996.9 ns, reset, ring
-set-up and drain included; every one of the 624,838 pins is annotated.
+counted), counted over the whole run from 0 to 51,798.3 ns, reset, ring
+set-up and drain included; every one of the 639,122 pins is annotated.
 The bench's throughput window of that run lies from 25,637.5 to 33,637.5
 ns (4,000 words at 256 Gb/s). The table gives sign-off's figures by part.
 
 =======================================================  ==========
 Part                                                     Power (mW)
 =======================================================  ==========
-Clock network                                            14.7
-Registers                                                19.2
-Combinational cells                                      16.7
+Clock network                                            14.9
+Registers                                                19.4
+Combinational cells                                      16.0
 RAMs (Liberty models 34.5, specification's figures 31.9) 66.4
-Total as signed off                                      117.0
+Total as signed off                                      116.7
 =======================================================  ==========
 
-Internal power is 61.3 mW, switching 21.9 mW and leakage 1.9 mW (1.5 mW
+Internal power is 61.5 mW, switching 21.4 mW and leakage 1.9 mW (1.5 mW
 of it in the RAMs' models). The specification's RAM powers are 3 mW for
 each of the ten 256x128, 1.5 mW for the 64x256 and 0.4 mW for the 64x28,
 31.9 mW in all, and sign-off adds them to each RAM's Liberty power, so the
 RAMs count twice in the total. With the specification's RAM powers alone
-the block draws about 82.5 mW (117.0 less the RAMs' Liberty 34.5). Both
-RAM figures are estimates (section 11). Run r09's netlist gave 132.1 mW,
-with 30.0 mW in the stock clock tree of that run.
+the block draws about 82.2 mW (116.7 less the RAMs' Liberty 34.5). Both
+RAM figures are estimates (section 11). Run r32's netlist gave 117.0 mW.
+Run r09's netlist gave 132.1 mW, with 30.0 mW in the stock clock tree of
+that run.
 
 ==================
 10 Delivered views
@@ -437,12 +444,14 @@ up to 5 fF, 1,447 of the 1,496 timed inputs in func mode, then fall within
 abstract the difference makes setup pessimistic and hold optimistic, so the
 chip must keep the margin on the hold of those inputs.
 
-On r35's views all 2,884 timed ports in func mode and 2,932 in shift mode
+On r38's views all 2,884 timed ports in func mode and 2,932 in shift mode
 agree within this margin at all three corners, the largest differences
-being -0.5 ps of setup at axi_wdata[235] and +0.6 ps of hold at
-axi_wdata[154] and [158], and the LEF's 3,163 pins and 3,267 shapes match
-the GDS (run r35, `make accept`, 9.8 min, 2.1 GB; r32's views gave the
-same; run r20 gave -0.6 and +0.7 ps on r18's views). On r09's views the
+being -0.5 ps of setup at axi_wdata[213] and +0.7 ps of hold at
+axi_awid[2], both at SS, and the LEF's 3,163 pins and 3,267 shapes match
+the GDS (run r38, `make views accept -j 3`, 30.7 min with the views, 4.2
+GB at most). Run r35's views gave -0.5 ps at axi_wdata[235] and +0.6 ps
+at axi_wdata[154] and [158], and run r20 gave -0.6 and +0.7 ps on r18's
+views. On r09's views the
 largest were -17.1 and +15.4 ps at apb_paddr[6] and apb_pwdata[1] (17.6
 and 17.0 fF, run r14).
 
@@ -451,27 +460,27 @@ and 17.0 fF, run r14).
 
 Hold buffers are reported by the path class of their worst sink, with their
 area against the specification's 10% of standard-cell area and the worst
-hold slack of the paths through each class's cells. The table gives r35's
-final database in ps (`make views`, on the extracted database, 26,102.1 um2
+hold slack of the paths through each class's cells. The table gives r38's
+final database in ps (`make views`, on the extracted database, 26,578.8 um2
 of standard cells).
 
 =========  ======  =========  ======  =======  =======  =======  ========  ========  ========
 Class      Cells   Area um2   Share   func SS  func TT  func FF  shift SS  shift TT  shift FF
 =========  ======  =========  ======  =======  =======  =======  ========  ========  ========
-Crossing   503     51.30      0.20%   157.4    90.1     47.5     170.4     101.2     57.5
-Macro      11      0.95       0.00%   108.1    52.0     20.0     106.1     50.0      18.0
-Scan       21,968  1,724.57   6.61%   37.9     22.5     9.8      35.9      20.5      7.8
-Port       554     56.51      0.22%   118.9    79.4     44.2     79.2      45.6      19.9
-Other      3,120   317.00     1.21%   31.8     22.9     17.1     -28.5     -28.8     -31.1
-Total      26,156  2,150.33   8.24%
+Crossing   455     46.43      0.17%   133.3    76.4     39.3     144.7     85.7      47.6
+Macro      1       0.10       0.00%   228.7    132.6    78.3     226.7     130.6     76.3
+Scan       22,357  1,777.77   6.69%   38.3     19.9     7.2      36.3      17.9      5.2
+Port       386     39.41      0.15%   123.0    88.5     68.1     107.2     71.3      46.8
+Other      2,548   259.16     0.98%   69.5     44.7     25.1     51.7      33.9      20.1
+Total      25,747  2,122.86   7.99%
 =========  ======  =========  ======  =======  =======  =======  ========  ========  ========
 
 Other holds the buffers on same-clock functional paths. Its shift-mode
-slack is that of the Interlaken inputs (sign-off on r35: -26.0 to -29.9
-ps on ilkn_rx_data[85]); run r35's functional repair rounds, which time
-the functional mode only, took it there after its shift-mode round had
-padded it, and run r36's shift-mode round, run after them, padded it again
-(5 hold buffers). The shift-mode repair before the global route put most
+slack is positive at every corner on r38, because run r38's shift round
+ran after both functional rounds and padded the paths from input ports to
+20 ps of hold. On r35, whose functional rounds ran after its shift round,
+it was that of the Interlaken inputs (sign-off on r35: -26.0 to -29.9 ps
+on ilkn_rx_data[85]). The shift-mode repair before the global route put most
 of the scan class's delay cells in (r18, without that round: 13,132 scan
 cells, 4.40% in all); in r09 the total was 7.02%.
 
