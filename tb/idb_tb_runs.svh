@@ -449,7 +449,9 @@
   // 4, B 20 ns after the AW handshake and R 100 ns after AR. The +timer,
   // +count, +response_ns, +read_ns and +offset arguments override those
   // values, +ring_log2 sets the ring size, and +straddle places that
-  // percentage of the buffers across a 4 KB boundary.
+  // percentage of the buffers across a 4 KB boundary. The source is a far
+  // end of F = 1, and +far_end=0 makes it honour XOFF in the cycle it
+  // appears.
   //
   // ===========  ==================  ==========  ===============================
   // Case         Packet bytes        Offset      Other settings

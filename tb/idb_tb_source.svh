@@ -87,6 +87,12 @@
     packet_record  packet;
     bit            must_off;
 
+    // A far end of F = 0 sends each word on the status of the cycle in which
+    // the word is presented, so the choice waits a quarter cycle for
+    // ilkn_fc_xon to leave the edge.
+    if (far_end == 0)
+      #(period_ns / 2.0);
+
     // slots settle after a calendar write
     xon_chan = '0;
     off_chan = '0;

@@ -185,6 +185,7 @@ module mainsheet_idb_tb;
   bit            source_on;
   bit            source_stop;
   bit            ignore_xoff;
+  int            far_end;
   int            idle_percent;
   int            stick_percent;
   int            length_min;
@@ -361,6 +362,10 @@ module mainsheet_idb_tb;
       seed = 1;
     if (!$value$plusargs("trace=%d", trace_chan))
       trace_chan = -1;
+    if (!$value$plusargs("far_end=%d", far_end))
+      far_end = 1;
+    if (far_end != 0 && far_end != 1)
+      $fatal(1, "far_end %0d: the source models F = 0 or F = 1 only", far_end);
     trace_xon = 0;
     scoreboard = new(longint'(seed) * 1000003 + longint'(test_name.len()) * 7919 + longint'(test_name[0]));
     noise = new(longint'(seed) + 99991);
