@@ -229,8 +229,9 @@ A higher threshold has a cost. Each step above 4 removes one beat from the
 longest write to an unaligned buffer, so the write-response latency at
 which line rate holds falls from 8 to 6 and 4 ns x TRACKER_DEPTH at
 thresholds 5 and 6. At 7 buffers at any offset, 4 KB edges included,
-reach 252.4 Gb/s or more at 2 ns x TRACKER_DEPTH and no more at shorter
-latency (specification, section 8.6). A far end slower than the highest
+reach 247.4 Gb/s or more at 2 ns x TRACKER_DEPTH with a far end of F = 0
+and 252.5 Gb/s or more with F = 1, and no more at shorter latency
+(specification, section 8.6). A far end slower than the highest
 threshold covers cannot be absorbed in the block. Words are then dropped and their
 packets truncated, and each case is counted in DROP_NOLINE.
 

@@ -752,9 +752,12 @@ cycle at line rate, so buffers at random offsets stay a little below line
 rate at any write-response latency. With packets of 1 to 4 KB at random
 byte offsets, a fifth of the buffers across a 4 KB boundary, rings of
 1,024 and all 64 channels interleaved word by word, threshold 7 gives
-252.4 to 253.6 Gb/s at 32 ns (TRACKER_DEPTH 16) and 253.4 to 253.9 Gb/s
-at 96 ns (depth 48) over three seeds (bench run rate, case long_t7 with
-+straddle=20 and +ring_log2=10, commit 136b046).
+247.4 to 249.3 Gb/s with a far end that honours XOFF in the cycle it
+appears (F = 0) and 252.5 to 253.9 Gb/s with F = 1, at 32 ns
+(TRACKER_DEPTH 16) and 96 ns (depth 48) over three seeds (bench run rate,
+case long_t7 with +straddle=20, +ring_log2=10 and +far_end=0 or 1, commit
+fc45dd9). A slower far end lets more words of a channel in before XOFF, so
+fewer one-beat writes are needed.
 
 The table gives the effect of each threshold. The last column is the
 write-response latency at which line rate holds for unaligned buffers, at
@@ -770,7 +773,7 @@ Threshold  F covered, R = 4   F covered, R = 3   Unaligned write, max  Latency
 4          0                  1                  256 bytes             128 ns
 5          1                  2                  192 bytes             96 ns
 6          2                  3                  128 bytes             64 ns
-7          3                  4                  64 bytes              None, 252.4 Gb/s at 32 ns
+7          3                  4                  64 bytes              None, 247.4 Gb/s at 32 ns with F = 0
 =========  =================  =================  ====================  ======================
 
 At threshold 3 the planned 3-cycle response still covers F = 0.

@@ -35,7 +35,7 @@ The targets are the specification's. Figures come from the runs recorded in
 | Setup and hold after global route | no violation in any mode or corner | +13.10 ps setup and +1.06 ps hold after its repair (r38) | r38, 1df34e7 |
 | Setup and hold after routing | no violation in any mode or corner | sign-off on r38: every setup and hold item met in both modes at every corner (func SS core_clk setup +9.9 ps, hold +16.8 ps; func FF core_clk hold +7.2 ps; shift FF hold +0.8 ps); r37 missed by -1.1 ps func setup and -5.9 ps shift hold on input-port paths | r38, 5697d34; r37, 10a5da2 |
 | Slew and capacitance after routing | 320 ps slew, Liberty capacitance, in every mode and corner | sign-off on r38: 10 pins over the slew limit at every corner in both modes, all inputs of the shift round's slew buffers on one net (worst shift_slew_623120/A 812.4 ps at SS), no capacitance pin; r37: 19 pins, worst 473.7 ps | r38, 5697d34; r37, 10a5da2 |
-| Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s in bench runs workload (256 to 1,024 B, aligned, 128 ns of write-response latency), workload_small (65 to 256 B at random offsets, count 1, 64 ns) and unaligned (1 to 2 KB at offset 16, 128 ns) at tracker depth 16; below line rate: 256-byte packets at random offsets 253.1 to 256.0 Gb/s, LINE_THRESHOLD 7 with buffers at any offset 252.4 to 253.9 Gb/s (bench run rate, cases small and long_t7, seeds 1 to 3, depths 16 and 48) | bench, bc9a352; rate, 136b046 |
+| Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s in bench runs workload (256 to 1,024 B, aligned, 128 ns of write-response latency), workload_small (65 to 256 B at random offsets, count 1, 64 ns) and unaligned (1 to 2 KB at offset 16, 128 ns) at tracker depth 16; below line rate: 256-byte packets at random offsets 253.1 to 256.0 Gb/s, LINE_THRESHOLD 7 with buffers at any offset 247.4 to 249.3 Gb/s with a far end of F = 0 and 252.5 to 253.9 Gb/s with F = 1 (bench run rate, cases small and long_t7, seeds 1 to 3, depths 16 and 48) | bench, bc9a352; rate, 136b046 (small) and fc45dd9 (long_t7) |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
 | Skew, insertion delay | 80 ps, 350 ps | routed, extracted, SS, on r38: func core 86.7 and 394.3 ps, ilkn 47.7 and 372.6, apb 39.2 and 374.5; shift core 90.1 and 432.0, ilkn 47.4 and 416.2, apb 36.3 and 430.9: core_clk skew over 80 ps and insertion over 350 ps in every domain and mode; r37's two long ilkn leaves are gone | own check, r38, 5697d34 |
