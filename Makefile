@@ -139,10 +139,10 @@ $(HASHES)/eco2.sha: $(HASHES)/eco.sha FORCE
 	$(call hash,$<)
 
 $(HASHES)/eco_shift.sha: $(HASHES)/eco2.sha FORCE
-	$(call hash,$< flow/eco_shift.tcl constraints/shift.sdc)
+	$(call hash,$< flow/eco_shift.tcl flow/eco_reference.tcl constraints/shift.sdc)
 
 $(HASHES)/eco_vt.sha: $(HASHES)/eco_shift.sha FORCE
-	$(call hash,$< flow/eco_vt.tcl flow/eco_extract.tcl)
+	$(call hash,$< flow/eco_vt.tcl flow/eco_vt_shift.tcl flow/eco_reference.tcl flow/eco_extract.tcl)
 
 # The finish stage takes the post-route repair's database, or with
 # POST_ROUTE_REPAIR=0 the route-fix stage's. The choice is part of the
@@ -278,12 +278,15 @@ $(FLOW_BUILD)/5_5_eco_shift.odb: $(HASHES)/eco_shift.sha | $(FLOW_BUILD)/5_4_eco
 	$(call eco_round,flow/eco_shift.tcl,5_4_eco,5_5_eco_shift)
 
 # Threshold swaps, in place, for what the last round's routes left of
-# functional setup and slew, on the final parasitics (flow/eco_vt.tcl).
+# functional setup and slew, on the final parasitics (flow/eco_vt.tcl),
+# then a shift-mode session that puts back the swapped cells on shift
+# hold paths short of the shift round's margins (flow/eco_vt_shift.tcl).
 $(FLOW_BUILD)/5_6_eco_vt.odb: export ECO_IN = 5_5_eco_shift
 $(FLOW_BUILD)/5_6_eco_vt.odb: export ECO_OUT = 5_6_eco_vt
 $(FLOW_BUILD)/5_6_eco_vt.odb: $(HASHES)/eco_vt.sha | $(FLOW_BUILD)/5_5_eco_shift.odb
 	$(call eco_extract,5_5_eco_shift)
 	$(call stage,flow/eco_vt.tcl,5_6_eco_vt)
+	$(call stage,flow/eco_vt_shift.tcl,5_6_eco_vt_shift)
 
 $(FLOW_BUILD)/6_final.odb: $(HASHES)/finish.sha | $(FLOW_BUILD)/$(FINISH_FROM).odb
 	$(call stage,flow/finish.tcl,6_finish)

@@ -15,6 +15,7 @@ set flow_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_lib.tcl]
 source [file join [file dirname [info script]] eco_clearance.tcl]
+source [file join [file dirname [info script]] eco_reference.tcl]
 
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
@@ -23,6 +24,16 @@ set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
 
+set_flow_rc
+set_flow_dont_use
+# As in flow/eco.tcl: the placement estimate for the new nets, the SPEF
+# for the routed ones.
+estimate_parasitics -placement
+eco_begin $build/$eco_in.spef
+# How far the port budgets' reference register lies after the mean with
+# the parasitics (flow/eco_reference.tcl), read in the state in which the
+# SDC picked it, with scan_en held.
+set reference_late [eco_reference_late scan_clk]
 # OpenSTA passes no clock edge through a clock gate whose test enable is
 # held at 1, so with scan_en at its shift-mode value every register behind
 # a gate would go untimed here, while sign-off times them. scan_en is freed
@@ -31,12 +42,6 @@ set_propagated_clock [all_clocks]
 # ctx_wdata, -185.8 ps at SS) that sign-off reports, and which the round
 # of run r10 could not see.
 unset_case_analysis [get_ports scan_en]
-set_flow_rc
-set_flow_dont_use
-# As in flow/eco.tcl: the placement estimate for the new nets, the SPEF
-# for the routed ones.
-estimate_parasitics -placement
-eco_begin $build/$eco_in.spef
 eco_report "shift mode, before repair"
 
 # ----------------------------------------------------------------------------
@@ -54,7 +59,8 @@ eco_mend_hold HB4xp67_ASAP7_75t_R
 # slew mend splits. Sign-off read r37's ilkn_rx_data hold paths 13 ps worse
 # than this round did, while a 20 ps margin for every path would pad 7,091
 # endpoints, so only the paths from input ports are padded to 20 ps, after
-# the slew mend, whose buffers speed them up.
+# the slew mend, whose buffers speed them up, and further by the amount
+# that the reference register lies after the mean.
 eco_mend_slew BUFx12f_ASAP7_75t_R shift
 set port_starts {}
 foreach port [all_inputs -no_clocks] {
@@ -62,7 +68,9 @@ foreach port [all_inputs -no_clocks] {
     lappend port_starts $port
   }
 }
-eco_mend_hold HB4xp67_ASAP7_75t_R 20.0 $port_starts eco_port_hold
+set port_margin [expr {20.0 + $reference_late}]
+puts [format "shift round: input ports padded to %.2f ps of hold" $port_margin]
+eco_mend_hold HB4xp67_ASAP7_75t_R $port_margin $port_starts eco_port_hold
 eco_legalise_and_release $snapshot
 eco_report "shift mode, after repair (edited nets unrouted)"
 eco_apply_clearance $build/reports/${eco_out}_clearance.txt

@@ -10,7 +10,7 @@
 # each swap), so no cell moves and no wire changes, and the parasitics
 # that the swaps are timed on are the final ones. Then any swapped cell on
 # a functional hold path below zero at either corner goes back. Writes
-# ECO_OUT.
+# ECO_OUT, and the swaps that stand to reports/ECO_OUT_swaps.txt.
 #
 # The repair rounds before it time the nets that they add on the placement
 # estimate, and their routes come out longer (run r35: the second round
@@ -231,4 +231,13 @@ foreach name [lsort -unique $names] {
 set kept [expr {[dict size $eco_vt_swapped] - $restored}]
 puts "eco_vt: $kept cells swapped to SLVT, $restored swapped back for hold"
 eco_report "functional mode, after threshold swaps"
+# The swaps that stand, with each cell's first master, for the shift-mode
+# check that follows (flow/eco_vt_shift.tcl).
+set out [open $build/reports/${eco_out}_swaps.txt w]
+dict for {name first} $eco_vt_swapped {
+  if {[[[[ord::get_db_block] findInst $name] getMaster] getName] ne $first} {
+    puts $out "$name $first"
+  }
+}
+close $out
 write_db $build/$eco_out.odb
