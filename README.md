@@ -348,7 +348,7 @@ mutant proofs for memory.
 | `make route-fix`  | Clears the route's last violations, in attempts, and restores wires cut short (run r33) |
 | `make eco`        | The two functional post-route repair rounds, each with the route of its edits |
 | `make eco-shift`  | The shift-mode hold round after them                             |
-| `make eco-vt`     | Threshold swaps in place for the setup and slew that the rounds left, whose database the finish stage takes |
+| `make eco-vt`     | Threshold swaps in place for the setup and slew that the rounds left, with swapped cells on short shift-mode hold paths put back; the finish stage takes its database |
 | `make gds`        | The whole flow to the final database and its GDS                |
 | `make picture`    | The routed layout picture, drawn from the GDS                   |
 | `make views`      | Builds the hand-off views, timing models and hold-buffer report from the final database (VIEWS_ODB, VIEWS_DIR) |
@@ -422,8 +422,14 @@ untimed; sign-off holds scan_en at 1 and times them. After its hold
 repair the shift round splits every net still over its slew limit (one
 buffer for a net's load pins over the limit), with an input port taken as
 the driver where no cell drives the net, and pads the
-paths from input ports to 20 ps of hold, because sign-off read run r37's
-ilkn_rx_data hold paths 13 ps worse than the round did. Shift mode is also
+paths from input ports to 20 ps of hold plus the amount by which the port
+budgets' reference register lies after the registers' mean arrival
+(flow/eco_reference.tcl): the SDC's at_mean_arrival picks that register
+when the SDC is read, which the post-route stages do before their
+parasitics, so it is the register nearest the mean without wires, and the
+inputs' hold reads better against it than against a reference on the mean
+(18.60 ps at SS and 13.58 ps at FF on the clock-tree database of commit
+9677771, placement estimate). Shift mode is also
 repaired before the global route, on the placement estimate (`make
 cts-shift`). The order of the rounds (functional first) is commit
 dd4ae81's; run r35 ran the shift round first, and run r37 ran this order
@@ -440,7 +446,12 @@ their SLVT twins in place. A twin has the same size and pin shapes
 (checked at each swap), so no cell moves and no wire changes. Registers,
 HB delay cells and drivers of SI pins stay, since the stage times the
 functional mode only and shift-mode hold depends on them, and a swapped
-cell on a functional hold path below zero goes back.
+cell on a functional hold path below zero goes back. A second session of
+the stage (flow/eco_vt_shift.tcl) then times shift mode on the same
+parasitics and puts back the first master of each swapped cell on a shift
+hold path short of the shift round's margins (5 ps, and for paths from
+input ports 20 ps plus the reference register's lateness), since the swaps
+speed up the port paths that the shift round padded.
 
 The finish stage takes the threshold swaps' database by default
 (`POST_ROUTE_REPAIR=1`); `POST_ROUTE_REPAIR=0` finishes from the route-fix
