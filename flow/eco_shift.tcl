@@ -56,11 +56,21 @@ eco_mend_hold HB4xp67_ASAP7_75t_R
 
 # The delay cells sit at the registers and leave long port nets before
 # them (run r37: 473.7 ps of slew at SS on ilkn_rx_data[165]), which the
-# slew mend splits. Sign-off read r37's ilkn_rx_data hold paths 13 ps worse
-# than this round did, while a 20 ps margin for every path would pad 7,091
-# endpoints, so only the paths from input ports are padded to 20 ps, after
-# the slew mend, whose buffers speed them up, and further by the amount
-# that the reference register lies after the mean.
+# slew mend splits. The paths from input ports are then padded, after the
+# slew mend, whose buffers speed them up, to 10 ps plus the amount by
+# which the port budgets' reference register lies after the mean: on the
+# route database of commit 9677771 that register lies 18.31 ps after the
+# mean at SS and 14.18 ps at FF, and sign-off read -1.94 ps of shift hold
+# at FF on ilkn_rx_data[196] on the database that the flow of commit
+# bce24b8 builds from an empty folder, whose shift round had padded the
+# ports to 20 ps against that register: about 8 ps more than the lateness
+# at FF. The 10 ps cover that with the round's 5 ps. The pad is HB1xp67, 11.6 to 22.2 ps at
+# FF and 22.5 to 47.8 ps at SS for 5 to 40 ps of input slew (Liberty, least
+# load), against 33.8 to 47.9 and 67.1 to 99.5 ps for HB4xp67, since the
+# same cells lie on the ports' functional setup paths: the paths from
+# ft_in and axi_* inputs have 49.6 and 32.0 ps of setup at SS on that
+# route database, and 186 ft_in and 262 axi_* paths there lie below 40 ps
+# of shift hold against the late reference.
 eco_mend_slew BUFx12f_ASAP7_75t_R shift
 set port_starts {}
 foreach port [all_inputs -no_clocks] {
@@ -68,9 +78,9 @@ foreach port [all_inputs -no_clocks] {
     lappend port_starts $port
   }
 }
-set port_margin [expr {20.0 + $reference_late}]
+set port_margin [expr {10.0 + $reference_late}]
 puts [format "shift round: input ports padded to %.2f ps of hold" $port_margin]
-eco_mend_hold HB4xp67_ASAP7_75t_R $port_margin $port_starts eco_port_hold
+eco_mend_hold HB1xp67_ASAP7_75t_R $port_margin $port_starts eco_port_hold
 eco_legalise_and_release $snapshot
 eco_report "shift mode, after repair (edited nets unrouted)"
 eco_apply_clearance $build/reports/${eco_out}_clearance.txt

@@ -8,11 +8,12 @@
 # (flow/eco_shift.tcl). This session reads the swaps' database (ECO_OUT)
 # with the shift round's extracted parasitics (ECO_IN; a swap changes no
 # wire), times shift mode at both corners, and puts back the first master
-# of every swapped cell on a hold path short of the shift round's margins:
-# 5 ps, and for paths from input ports 20 ps plus the amount by which the
-# port budgets' reference register lies after the mean
-# (flow/eco_reference.tcl). It writes ECO_OUT again and lists the cells
-# put back in reports/ECO_OUT_shift_restored.txt.
+# of every swapped cell on a hold path short of 5 ps, against the mean for
+# paths from input ports: 5 ps plus the amount by which the port budgets'
+# reference register lies after the mean (flow/eco_reference.tcl). The
+# shift round pads ports 5 ps further, for its estimate of the new nets;
+# here the parasitics are the final ones. It writes ECO_OUT again and
+# lists the cells put back in reports/ECO_OUT_shift_restored.txt.
 
 set flow_corners {slow fast}
 source [file join [file dirname [info script]] load.tcl]
@@ -53,7 +54,7 @@ foreach port [all_inputs -no_clocks] {
     lappend port_starts $port
   }
 }
-set port_margin [expr {20.0 + $reference_late}]
+set port_margin [expr {5.0 + $reference_late}]
 
 # The swapped cells on the hold paths short of a margin, by name: a path
 # object lives only until the next netlist change, so the names are read

@@ -422,14 +422,16 @@ untimed; sign-off holds scan_en at 1 and times them. After its hold
 repair the shift round splits every net still over its slew limit (one
 buffer for a net's load pins over the limit), with an input port taken as
 the driver where no cell drives the net, and pads the
-paths from input ports to 20 ps of hold plus the amount by which the port
+paths from input ports to 10 ps of hold plus the amount by which the port
 budgets' reference register lies after the registers' mean arrival
-(flow/eco_reference.tcl): the SDC's at_mean_arrival picks that register
-when the SDC is read, which the post-route stages do before their
-parasitics, so it is the register nearest the mean without wires, and the
-inputs' hold reads better against it than against a reference on the mean
-(18.60 ps at SS and 13.58 ps at FF on the clock-tree database of commit
-9677771, placement estimate). Shift mode is also
+(flow/eco_reference.tcl), with HB1xp67 delay cells, the smallest, since
+the same cells lie on the ports' functional setup paths (ft_in and axi_*
+inputs at 49.6 and 32.0 ps of setup at SS on the route database of
+commit 9677771). The SDC's at_mean_arrival picks that register when the
+SDC is read, which the post-route stages do before their parasitics, so
+it is the register nearest the mean without wires, and the inputs' hold
+reads better against it than against a reference on the mean: 18.31 ps at
+SS and 14.18 ps at FF on that route database, with its SPEF. Shift mode is also
 repaired before the global route, on the placement estimate (`make
 cts-shift`). The order of the rounds (functional first) is commit
 dd4ae81's; run r35 ran the shift round first, and run r37 ran this order
@@ -449,9 +451,9 @@ functional mode only and shift-mode hold depends on them, and a swapped
 cell on a functional hold path below zero goes back. A second session of
 the stage (flow/eco_vt_shift.tcl) then times shift mode on the same
 parasitics and puts back the first master of each swapped cell on a shift
-hold path short of the shift round's margins (5 ps, and for paths from
-input ports 20 ps plus the reference register's lateness), since the swaps
-speed up the port paths that the shift round padded.
+hold path short of 5 ps against the mean (for paths from input ports,
+5 ps plus the reference register's lateness), since the swaps speed up the
+port paths that the shift round padded.
 
 The finish stage takes the threshold swaps' database by default
 (`POST_ROUTE_REPAIR=1`); `POST_ROUTE_REPAIR=0` finishes from the route-fix
