@@ -171,10 +171,14 @@ at the north edge, and the M8 and M9 mesh over the whole core.
 - Shift-mode hold at FF from input ports: -1.94 ps from ilkn_rx_data[196]
   on the database of `make signoff` from a clean checkout of bce24b8
   (status above). The shift round's mend (pads against the mean, HB1xp67
-  cells, swaps put back for shift hold) has not run on a routed database,
-  so neither its delay-cell count nor its effect on the ports' functional
-  setup (ft_in 49.6 ps and axi_* 32.0 ps at SS on the route database of
-  commit 9677771) is measured. The functional stages read their SDC before
+  cells, swaps put back for shift hold) has not run on a routed database.
+  A trial of the round's repair on the route database of commit 9677771
+  (its SPEF, placement estimate for new nets, not routed, the functional
+  rounds skipped) padded the ports to 28.31 ps with 143 HB1xp67 cells in
+  three passes (131, 11, 1), after 7 hold buffers and 103 slew buffers, and
+  left +1.17 ps of shift hold at worst on the estimate, on a path that the
+  slew buffers had sped up; the ports' functional setup after the pad
+  (ft_in 49.6 ps and axi_* 32.0 ps at SS before it) is not measured. The functional stages read their SDC before
   their parasitics too, and there the reference registers lie 5.9 ps
   (core_clk) and 6.3 ps (ilkn_clk) before their means at SS on that route
   database, which makes the flow read the ports' setup better than against
