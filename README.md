@@ -176,8 +176,8 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   (its SPEF, placement estimate for new nets, not routed, the functional
   rounds skipped) padded the ports to 28.31 ps with 143 HB1xp67 cells in
   three passes (131, 11, 1), after 7 hold buffers and 103 slew buffers, and
-  left +1.17 ps of shift hold at worst on the estimate, on a path that the
-  slew buffers had sped up; the ports' functional setup after the pad
+  left +1.17 ps of shift hold at worst on the estimate (+5.28 ps after the
+  hold buffers, before the slew buffers; the path was not traced); the ports' functional setup after the pad
   (ft_in 49.6 ps and axi_* 32.0 ps at SS before it) is not measured. The functional stages read their SDC before
   their parasitics too, and there the reference registers lie 5.9 ps
   (core_clk) and 6.3 ps (ilkn_clk) before their means at SS on that route
