@@ -4,7 +4,7 @@
 
 # The SDCs give port delays from the mean clock arrival at the registers,
 # by a reference register that at_mean_arrival (the sign-off tool's SDC
-# helper) picks when the SDC is read: the register nearest the mean at
+# procedure) picks when the SDC is read: the register nearest the mean at
 # every corner, under the parasitics loaded at that moment. The post-route
 # stages read the SDC before their parasitics, so their reference register
 # is the one nearest the mean without wires, and its arrival with the
