@@ -177,13 +177,17 @@ at the north edge, and the M8 and M9 mesh over the whole core.
   rounds skipped) padded the ports to 28.31 ps with 143 HB1xp67 cells in
   three passes (131, 11, 1), after 7 hold buffers and 103 slew buffers, and
   left +1.17 ps of shift hold at worst on the estimate (+5.28 ps after the
-  hold buffers, before the slew buffers; the path was not traced); the ports' functional setup after the pad
-  (ft_in 49.6 ps and axi_* 32.0 ps at SS before it) is not measured. The functional stages read their SDC before
-  their parasitics too, and there the reference registers lie 5.9 ps
-  (core_clk) and 6.3 ps (ilkn_clk) before their means at SS on that route
-  database, which makes the flow read the ports' setup better than against
-  the mean; the threshold swaps' 15 ps margin for port paths covers it, and
-  the functional rounds are unchanged.
+  hold buffers, before the slew buffers; the path was not traced). On the
+  trial's database, legalised and not routed, the worst functional setup
+  at SS from input ports stays at +49.6 ps from ft_in and +32.0 ps from
+  axi_* (the same endpoints as before the pad) and goes from +689.8 to
+  +672.2 ps from ilkn_rx_*; whether the routed pads keep that is not
+  measured. The functional stages read their SDC before their parasitics
+  too, and there the reference registers lie 5.9 ps (core_clk) and 6.3 ps
+  (ilkn_clk) before their means at SS on that route database, so the flow
+  reads the ports' setup better than against the mean by that much; the
+  threshold swaps' margin for port paths is 15 ps, and the functional
+  rounds are unchanged.
 - Routing rules (closed on r35: sign-off routing, 0 rule violations):
   of the markers in sign-off's routing strips on r34, only six stood at
   every tile size: three M6 spacings of signal wires 64
