@@ -49,6 +49,7 @@ r35         3ad4b09   Repair rounds      -34.2        -0.040      -29.9     r30'
 r36         8cb1fe3   Shift round last   -34.2        -0.040      met       r30's          0         r35's       35.3       38.1 min
 r37         10a5da2*  Sign-off, 4 chk.   -1.1         -0.002      -5.9      0.0985         3         26,660      36.7       see rec.
 r38         5697d34*  Sign-off, part     +9.9         0.000       +0.8      0.0991         0         26,579      39.6       see rec.
+r39         1b79109   Sign-off, slack    +8.7         0.000       +5.2      0.0991         0         n/r         37.1       see rec.
 r26         7d0b006   Small-design ECO   not timed    not timed   not run   not run        0         not run     1.9        1 min
 ==========  ========  =================  ===========  ==========  ========  =============  ========  ==========  =========  ========
 

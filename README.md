@@ -33,8 +33,8 @@ The targets are the specification's. Figures come from the runs recorded in
 | core_clk setup at SS | 1.0 GHz; at placement WNS no worse than -50 ps | +1.79 ps at legal placement (r38); +9.9 ps routed in sign-off (r38) | r38, 1df34e7 and 5697d34 |
 | ilkn_clk setup at SS | 500 MHz; at placement WNS no worse than -100 ps | +223.41 ps at legal placement (r38); +176.1 ps routed in sign-off (r38) | r38, 1df34e7 and 5697d34 |
 | Setup and hold after global route | no violation in any mode or corner | +13.10 ps setup and +1.06 ps hold after its repair (r38) | r38, 1df34e7 |
-| Setup and hold after routing | no violation in any mode or corner | missed: `make signoff` from a clean checkout of bce24b8 reads -1.94 ps of shift FF hold from ilkn_rx_data[196] (3 endpoints, 3.1 ps in all; listed in signoff/pending); the shift round's mend of 9677771 and 65e33a1 is not yet routed; sign-off on r38: every setup and hold item met in both modes at every corner (func SS core_clk setup +9.9 ps, hold +16.8 ps; func FF core_clk hold +7.2 ps; shift FF hold +0.8 ps); r37 missed by -1.1 ps func setup and -5.9 ps shift hold on input-port paths | clean checkout, bce24b8; r38, 5697d34; r37, 10a5da2 |
-| Slew and capacitance after routing | 320 ps slew, Liberty capacitance, in every mode and corner | sign-off on r38: 10 pins over the slew limit at every corner in both modes, all inputs of the shift round's slew buffers on one net (worst shift_slew_623120/A 812.4 ps at SS), no capacitance pin; r37: 19 pins, worst 473.7 ps | r38, 5697d34; r37, 10a5da2 |
+| Setup and hold after routing | no violation in any mode or corner | sign-off (`--only slack,electrical`) on r39: every setup and hold item met in both modes at every corner (func SS core_clk setup +8.67 ps, hold +14.28 ps; func FF hold +7.22 ps; shift FF hold +5.18 ps from ilkn_rx_chan[5]); `make signoff` from a clean checkout of bce24b8, without the shift round's port pads against the mean, had read -1.94 ps of shift FF hold | r39, 1b79109; clean checkout, bce24b8 |
+| Slew and capacitance after routing | 320 ps slew, Liberty capacitance, in every mode and corner | sign-off on r39: no pin over either limit in any mode or corner (worst slew 312.8 ps at SS, u_cell_clone_338/SE; worst load 15.95 fF against 23.04); r38 had 10 slew pins on one net (812.4 ps), which r39's grouped slew mend does not leave | r39, 1b79109; r38, 5697d34 |
 | Interlaken throughput | at least 256 Gb/s | 256.00 Gb/s in bench runs workload (256 to 1,024 B, aligned, 128 ns of write-response latency), workload_small (65 to 256 B at random offsets, count 1, 64 ns) and unaligned (1 to 2 KB at offset 16, 128 ns) at tracker depth 16; below line rate: 256-byte packets at random offsets 253.1 to 256.0 Gb/s, LINE_THRESHOLD 7 with buffers at any offset 247.4 to 249.3 Gb/s with a far end of F = 0 and 252.5 to 253.9 Gb/s with F = 1 (bench run rate, cases small and long_t7, seeds 1 to 3, depths 16 and 48) | bench, bc9a352; rate, 136b046 (small) and fc45dd9 (long_t7) |
 | Clock uncertainty, setup/hold | core 30/8, ilkn 50/8, core-ilkn 40/10, apb and scan 300/10 ps | set as specified | constraints, 64ccf3c |
 | Port budgets, max/min | Interlaken 800/40, AXI 450/30, feedthrough 550/30 ps, APB 4/0 ns | set from the mean clock arrival | constraints, 64ccf3c |
@@ -91,19 +91,17 @@ coverage and mutants on the bench of commit a9d2433:
 | lock, design, bench, coverage, mutants on commit a9d2433 | PASS | 18 bench items, 99.65% of lines, 99.40% of branches, 27 of 30 and 20 of 20 mutants (29.5 min) |
 | record | FAIL | 11 of 17: runs/signoff.csv still holds an older run's figures (short 73.34 Gb/s, power 132.12 mW, setup -199.5 ps); renewing it takes a `--record` run on r38, not done |
 
-`make signoff` from a clean checkout of commit bce24b8, whose flow builds
-the database from an empty folder without run r38's steps by hand and with
-the grouped slew mend, fails slack on one item not in the pending list
-then: shift-mode hold at FF, -1.94 ps from ilkn_rx_data[196] into
-u_ingress.rx_data[196], 3 of 66,275 endpoints short by 3.1 ps in all. Its
-shift round had padded the paths from input ports to 20 ps against the
-port budgets' reference register, which the post-route stages pick before
-reading their parasitics and which then lies after the registers' mean
-arrival (18.31 ps at SS and 14.18 ps at FF on the route database of the
-same flow, commit 9677771). The round now pads to 10 ps beyond that
-lateness and the threshold swaps yield to shift hold (commits 9677771 and
-65e33a1, described under Use), but no routed database carries the change
-yet: the item is listed in signoff/pending with the figure of bce24b8.
+Run r39 (record in `runs/`) lays out the same RTL from an empty build
+folder with the flow of commit 1b79109, whose shift round pads the paths
+from input ports to 10 ps beyond the reference register's lateness
+(28.31 ps) and whose threshold swaps yield to shift hold. `signoff run
+--only slack,electrical` on its final database met every setup, hold,
+slew and capacitance item in both modes at every corner: func SS setup
++8.67 ps, func FF hold +7.22 ps, shift FF hold +5.18 ps (ilkn_rx_chan[5]
+into u_ingress.lookup_chan[5]); the pending rows for shift-mode hold at
+FF and for slew, with nothing left under them, are removed. The other
+checks, the project's own checks and the views have not run on r39;
+the figures below and in the table above are r38's.
 
 The worst slacks at SS in func mode are +9.9 ps of core_clk setup, +176.1
 ps of ilkn_clk setup and +16.8 ps of core_clk hold; at FF, +7.2 ps of
@@ -168,26 +166,21 @@ at the north edge, and the M8 and M9 mesh over the whole core.
 
 ## Open items
 
-- Shift-mode hold at FF from input ports: -1.94 ps from ilkn_rx_data[196]
-  on the database of `make signoff` from a clean checkout of bce24b8
-  (status above). The shift round's mend (pads against the mean, HB1xp67
-  cells, swaps put back for shift hold) has not run on a routed database.
-  A trial of the round's repair on the route database of commit 9677771
-  (its SPEF, placement estimate for new nets, not routed, the functional
-  rounds skipped) padded the ports to 28.31 ps with 143 HB1xp67 cells in
-  three passes (131, 11, 1), after 7 hold buffers and 103 slew buffers, and
-  left +1.17 ps of shift hold at worst on the estimate (+5.28 ps after the
-  hold buffers, before the slew buffers; the path was not traced). On the
-  trial's database, legalised and not routed, the worst functional setup
-  at SS from input ports stays at +49.6 ps from ft_in and +32.0 ps from
-  axi_* (the same endpoints as before the pad) and goes from +689.8 to
-  +672.2 ps from ilkn_rx_*; whether the routed pads keep that is not
-  measured. The functional stages read their SDC before their parasitics
-  too, and there the reference registers lie 5.9 ps (core_clk) and 6.3 ps
-  (ilkn_clk) before their means at SS on that route database, so the flow
-  reads the ports' setup better than against the mean by that much; the
-  threshold swaps' margin for port paths is 15 ps, and the functional
-  rounds are unchanged.
+- Shift-mode hold at FF from input ports, met on r39 at +5.18 ps in
+  sign-off: sign-off reads the worst port path 21.1 ps below the flow's
+  own report of it (+26.31 ps against the reference register that the SDC
+  picks before the parasitics are read); the register's lateness at FF
+  (14.17 ps) accounts for most of that, and the remaining 7 ps were not
+  traced, so the round's 10 ps beyond the lateness leaves about 5 ps at
+  sign-off. The functional stages read their SDC before their parasitics
+  too; there the reference registers lie 5.9 ps (core_clk) and 6.3 ps
+  (ilkn_clk) before their means at SS on the route database of commit
+  9677771, so the flow reads the ports' setup better than against the mean
+  by that much; the threshold swaps' margin for port paths is 15 ps, and
+  the functional rounds are unchanged. r39's second functional round and
+  shift round each lost 36 min to a first routing attempt stopped on
+  DRT-1231, and `make signoff` from an
+  empty folder has not run on this machine in one piece.
 - Routing rules (closed on r35: sign-off routing, 0 rule violations):
   of the markers in sign-off's routing strips on r34, only six stood at
   every tile size: three M6 spacings of signal wires 64
