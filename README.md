@@ -159,7 +159,7 @@ not been timed in one piece.
 
 ![Routed layout](runs/route.png)
 
-The routed picture is drawn by the flow's picture script from run r38's GDS
+The routed picture is drawn by the flow's picture script from run r39's GDS
 (the threshold swaps' database after finish), with the top cell's routing and
 power grid only: the RAM row along the south edge, the ring context RAM
 at the north edge, and the M8 and M9 mesh over the whole core.
